@@ -1,0 +1,482 @@
+Columba-ZROP interface
+======================
+
+Columba-ZROP tests quads of 16 depth samples against plane-compressed tiles and returns a pass mask for each quad.
+This page gives what is seen at the ports and registers, fully enough to verify the block from.
+All times are in cycles of ``clk`` unless ``axi_clk`` is named.
+
+Ports
+-----
+
+Every output is driven from a register.
+The handshake outputs (``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid``, ``xbus_out_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``) also pass one AND gate with the reset of their domain, so they are low from the moment that reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 550 MHz, divided from the ``clk`` source, rising edges aligned with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released synchronously inside
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low
+   * - ``quad_valid``, ``quad_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Quad handshake; a quad transfers in a cycle with both high
+   * - ``quad_tile``
+     - in
+     - 20
+     - ``clk``
+     - Tile address
+   * - ``quad_pos``
+     - in
+     - 2
+     - ``clk``
+     - Quad position in the tile, ``quad = 2*qy + qx``
+   * - ``quad_coverage``
+     - in
+     - 16
+     - ``clk``
+     - Coverage, bit ``n`` for quad sample ``n``
+   * - ``quad_stencil_ref``
+     - in
+     - 8
+     - ``clk``
+     - Stencil reference value
+   * - ``quad_z0``
+     - in
+     - 32
+     - ``clk``
+     - Plane depth at the tile corner, unsigned 24.8 fixed point
+   * - ``quad_dzdx``, ``quad_dzdy``
+     - in
+     - 28, 28
+     - ``clk``
+     - Plane slopes per pixel, signed, 8 fraction bits
+   * - ``mask_valid``, ``mask_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Pass-mask handshake
+   * - ``mask_bits``
+     - out
+     - 16
+     - ``clk``
+     - Pass mask, bit ``n`` for quad sample ``n``
+   * - ``l2_rd_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - Fill request, one cycle per request
+   * - ``l2_rd_req_tile``
+     - out
+     - 20
+     - ``clk``
+     - Tile to read
+   * - ``l2_rd_req_credit``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse that returns one request credit
+   * - ``l2_rd_valid``
+     - in
+     - 1
+     - ``clk``
+     - Read data beat
+   * - ``l2_rd_raw``, ``l2_rd_last``
+     - in
+     - 1, 1
+     - ``clk``
+     - Tile format (on every beat) and last beat
+   * - ``l2_rd_data``
+     - in
+     - 256
+     - ``clk``
+     - Read data; beat ``b`` carries tile bits ``256b+255:256b``
+   * - ``l2_wr_valid``
+     - out
+     - 1
+     - ``clk``
+     - Write data beat
+   * - ``l2_wr_tile``, ``l2_wr_raw``, ``l2_wr_last``
+     - out
+     - 20, 1, 1
+     - ``clk``
+     - Tile, format and last beat, held for every beat of a tile
+   * - ``l2_wr_data``
+     - out
+     - 256
+     - ``clk``
+     - Write data; beat ``b`` carries tile bits ``256b+255:256b``
+   * - ``l2_wr_credit``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse that returns one beat credit
+   * - ``l2_wr_ack``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse for each tile write that the L2 slice has made visible, in write order
+   * - ``xbus_in_valid``, ``xbus_in_data``
+     - in
+     - 1, 128
+     - ``clk``
+     - Crossing bus from the crossbar
+   * - ``xbus_out_valid``, ``xbus_out_data``
+     - out
+     - 1, 128
+     - ``clk``
+     - Crossing bus to the color unit
+   * - ``axi_*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite slave: ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - Scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     -
+     - Scan chains; ``scan_out`` is 0 in the RTL, since chains are stitched in the layout
+
+Quads and samples
+-----------------
+
+A tile is 4x4 pixels with 4 samples each, 64 samples in all.
+Tile sample ``n = 16*quad + 4*pixel + s``, where ``quad = 2*qy + qx``, ``pixel = 2*py + px`` and ``s`` is the sample index.
+Quad sample ``m`` (0 to 15) of a quad at position ``quad`` is tile sample ``16*quad + m``.
+
+Sample positions, in 1/16 pixel from the pixel's corner, are (6,2), (14,6), (2,10) and (10,14) for ``s`` = 0 to 3.
+The sample's offset from the tile corner in 1/16 pixel is ``x16 = 32*qx + 16*px + sx`` and ``y16 = 32*qy + 16*py + sy``.
+
+The depth of a plane (``z0``, ``dzdx``, ``dzdy``) at a sample is computed exactly as
+
+``Z = 16*z0 + dzdx*x16 + dzdy*y16`` (units of 2\ :sup:`-12`, signed, at least 39 bits)
+
+``depth = clamp((Z + 2048) >> 12, 0, 2^24 - 1)``
+
+with an arithmetic shift, so rounding is half up.
+
+Tests and operations
+--------------------
+
+Each covered sample is tested as follows.
+An uncovered sample passes nothing and changes nothing.
+
+1. The stencil test compares ``(quad_stencil_ref & read_mask)`` with ``(stored_stencil & read_mask)``.
+2. The depth test compares the incoming depth with the stored depth.
+3. The stencil operation is ``sfail`` if the stencil test fails, else ``zfail`` if the depth test fails, else ``zpass``.
+   The new stencil is ``(stored & ~write_mask) | (result & write_mask)``.
+4. The sample passes when both tests pass.
+   Its depth is written when it passes and ``DEPTH_CTRL.write`` is 1.
+
+The compare function ``f`` of ``a`` against ``b`` (incoming against stored, reference against stored stencil):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Function
+     - Passes when
+   * - 0
+     - NEVER
+     - never
+   * - 1
+     - LESS
+     - a < b
+   * - 2
+     - EQUAL
+     - a = b
+   * - 3
+     - LEQUAL
+     - a <= b
+   * - 4
+     - GREATER
+     - a > b
+   * - 5
+     - NOTEQUAL
+     - a != b
+   * - 6
+     - GEQUAL
+     - a >= b
+   * - 7
+     - ALWAYS
+     - always
+
+Stencil operations, on the stored stencil ``s`` (8 bits, unsigned):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Operation
+     - Result
+   * - 0
+     - KEEP
+     - ``s``
+   * - 1
+     - ZERO
+     - 0
+   * - 2
+     - REPLACE
+     - ``quad_stencil_ref``
+   * - 3
+     - INCR_SAT
+     - ``min(s + 1, 255)``
+   * - 4
+     - DECR_SAT
+     - ``max(s - 1, 0)``
+   * - 5
+     - INVERT
+     - ``~s``
+   * - 6
+     - INCR_WRAP
+     - ``(s + 1) mod 256``
+   * - 7
+     - DECR_WRAP
+     - ``(s - 1) mod 256``
+
+Bit ``m`` of the pass mask is 1 when quad sample ``m`` passed.
+
+Tile formats
+------------
+
+A tile is either compressed (512 bits) or raw (2048 bits).
+
+A compressed tile holds four entries and 64 selectors.
+Entry ``k`` (0 to 3) is bits ``96k+95:96k``: ``z0`` in 31:0, ``dzdx`` in 59:32, ``dzdy`` in 87:60 and the stencil in 95:88.
+Bits 511:384 hold the 2-bit selector of each sample, sample ``n`` at ``385+2n:384+2n``.
+The depth and stencil of sample ``n`` are those of entry ``selector[n]``, with the depth computed at the sample's position.
+An entry that no selector names is free, and its contents are never read.
+
+A raw tile holds 64 samples in D24S8, sample ``n`` in bits ``32n+31:32n`` (depth in 23:0, stencil in 31:24).
+
+Updating a compressed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quad changes a covered sample when it writes its depth or changes its stencil.
+The new value of a changed sample is the pair (plane, stencil): the quad's plane if the depth is written, else the plane of the sample's current entry, and the new stencil.
+The update is computed against the tile as all older quads left it, with ``U`` the set of entries that some selector named before this quad:
+
+1. Take the changed samples in ascending order of ``m``.
+2. If an entry in ``U`` equals the new value in all 96 bits, the sample's selector is set to the lowest such entry.
+3. Otherwise, if an earlier sample of the same quad has placed an equal value in a new entry, the selector names that entry.
+4. Otherwise, the value is written into the lowest entry that is neither in ``U`` nor taken by this quad, and the selector names it.
+5. If no such entry is left, the tile expands.
+
+Selectors of unchanged samples, and of the other three quad positions, stay as they are.
+Note that an entry that this quad's own samples stop naming is not free for this quad, only for later ones.
+
+Expansion
+~~~~~~~~~
+
+An expanding tile becomes raw.
+The samples of the quad's own position take the quad's results, and every other sample takes the depth and stencil that its entry gave before the quad.
+A raw tile stays raw in the block, and is written back raw.
+
+Updating a raw tile
+~~~~~~~~~~~~~~~~~~~
+
+A written sample takes the incoming depth, and every sample takes its new stencil.
+
+Processing order
+----------------
+
+Quads take effect in the order in which they are accepted.
+Each quad is tested against its tile as every older quad left it, whatever the spacing, positions and formats of the quads.
+Pass masks leave in acceptance order.
+
+Performance
+-----------
+
+With ``LANES`` sample lanes (8 in this design) the issue interval is ``I = ceil(16/LANES)`` cycles.
+With quads offered every cycle, every quad hitting in the cache and ``mask_ready`` high:
+
+* quads on different tiles are accepted every ``I`` cycles (2 at 8 lanes);
+* a quad on the same tile as the previous quad is accepted at most 4 cycles after it, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
+* a hitting quad's mask transfers within 16 cycles of its acceptance.
+
+A miss stops quad admission until the fill has arrived, so these figures hold only for hits.
+
+L2 channels
+-----------
+
+Read channel
+~~~~~~~~~~~~
+
+The block holds a count of read request credits, 4 after reset.
+It sends a request (``l2_rd_req_valid`` for one cycle with ``l2_rd_req_tile``) only with a credit, which the request uses.
+Each ``l2_rd_req_credit`` pulse returns one credit.
+
+The L2 slice answers requests in order.
+An answer is 2 beats for a compressed tile and 8 for a raw one, with ``l2_rd_raw`` on every beat and ``l2_rd_last`` on the last.
+Beats may have gaps, and have no ready: the block requests a tile only when it can take every beat.
+The block has at most one read outstanding.
+
+Write channel
+~~~~~~~~~~~~~
+
+The block holds a count of write beat credits, 16 after reset, and sends a beat only with a credit.
+Each ``l2_wr_credit`` pulse returns one credit.
+A tile write is 2 beats for a compressed tile and 8 for a raw one, sent in order of ``b``, with ``l2_wr_tile`` and ``l2_wr_raw`` held on every beat and ``l2_wr_last`` on the last.
+Beats of one tile may have gaps, but no other tile's beats come between them.
+``l2_wr_ack`` pulses once for each tile write that the L2 slice has made visible, in the order of the writes.
+
+A tile is written back only when it is dirty and is evicted or flushed.
+The block has at most 8 tile writes unacknowledged, and never requests a tile while a write of that tile is unacknowledged.
+
+Crossing bus
+------------
+
+``xbus_out_valid`` and ``xbus_out_data`` in cycle ``t + 2`` are ``xbus_in_valid`` and ``xbus_in_data`` of cycle ``t``.
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low.
+The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
+
+Registers
+---------
+
+The registers are 32 bits wide at 4-byte aligned addresses on the AXI4-Lite port.
+They sit in the core domain; the ``axi_clk`` domain holds only the protocol engine.
+A write to an address that is not writable, and any access to an unmapped address, returns SLVERR and has no effect; such a read returns 0.
+Byte strobes apply to every writable register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5A524F50
+     - Block identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x4
+     - 0 FLUSH_BUSY, 1 STATE_BUSY (a state write is waiting or being applied), 2 IDLE (no quad in the block, no miss, no write unacknowledged)
+   * - 0x008
+     - COMMAND
+     - WO
+     -
+     - 0 FLUSH, 1 CLEAR_COUNTERS; reads return 0
+   * - 0x010
+     - DEPTH_CTRL
+     - RW
+     - 0x9
+     - 2:0 function, 3 write
+   * - 0x014
+     - STENCIL_CTRL
+     - RW
+     - 0x7
+     - 2:0 function, 5:3 sfail, 8:6 zfail, 11:9 zpass
+   * - 0x018
+     - STENCIL_MASK
+     - RW
+     - 0xFFFF
+     - 7:0 read mask, 15:8 write mask
+   * - 0x020
+     - QUAD_COUNT
+     - RO
+     - 0
+     - Quads accepted at the quad port
+   * - 0x024
+     - MISS_COUNT
+     - RO
+     - 0
+     - Fill requests sent
+   * - 0x028
+     - EXPAND_COUNT
+     - RO
+     - 0
+     - Tiles expanded to raw
+   * - 0x02C
+     - WRITEBACK_COUNT
+     - RO
+     - 0
+     - Tile writes sent (counted at the last beat)
+   * - 0x030
+     - PASS_COUNT
+     - RO
+     - 0
+     - Passed samples, the ones of every mask at its transfer
+
+Unused bits read 0. Counters wrap at 2\ :sup:`32`.
+
+State writes and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to DEPTH_CTRL, STENCIL_CTRL, STENCIL_MASK or COMMAND is a state write.
+It stops quad admission, waits until no quad is in the pipeline or waiting for replay, applies the write, and only then sends the write response.
+Every quad is tested with one state for all its samples.
+A quad whose mask has transferred before the write's address handshake used the old state, and a quad accepted after the write response used the new one.
+For a quad between those points the order is free.
+
+FLUSH (COMMAND bit 0) then writes back every dirty tile, compressed or raw, invalidates the cache, and waits for every write acknowledgement before the response is sent.
+Quads are not admitted until the response is sent.
+CLEAR_COUNTERS (bit 1) sets every counter to 0; an event in the cycle of the clear is lost.
+Both bits in one write flush first, then clear.
+
+Reads and writes
+~~~~~~~~~~~~~~~~
+
+The block takes one read and one write at a time; a second one waits in the AXI handshake.
+``AW`` and ``W`` may come in either order.
+Reads are never held up by a state write that is waiting for the pipeline to drain, so STATUS can be polled.
+A read and a write of one register reach the core in a fixed order: a read returns the value before any write whose response has not yet been sent, or the new one, and once the write response has been sent, every later read returns the new value.
+A counter read returns the count of every event in the core cycles before the one in which the core takes the read.
+
+Reset
+-----
+
+Each reset is asserted asynchronously and released synchronously inside the block, and must be held for at least 4 cycles of its clock with the clock running.
+While a reset is asserted, no port of its domain accepts or offers a transfer.
+
+A core reset (``rst_n``) alone:
+
+* clears the cache state, the configuration registers and the counters; dirty tiles in the cache are lost, so software flushes first;
+* discards every quad in the block and every mask not yet transferred;
+* takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and ignores the crossing-bus inputs;
+* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset completes with SLVERR and no effect;
+* restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight, and completes a tile write only if its last beat was sent before the reset.
+
+An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
+A state write that has not yet been applied is dropped, and the core goes on processing quads with its current state.
+
+The first cycle after a reset ends may carry a transfer on any port of that domain.
+
+Test mode
+---------
+
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+``test_mode`` bypasses both reset synchronizers, and ``scan_en`` opens every clock gate.
+Shift is followed by a core and an AXI reset.
