@@ -1,0 +1,165 @@
+Columba-ZROP integration notes
+==============================
+
+Columba-ZROP is delivered as one flat hard macro on ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C) with hold also closed at FF (0.77 V, 0 C).
+Its core is about 213.84 x 133.65 um (estimate), and the outline is fixed at RTL freeze from the measured cell area.
+What the block does at its ports and registers is defined in the Columba-ZROP interface, and how it is built in the Columba-ZROP specification.
+These notes give what you need to place it in the chip.
+
+Views
+-----
+
+The repository's Makefile builds the hand-off views from a clean checkout.
+
+============  =============================================================================
+View          Contents
+============  =============================================================================
+GDS           Routed layout, with the SRAMs as empty cells under their macro names
+LEF           Abstract with signal pins, obstructions on M1 to M7, and VDD and VSS on M9
+Liberty, SS   Timing model at 0.63 V and 100 C
+Liberty, FF   Timing model at 0.77 V and 0 C
+Netlist       Final Verilog netlist with scan stitched
+SPEF          Extracted parasitics, one set, because the kit has one RC corner
+SDC           Constraints for ``func`` and ``shift``
+============  =============================================================================
+
+The SRAMs are the kit's ``fakeram`` macros, which have LEF and Liberty views but no layout.
+Your GDS merge must supply or accept those cells.
+Each Liberty view is written in a session with only its own corner loaded, and without a driving cell on the clock ports.
+Your top-level analysis adds the real drivers.
+
+Clocks
+------
+
+``clk`` (1.1 GHz) and ``axi_clk`` (550 MHz) must come from one source, with ``axi_clk`` made by division.
+At the block's pins each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``.
+Inside, the two clocks have separate trees, and the ``axi_clk`` tree is padded until its mean insertion delay is within 30 ps of the ``clk`` tree's.
+Both insertion delays are given in the Liberty views and are about 300 ps (estimate).
+
+Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
+The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
+In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain.
+Both are active low, asserted asynchronously and released synchronously inside the block.
+Hold each one low for at least 4 cycles of its own clock with the clock running, which is 3.7 ns for ``rst_n`` and 7.3 ns for ``axi_rst_n``.
+At power-up, assert both with both clocks running, and release them in either order.
+
+The L2 slice's channel endpoint must be reset by the same ``rst_n``, because both credit counts restart from their starting values when the block's core domain resets.
+The crossing bus is part of the core domain, and a core reset drops the transfers in its two stages and holds ``xbus_out_valid`` low until the reset ends.
+What each reset does alone is given in the Columba-ZROP interface, section Reset.
+
+Scan
+----
+
+========================  =========  ========================================================
+Port                      Direction  Hook-up
+========================  =========  ========================================================
+``scan_en``               in         1 in ``shift``, 0 in functional operation
+``test_mode``             in         1 in ``shift``, 0 in functional operation
+``scan_in[15:0]``         in         Chain inputs from the chip's test controller
+``scan_out[15:0]``        out        Chain outputs to the chip's test controller
+========================  =========  ========================================================
+
+There are 16 chains.
+Fifteen hold ``clk`` registers and are balanced in length, and one holds the ``axi_clk`` registers.
+``test_mode`` bypasses both reset synchronizers, and ``scan_en`` opens all clock gates.
+The scan cells of the kit have only an inverted output, so a chain can invert the data that it shifts.
+Take the chain lengths, clocks and polarities from the delivered netlist.
+After shift, reset both domains before functional operation.
+
+Pins and layers
+---------------
+
+=====  =======================================================================  ====
+Side   Ports                                                                    Pins
+=====  =======================================================================  ====
+North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets      280
+South  ``l2_*``                                                                 562
+West   ``xbus_in_*``, at mid-height                                             129
+East   ``xbus_out_*`` and ``mask_*``, at mid-height                             147
+=====  =======================================================================  ====
+
+Signals route on M1 to M7 inside the block, and the west and east pins are on M6.
+M8 and M9 carry only the block's power straps.
+Do not route top-level signals across the block.
+The exact pin layers and positions are in the LEF.
+
+Power
+-----
+
+VDD and VSS are fed from bumps placed directly over the block, on a staggered 50 um pitch for each rail, with pads about 16 um wide.
+Each pad lands on the M9 straps of its rail, which lie close enough for a pad to cover at least two of them.
+Between 8 and 15 bumps of each rail fall on the core, depending on where your bump grid lies.
+The block draws 67 to 81 mA on each rail at the typical corner in its sustained run (estimate), of which 32 mW is taken by the SRAMs.
+
+The static IR budget is 3% of the supply on each rail, and all of it is used inside this block, from the bump pads to the cells.
+The chip must therefore feed the block without a chip-level grid in series, and any drop in the bumps, the package or the board comes from a budget outside these 3%.
+The block's IR analysis feeds each pad at the M9 straps under it, at the bump positions that the chip uses.
+If your bump grid moves, the analysis must be run again with the new positions.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that your side of the interface may use.
+It counts from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and a 10 fF load on each output.
+The minimum delay is 0 on all ports.
+
+=================  =========================  =====================
+Interface          Ports                      Budget
+=================  =========================  =====================
+Rasterizer quads   ``quad_*``                 410 ps
+L2 read and write  ``l2_*``                   455 ps
+Crossing bus in    ``xbus_in_*``              500 ps
+Crossing bus out   ``xbus_out_*``             320 ps
+Pass masks         ``mask_*``                 320 ps
+AXI4-Lite          ``axi_*``                  900 ps at ``axi_clk``
+Scan               ``scan_*``, ``test_mode``  40% of the period
+=================  =========================  =====================
+
+All ports take 40% of the period in ``shift``.
+Outputs come straight from registers, and the handshake outputs pass one AND gate with their domain reset.
+Inputs go into a register after at most a few gates.
+The skew of the port registers from the mean clock arrival is kept small and is checked at sign-off.
+
+Crossing bus
+------------
+
+The 128-bit bus and its valid bit enter on the west and leave on the east beside the mask pins, with a fixed latency of two cycles and no backpressure.
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low.
+The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
+
+L2 channels
+-----------
+
+The block starts with 4 read request credits and 16 write beat credits after each core reset.
+Both counts are parameters of the block, and the L2 slice must start with matching room.
+Read data has no ready signal, and the block asks for a tile only when it can take all its beats.
+The channel rules are given in the Columba-ZROP interface, section L2 channels.
+
+Software
+--------
+
+Dirty tiles live only in the block until they are evicted or flushed.
+Before a core reset, write FLUSH to COMMAND and wait for its write response, which comes after all write acknowledgements.
+A state write or FLUSH holds its response until the pipeline has drained, while reads are answered at once.
+To follow a flush without waiting on the response, poll STATUS until FLUSH_BUSY is 0.
+Poll STATUS for IDLE before you stop the clocks or change the L2 slice.
+After a core reset, program DEPTH_CTRL, STENCIL_CTRL and STENCIL_MASK again, since they return to their reset values.
+
+Known limits
+------------
+
+* The quad rate and mask latency hold only for hits, and a miss stops quad admission until its fill has arrived.
+* Misses are handled one at a time.
+* A tile that expands to raw stays raw until it is evicted, and at most 15 tiles are raw at a time.
+* A core reset loses dirty tiles and interrupts the crossing bus.
+* An AXI reset drops a state write that has not yet been applied.
+* The block has no at-speed capture mode, and ``scan_en`` is timed only as a constant in both modes.
+  Let it settle before a capture clock.
+* The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
+* The quad rate is one hitting quad every ``ceil(16/LANES)`` cycles, which is 2 at the planned 8 lanes.
+* The sign-off state of the views you receive is given in the README's table of targets and results.
