@@ -398,7 +398,7 @@ Verification plan
 
 The reference model (``model/zrop_ref_pkg.sv``) is untimed SystemVerilog.
 It gives each quad's pass mask and, after a flush, the decoded samples and format of each tile.
-The self-checking testbench (``tb/zrop_tb.sv``) is written from this specification and the Columba-ZROP interface by someone other than the RTL's author.
+The self-checking testbench (``tb/zrop_tb.sv``) is written from this specification and the Columba-ZROP interface, independently of the RTL.
 It contains an L2 slice model with credits and write acknowledgements and a color-unit model with ``mask_ready`` control.
 Each run compares all masks with the model, and ends with a flush that compares all tiles.
 Assertions check that no port transfers while its domain is in reset.
