@@ -1,0 +1,102 @@
+// Pass-mask queue
+
+module zrop_mask_out
+  import zrop_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        push,
+  input  logic [15:0] push_bits,
+  output logic [3:0]  count,
+  output logic        empty,
+
+  output logic        mask_valid,
+  input  logic        mask_ready,
+  output logic [15:0] mask_bits,
+  output logic [4:0]  event_pass_count
+);
+
+  // The output register is the queue head; the array holds the rest
+  localparam int BODY = MASK_DEPTH - 1;
+
+  logic [15:0] body [BODY];
+  logic [2:0] read_ptr;
+  logic [2:0] write_ptr;
+  logic [2:0] body_count;
+  logic head_valid;
+  logic pop;
+  logic load_head;
+  logic body_push;
+  logic body_pop;
+
+  assign pop = head_valid & mask_ready;
+  assign load_head = ~head_valid | pop;
+  assign body_pop = load_head & (body_count != 0);
+  assign body_push = push & ~(load_head & (body_count == 0));
+
+  // Passed samples of the transferred mask
+  logic [4:0] ones;
+
+  always_comb begin
+    ones = '0;
+    for (int m = 0; m < 16; m++) begin
+      ones = ones + 5'(mask_bits[m]);
+    end
+  end
+
+  logic body_clk;
+  logic head_clk;
+
+  zrop_clock_gate u_body_gate (
+    .clk         (clk),
+    .enable      (body_push | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (body_clk)
+  );
+
+  zrop_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((load_head & (push | (body_count != 0))) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge body_clk) begin
+    if (body_push) begin
+      body[write_ptr] <= push_bits;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    mask_bits <= (body_count != 0) ? body[read_ptr] : push_bits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      body_count <= '0;
+      head_valid <= 1'b0;
+      event_pass_count <= '0;
+    end else begin
+      if (body_pop) begin
+        read_ptr <= (read_ptr == 3'(BODY - 1)) ? '0 : read_ptr + 3'd1;
+      end
+      if (body_push) begin
+        write_ptr <= (write_ptr == 3'(BODY - 1)) ? '0 : write_ptr + 3'd1;
+      end
+      body_count <= body_count + 3'(body_push) - 3'(body_pop);
+      if (load_head) begin
+        head_valid <= push | (body_count != 0);
+      end
+      event_pass_count <= pop ? ones : '0;
+    end
+  end
+
+  assign mask_valid = head_valid & rst_n;
+  assign count = 4'(body_count) + 4'(head_valid);
+  assign empty = ~head_valid;
+
+endmodule

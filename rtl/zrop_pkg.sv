@@ -1,0 +1,145 @@
+// Shared types and constants
+
+package zrop_pkg;
+
+  // Tile and memory geometry
+  localparam int TILE_W = 20;
+  localparam int SET_W = 7;
+  localparam int TAG_W = 13;
+  localparam int LINE_W = 512;
+  localparam int ENTRY_W = 96;
+  localparam int PLANE_W = 88;
+  localparam int DEPTH_W = 24;
+  localparam int SAMPLE_W = 32;
+  localparam int SLOTS = 16;
+  localparam int SLOT_W = 4;
+
+  // Queue sizes
+  localparam int QUADS = 8;
+  localparam int PTR_W = 4;
+  localparam int MASK_DEPTH = 8;
+  localparam int PENDING_WRITES = 8;
+  localparam int SAME_TILE_GAP = 4;
+
+  // L2 channel credits after reset
+  localparam int READ_CREDITS = 4;
+  localparam int WRITE_CREDITS = 16;
+
+  typedef struct packed {
+    logic [TILE_W-1:0]  tile;
+    logic [1:0]         pos;
+    logic [15:0]        coverage;
+    logic [7:0]         stencil_ref;
+    logic [PLANE_W-1:0] plane;
+  } quad_t;
+
+  // Plane field order matches a line entry: z0 in 31:0, dzdx in 59:32, dzdy in 87:60
+  typedef struct packed {
+    logic [27:0] dzdy;
+    logic [27:0] dzdx;
+    logic [31:0] z0;
+  } plane_t;
+
+  typedef struct packed {
+    logic [2:0] depth_func;
+    logic       depth_write;
+    logic [2:0] stencil_func;
+    logic [2:0] stencil_sfail;
+    logic [2:0] stencil_zfail;
+    logic [2:0] stencil_zpass;
+    logic [7:0] read_mask;
+    logic [7:0] write_mask;
+  } render_state_t;
+
+  // Pipeline schedule, in cycles after issue
+  function automatic int issue_interval(input int lanes);
+    return (16 + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int merge1_stage(input int lanes);
+    return 5 + issue_interval(lanes);
+  endfunction
+
+  // The write must not fall on a read slot of a later quad at the steady rate
+  function automatic int write_stage(input int lanes);
+    int interval;
+    interval = issue_interval(lanes);
+    return (6 % interval != 0) ? 7 + interval : 8 + interval;
+  endfunction
+
+  function automatic int history_depth(input int lanes);
+    return (4 + issue_interval(lanes)) / issue_interval(lanes);
+  endfunction
+
+  function automatic int half_width(input int lanes);
+    return (issue_interval(lanes) > 2) ? 2 : 1;
+  endfunction
+
+  // Sample offset from the tile corner in 1/16 pixel
+  function automatic logic [5:0] sample_x16(input logic [1:0] pos, input logic [3:0] sample);
+    logic [3:0] offset;
+    case (sample[1:0])
+      2'd0: offset = 4'd6;
+      2'd1: offset = 4'd14;
+      2'd2: offset = 4'd2;
+      default: offset = 4'd10;
+    endcase
+    return {pos[0], sample[2], offset};
+  endfunction
+
+  function automatic logic [5:0] sample_y16(input logic [1:0] pos, input logic [3:0] sample);
+    logic [3:0] offset;
+    case (sample[1:0])
+      2'd0: offset = 4'd2;
+      2'd1: offset = 4'd6;
+      2'd2: offset = 4'd10;
+      default: offset = 4'd14;
+    endcase
+    return {pos[1], sample[3], offset};
+  endfunction
+
+  // Rounded and clamped plane depth at one sample
+  function automatic logic [DEPTH_W-1:0] plane_depth(input plane_t plane, input logic [5:0] x16,
+                                                      input logic [5:0] y16);
+    logic signed [39:0] z;
+    z = $signed({4'b0, plane.z0, 4'b0})
+      + $signed(plane.dzdx) * $signed({1'b0, x16})
+      + $signed(plane.dzdy) * $signed({1'b0, y16})
+      + 40'sd2048;
+    if (z[39]) begin
+      return '0;
+    end
+    if (|z[38:36]) begin
+      return '1;
+    end
+    return z[35:12];
+  endfunction
+
+  function automatic logic test_passes(input logic [2:0] func, input logic less, input logic equal);
+    case (func)
+      3'd0: return 1'b0;
+      3'd1: return less;
+      3'd2: return equal;
+      3'd3: return less | equal;
+      3'd4: return ~less & ~equal;
+      3'd5: return ~equal;
+      3'd6: return ~less;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] stencil_result(input logic [2:0] op, input logic [7:0] stored,
+                                                input logic [7:0] reference);
+    case (op)
+      3'd0: return stored;
+      3'd1: return 8'd0;
+      3'd2: return reference;
+      3'd3: return (stored == 8'hFF) ? stored : stored + 8'd1;
+      3'd4: return (stored == 8'h00) ? stored : stored - 8'd1;
+      3'd5: return ~stored;
+      3'd6: return stored + 8'd1;
+      default: return stored - 8'd1;
+    endcase
+  endfunction
+
+endpackage

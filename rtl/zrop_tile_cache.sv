@@ -1,0 +1,1047 @@
+// Tile cache and pipeline control
+
+module zrop_tile_cache
+  import zrop_pkg::*;
+#(
+  parameter int LANES = 8,
+  localparam int HALVES = issue_interval(LANES),
+  localparam int HALF_W = half_width(LANES),
+  localparam int HISTORY = history_depth(LANES)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // Issue from the quad input
+  input  logic                    issue_valid,
+  input  logic [PTR_W-1:0]        issue_ptr,
+  input  quad_t                   issue_quad,
+  input  quad_t                   entries [QUADS],
+  input  logic                    admitted_empty,
+  input  logic                    buffer_empty,
+  output logic                    issue_block,
+  output logic                    discard,
+  output logic [PTR_W-1:0]        discard_ptr,
+  output logic                    retire,
+
+  // Raw store
+  output logic [SET_W-1:0]        lookup_set,
+  input  logic [1:0]              lookup_raw,
+  input  logic [1:0][SLOT_W-1:0]  lookup_slot,
+  output logic                    raw_read,
+  output logic [5:0]              raw_read_address,
+  output logic                    raw_write,
+  output logic [5:0]              raw_write_address,
+  output logic [LINE_W-1:0]       raw_write_data,
+  input  logic [LINE_W-1:0]       raw_read_data,
+  input  logic [SLOT_W-1:0]       free_slot,
+  input  logic                    slot_available,
+  input  logic [SLOT_W-1:0]       oldest_slot,
+  input  logic [SET_W:0]          oldest_owner,
+  output logic                    slot_take,
+  output logic [SLOT_W-1:0]       take_slot,
+  output logic [SET_W:0]          take_owner,
+  output logic                    slot_release,
+  output logic [SLOT_W-1:0]       release_slot,
+  output logic                    release_all,
+
+  // Fill and evict
+  output logic                    writeback_start,
+  output logic [TILE_W-1:0]       writeback_tile,
+  output logic                    writeback_raw,
+  output logic [SET_W:0]          writeback_line,
+  output logic [SLOT_W-1:0]       writeback_slot,
+  input  logic                    writeback_done,
+  output logic                    fill_start,
+  output logic [TILE_W-1:0]       fill_tile,
+  output logic [SET_W:0]          fill_line,
+  input  logic                    fill_done,
+  input  logic                    fill_raw,
+  input  logic                    writes_idle,
+  input  logic [3:0]              beat_stripe_enable,
+  input  logic                    beat_stripe_write,
+  input  logic [SET_W:0]          beat_stripe_address,
+  input  logic [255:0]            beat_stripe_write_data,
+  output logic [LINE_W-1:0]       stripe_read_data,
+
+  // Lanes
+  output logic [LINE_W-1:0]       line,
+  output logic                    lanes_active,
+  output logic                    s1_valid,
+  output logic [HALF_W-1:0]       s1_half,
+  output logic [1:0]              s1_pos,
+  output logic                    s1_raw,
+  output logic                    s2_valid,
+  output logic [HALF_W-1:0]       s2_half,
+  output logic [1:0]              s2_pos,
+  output plane_t                  s2_plane,
+  output logic                    s3_valid,
+  output logic [HALF_W-1:0]       s3_half,
+  output logic [15:0]             s3_coverage,
+  output logic [7:0]              s3_stencil_ref,
+  output logic [HISTORY-1:0]      s3_forward,
+
+  // Merge
+  output logic                    base_load,
+  output logic [LINE_W-1:0]       newest_line,
+  output logic                    mg1_valid,
+  output logic [1:0]              mg1_pos,
+  output plane_t                  mg1_plane,
+  output logic                    mg2_valid,
+  output logic [1:0]              mg2_pos,
+  output logic                    mg2_raw,
+  output plane_t                  mg2_plane,
+  input  logic [LINE_W-1:0]       merged_line,
+  input  logic                    merged_changed,
+  input  logic                    merged_expand,
+
+  // Mask queue and configuration
+  output logic                    mask_push,
+  input  logic                    mask_empty,
+  input  logic                    flush_start,
+  output logic                    flush_done,
+  output logic                    pipeline_empty,
+  output logic                    block_idle,
+  output logic                    event_expand
+);
+
+  localparam int S1 = 3;
+  localparam int S2 = 4;
+  localparam int S3 = 5;
+  localparam int COPY = 2 + HALVES;
+  localparam int NEWEST = 4 + HALVES;
+  localparam int MG1 = merge1_stage(LANES);
+  localparam int MG2 = MG1 + 1;
+  localparam int WB = write_stage(LANES);
+
+  typedef struct packed {
+    logic               valid;
+    logic               pseudo;
+    logic [PTR_W-1:0]   ptr;
+    logic [TILE_W-1:0]  tile;
+    logic [1:0]         pos;
+    logic               way;
+    logic               raw;
+    logic               out_raw;
+    logic [SLOT_W-1:0]  slot;
+    logic               write;
+  } stage_t;
+
+  typedef struct packed {
+    logic [TILE_W-1:0]  tile;
+    logic               raw;
+    logic [1:0]         pos;
+  } line_tag_t;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    DRAIN,
+    MISS_TAG,
+    MISS_VICTIM,
+    MISS_WRITEBACK,
+    MISS_FREE,
+    FILL,
+    FILL_WAIT,
+    EXPAND_ISSUE,
+    EXPAND_WAIT,
+    CHECK_SLOTS,
+    EVICT_TAG,
+    EVICT_DECIDE,
+    EVICT_WRITEBACK,
+    EVICT_FREE,
+    FLUSH_SCAN,
+    FLUSH_WAY,
+    FLUSH_WRITEBACK,
+    FLUSH_CLEAR,
+    FLUSH_ACK,
+    DONE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    JOB_MISS,
+    JOB_EXPAND,
+    JOB_FLUSH
+  } job_t;
+
+  state_t state;
+  job_t job;
+  stage_t stage [1:WB];
+  logic miss_request;
+  logic expand_request;
+  logic miss_pulse;
+  logic expand_pulse;
+  logic pipe_busy;
+  logic clear_history;
+  logic maintenance;
+
+  // Cache state bits
+  logic [255:0] line_valid;
+  logic [255:0] line_dirty;
+  logic [127:0] lru_way;
+
+  // Tag SRAM
+  logic tag_enable;
+  logic tag_write;
+  logic [SET_W-1:0] tag_address;
+  logic [63:0] tag_write_data;
+  logic [63:0] tag_read_data;
+
+  zrop_sram_tag u_tag_sram (
+    .clk        (clk),
+    .enable     (tag_enable),
+    .write      (tag_write),
+    .address    (tag_address),
+    .write_data (tag_write_data),
+    .read_data  (tag_read_data)
+  );
+
+  // Line stripes
+  logic [3:0] stripe_enable;
+  logic [3:0] stripe_write;
+  logic [SET_W:0] stripe_address [4];
+  logic [127:0] stripe_write_data [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_stripe
+    zrop_sram_stripe u_sram (
+      .clk        (clk),
+      .enable     (stripe_enable[k]),
+      .write      (stripe_write[k]),
+      .address    (stripe_address[k]),
+      .write_data (stripe_write_data[k]),
+      .read_data  (stripe_read_data[128 * k +: 128])
+    );
+  end
+
+  // TAG stage: slots of both ways, looked up during issue
+  logic lookup_clk;
+  logic [1:0] tag_raw;
+  logic [1:0][SLOT_W-1:0] tag_slot;
+
+  zrop_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (issue_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    tag_raw <= lookup_raw;
+    tag_slot <= lookup_slot;
+  end
+
+  // Tag compare
+  logic [SET_W-1:0] tag_set;
+  logic [1:0] way_hit;
+  logic hit;
+  logic hit_way;
+  logic kill_young;
+  stage_t tag_result;
+
+  assign tag_set = stage[1].tile[SET_W-1:0];
+  assign kill_young = miss_request | expand_request;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_hit[w] = line_valid[{tag_set, 1'(w)}]
+                 & (tag_read_data[32 * w +: TAG_W] == stage[1].tile[TILE_W-1:SET_W]);
+    end
+    hit = |way_hit;
+    hit_way = ~way_hit[0];
+    tag_result = stage[1];
+    if (!stage[1].pseudo) begin
+      tag_result.way = hit_way;
+      tag_result.raw = tag_raw[hit_way];
+      tag_result.out_raw = tag_raw[hit_way];
+      tag_result.slot = tag_slot[hit_way];
+    end
+    tag_result.valid = stage[1].valid & (hit | stage[1].pseudo) & ~kill_young;
+  end
+
+  logic miss_detect;
+
+  assign miss_detect = stage[1].valid & ~stage[1].pseudo & ~hit & ~kill_young;
+
+  // Pseudo-quads of an expansion enter at TAG
+  logic pseudo_issue;
+  logic [1:0] pseudo_pos;
+  logic [SET_W-1:0] expand_set;
+  logic expand_way;
+  logic [1:0] expand_pos;
+  logic [SLOT_W-1:0] expand_slot;
+
+  // Stage records
+  logic expand_detect;
+  stage_t merge_result;
+
+  always_comb begin
+    merge_result = stage[MG2];
+    merge_result.write = stage[MG2].pseudo | merged_changed | merged_expand;
+    if (merged_expand) begin
+      merge_result.out_raw = 1'b1;
+      merge_result.slot = free_slot;
+    end
+  end
+
+  assign expand_detect = stage[MG2].valid & ~stage[MG2].pseudo & merged_expand;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= WB; k++) begin
+        stage[k].valid <= 1'b0;
+      end
+    end else begin
+      stage[1].valid <= issue_valid | pseudo_issue;
+      stage[2].valid <= tag_result.valid;
+      for (int k = 3; k <= WB; k++) begin
+        stage[k].valid <= stage[k-1].valid & ~(expand_pulse & (k <= MG2 + 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pseudo_issue) begin
+      stage[1].pseudo <= 1'b1;
+      stage[1].ptr <= '0;
+      stage[1].tile <= TILE_W'(expand_set);
+      stage[1].pos <= pseudo_pos;
+      stage[1].way <= expand_way;
+      stage[1].raw <= 1'b0;
+      stage[1].out_raw <= 1'b1;
+      stage[1].slot <= expand_slot;
+    end else begin
+      stage[1].pseudo <= 1'b0;
+      stage[1].ptr <= issue_ptr;
+      stage[1].tile <= issue_quad.tile;
+      stage[1].pos <= issue_quad.pos;
+      stage[1].way <= 1'b0;
+      stage[1].raw <= 1'b0;
+      stage[1].out_raw <= 1'b0;
+      stage[1].slot <= '0;
+    end
+    stage[1].write <= 1'b0;
+    {stage[2].pseudo, stage[2].ptr, stage[2].tile, stage[2].pos, stage[2].way, stage[2].raw,
+     stage[2].out_raw, stage[2].slot, stage[2].write} <= tag_result[$bits(stage_t)-2:0];
+    for (int k = 3; k <= WB; k++) begin
+      if (k == MG2 + 1) begin
+        {stage[k].pseudo, stage[k].ptr, stage[k].tile, stage[k].pos, stage[k].way, stage[k].raw,
+         stage[k].out_raw, stage[k].slot, stage[k].write} <= merge_result[$bits(stage_t)-2:0];
+      end else begin
+        {stage[k].pseudo, stage[k].ptr, stage[k].tile, stage[k].pos, stage[k].way, stage[k].raw,
+         stage[k].out_raw, stage[k].slot, stage[k].write} <= stage[k-1][$bits(stage_t)-2:0];
+      end
+    end
+  end
+
+  always_comb begin
+    pipe_busy = 1'b0;
+    for (int k = 1; k <= WB; k++) begin
+      pipe_busy = pipe_busy | stage[k].valid;
+    end
+  end
+
+  // Merged lines, youngest first, kept until two younger ones displace them
+  logic [LINE_W-1:0] merged [2];
+  logic [1:0] merged_valid;
+  line_tag_t merged_tag [2];
+  logic merged_clk;
+
+  zrop_clock_gate u_merged_gate (
+    .clk         (clk),
+    .enable      (stage[MG2].valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
+    merged[0] <= merged_line;
+    merged[1] <= merged[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_history) begin
+      merged_valid <= '0;
+    end else if (stage[MG2].valid) begin
+      merged_valid <= {merged_valid[0], ~stage[MG2].pseudo & ~merged_expand};
+    end
+  end
+
+  always_ff @(posedge merged_clk) begin
+    merged_tag[0] <= '{tile: stage[MG2].tile, raw: stage[MG2].raw, pos: stage[MG2].pos};
+    merged_tag[1] <= merged_tag[0];
+  end
+
+  function automatic logic tag_matches(input logic valid, input line_tag_t tag, input logic [TILE_W-1:0] tile,
+                                       input logic raw, input logic [1:0] pos);
+    return valid & (tag.tile == tile) & (tag.raw == raw) & (~raw | (tag.pos == pos));
+  endfunction
+
+  // RD: SRAM line, or the youngest merged line of the same tile
+  logic [1:0] read_forward;
+  logic line_clk;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      read_forward[e] = ~stage[2].pseudo & tag_matches(merged_valid[e], merged_tag[e], stage[2].tile, stage[2].raw, stage[2].pos);
+    end
+  end
+
+  zrop_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (stage[2].valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (read_forward[0]) begin
+      line <= merged[0];
+    end else if (read_forward[1]) begin
+      line <= merged[1];
+    end else if (stage[2].raw) begin
+      line <= raw_read_data;
+    end else begin
+      line <= stripe_read_data;
+    end
+  end
+
+  // Own line kept for the merge
+  logic [LINE_W-1:0] own_line;
+  logic copy_clk;
+
+  zrop_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      ((stage[COPY].valid & ~stage[COPY].out_raw) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    own_line <= line;
+  end
+
+  // Newest line of the tile; every older quad on it has merged by now
+  logic [1:0] newest_forward;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      newest_forward[e] = tag_matches(merged_valid[e], merged_tag[e], stage[NEWEST].tile, 1'b0, stage[NEWEST].pos);
+    end
+    if (newest_forward[0]) begin
+      newest_line = merged[0];
+    end else if (newest_forward[1]) begin
+      newest_line = merged[1];
+    end else begin
+      newest_line = own_line;
+    end
+  end
+
+  assign base_load = stage[NEWEST].valid & ~stage[NEWEST].out_raw;
+
+  // Lane controls, one half per cycle
+  always_comb begin
+    s1_valid = 1'b0;
+    s1_half = '0;
+    s1_pos = stage[S1].pos;
+    s1_raw = stage[S1].raw;
+    s2_valid = 1'b0;
+    s2_half = '0;
+    s2_pos = stage[S2].pos;
+    s3_valid = 1'b0;
+    s3_half = '0;
+    lanes_active = 1'b0;
+    for (int h = 0; h < HALVES; h++) begin
+      if (stage[S1 + h].valid) begin
+        s1_valid = 1'b1;
+        s1_half = HALF_W'(h);
+        s1_pos = stage[S1 + h].pos;
+        s1_raw = stage[S1 + h].raw;
+      end
+      if (stage[S2 + h].valid) begin
+        s2_valid = 1'b1;
+        s2_half = HALF_W'(h);
+        s2_pos = stage[S2 + h].pos;
+      end
+      if (stage[S3 + h].valid) begin
+        s3_valid = 1'b1;
+        s3_half = HALF_W'(h);
+      end
+    end
+    for (int k = S1; k < S3 + HALVES; k++) begin
+      lanes_active = lanes_active | stage[k].valid;
+    end
+  end
+
+  // Quad fields for the lanes, read from the quad buffer once per quad
+  logic plane_clk;
+  logic test_clk;
+
+  zrop_clock_gate u_plane_gate (
+    .clk         (clk),
+    .enable      (stage[S1].valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (plane_clk)
+  );
+
+  zrop_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (stage[S2].valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
+  always_ff @(posedge plane_clk) begin
+    s2_plane <= entries[stage[S1].ptr[PTR_W-2:0]].plane;
+  end
+
+  always_ff @(posedge test_clk) begin
+    s3_coverage <= stage[S2].pseudo ? '0 : entries[stage[S2].ptr[PTR_W-2:0]].coverage;
+    s3_stencil_ref <= entries[stage[S2].ptr[PTR_W-2:0]].stencil_ref;
+  end
+
+  // Lane result tags, one list per half, youngest first
+  logic [HALVES-1:0][HISTORY-1:0] result_valid;
+  logic [TILE_W-1:0] result_tile [HALVES][HISTORY];
+  logic [1:0] result_pos [HALVES][HISTORY];
+  logic [HISTORY-1:0] forward_next;
+
+  for (genvar h = 0; h < HALVES; h++) begin : g_result_view
+    for (genvar e = 0; e < HISTORY; e++) begin : g_entry
+      assign result_tile[h][e] = g_result_tag[h].tile_q[e];
+      assign result_pos[h][e] = g_result_tag[h].pos_q[e];
+    end
+  end
+
+  for (genvar h = 0; h < HALVES; h++) begin : g_result_tag
+    logic push;
+    logic tag_clk;
+    logic [TILE_W-1:0] tile_q [HISTORY];
+    logic [1:0] pos_q [HISTORY];
+
+    assign push = stage[S3 + h].valid;
+
+    zrop_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (push | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear_history) begin
+        result_valid[h] <= '0;
+      end else if (push) begin
+        result_valid[h] <= {result_valid[h][HISTORY-2:0], ~stage[S3 + h].pseudo};
+      end
+    end
+
+    always_ff @(posedge tag_clk) begin
+      tile_q[0] <= stage[S3 + h].tile;
+      pos_q[0] <= stage[S3 + h].pos;
+      for (int e = 1; e < HISTORY; e++) begin
+        tile_q[e] <= tile_q[e-1];
+        pos_q[e] <= pos_q[e-1];
+      end
+    end
+  end
+
+  // Match at S2 for use at S3; no tag moves between the two
+  always_comb begin
+    logic found;
+    forward_next = '0;
+    found = 1'b0;
+    for (int h = 0; h < HALVES; h++) begin
+      if (stage[S2 + h].valid & ~stage[S2 + h].pseudo) begin
+        for (int e = 0; e < HISTORY; e++) begin
+          if (!found && result_valid[h][e] && (result_tile[h][e] == stage[S2 + h].tile)
+              && (result_pos[h][e] == stage[S2 + h].pos)) begin
+            forward_next[e] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic forward_clk;
+
+  zrop_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (s2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    s3_forward <= forward_next;
+  end
+
+  // Merge stages
+  assign mg1_valid = stage[MG1].valid;
+  assign mg1_pos = stage[MG1].pos;
+  assign mg1_plane = entries[stage[MG1].ptr[PTR_W-2:0]].plane;
+  assign mg2_valid = stage[MG2].valid;
+  assign mg2_pos = stage[MG2].pos;
+  assign mg2_raw = stage[MG2].out_raw;
+  assign mg2_plane = entries[stage[MG2].ptr[PTR_W-2:0]].plane;
+  assign retire = stage[MG2].valid & ~stage[MG2].pseudo;
+  assign mask_push = retire;
+
+  // WB: the merged line to the stripes, or a quad row to the raw buffers
+  logic write_back;
+  logic [SET_W:0] write_line;
+  logic tag_read_stripes;
+
+  assign write_back = stage[WB].valid & stage[WB].write;
+  assign write_line = {stage[WB].tile[SET_W-1:0], stage[WB].way};
+  assign tag_read_stripes = stage[1].valid & ((hit & ~tag_raw[hit_way]) | stage[1].pseudo) & ~kill_young;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stripe_enable[k] = 1'b0;
+      stripe_write[k] = 1'b0;
+      stripe_address[k] = beat_stripe_address;
+      stripe_write_data[k] = beat_stripe_write_data[128 * (k % 2) +: 128];
+      if (write_back & ~stage[WB].out_raw) begin
+        stripe_enable[k] = 1'b1;
+        stripe_write[k] = 1'b1;
+        stripe_address[k] = write_line;
+        stripe_write_data[k] = merged[0][128 * k +: 128];
+      end else if (tag_read_stripes) begin
+        stripe_enable[k] = 1'b1;
+        stripe_address[k] = {tag_set, stage[1].pseudo ? stage[1].way : hit_way};
+      end else if (beat_stripe_enable[k]) begin
+        stripe_enable[k] = 1'b1;
+        stripe_write[k] = beat_stripe_write;
+      end
+    end
+  end
+
+  assign raw_read = stage[1].valid & ~stage[1].pseudo & hit & tag_raw[hit_way] & ~kill_young;
+  assign raw_read_address = {tag_slot[hit_way], stage[1].pos};
+  assign raw_write = write_back & stage[WB].out_raw;
+  assign raw_write_address = {stage[WB].slot, stage[WB].pos};
+  assign raw_write_data = merged[0];
+
+  // Maintenance registers
+  logic [SET_W-1:0] job_set;
+  logic [TILE_W-1:0] miss_tile;
+  logic [PTR_W-1:0] miss_ptr;
+  logic [PTR_W-1:0] expand_ptr;
+  logic victim_way;
+  logic victim_valid;
+  logic victim_raw;
+  logic [SLOT_W-1:0] victim_slot;
+  logic [TAG_W-1:0] other_tag;
+  logic [TILE_W-1:0] victim_tile;
+  logic flush_way;
+  logic [3:0] issue_count;
+  logic [SLOT_W-1:0] evict_slot;
+  logic [SET_W:0] evict_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_request <= 1'b0;
+      expand_request <= 1'b0;
+      miss_pulse <= 1'b0;
+      expand_pulse <= 1'b0;
+      event_expand <= 1'b0;
+    end else begin
+      miss_pulse <= miss_detect;
+      expand_pulse <= expand_detect;
+      event_expand <= expand_detect;
+      if (clear_history) begin
+        miss_request <= 1'b0;
+        expand_request <= 1'b0;
+      end else begin
+        if (miss_detect) begin
+          miss_request <= 1'b1;
+        end
+        if (expand_detect) begin
+          expand_request <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_detect) begin
+      miss_tile <= stage[1].tile;
+      miss_ptr <= stage[1].ptr;
+    end
+    if (expand_detect) begin
+      expand_set <= stage[MG2].tile[SET_W-1:0];
+      expand_way <= stage[MG2].way;
+      expand_pos <= stage[MG2].pos;
+      expand_slot <= free_slot;
+      expand_ptr <= stage[MG2].ptr + PTR_W'(1);
+    end
+  end
+
+  // Younger quads leave the pipeline and wait in the quad buffer for replay
+  assign discard = miss_pulse | expand_pulse;
+  assign discard_ptr = expand_pulse ? expand_ptr : miss_ptr;
+
+  // Victim: an invalid way, else the least recently used
+  logic victim_valid_now;
+  logic victim_dirty_now;
+  logic victim_way_now;
+
+  assign victim_way_now = ~line_valid[{job_set, 1'b0}] ? 1'b0
+                        : ~line_valid[{job_set, 1'b1}] ? 1'b1
+                        : lru_way[job_set];
+  assign victim_valid_now = line_valid[{job_set, victim_way_now}];
+  assign victim_dirty_now = line_dirty[{job_set, victim_way_now}];
+
+  // Sequencer
+  logic [TAG_W-1:0] read_tag [2];
+
+  assign read_tag[0] = tag_read_data[TAG_W-1:0];
+  assign read_tag[1] = tag_read_data[32 +: TAG_W];
+  assign maintenance = (state != IDLE);
+  assign issue_block = maintenance | miss_request | expand_request;
+  assign clear_history = (state == DRAIN) & ~pipe_busy;
+
+  // One pseudo-quad per issue interval for each other position
+  assign pseudo_pos = issue_count[3:2];
+  assign pseudo_issue = (state == EXPAND_ISSUE) & (issue_count[1:0] == 2'd0) & (pseudo_pos != expand_pos);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      job <= JOB_MISS;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (expand_request) begin
+            job <= JOB_EXPAND;
+            state <= DRAIN;
+          end else if (miss_request) begin
+            job <= JOB_MISS;
+            state <= DRAIN;
+          end else if (flush_start) begin
+            job <= JOB_FLUSH;
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (expand_request) begin
+            job <= JOB_EXPAND;
+          end
+          if (clear_history) begin
+            case (expand_request ? JOB_EXPAND : job)
+              JOB_EXPAND: state <= EXPAND_ISSUE;
+              JOB_MISS: state <= MISS_TAG;
+              default: state <= FLUSH_SCAN;
+            endcase
+          end
+        end
+        MISS_TAG: state <= MISS_VICTIM;
+        MISS_VICTIM: state <= (victim_valid_now & victim_dirty_now) ? MISS_WRITEBACK : MISS_FREE;
+        MISS_WRITEBACK: if (writeback_done) state <= MISS_FREE;
+        MISS_FREE: state <= FILL;
+        FILL: state <= FILL_WAIT;
+        FILL_WAIT: if (fill_done) state <= CHECK_SLOTS;
+        EXPAND_ISSUE: if (issue_count == {2'd3, 2'(HALVES - 1)}) state <= EXPAND_WAIT;
+        EXPAND_WAIT: if (!pipe_busy) state <= CHECK_SLOTS;
+        CHECK_SLOTS: state <= slot_available ? DONE : EVICT_TAG;
+        EVICT_TAG: state <= EVICT_DECIDE;
+        EVICT_DECIDE: state <= line_dirty[evict_line] ? EVICT_WRITEBACK : EVICT_FREE;
+        EVICT_WRITEBACK: if (writeback_done) state <= EVICT_FREE;
+        EVICT_FREE: state <= DONE;
+        FLUSH_SCAN: begin
+          if (|(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2])) begin
+            state <= FLUSH_WAY;
+          end else if (job_set == '1) begin
+            state <= FLUSH_CLEAR;
+          end
+        end
+        FLUSH_WAY: begin
+          if (line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}]) begin
+            state <= FLUSH_WRITEBACK;
+          end else if (flush_way & (job_set == '1)) begin
+            state <= FLUSH_CLEAR;
+          end else if (flush_way) begin
+            state <= FLUSH_SCAN;
+          end
+        end
+        FLUSH_WRITEBACK: begin
+          if (writeback_done) begin
+            if (flush_way & (job_set == '1)) begin
+              state <= FLUSH_CLEAR;
+            end else if (flush_way) begin
+              state <= FLUSH_SCAN;
+            end else begin
+              state <= FLUSH_WAY;
+            end
+          end
+        end
+        FLUSH_CLEAR: state <= FLUSH_ACK;
+        FLUSH_ACK: begin
+          if (writes_idle) begin
+            flush_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        DONE: state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_count <= '0;
+      flush_way <= 1'b0;
+    end else begin
+      if (state == EXPAND_ISSUE) begin
+        issue_count <= issue_count + ((issue_count[1:0] == 2'(HALVES - 1)) ? 4'(4 - HALVES + 1) : 4'd1);
+      end else begin
+        issue_count <= '0;
+      end
+      if (state == FLUSH_WAY && !(line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}])) begin
+        flush_way <= ~flush_way;
+      end else if (state == FLUSH_WRITEBACK && writeback_done) begin
+        flush_way <= ~flush_way;
+      end else if (state == FLUSH_SCAN) begin
+        flush_way <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      job_set <= miss_tile[SET_W-1:0];
+    end
+    if (state == DRAIN && job == JOB_FLUSH && !expand_request) begin
+      job_set <= '0;
+    end
+    if (state == FLUSH_SCAN && !(|(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2]))) begin
+      job_set <= job_set + SET_W'(1);
+    end
+    if ((state == FLUSH_WAY && flush_way && !(line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}]))
+        || (state == FLUSH_WRITEBACK && writeback_done && flush_way)) begin
+      job_set <= job_set + SET_W'(1);
+    end
+    if (state == MISS_VICTIM) begin
+      victim_way <= victim_way_now;
+      victim_valid <= victim_valid_now;
+      victim_raw <= lookup_raw[victim_way_now];
+      victim_slot <= lookup_slot[victim_way_now];
+      victim_tile <= {read_tag[victim_way_now], job_set};
+      other_tag <= read_tag[~victim_way_now];
+    end
+    if (state == EVICT_TAG) begin
+      evict_slot <= oldest_slot;
+      evict_line <= oldest_owner;
+    end
+  end
+
+  // Tag SRAM port: issue reads, sequencer reads and the fill's tag write
+  always_comb begin
+    tag_enable = issue_valid;
+    tag_write = 1'b0;
+    tag_address = issue_quad.tile[SET_W-1:0];
+    tag_write_data = '0;
+    lookup_set = maintenance ? job_set : issue_quad.tile[SET_W-1:0];
+    if (state == MISS_TAG || (state == FLUSH_SCAN && (|(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2])))) begin
+      tag_enable = 1'b1;
+      tag_address = job_set;
+    end
+    if (state == EVICT_TAG) begin
+      tag_enable = 1'b1;
+      tag_address = oldest_owner[SET_W:1];
+    end
+    if (state == FILL_WAIT && fill_done) begin
+      tag_enable = 1'b1;
+      tag_write = 1'b1;
+      tag_address = job_set;
+      tag_write_data[32 * victim_way +: 32] = 32'(miss_tile[TILE_W-1:SET_W]);
+      tag_write_data[32 * (1 - victim_way) +: 32] = 32'(other_tag);
+    end
+  end
+
+  // Jobs for fill and evict
+  always_comb begin
+    writeback_start = 1'b0;
+    writeback_tile = victim_tile;
+    writeback_raw = victim_raw;
+    writeback_line = {job_set, victim_way};
+    writeback_slot = victim_slot;
+    case (state)
+      MISS_VICTIM: begin
+        writeback_start = victim_valid_now & victim_dirty_now;
+        writeback_tile = {read_tag[victim_way_now], job_set};
+        writeback_raw = lookup_raw[victim_way_now];
+        writeback_line = {job_set, victim_way_now};
+        writeback_slot = lookup_slot[victim_way_now];
+      end
+      EVICT_DECIDE: begin
+        writeback_start = line_dirty[evict_line];
+        writeback_tile = {read_tag[evict_line[0]], evict_line[SET_W:1]};
+        writeback_raw = 1'b1;
+        writeback_line = evict_line;
+        writeback_slot = evict_slot;
+      end
+      FLUSH_WAY: begin
+        writeback_start = line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}];
+        writeback_tile = {read_tag[flush_way], job_set};
+        writeback_raw = lookup_raw[flush_way];
+        writeback_line = {job_set, flush_way};
+        writeback_slot = lookup_slot[flush_way];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign fill_start = (state == FILL);
+  assign fill_tile = miss_tile;
+  assign fill_line = {job_set, victim_way};
+
+  // Slot map changes
+  always_comb begin
+    slot_take = 1'b0;
+    take_slot = free_slot;
+    take_owner = {job_set, victim_way};
+    slot_release = 1'b0;
+    release_slot = victim_slot;
+    release_all = (state == FLUSH_CLEAR);
+    if (state == FILL_WAIT && fill_done && fill_raw) begin
+      slot_take = 1'b1;
+    end
+    if (state == EXPAND_WAIT && !pipe_busy) begin
+      slot_take = 1'b1;
+      take_slot = expand_slot;
+      take_owner = {expand_set, expand_way};
+    end
+    if (state == MISS_FREE && victim_valid && victim_raw) begin
+      slot_release = 1'b1;
+    end
+    if (state == EVICT_FREE) begin
+      slot_release = 1'b1;
+      release_slot = evict_slot;
+    end
+  end
+
+  // Cache state updates, gated in groups of 16 lines by their write enables
+  logic [255:0] valid_set;
+  logic [255:0] valid_clear;
+  logic [255:0] dirty_set;
+  logic [255:0] dirty_clear;
+  logic [127:0] lru_write;
+  logic [127:0] lru_value;
+
+  always_comb begin
+    valid_set = '0;
+    valid_clear = '0;
+    dirty_set = '0;
+    dirty_clear = '0;
+    lru_write = '0;
+    lru_value = '0;
+    if (write_back & ~stage[WB].pseudo) begin
+      dirty_set[write_line] = 1'b1;
+    end
+    if (stage[1].valid & ~stage[1].pseudo & hit & ~kill_young) begin
+      lru_write[tag_set] = 1'b1;
+      lru_value[tag_set] = ~hit_way;
+    end
+    case (state)
+      MISS_FREE: begin
+        valid_clear[{job_set, victim_way}] = 1'b1;
+        dirty_clear[{job_set, victim_way}] = 1'b1;
+      end
+      FILL_WAIT: begin
+        if (fill_done) begin
+          valid_set[{job_set, victim_way}] = 1'b1;
+          lru_write[job_set] = 1'b1;
+          lru_value[job_set] = ~victim_way;
+        end
+      end
+      EXPAND_WAIT: begin
+        if (!pipe_busy) begin
+          dirty_set[{expand_set, expand_way}] = 1'b1;
+        end
+      end
+      EVICT_FREE: begin
+        valid_clear[evict_line] = 1'b1;
+        dirty_clear[evict_line] = 1'b1;
+      end
+      FLUSH_CLEAR: begin
+        valid_clear = '1;
+        dirty_clear = '1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_state_group
+    logic group_clk;
+    logic lru_clk;
+    logic [15:0] lines;
+    logic [7:0] sets;
+    logic [15:0] valid_q;
+    logic [15:0] dirty_q;
+    logic [7:0] lru_q;
+
+    assign lines = valid_set[16 * g +: 16] | valid_clear[16 * g +: 16] | dirty_set[16 * g +: 16]
+                 | dirty_clear[16 * g +: 16];
+    assign sets = lru_write[8 * g +: 8];
+
+    zrop_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      ((|lines) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    zrop_clock_gate u_lru_gate (
+      .clk         (clk),
+      .enable      ((|sets) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (lru_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        dirty_q <= '0;
+      end else begin
+        valid_q <= (valid_q | valid_set[16 * g +: 16]) & ~valid_clear[16 * g +: 16];
+        dirty_q <= (dirty_q | dirty_set[16 * g +: 16]) & ~dirty_clear[16 * g +: 16];
+      end
+    end
+
+    always_ff @(posedge lru_clk) begin
+      if (!rst_n) begin
+        lru_q <= '0;
+      end else begin
+        for (int s = 0; s < 8; s++) begin
+          if (lru_write[8 * g + s]) begin
+            lru_q[s] <= lru_value[8 * g + s];
+          end
+        end
+      end
+    end
+
+    assign line_valid[16 * g +: 16] = valid_q;
+    assign line_dirty[16 * g +: 16] = dirty_q;
+    assign lru_way[8 * g +: 8] = lru_q;
+  end
+
+  // Status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipeline_empty <= 1'b1;
+      block_idle <= 1'b1;
+    end else begin
+      pipeline_empty <= admitted_empty & ~maintenance & ~pipe_busy & ~miss_request & ~expand_request;
+      block_idle <= buffer_empty & ~maintenance & ~pipe_busy & ~miss_request & ~expand_request & writes_idle
+                  & mask_empty;
+    end
+  end
+
+endmodule
