@@ -1,0 +1,48 @@
+# Columba-ZROP layout settings
+
+# Design
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export DESIGN_NAME = zrop
+export DESIGN_NICKNAME = zrop
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/zrop_func.sdc
+export CONSTRAINTS_FILE = $(PROJECT_DIR)/constraints/zrop_func.sdc
+export SCAN_CONTROLS_FREE = 1
+
+# Libraries, both corners with the macros' views
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
+# Plain flops only, so that each has an SDFH twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_grid.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/check_place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
