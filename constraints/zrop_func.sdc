@@ -7,14 +7,14 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan controls
-# The layout flow sets SCAN_CONTROLS_FREE and leaves both free, so that shift paths are timed at the
-# functional clock and get hold repair together with the functional paths.
+# The layout flow sets SCAN_CONTROLS_FREE and leaves scan_en free, so that shift paths are timed at
+# the functional clock and get hold repair together with the functional paths.
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
   # Hold scan shift off, since functional operation never shifts
   set_case_analysis 0 [get_ports scan_en]
-  # Keep both reset synchronizers in the reset path, since test_mode is 0 in functional operation
-  set_case_analysis 0 [get_ports test_mode]
 }
+# Keep both reset synchronizers in the reset path, since test_mode is 0 in functional operation
+set_case_analysis 0 [get_ports test_mode]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -88,6 +88,13 @@ set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[15]}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # Release passes the two synchronizer stages, so hold from the port has no meaning
 set_false_path -hold -from [get_ports rst_n]
+# The AXI ready outputs also fall with rst_n, through the core reset net. Their external delay is
+# counted against axi_clk, so give that assertion one axi_clk period from port to port.
+set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
+# The AXI ready outputs fall with the core reset at once but rise only after core_ready_q has
+# sampled its release on an axi_clk edge, and the synchronizer's last stage falls only through its
+# asynchronous set, which the rst_n bound covers. No clocked change of that stage reaches them.
+set_false_path -from [get_pins u_core_reset.u_stage2/CLK] -to [get_ports {axi_awready axi_wready axi_arready}]
 # axi_rst_n is asserted asynchronously like rst_n, so bound it to one axi_clk period
 set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]
 # Release passes the two synchronizer stages, so hold from the port has no meaning
