@@ -1,0 +1,78 @@
+# Synthesis, layout through placement and equivalence
+
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 6
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# Synthesis
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/zrop.v
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/zrop_func.sdc $(RTL_FILES)
+	mkdir -p $(FLOW_BUILD)/synth
+	rm -rf $(FLOW_BUILD)/synth/stages
+	gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/zrop_func.sdc $(FLOW_THREADS) $(RTL_FILES) \
+	  > $(FLOW_BUILD)/synth/synth.log 2>&1; status=$$?; tail -20 $(FLOW_BUILD)/synth/synth.log; exit $$status
+
+# Layout on the flow scripts, with the synthesized netlist in place of their own synthesis
+LAYOUT_WORK := $(abspath $(FLOW_BUILD)/orfs)
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/zrop/base
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Restart from the first stage whose inputs changed
+FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl \
+  flow/pdn.tcl flow/check_grid.tcl constraints/zrop_func.sdc
+PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/check_place.tcl
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/zrop_func.sdc
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $@
+	cp constraints/zrop_func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
+	$(LAYOUT_MAKE) floorplan
+
+$(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	rm -f $(LAYOUT_RESULTS)/3_*
+	$(LAYOUT_MAKE) place
+	test -s $@
+
+.PHONY: synth floorplan place
+synth: $(SYNTH_NETLIST)
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_RESULTS)/3_place.def
+
+# Equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out.
+# The checker refuses linked paths, so it runs in the real build folder with its inputs one level down.
+comma := ,
+space := $(subst ,, )
+EQUIV_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+EQUIV_MACROS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram7_64x256,$(ASAP7)/lib/NLDM/$(macro).lib)
+
+.PHONY: eqcheck
+eqcheck: $(LAYOUT_RESULTS)/3_place.def
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top zrop $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/in/placed.v
+	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: zrop" "verilog_design2_top: zrop" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS) $(EQUIV_MACROS))))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "clock: [clk, axi_clk]" "control_rule: off" "constants: {scan_en: 0}" \
+	  "hints: [in/stages]" "budget_wall_s: 900" "threads: $(FLOW_THREADS)" \
+	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
