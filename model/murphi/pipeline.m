@@ -46,10 +46,10 @@ type
   -- WRONG is a value computed from anything but CURRENT.
   Freshness : enum { WRONG, STALE, CURRENT, AHEAD };
 
-  -- A raw line holds one row, so only ver[pos] is defined.
+  -- A raw line holds one row, so only data[pos] is defined.
   Line : record
     fmt : Format;
-    ver : array [Pos] of Freshness;
+    data : array [Pos] of Freshness;
     use : array [Pos] of EntrySet;
   end;
 
@@ -76,7 +76,7 @@ type
     tile : Tile;
     pos : Pos;
     owner : Seq;
-    ver : Freshness;
+    data : Freshness;
   end;
 
 var
@@ -168,11 +168,11 @@ begin
   for i : 0..1 do
     if results[i].full then
       if results[i].tile = q.tile & results[i].pos = q.pos then
-        return results[i].ver;
+        return results[i].data;
       end;
     end;
   end;
-  return q.line.ver[q.pos];
+  return q.line.data[q.pos];
 end;
 
 function same_entries(a : Line; b : Line) : boolean;
@@ -182,8 +182,8 @@ begin
          end;
 end;
 
--- Entries in use after a changed quad, as the interface's update rules reduce
--- to this abstraction. An allocation with no free entry expands the tile.
+-- Entries in use after a changed quad. A reuse takes the lowest entry in use, and
+-- an allocation with no free entry expands the tile.
 procedure apply(var l : Line; p : Pos; k : Kind);
 var
   used : EntrySet;
@@ -222,7 +222,7 @@ procedure age_line(var l : Line; tile : Tile; line_pos : Pos; t : Tile; p : Pos)
 begin
   if !isundefined(l.fmt) & tile = t then
     if l.fmt = COMPRESSED | line_pos = p then
-      l.ver[p] := older(l.ver[p]);
+      l.data[p] := older(l.data[p]);
     end;
   end;
 end;
@@ -231,7 +231,7 @@ end;
 procedure age_copies(t : Tile; p : Pos);
 begin
   if !isundefined(stripes[t].fmt) then
-    stripes[t].ver[p] := older(stripes[t].ver[p]);
+    stripes[t].data[p] := older(stripes[t].data[p]);
   end;
   if !isundefined(rows[t][p]) then
     rows[t][p] := older(rows[t][p]);
@@ -254,7 +254,7 @@ begin
     end;
     if results[i].full then
       if results[i].tile = t & results[i].pos = p then
-        results[i].ver := older(results[i].ver);
+        results[i].data := older(results[i].data);
       end;
     end;
   end;
@@ -264,7 +264,7 @@ procedure keep_row(var l : Line; p : Pos);
 begin
   for q : Pos do
     if q != p then
-      undefine l.ver[q];
+      undefine l.data[q];
     end;
   end;
   undefine l.use;
@@ -291,7 +291,7 @@ begin
   results[0].tile := q.tile;
   results[0].pos := q.pos;
   results[0].owner := q.seq;
-  results[0].ver := computed_from(q.seen, AHEAD);
+  results[0].data := computed_from(q.seen, AHEAD);
 end;
 
 procedure clear_merged(i : 0..1);
@@ -490,7 +490,7 @@ begin
     else
       undefine stage[RD_AT].line;
       stage[RD_AT].line.fmt := RAW;
-      stage[RD_AT].line.ver[q.pos] := rows[q.tile][q.pos];
+      stage[RD_AT].line.data[q.pos] := rows[q.tile][q.pos];
     end;
   end;
 
@@ -518,11 +518,11 @@ begin
     assert q.fmt = reference.fmt "quad sees the wrong tile format";
     assert !q.split & q.seen = CURRENT "lanes test against stale data";
     if q.fmt = COMPRESSED then
-      assert forall r : Pos do base.ver[r] = CURRENT end
+      assert forall r : Pos do base.data[r] = CURRENT end
         "merge base is not the newest line";
       assert same_entries(base, reference) "merge base has the wrong entries in use";
     else
-      assert base.ver[q.pos] = CURRENT "merge base is not the newest row";
+      assert base.data[q.pos] = CURRENT "merge base is not the newest row";
     end;
     stage[MG1_AT].line := base;
   end;
@@ -534,7 +534,7 @@ begin
     if q.line.fmt = COMPRESSED then
       stripes[q.tile] := q.line;
     else
-      rows[q.tile][q.pos] := q.line.ver[q.pos];
+      rows[q.tile][q.pos] := q.line.data[q.pos];
     end;
     for j : 0..1 do
       if results[j].full then
@@ -561,10 +561,10 @@ begin
     reference := golden[q.tile];
     apply(reference, q.pos, k);
     golden[q.tile] := reference;
-    result := computed_from(q.line.ver[q.pos], CURRENT);
+    result := computed_from(q.line.data[q.pos], CURRENT);
     apply(stage[MG2_AT].line, q.pos, k);
     age_copies(q.tile, q.pos);
-    stage[MG2_AT].line.ver[q.pos] := result;
+    stage[MG2_AT].line.data[q.pos] := result;
   end;
 
   -- L2 end: lane results registered
@@ -588,7 +588,7 @@ begin
   elsif expansion_writes then
     for r : Pos do
       if r != expand_pos then
-        rows[expand_tile][r] := expand_line.ver[r];
+        rows[expand_tile][r] := expand_line.data[r];
       end;
     end;
     tag_fmt[expand_tile] := RAW;
@@ -695,7 +695,7 @@ begin
     golden[t].fmt := COMPRESSED;
     stripes[t].fmt := COMPRESSED;
     for p : Pos do
-      stripes[t].ver[p] := CURRENT;
+      stripes[t].data[p] := CURRENT;
       for e : Entry do
         golden[t].use[p][e] := (e = 0);
         stripes[t].use[p][e] := (e = 0);
