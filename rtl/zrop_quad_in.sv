@@ -132,7 +132,7 @@ module zrop_quad_in
     end
   end
 
-  // Pointer updates
+  // Pointer updates; one quad may wait for admission, which is enough for the issue rate and keeps the mask latency short
   logic [PTR_W-1:0] retire_next;
   logic [PTR_W-1:0] next_next;
   logic [PTR_W-1:0] new_next;
@@ -164,7 +164,7 @@ module zrop_quad_in
       next_ptr <= next_next;
       new_ptr <= new_next;
       tail_ptr <= tail_next;
-      ready_q <= (waiting_next < 2) & (total_next < PTR_W'(QUADS));
+      ready_q <= (waiting_next == 0) & (total_next < PTR_W'(QUADS));
       event_quad <= accept;
       admitted_empty <= (new_next == retire_next);
       buffer_empty <= (tail_next == retire_next);
