@@ -336,7 +336,7 @@ Each ``l2_rd_req_credit`` pulse returns one credit.
 
 The L2 slice answers requests in order.
 An answer is 2 beats for a compressed tile and 8 for a raw one, with ``l2_rd_raw`` on every beat and ``l2_rd_last`` on the last.
-Beats may have gaps, and have no ready: the block requests a tile only when it can take every beat.
+Beats may have gaps, and have no ready: the block requests a tile only when it can take every beat of either format, that is once a compressed victim has been read out of its stripes and while a raw slot is free.
 The block has at most one read outstanding.
 
 Write channel
@@ -467,7 +467,7 @@ A core reset (``rst_n``) alone:
 * discards every quad in the block and every mask not yet transferred;
 * takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and ignores the crossing-bus inputs;
 * stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset completes with SLVERR and no effect;
-* restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight, and completes a tile write only if its last beat was sent before the reset.
+* restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
 A state write that has not yet been applied is dropped, and the core goes on processing quads with its current state.
