@@ -43,6 +43,8 @@ module zrop_xbus (
   end
 
   // Stage 2 data
+  // Stage 2 holds the data inverted. The kit's flip-flops only have an inverting output, so
+  // both stages then connect through QN with no inverter on any of the 256 bits.
   zrop_clock_gate u_stage2_gate (
     .clk         (clk),
     .enable      (stage1_valid_q & core_rst_n),
@@ -51,10 +53,10 @@ module zrop_xbus (
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2_data_q <= stage1_data_q;
+    stage2_data_q <= ~stage1_data_q;
   end
 
   assign out_valid = stage2_valid_q & core_rst_n;
-  assign out_data = stage2_data_q;
+  assign out_data = ~stage2_data_q;
 
 endmodule
