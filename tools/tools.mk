@@ -48,6 +48,7 @@ place: $(LAYOUT_RESULTS)/3_place.def
 
 # Equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out.
 # The checker refuses linked paths, so it runs in the real build folder with its inputs one level down.
+# The RTL reads past the end of some arrays, which the reference gives as x, so an x may take any value.
 comma := ,
 space := $(subst ,, )
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/eqcheck
@@ -71,7 +72,7 @@ eqcheck: $(LAYOUT_RESULTS)/3_place.def
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: zrop" "verilog_design2_top: zrop" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS) $(EQUIV_MACROS))))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
 	  "clock: [clk, axi_clk]" "control_rule: off" "constants: {scan_en: 0}" \
 	  "hints: [in/stages]" "budget_wall_s: 900" "threads: $(FLOW_THREADS)" \
 	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
