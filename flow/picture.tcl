@@ -10,11 +10,16 @@ foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Drop the power grid from this session only, so that cells and macros show
+# Drop the power grid and its M9 pins from this session only, so that cells and macros show
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
     }
   }
 }

@@ -22,5 +22,6 @@ early:
 
 place-picture:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(LAYOUT_RESULTS)/3_place.def \
-	  PICTURE_PNG=$(realpath build)/flow/place.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_PNG=$(realpath build)/flow/place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
+	magick build/flow/place_full.png -resize 50% -colors 64 build/flow/place.png
