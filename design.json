@@ -27,11 +27,13 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "zrop_tb",
-    "files": ["model/zrop_ref_pkg.sv", "tb/zrop_l2_model.sv", "tb/zrop_color_model.sv", "tb/zrop_tb.sv"],
+    "files": ["model/zrop_ref_pkg.sv", "tb/zrop_tb_pkg.sv", "tb/zrop_l2_model.sv", "tb/zrop_color_model.sv", "tb/zrop_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=quarter", "+test=idle", "+test=same_tile", "+test=raw_evict",
+                 "+test=random_state +seed=1", "+test=random_state +seed=2", "+test=backpressure",
+                 "+test=core_reset", "+test=axi_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/zrop_ref_pkg.sv",

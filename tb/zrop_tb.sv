@@ -1,0 +1,1769 @@
+// Columba-ZROP top-level testbench
+
+`timescale 1ns / 1ps
+
+module zrop_tb;
+  import zrop_ref_pkg::*;
+  import zrop_tb_pkg::*;
+
+  // Design ports
+  logic         clk;
+  logic         axi_clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic         quad_valid;
+  logic         quad_ready;
+  logic [19:0]  quad_tile;
+  logic [1:0]   quad_pos;
+  logic [15:0]  quad_coverage;
+  logic [7:0]   quad_stencil_ref;
+  logic [31:0]  quad_z0;
+  logic [27:0]  quad_dzdx;
+  logic [27:0]  quad_dzdy;
+  logic         mask_valid;
+  logic         mask_ready;
+  logic [15:0]  mask_bits;
+  logic         l2_rd_req_valid;
+  logic [19:0]  l2_rd_req_tile;
+  logic         l2_rd_req_credit;
+  logic         l2_rd_valid;
+  logic         l2_rd_raw;
+  logic         l2_rd_last;
+  logic [255:0] l2_rd_data;
+  logic         l2_wr_valid;
+  logic [19:0]  l2_wr_tile;
+  logic         l2_wr_raw;
+  logic         l2_wr_last;
+  logic [255:0] l2_wr_data;
+  logic         l2_wr_credit;
+  logic         l2_wr_ack;
+  logic         xbus_in_valid;
+  logic [127:0] xbus_in_data;
+  logic         xbus_out_valid;
+  logic [127:0] xbus_out_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  logic         checks_on;
+  logic         axi_checks_on;
+
+  zrop dut (
+    .clk              (clk),
+    .axi_clk          (axi_clk),
+    .rst_n            (rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .quad_valid       (quad_valid),
+    .quad_ready       (quad_ready),
+    .quad_tile        (quad_tile),
+    .quad_pos         (quad_pos),
+    .quad_coverage    (quad_coverage),
+    .quad_stencil_ref (quad_stencil_ref),
+    .quad_z0          (quad_z0),
+    .quad_dzdx        (quad_dzdx),
+    .quad_dzdy        (quad_dzdy),
+    .mask_valid       (mask_valid),
+    .mask_ready       (mask_ready),
+    .mask_bits        (mask_bits),
+    .l2_rd_req_valid  (l2_rd_req_valid),
+    .l2_rd_req_tile   (l2_rd_req_tile),
+    .l2_rd_req_credit (l2_rd_req_credit),
+    .l2_rd_valid      (l2_rd_valid),
+    .l2_rd_raw        (l2_rd_raw),
+    .l2_rd_last       (l2_rd_last),
+    .l2_rd_data       (l2_rd_data),
+    .l2_wr_valid      (l2_wr_valid),
+    .l2_wr_tile       (l2_wr_tile),
+    .l2_wr_raw        (l2_wr_raw),
+    .l2_wr_last       (l2_wr_last),
+    .l2_wr_data       (l2_wr_data),
+    .l2_wr_credit     (l2_wr_credit),
+    .l2_wr_ack        (l2_wr_ack),
+    .xbus_in_valid    (xbus_in_valid),
+    .xbus_in_data     (xbus_in_data),
+    .xbus_out_valid   (xbus_out_valid),
+    .xbus_out_data    (xbus_out_data),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  zrop_l2_model #(.SEED(1)) l2 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .checks_on        (checks_on),
+    .l2_rd_req_valid  (l2_rd_req_valid),
+    .l2_rd_req_tile   (l2_rd_req_tile),
+    .l2_rd_req_credit (l2_rd_req_credit),
+    .l2_rd_valid      (l2_rd_valid),
+    .l2_rd_raw        (l2_rd_raw),
+    .l2_rd_last       (l2_rd_last),
+    .l2_rd_data       (l2_rd_data),
+    .l2_wr_valid      (l2_wr_valid),
+    .l2_wr_tile       (l2_wr_tile),
+    .l2_wr_raw        (l2_wr_raw),
+    .l2_wr_last       (l2_wr_last),
+    .l2_wr_data       (l2_wr_data),
+    .l2_wr_credit     (l2_wr_credit),
+    .l2_wr_ack        (l2_wr_ack)
+  );
+
+  zrop_color_model #(.SEED(1)) color (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .checks_on  (checks_on),
+    .mask_valid (mask_valid),
+    .mask_bits  (mask_bits),
+    .mask_ready (mask_ready)
+  );
+
+  localparam bit [1:0] RESP_OKAY   = 2'b00;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
+
+  typedef struct {
+    quad_t quad;
+    int    gap;
+  } planned_quad_t;
+
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  zrop_rng     rng;
+  int unsigned cycle;
+  int unsigned timeout_cycles;
+
+  // Quad driver state
+  planned_quad_t quad_plan[$];
+  quad_t         current_quad;
+  bit            offering;
+  bit            wait_started;
+  int            wait_left;
+  bit            hold_quads;
+  int unsigned   offer_cycle;
+  int unsigned   last_accept_cycle;
+  int unsigned   accepted_total;
+  bit            accept_eligible;
+
+  // Measurement window
+  bit          window_on;
+  int unsigned window_cycle[$];
+  bit [19:0]   window_tile[$];
+  bit          window_back_to_back[$];
+  int unsigned window_reads;
+  real         window_start_ns;
+  real         window_end_ns;
+
+  // Crossing bus
+  int           xbus_percent;
+  bit           xbus_force;
+  bit           hist_valid[3];
+  bit [127:0]   hist_data[3];
+  bit           hist_reset[3];
+  bit           core_reset_fell;
+  bit           xbus_have_last;
+  bit [127:0]   xbus_last;
+  int unsigned  xbus_transfers;
+
+  // AXI master and monitor state
+  bit           axi_abort;
+  bit           write_busy;
+  bit           read_busy;
+  bit [11:0]    write_address;
+  bit [31:0]    write_data;
+  bit [3:0]     write_strobe;
+  bit           write_accepted;
+  bit           write_responded;
+  bit           write_must_fail;
+  int           write_event;
+  zrop_flush_check write_flush;
+  bit           write_clear;
+  bit           read_accepted;
+  bit           read_responded;
+  bit           read_must_fail;
+  bit [11:0]    read_address;
+  bit [31:0]    shadow[bit [11:0]];
+  bit           pending_new_seen;
+  int           unresolved_event;
+  bit [31:0]    unresolved_value;
+  bit [11:0]    unresolved_address;
+  int unsigned  ar_quads;
+  int unsigned  ar_passes;
+  int unsigned  ar_reads;
+  int unsigned  ar_writes;
+  int unsigned  r_quads;
+  int unsigned  r_passes;
+  int unsigned  r_reads;
+  int unsigned  r_writes;
+  bit           ar_write_pending;
+  bit [11:0]    ar_write_address;
+  bit [31:0]    ar_write_value;
+  bit [31:0]    ar_shadow;
+  int unsigned  last_counter[bit [11:0]];
+  int unsigned  core_resets;
+  int unsigned  axi_resets;
+
+  // Clocks: axi_clk rises with every other rising edge of clk
+  initial begin
+    real half_low;
+    real half_high;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high = $rtoi(period_ns * 500.0) / 1000.0;
+    half_low = period_ns - half_high;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(half_low);
+      axi_clk = !axi_clk;
+      clk = 1'b1;
+      #(half_high);
+      clk = 1'b0;
+    end
+  end
+
+  // Progress and failure
+  task automatic phase(string name);
+    $display("PHASE %s at cycle %0d", name, cycle);
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY quads %0d masks %0d skipped_masks %0d expansions %0d flush_checks %0d max_orders %0d reads %0d writes %0d raw_writes %0d xbus %0d core_resets %0d axi_resets %0d",
+             accepted_total, scoreboard.masks_total, scoreboard.skipped_masks, scoreboard.expansions_total,
+             scoreboard.flush_checks_done, scoreboard.max_candidates, l2_store.total_read_requests,
+             l2_store.total_tile_writes, l2_store.total_raw_writes, xbus_transfers, core_resets, axi_resets);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort_on_errors();
+    if (error_count >= 40) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    timeout_cycles = 400000;
+    void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+    wait (cycle >= timeout_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", timeout_cycles));
+    finish_run();
+  end
+
+  // Quad driver, acceptance and port checks, all sampled at the rising edge
+  always @(posedge clk) begin
+    cycle++;
+
+    // Quad acceptance
+    if (quad_valid && quad_ready === 1'b1) begin
+      if (!rst_n || core_reset_fell) begin
+        fail($sformatf("cycle %0d: quad accepted while rst_n is low", cycle));
+      end else begin
+        scoreboard.quad_accepted(current_quad, cycle, accept_eligible);
+        accepted_total++;
+        if (window_on) begin
+          window_cycle.push_back(cycle);
+          window_tile.push_back(current_quad.tile);
+          window_back_to_back.push_back(offer_cycle == last_accept_cycle && accepted_total > 1);
+        end
+        last_accept_cycle = cycle;
+      end
+      offering = 1'b0;
+    end
+
+    // Next quad after its gap
+    if (!offering && quad_plan.size() > 0 && !hold_quads) begin
+      if (!wait_started) begin
+        wait_left = quad_plan[0].gap;
+        wait_started = 1'b1;
+      end
+      if (wait_left > 0) begin
+        wait_left--;
+      end else begin
+        current_quad = quad_plan.pop_front().quad;
+        offering = 1'b1;
+        wait_started = 1'b0;
+        offer_cycle = cycle;
+      end
+    end
+    quad_valid <= offering;
+    if (offering || knobs.junk_data) begin
+      if (!offering) begin
+        current_quad = quad_t'({rng.next(), rng.next(), rng.next(), rng.next(), rng.next()});
+      end
+      quad_tile <= current_quad.tile;
+      quad_pos <= current_quad.pos;
+      quad_coverage <= current_quad.coverage;
+      quad_stencil_ref <= current_quad.stencil_ref;
+      quad_z0 <= current_quad.z0;
+      quad_dzdx <= current_quad.dzdx;
+      quad_dzdy <= current_quad.dzdy;
+    end
+
+    // Outputs of the core domain in reset
+    if (checks_on && (!rst_n || core_reset_fell)) begin
+      if (quad_ready !== 1'b0 || mask_valid !== 1'b0 || l2_rd_req_valid !== 1'b0 || l2_wr_valid !== 1'b0 || xbus_out_valid !== 1'b0) begin
+        fail($sformatf("cycle %0d: core handshake output high while rst_n is low", cycle));
+      end
+    end
+
+    // Control outputs known once out of reset
+    if (checks_on && rst_n && !core_reset_fell) begin
+      if ($isunknown({quad_ready, mask_valid, l2_rd_req_valid, l2_wr_valid, xbus_out_valid})) begin
+        fail($sformatf("cycle %0d: core control output unknown", cycle));
+      end
+      if ((l2_rd_req_valid && $isunknown(l2_rd_req_tile)) || (l2_wr_valid && $isunknown({l2_wr_tile, l2_wr_raw, l2_wr_last}))) begin
+        fail($sformatf("cycle %0d: L2 request fields unknown", cycle));
+      end
+    end
+    if (axi_checks_on && axi_clk && axi_rst_n) begin
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}) ||
+          (axi_bvalid && $isunknown(axi_bresp)) || (axi_rvalid && $isunknown({axi_rresp, axi_rdata}))) begin
+        fail($sformatf("cycle %0d: AXI output unknown", cycle));
+      end
+    end
+
+    check_xbus();
+    drive_xbus();
+    if (axi_clk) begin
+      monitor_axi();
+    end
+    core_reset_fell = 1'b0;
+    abort_on_errors();
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fell = 1'b1;
+    if (write_accepted && !write_responded && !axi_bvalid) begin
+      write_must_fail = 1'b1;
+    end
+    if (read_accepted && !axi_rvalid) begin
+      read_must_fail = 1'b1;
+    end
+    write_event = -1;
+    write_flush = null;
+    write_clear = 1'b0;
+    reset_shadow();
+
+    // Handshake outputs fall at once
+    #0.001;
+    if (checks_on && (quad_ready !== 1'b0 || mask_valid !== 1'b0 || l2_rd_req_valid !== 1'b0 || l2_wr_valid !== 1'b0 ||
+                      xbus_out_valid !== 1'b0)) begin
+      fail($sformatf("cycle %0d: core handshake output still high just after rst_n fell", cycle));
+    end
+  end
+
+  always @(negedge axi_rst_n) begin
+    axi_abort = 1'b1;
+    #0.001;
+    if (axi_checks_on && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0 ||
+                          axi_rvalid !== 1'b0)) begin
+      fail($sformatf("cycle %0d: AXI handshake output still high just after axi_rst_n fell", cycle));
+    end
+  end
+
+  // Crossing bus: two cycles of latency, data held while not valid
+  task automatic check_xbus();
+    bit expected_valid;
+    bit reset_now;
+    reset_now = !rst_n || core_reset_fell;
+    for (int s = 2; s > 0; s--) begin
+      hist_valid[s] = hist_valid[s-1];
+      hist_data[s] = hist_data[s-1];
+      hist_reset[s] = hist_reset[s-1];
+    end
+    hist_valid[0] = xbus_in_valid;
+    hist_data[0] = xbus_in_data;
+    hist_reset[0] = reset_now;
+    if (!checks_on) begin
+      return;
+    end
+    if (reset_now) begin
+      xbus_have_last = 1'b0;
+      return;
+    end
+    expected_valid = hist_valid[2] && !hist_reset[2] && !hist_reset[1];
+    if (xbus_out_valid !== expected_valid) begin
+      fail($sformatf("cycle %0d: xbus_out_valid %0b, expected %0b", cycle, xbus_out_valid, expected_valid));
+    end else if (expected_valid) begin
+      if (xbus_out_data !== hist_data[2]) begin
+        fail($sformatf("cycle %0d: xbus_out_data %032h, expected %032h", cycle, xbus_out_data, hist_data[2]));
+      end
+      xbus_have_last = 1'b1;
+      xbus_last = hist_data[2];
+      xbus_transfers++;
+    end else if (xbus_have_last && xbus_out_data !== xbus_last) begin
+      fail($sformatf("cycle %0d: xbus_out_data changed to %032h while not valid", cycle, xbus_out_data));
+    end
+  endtask
+
+  task automatic drive_xbus();
+    bit valid;
+    valid = xbus_force || rng.chance(xbus_percent);
+    xbus_force = 1'b0;
+    xbus_in_valid <= valid;
+    if (valid || knobs.junk_data) begin
+      xbus_in_data <= {rng.next(), rng.next(), rng.next(), rng.next()};
+    end
+  endtask
+
+  // AXI handshakes as the register rules see them
+  task automatic monitor_axi();
+    if (!axi_rst_n) begin
+      return;
+    end
+    if (axi_checks_on && !rst_n && ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
+      fail($sformatf("cycle %0d: AXI address accepted while rst_n is low", cycle));
+    end
+    if (axi_awvalid && axi_awready) begin
+      write_accepted = 1'b1;
+      write_accept_effects();
+    end
+    if (axi_bvalid && axi_bready) begin
+      write_response_effects(axi_bresp);
+    end
+    if (axi_arvalid && axi_arready) begin
+      read_accepted = 1'b1;
+      ar_quads = scoreboard.quad_count;
+      ar_passes = scoreboard.pass_count;
+      ar_reads = l2_store.read_requests;
+      ar_writes = l2_store.tile_writes;
+      ar_write_pending = write_busy && !write_responded;
+      ar_write_address = write_address;
+      ar_write_value = shadow.exists(write_address) ? apply_strobe(shadow[write_address], write_data, write_strobe, write_address) : 0;
+      ar_shadow = shadow.exists(axi_araddr) ? shadow[axi_araddr] : 0;
+    end
+    if (axi_rvalid && axi_rready) begin
+      read_responded = 1'b1;
+      r_quads = scoreboard.quad_count;
+      r_passes = scoreboard.pass_count;
+      r_reads = l2_store.read_requests;
+      r_writes = l2_store.tile_writes;
+    end
+  endtask
+
+  function automatic bit [31:0] writable_bits(bit [11:0] address);
+    case (address)
+      ADDR_DEPTH_CTRL:   return DEPTH_CTRL_BITS;
+      ADDR_STENCIL_CTRL: return STENCIL_CTRL_BITS;
+      ADDR_STENCIL_MASK: return STENCIL_MASK_BITS;
+      default:           return 32'd0;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] apply_strobe(bit [31:0] old, bit [31:0] data, bit [3:0] strobe, bit [11:0] address);
+    bit [31:0] byte_mask;
+    for (int b = 0; b < 4; b++) begin
+      byte_mask[8*b +: 8] = {8{strobe[b]}};
+    end
+    return ((old & ~byte_mask) | (data & byte_mask)) & writable_bits(address);
+  endfunction
+
+  function automatic void reset_shadow();
+    shadow[ADDR_DEPTH_CTRL] = DEPTH_CTRL_RESET;
+    shadow[ADDR_STENCIL_CTRL] = STENCIL_CTRL_RESET;
+    shadow[ADDR_STENCIL_MASK] = STENCIL_MASK_RESET;
+    pending_new_seen = 1'b0;
+    last_counter.delete();
+  endfunction
+
+  function automatic bit is_writable(bit [11:0] address);
+    return address == ADDR_COMMAND || address == ADDR_DEPTH_CTRL || address == ADDR_STENCIL_CTRL || address == ADDR_STENCIL_MASK;
+  endfunction
+
+  function automatic bit is_mapped(bit [11:0] address);
+    case (address)
+      ADDR_ID, ADDR_STATUS, ADDR_COMMAND, ADDR_DEPTH_CTRL, ADDR_STENCIL_CTRL, ADDR_STENCIL_MASK,
+      ADDR_QUAD_COUNT, ADDR_MISS_COUNT, ADDR_EXPAND_COUNT, ADDR_WRITEBACK_COUNT, ADDR_PASS_COUNT: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void write_accept_effects();
+    write_event = -1;
+    write_flush = null;
+    write_clear = 1'b0;
+    if (shadow.exists(write_address)) begin
+      write_event = scoreboard.open_state_write(write_address, write_data, write_strobe);
+    end else if (write_address == ADDR_COMMAND && write_strobe[0]) begin
+      if (write_data[0]) begin
+        write_flush = scoreboard.open_flush();
+      end
+      write_clear = write_data[1];
+    end
+  endfunction
+
+  function automatic void write_response_effects(bit [1:0] response);
+    bit [1:0] expected;
+    write_responded = 1'b1;
+    expected = (is_writable(write_address) && !write_must_fail) ? RESP_OKAY : RESP_SLVERR;
+    if (!write_accepted) begin
+      fail($sformatf("cycle %0d: write response before the address was accepted", cycle));
+    end
+    if (response != expected) begin
+      fail($sformatf("cycle %0d: write of %03h answered %0d, expected %0d", cycle, write_address, response, expected));
+    end
+    if (write_event >= 0) begin
+      scoreboard.close_state_write(write_event, response == RESP_OKAY);
+      if (response == RESP_OKAY) begin
+        shadow[write_address] = apply_strobe(shadow[write_address], write_data, write_strobe, write_address);
+      end
+      pending_new_seen = 1'b0;
+      write_event = -1;
+    end
+    if (write_flush != null) begin
+      if (response == RESP_OKAY) begin
+        scoreboard.close_flush(write_flush);
+      end else begin
+        scoreboard.drop_flush(write_flush);
+      end
+      write_flush = null;
+    end
+    if (write_clear && response == RESP_OKAY) begin
+      if (offering || scoreboard.pending.size() != 0) begin
+        fail("counters cleared with quads in the block; the test must clear only while idle");
+      end
+      scoreboard.clear_counters();
+      l2_store.read_requests = 0;
+      l2_store.tile_writes = 0;
+      last_counter.delete();
+    end
+    write_clear = 1'b0;
+  endfunction
+
+  // AXI4-Lite master
+  task automatic axi_wait(ref logic signal, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("cycle %0d: no %s after %0d AXI cycles", cycle, what, waited));
+        finish_run();
+      end
+    end while (!(signal === 1'b1 && axi_rst_n) && !axi_abort);
+  endtask
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response, output bit completed);
+    int aw_delay;
+    int w_delay;
+    while (write_busy) begin
+      @(posedge axi_clk);
+    end
+    completed = 1'b0;
+    response = RESP_SLVERR;
+    if (axi_abort) begin
+      return;
+    end
+    write_busy = 1'b1;
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_accepted = 1'b0;
+    write_responded = 1'b0;
+    write_must_fail = 1'b0;
+    aw_delay = rng.below(3);
+    w_delay = rng.below(3);
+    fork
+      begin
+        repeat (aw_delay) @(posedge axi_clk);
+        axi_awaddr <= address;
+        axi_awvalid <= 1'b1;
+        axi_wait(axi_awready, "awready");
+        axi_awvalid <= 1'b0;
+      end
+      begin
+        repeat (w_delay) @(posedge axi_clk);
+        axi_wdata <= data;
+        axi_wstrb <= strobe;
+        axi_wvalid <= 1'b1;
+        axi_wait(axi_wready, "wready");
+        axi_wvalid <= 1'b0;
+      end
+    join
+    wait (write_accepted || axi_abort);
+    axi_bready <= 1'b1;
+    if (!axi_abort) begin
+      axi_wait(axi_bvalid, "bvalid");
+    end
+    axi_bready <= 1'b0;
+    wait (write_responded || axi_abort);
+    completed = !axi_abort;
+    response = axi_bresp;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response, output bit completed);
+    while (read_busy) begin
+      @(posedge axi_clk);
+    end
+    completed = 1'b0;
+    data = '0;
+    response = RESP_SLVERR;
+    if (axi_abort) begin
+      return;
+    end
+    read_busy = 1'b1;
+    read_address = address;
+    read_accepted = 1'b0;
+    read_responded = 1'b0;
+    read_must_fail = 1'b0;
+    axi_araddr <= address;
+    axi_arvalid <= 1'b1;
+    axi_wait(axi_arready, "arready");
+    axi_arvalid <= 1'b0;
+    axi_rready <= 1'b1;
+    if (!axi_abort) begin
+      axi_wait(axi_rvalid, "rvalid");
+    end
+    axi_rready <= 1'b0;
+    wait (read_responded || axi_abort);
+    completed = !axi_abort;
+    data = axi_rdata;
+    response = axi_rresp;
+    read_busy = 1'b0;
+  endtask
+
+  // Register accesses go through one server per channel, so the AXI tasks have one caller each
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    bit        unchecked;
+  } access_t;
+
+  access_t     write_requests[$];
+  access_t     read_requests[$];
+  int unsigned writes_issued;
+  int unsigned writes_done;
+  int unsigned reads_issued;
+  int unsigned reads_done;
+  bit [31:0]   read_result;
+
+  initial begin
+    access_t request;
+    bit [1:0] response;
+    bit completed;
+    writes_issued = 0;
+    writes_done = 0;
+    forever begin
+      wait (write_requests.size() > 0);
+      request = write_requests.pop_front();
+      axi_write(request.address, request.data, request.strobe, response, completed);
+      if (!completed && !request.unchecked) begin
+        fail($sformatf("write of %03h lost", request.address));
+      end
+      writes_done++;
+    end
+  end
+
+  initial begin
+    access_t request;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    reads_issued = 0;
+    reads_done = 0;
+    forever begin
+      wait (read_requests.size() > 0);
+      request = read_requests.pop_front();
+      axi_read(request.address, data, response, completed);
+      if (completed && !request.unchecked) begin
+        check_read(request.address, data, response);
+      end
+      read_result = data;
+      reads_done++;
+    end
+  end
+
+  task automatic csr_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, bit unchecked = 1'b0);
+    int unsigned ticket;
+    write_requests.push_back('{address: address, data: data, strobe: strobe, unchecked: unchecked});
+    writes_issued++;
+    ticket = writes_issued;
+    wait (writes_done >= ticket);
+  endtask
+
+  task automatic csr_read(bit [11:0] address, output bit [31:0] data, input bit unchecked = 1'b0);
+    int unsigned ticket;
+    read_requests.push_back('{address: address, data: 32'd0, strobe: 4'd0, unchecked: unchecked});
+    reads_issued++;
+    ticket = reads_issued;
+    wait (reads_done >= ticket);
+    data = read_result;
+  endtask
+
+  // Read checks against the register rules
+  function automatic void check_read(bit [11:0] address, bit [31:0] data, bit [1:0] response);
+    bit [1:0] expected_response;
+    int unsigned low;
+    int unsigned high;
+    expected_response = (is_mapped(address) && !read_must_fail) ? RESP_OKAY : RESP_SLVERR;
+    if (response != expected_response) begin
+      fail($sformatf("read of %03h answered %0d, expected %0d", address, response, expected_response));
+      return;
+    end
+    if (read_must_fail) begin
+      return;
+    end
+    if (!is_mapped(address)) begin
+      if (data != 0) begin
+        fail($sformatf("unmapped read of %03h returned %08h", address, data));
+      end
+      return;
+    end
+    case (address)
+      ADDR_ID: begin
+        if (data != ID_VALUE) fail($sformatf("ID read %08h", data));
+      end
+      ADDR_STATUS: begin
+        if (data[31:3] != 0) fail($sformatf("STATUS read %08h with unused bits set", data));
+      end
+      ADDR_COMMAND: begin
+        if (data != 0) fail($sformatf("COMMAND read %08h", data));
+      end
+      ADDR_DEPTH_CTRL, ADDR_STENCIL_CTRL, ADDR_STENCIL_MASK: begin
+        if (ar_write_pending && ar_write_address == address) begin
+          if (data == ar_write_value) begin
+            pending_new_seen = 1'b1;
+          end else if (data != ar_shadow || pending_new_seen) begin
+            fail($sformatf("read of %03h returned %08h during a write of %08h over %08h", address, data, ar_write_value, ar_shadow));
+          end
+        end else if (data != ar_shadow) begin
+          fail($sformatf("read of %03h returned %08h, expected %08h", address, data, ar_shadow));
+        end
+      end
+      ADDR_EXPAND_COUNT: ;
+      default: begin
+        case (address)
+          ADDR_QUAD_COUNT: begin low = ar_quads; high = r_quads; end
+          ADDR_PASS_COUNT: begin low = ar_passes; high = r_passes; end
+          ADDR_MISS_COUNT: begin low = ar_reads; high = r_reads; end
+          default: begin low = ar_writes; high = r_writes; end
+        endcase
+        if (data < low || data > high) begin
+          fail($sformatf("counter %03h read %0d, expected %0d to %0d", address, data, low, high));
+        end
+        if (last_counter.exists(address) && data < last_counter[address]) begin
+          fail($sformatf("counter %03h went back from %0d to %0d", address, last_counter[address], data));
+        end
+        last_counter[address] = data;
+      end
+    endcase
+  endfunction
+
+  task automatic csr_check(bit [11:0] address, bit [31:0] expected);
+    bit [31:0] data;
+    csr_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("read of %03h returned %08h, expected %08h", address, data, expected));
+    end
+  endtask
+
+  task automatic configure(bit [31:0] depth_ctrl, bit [31:0] stencil_ctrl, bit [31:0] stencil_mask);
+    csr_write(ADDR_DEPTH_CTRL, depth_ctrl);
+    csr_write(ADDR_STENCIL_CTRL, stencil_ctrl);
+    csr_write(ADDR_STENCIL_MASK, stencil_mask);
+  endtask
+
+  // Waiting with a bound, so that a hang fails the run
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (quad_plan.size() > 0 || offering || scoreboard.pending.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("cycle %0d: %0d quads still planned and %0d masks missing after %0d cycles",
+                       cycle, quad_plan.size(), scoreboard.pending.size(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic flush();
+    csr_write(ADDR_COMMAND, 32'h1);
+  endtask
+
+  // Reset sequences
+  task automatic core_reset(int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_resets++;
+    repeat (length) @(posedge clk);
+    rst_n <= 1'b1;
+    xbus_force = 1'b1;
+    scoreboard.core_reset();
+    l2_store.read_requests = 0;
+    l2_store.tile_writes = 0;
+    $display("core reset of %0d cycles released at cycle %0d, %0d masks skipped so far", length, cycle, scoreboard.skipped_masks);
+  endtask
+
+  task automatic axi_reset(int length);
+    @(posedge axi_clk);
+    #(period_ns * 0.7);
+    axi_rst_n = 1'b0;
+    axi_resets++;
+    unresolved_event = write_event;
+    unresolved_address = write_address;
+    unresolved_value = shadow.exists(write_address) ? apply_strobe(shadow[write_address], write_data, write_strobe, write_address) : 0;
+    if (write_flush != null) begin
+      scoreboard.drop_flush(write_flush);
+      write_flush = null;
+    end
+    write_event = -1;
+    write_clear = 1'b0;
+    repeat (length) @(posedge axi_clk);
+    axi_rst_n <= 1'b1;
+    axi_abort = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_arvalid <= 1'b0;
+    axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+    $display("AXI reset of %0d cycles released at cycle %0d", length, cycle);
+  endtask
+
+  // Resolve a state write cut by an AXI reset from the register's value
+  task automatic resolve_after_axi_reset();
+    bit [31:0] data;
+    if (unresolved_event < 0) begin
+      return;
+    end
+    csr_read(unresolved_address, data, 1'b1);
+    if (data == unresolved_value) begin
+      scoreboard.close_state_write(unresolved_event, 1'b1);
+      shadow[unresolved_address] = data;
+      $display("state write of %03h was applied before the AXI reset", unresolved_address);
+    end else if (data == shadow[unresolved_address]) begin
+      scoreboard.close_state_write(unresolved_event, 1'b0);
+      $display("state write of %03h was dropped by the AXI reset", unresolved_address);
+    end else begin
+      fail($sformatf("after an AXI reset %03h reads %08h, neither %08h nor %08h", unresolved_address, data,
+                     shadow[unresolved_address], unresolved_value));
+    end
+    unresolved_event = -1;
+  endtask
+
+  // Tiles and quads
+  // Tiles of one kind, each in its own set or spread over a few sets
+  function automatic void pick_tiles(int kind, int count, int set_count, ref bit [19:0] tiles[$]);
+    int first_set;
+    bit [12:0] tag;
+    bit [6:0] set;
+    bit [19:0] address;
+    first_set = int'(rng.below(128));
+    tag = 13'(rng.next());
+    for (int i = 0; i < count; i++) begin
+      set = 7'(first_set + (set_count == 0 ? i : i % set_count));
+      do begin
+        tag++;
+        address = {tag, set};
+      end while (tile_kind(seed, address) != kind);
+      tiles.push_back(address);
+    end
+  endfunction
+
+  function automatic void pick_mixed_tiles(int count, int set_count, ref bit [19:0] tiles[$]);
+    bit [19:0] picked[$];
+    pick_tiles(KIND_COMPRESSED, count / 2, set_count, picked);
+    pick_tiles(KIND_RAW, count / 4, set_count, picked);
+    pick_tiles(KIND_CLEARED, count - count / 2 - count / 4, set_count, picked);
+    foreach (picked[t]) begin
+      tiles.push_back(picked[t]);
+    end
+  endfunction
+
+  // Three planes per tile that cross each other, so no tile needs a fifth entry
+  function automatic void make_pools(bit [19:0] tiles[$], ref entry_t pool[$]);
+    bit [23:0] base;
+    entry_t plane;
+    foreach (tiles[t]) begin
+      base = 24'(rng.range(24'h20_0000, 24'hE0_0000));
+      for (int j = 0; j < 3; j++) begin
+        plane.z0 = {base + 24'(j * 24), 8'(rng.next())};
+        plane.dzdx = 28'(rng.range(-2048, 2048));
+        plane.dzdy = 28'(rng.range(-2048, 2048));
+        plane.stencil = 8'd0;
+        pool.push_back(plane);
+      end
+    end
+  endfunction
+
+  function automatic quad_t plane_quad(bit [19:0] tile, bit [1:0] pos, bit [15:0] coverage, bit [7:0] reference, entry_t plane);
+    quad_t quad;
+    quad.tile = tile;
+    quad.pos = pos;
+    quad.coverage = coverage;
+    quad.stencil_ref = reference;
+    quad.z0 = plane.z0;
+    quad.dzdx = plane.dzdx;
+    quad.dzdy = plane.dzdy;
+    return quad;
+  endfunction
+
+  function automatic entry_t flat_plane(bit [23:0] depth);
+    entry_t plane;
+    plane.z0 = {depth, 8'h00};
+    plane.dzdx = 28'd0;
+    plane.dzdy = 28'd0;
+    plane.stencil = 8'd0;
+    return plane;
+  endfunction
+
+  function automatic bit [15:0] random_coverage();
+    case (rng.below(10))
+      0, 1, 2, 3, 4: return 16'hFFFF;
+      5, 6:          return 16'(rng.next());
+      7:             return 16'(1 << rng.below(16));
+      8:             return rng.chance(50) ? 16'h00FF : 16'hFF00;
+      default:       return rng.chance(20) ? 16'h0000 : 16'(rng.next()) | 16'(rng.next());
+    endcase
+  endfunction
+
+  // A quad near what the tile holds, or anywhere
+  function automatic quad_t random_quad(bit [19:0] tile);
+    tile_t stored;
+    entry_t plane;
+    int n;
+    bit [23:0] depth;
+    bit [7:0] stencil;
+    bit [1:0] pos;
+    pos = 2'(rng.below(4));
+    stored = scoreboard.model().peek_tile(tile);
+    n = 16 * pos + int'(rng.below(16));
+    decode_sample(stored, n, depth, stencil);
+    case (rng.below(10))
+      0, 1: begin
+        plane = stored.raw ? flat_plane(depth) : tile_entry(stored, tile_selector(stored, n));
+      end
+      2, 3: begin
+        plane = flat_plane(depth + 24'(rng.range(-2, 2)));
+        plane.dzdx = 28'(rng.range(-512, 512));
+        plane.dzdy = 28'(rng.range(-512, 512));
+      end
+      default: plane = random_plane(rng, seed);
+    endcase
+    return plane_quad(tile, pos, random_coverage(), rng.chance(40) ? stencil : random_stencil(rng), plane);
+  endfunction
+
+  function automatic entry_t pool_plane(entry_t pool[$], int index);
+    int choice;
+    choice = 3 * index + int'(rng.below(3));
+    return pool[choice];
+  endfunction
+
+  function automatic bit [19:0] any_tile(bit [19:0] tiles[$]);
+    int choice;
+    choice = int'(rng.below(tiles.size()));
+    return tiles[choice];
+  endfunction
+
+  task automatic plan(quad_t quad, int gap = 0);
+    planned_quad_t item;
+    item.quad = quad;
+    item.gap = gap;
+    quad_plan.push_back(item);
+  endtask
+
+  function automatic int random_gap();
+    case (rng.below(10))
+      0, 1, 2, 3, 4, 5: return 0;
+      6, 7:             return rng.range(1, 3);
+      8:                return rng.range(4, 12);
+      default:          return rng.range(0, 40);
+    endcase
+  endfunction
+
+  function automatic bit [31:0] random_depth_ctrl();
+    bit [2:0] functions[10];
+    functions = '{FUNC_LESS, FUNC_LESS, FUNC_LEQUAL, FUNC_GREATER, FUNC_GEQUAL, FUNC_EQUAL, FUNC_NOTEQUAL,
+                  FUNC_ALWAYS, FUNC_NEVER, FUNC_LESS};
+    return {28'd0, rng.chance(80), functions[rng.below(10)]};
+  endfunction
+
+  function automatic bit [31:0] random_stencil_ctrl();
+    return {20'd0, 3'(rng.next()), 3'(rng.next()), 3'(rng.next()), 3'(rng.next())};
+  endfunction
+
+  function automatic bit [31:0] random_stencil_mask();
+    bit [7:0] masks[6];
+    masks = '{8'hFF, 8'hFF, 8'h0F, 8'hF0, 8'h01, 8'h00};
+    return {16'd0, rng.chance(70) ? masks[rng.below(6)] : 8'(rng.next()), rng.chance(70) ? masks[rng.below(6)] : 8'(rng.next())};
+  endfunction
+
+  // Measurement window over accepted quads
+  task automatic window_begin();
+    window_cycle.delete();
+    window_tile.delete();
+    window_back_to_back.delete();
+    window_reads = l2_store.total_read_requests;
+    window_start_ns = $realtime;
+    window_on = 1'b1;
+  endtask
+
+  task automatic window_end();
+    window_on = 1'b0;
+    window_end_ns = $realtime;
+    if (l2_store.total_read_requests != window_reads) begin
+      fail($sformatf("%0d fills inside a window that must hold only hits", l2_store.total_read_requests - window_reads));
+    end
+  endtask
+
+  // Start of every run
+  task automatic start_run();
+    bit [31:0] data;
+    phase("reset");
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    checks_on = 1'b1;
+    axi_checks_on = 1'b1;
+    repeat (9) @(posedge clk);
+    @(posedge axi_clk);
+    axi_rst_n <= 1'b1;
+    axi_abort = 1'b0;
+    rst_n <= 1'b1;
+    xbus_force = 1'b1;
+    csr_check(ADDR_ID, ID_VALUE);
+    csr_check(ADDR_STATUS, STATUS_IDLE);
+    csr_check(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
+    csr_check(ADDR_STENCIL_CTRL, STENCIL_CTRL_RESET);
+    csr_check(ADDR_STENCIL_MASK, STENCIL_MASK_RESET);
+    csr_check(ADDR_QUAD_COUNT, 0);
+  endtask
+
+  // End of every run: flush, compare every tile, then the counters
+  task automatic end_run();
+    bit [31:0] data;
+    phase("final_flush");
+    hold_quads = 1'b0;
+    knobs.rd_starve = 1'b0;
+    knobs.wr_starve = 1'b0;
+    wait_quiet();
+    flush();
+    if (scoreboard.flushes_pending()) begin
+      fail("final flush check still open after the flush response");
+    end
+    csr_check(ADDR_STATUS, STATUS_IDLE);
+    csr_check(ADDR_QUAD_COUNT, scoreboard.quad_count);
+    csr_check(ADDR_PASS_COUNT, scoreboard.pass_count);
+    csr_check(ADDR_MISS_COUNT, l2_store.read_requests);
+    csr_check(ADDR_WRITEBACK_COUNT, l2_store.tile_writes);
+    csr_read(ADDR_EXPAND_COUNT, data);
+    if (!scoreboard.expand_count_matches(data)) begin
+      fail($sformatf("EXPAND_COUNT read %0d, expected %0d", data, scoreboard.expected_expand_count()));
+    end
+    $display("final: %0d tiles compared, QUAD_COUNT %0d PASS_COUNT %0d MISS_COUNT %0d WRITEBACK_COUNT %0d EXPAND_COUNT %0d",
+             l2_store.tiles.size(), scoreboard.quad_count, scoreboard.pass_count, l2_store.read_requests,
+             l2_store.tile_writes, data);
+    finish_run();
+  endtask
+
+  // Interval figures of a window: back-to-back quads on one tile, and on alternating tiles
+  int unsigned same_tile_max;
+  int unsigned alternate_max;
+
+  task automatic window_intervals();
+    int unsigned gap;
+    for (int i = 1; i < window_cycle.size(); i++) begin
+      if (window_back_to_back[i]) begin
+        gap = window_cycle[i] - window_cycle[i-1];
+        if (window_tile[i] == window_tile[i-1]) begin
+          if (gap > same_tile_max) same_tile_max = gap;
+        end else if (i >= 2 && window_tile[i] == window_tile[i-2] && window_back_to_back[i-1]) begin
+          if (gap > alternate_max) alternate_max = gap;
+        end
+      end
+    end
+  endtask
+
+  // Sustained workload: hits on resident tiles, a quad offered every cycle
+  task automatic test_workload();
+    bit [19:0] tiles[$];
+    entry_t pool[$];
+    int count;
+    int index;
+    int previous;
+    real per_quad;
+    knobs.junk_data = 1'b0;
+    xbus_percent = 100;
+    count = 1200;
+    void'($value$plusargs("quads=%d", count));
+    start_run();
+
+    phase("workload_warm_up");
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LEQUAL});
+    pick_tiles(KIND_CLEARED, 64, 0, tiles);
+    make_pools(tiles, pool);
+    foreach (tiles[t]) begin
+      plan(plane_quad(tiles[t], 2'(t), 16'hFFFF, 8'd0, pool[3*t]));
+    end
+    wait_quiet();
+
+    phase("workload_measure");
+    scoreboard.hit_latency_max = 0;
+    scoreboard.hit_latency_count = 0;
+    window_begin();
+    previous = -1;
+    for (int q = 0; q < count; q++) begin
+      index = int'(rng.below(tiles.size()));
+      if (index == previous) begin
+        index = (index + 1) % tiles.size();
+      end
+      previous = index;
+      plan(plane_quad(tiles[index], 2'(rng.below(4)), rng.chance(80) ? 16'hFFFF : 16'(rng.next()), 8'd0,
+                      pool_plane(pool, index)));
+    end
+    wait_quiet();
+    window_end();
+    per_quad = real'(window_cycle[window_cycle.size()-1] - window_cycle[0]) / real'(window_cycle.size() - 1);
+    $display("FIGURE cycles_per_hit_quad %0.3f", per_quad);
+    $display("FIGURE hit_mask_latency %0d", scoreboard.hit_latency_max);
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
+    $display("%0d hits measured, %0d quads in the window", scoreboard.hit_latency_count, window_cycle.size());
+    if (per_quad > 2.0) begin
+      fail($sformatf("%0.3f cycles per hitting quad, the specification allows 2", per_quad));
+    end
+    if (scoreboard.hit_latency_max > 16 || scoreboard.hit_latency_count == 0) begin
+      fail($sformatf("hit mask latency %0d over %0d hits, the specification allows 16", scoreboard.hit_latency_max,
+                     scoreboard.hit_latency_count));
+    end
+    end_run();
+  endtask
+
+  // Quarter load: a quad every eighth cycle, the crossing bus in a quarter of the cycles
+  task automatic test_quarter();
+    bit [19:0] tiles[$];
+    entry_t pool[$];
+    int count;
+    int index;
+    knobs.junk_data = 1'b0;
+    xbus_percent = 25;
+    count = 400;
+    void'($value$plusargs("quads=%d", count));
+    start_run();
+
+    phase("quarter_warm_up");
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LEQUAL});
+    pick_tiles(KIND_CLEARED, 64, 0, tiles);
+    make_pools(tiles, pool);
+    foreach (tiles[t]) begin
+      plan(plane_quad(tiles[t], 2'(t), 16'hFFFF, 8'd0, pool[3*t]));
+    end
+    wait_quiet();
+
+    phase("quarter_measure");
+    window_begin();
+    for (int q = 0; q < count; q++) begin
+      index = int'(rng.below(tiles.size()));
+      plan(plane_quad(tiles[index], 2'(rng.below(4)), rng.chance(80) ? 16'hFFFF : 16'(rng.next()), 8'd0,
+                      pool_plane(pool, index)), 7);
+    end
+    wait_quiet();
+    window_end();
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
+    $display("%0d quads in %0d cycles", window_cycle.size(), window_cycle[window_cycle.size()-1] - window_cycle[0]);
+    end_run();
+  endtask
+
+  // Idle: clocks running, no quads, crossing bus idle
+  task automatic test_idle();
+    bit [31:0] data;
+    int count;
+    knobs.junk_data = 1'b0;
+    xbus_percent = 0;
+    count = 4000;
+    void'($value$plusargs("cycles=%d", count));
+    start_run();
+    phase("idle_axi");
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LEQUAL});
+    csr_read(ADDR_DEPTH_CTRL, data);
+    csr_read(ADDR_STATUS, data);
+    phase("idle_measure");
+    window_begin();
+    wait_cycles(count);
+    window_end();
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
+    end_run();
+  endtask
+
+  // Same-tile streams at full rate, R1 and R2
+  task automatic test_same_tile();
+    bit [19:0] pair[$];
+    bit [19:0] tiles[$];
+    bit [19:0] raw_tiles[$];
+    bit [19:0] expand_tiles[$];
+    entry_t pool[$];
+    bit [1:0] pos;
+    int index;
+    int other;
+    same_tile_max = 0;
+    alternate_max = 0;
+    start_run();
+
+    // R1: A on T, X on U, B on T, where B must see A's update
+    phase("r1_forwarding");
+    pick_tiles(KIND_CLEARED, 2, 0, pair);
+    for (int p = 0; p < 4; p++) begin
+      plan(plane_quad(pair[0], 2'(p), 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
+      plan(plane_quad(pair[1], 2'(p), 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
+    end
+    wait_quiet();
+    for (int r = 0; r < 8; r++) begin
+      pos = 2'(rng.below(4));
+      plan(plane_quad(pair[0], pos, 16'hFFFF, 8'd0, flat_plane(24'h4C_CCCD - 24'(r))));
+      if (r % 4 != 3) begin
+        plan(plane_quad(pair[1], 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'(rng.range(24'h10_0000, 24'hF0_0000)))));
+      end
+      plan(plane_quad(pair[0], r % 2 == 0 ? pos : 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'h80_0000)));
+    end
+    wait_quiet();
+
+    // Compressed tiles from three crossing planes each
+    phase("same_tile_compressed");
+    pick_tiles(KIND_CLEARED, 4, 0, tiles);
+    make_pools(tiles, pool);
+    foreach (tiles[t]) begin
+      plan(plane_quad(tiles[t], 2'(t), 16'hFFFF, 8'd0, pool[3*t]));
+    end
+    wait_quiet();
+    window_begin();
+    for (int r = 0; r < 12; r++) begin
+      index = int'(rng.below(4));
+      other = (index + 1 + int'(rng.below(3))) % 4;
+      pos = 2'(rng.below(4));
+      for (int q = 0; q < 6; q++) begin
+        case (r % 3)
+          0: plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)));
+          1: plan(plane_quad(tiles[index], 2'(rng.below(4)), random_coverage(), 8'd0, pool_plane(pool, index)));
+          default: plan(plane_quad(q % 2 == 0 ? tiles[index] : tiles[other], 2'(rng.below(4)), 16'hFFFF, 8'd0,
+                                   pool_plane(pool, q % 2 == 0 ? index : other)));
+        endcase
+      end
+    end
+    wait_quiet();
+    window_end();
+    window_intervals();
+
+    // R2: raw tiles at mixed positions
+    phase("r2_raw_positions");
+    pick_tiles(KIND_RAW, 3, 0, raw_tiles);
+    foreach (raw_tiles[t]) begin
+      plan(random_quad(raw_tiles[t]));
+    end
+    wait_quiet();
+    window_begin();
+    for (int r = 0; r < 12; r++) begin
+      index = int'(rng.below(3));
+      other = (index + 1) % 3;
+      for (int q = 0; q < 6; q++) begin
+        if (r % 2 == 0) begin
+          plan(random_quad(raw_tiles[index]));
+        end else begin
+          plan(random_quad(q % 2 == 0 ? raw_tiles[index] : raw_tiles[other]));
+        end
+      end
+    end
+    wait_quiet();
+    window_end();
+    window_intervals();
+
+    // R2: same-tile quads right behind an expansion
+    phase("r2_after_expansion");
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_ALWAYS});
+    pick_tiles(KIND_COMPRESSED, 6, 0, expand_tiles);
+    foreach (expand_tiles[t]) begin
+      plan(random_quad(expand_tiles[t]));
+    end
+    wait_quiet();
+    foreach (expand_tiles[t]) begin
+      for (int q = 0; q < 8; q++) begin
+        plan(plane_quad(expand_tiles[t], 2'(rng.below(4)), 16'hFFFF, random_stencil(rng), random_plane(rng, seed)));
+      end
+    end
+    wait_quiet();
+    csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
+
+    $display("FIGURE same_tile_interval %0d", same_tile_max);
+    $display("FIGURE alternate_tile_interval %0d", alternate_max);
+    if (same_tile_max == 0 || same_tile_max > 4) begin
+      fail($sformatf("same-tile interval %0d, the specification allows 4", same_tile_max));
+    end
+    if (alternate_max == 0 || alternate_max > 2) begin
+      fail($sformatf("alternating-tile interval %0d, the specification allows 2", alternate_max));
+    end
+    end_run();
+  endtask
+
+  // R5: 15 and more raw tiles, then a raw fill and another expansion
+  task automatic test_raw_evict();
+    bit [19:0] raw_tiles[$];
+    bit [19:0] compressed[$];
+    bit [19:0] pool_tiles[$];
+    int unsigned raw_writes;
+    int unsigned expansions;
+    start_run();
+
+    phase("r5_raw_slots");
+    pick_tiles(KIND_RAW, 20, 0, raw_tiles);
+    for (int t = 0; t < 18; t++) begin
+      plan(plane_quad(raw_tiles[t], 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'h00_0100 + 24'(t))), random_gap());
+    end
+    wait_quiet();
+    raw_writes = l2_store.total_raw_writes;
+    $display("%0d raw tile writes after 18 dirty raw tiles", raw_writes);
+    if (raw_writes < 3) begin
+      fail($sformatf("only %0d raw write-backs after 18 dirty raw tiles; at most 15 can stay", raw_writes));
+    end
+
+    phase("r5_raw_fill_then_expand");
+    plan(plane_quad(raw_tiles[18], 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h00_0080)));
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_ALWAYS});
+    pick_tiles(KIND_COMPRESSED, 4, 0, compressed);
+    expansions = scoreboard.expansions_total;
+    foreach (compressed[t]) begin
+      for (int q = 0; q < 6; q++) begin
+        plan(plane_quad(compressed[t], 2'(q), 16'hFFFF, random_stencil(rng), random_plane(rng, seed)));
+      end
+    end
+    plan(plane_quad(raw_tiles[19], 2'd2, 16'hFFFF, 8'd0, flat_plane(24'h00_0040)));
+    for (int t = 0; t < 6; t++) begin
+      plan(random_quad(raw_tiles[t]));
+    end
+    wait_quiet();
+    $display("%0d expansions and %0d raw writes so far", scoreboard.expansions_total, l2_store.total_raw_writes);
+    if (scoreboard.expansions_total < expansions + 2) begin
+      fail("the raw-fill phase expanded fewer than two tiles");
+    end
+
+    phase("raw_mix");
+    pick_mixed_tiles(32, 6, pool_tiles);
+    for (int q = 0; q < 400; q++) begin
+      if (q % 100 == 0) begin
+        plan(random_quad(any_tile(pool_tiles)));
+        wait_quiet();
+        csr_write(ADDR_DEPTH_CTRL, rng.chance(50) ? {28'd0, 1'b1, FUNC_ALWAYS} : random_depth_ctrl());
+      end
+      plan(random_quad(any_tile(pool_tiles)), random_gap());
+    end
+    wait_quiet();
+    end_run();
+  endtask
+
+  task automatic register_checks();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    phase("registers");
+    csr_check(ADDR_COMMAND, 0);
+    csr_write(ADDR_ID, 32'h1234_5678);
+    csr_check(ADDR_ID, ID_VALUE);
+    csr_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    csr_write(ADDR_QUAD_COUNT, 32'h55);
+    csr_check(ADDR_QUAD_COUNT, 0);
+    csr_read(12'h00C, data);
+    csr_read(12'h01C, data);
+    csr_read(12'h034, data);
+    csr_read(12'hFFC, data);
+    csr_write(12'h00C, 32'hFFFF_FFFF);
+    csr_write(12'h034, 32'hFFFF_FFFF);
+    csr_write(ADDR_DEPTH_CTRL, 32'hFFFF_FFFF);
+    csr_check(ADDR_DEPTH_CTRL, DEPTH_CTRL_BITS);
+    csr_write(ADDR_STENCIL_MASK, 32'hFFFF_1234, 4'b0001);
+    csr_check(ADDR_STENCIL_MASK, 32'h0000_FF34);
+    csr_write(ADDR_STENCIL_MASK, 32'hFFFF_5600, 4'b0010);
+    csr_check(ADDR_STENCIL_MASK, 32'h0000_5634);
+    csr_write(ADDR_STENCIL_MASK, 32'h0000_0000, 4'b0000);
+    csr_check(ADDR_STENCIL_MASK, 32'h0000_5634);
+    csr_write(ADDR_STENCIL_CTRL, 32'hFFFF_FFFF, 4'b1100);
+    csr_check(ADDR_STENCIL_CTRL, STENCIL_CTRL_RESET);
+    csr_write(ADDR_STENCIL_CTRL, 32'h0000_0A5F, 4'b0010);
+    csr_check(ADDR_STENCIL_CTRL, 32'h0000_0A07);
+    csr_write(ADDR_COMMAND, 32'h0000_0001, 4'b0000);
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+  endtask
+
+  // Reads of one register around its write: old or new, and new once the response is sent
+  task automatic same_register_checks();
+    bit [31:0] value;
+    bit [31:0] data;
+    phase("same_register");
+    for (int k = 0; k < 6; k++) begin
+      value = random_stencil_ctrl();
+      fork
+        csr_write(ADDR_STENCIL_CTRL, value);
+        begin
+          repeat (int'(rng.below(3))) @(posedge axi_clk);
+          repeat (5) csr_read(ADDR_STENCIL_CTRL, data);
+        end
+      join
+      csr_check(ADDR_STENCIL_CTRL, value & STENCIL_CTRL_BITS);
+    end
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+  endtask
+
+  // A state write, flush or counter read while quads are in flight
+  task automatic random_register_action(int delay);
+    bit [31:0] data;
+    wait_cycles(delay);
+    case (rng.below(10))
+      0, 1, 2: csr_write(ADDR_DEPTH_CTRL, random_depth_ctrl(), rng.chance(85) ? 4'hF : 4'(rng.next()));
+      3, 4:    csr_write(ADDR_STENCIL_CTRL, random_stencil_ctrl(), rng.chance(85) ? 4'hF : 4'(rng.next()));
+      5:       csr_write(ADDR_STENCIL_MASK, random_stencil_mask(), rng.chance(85) ? 4'hF : 4'(rng.next()));
+      6, 7:    flush();
+      default: begin
+        csr_read(ADDR_QUAD_COUNT, data);
+        csr_read(ADDR_PASS_COUNT, data);
+        csr_read(ADDR_MISS_COUNT, data);
+        csr_read(ADDR_WRITEBACK_COUNT, data);
+        csr_read(ADDR_STATUS, data);
+      end
+    endcase
+  endtask
+
+  // Random state and stencil operations, state writes and flushes against quads in flight
+  task automatic test_random_state();
+    bit [19:0] pool_tiles[$];
+    bit [31:0] data;
+    int rounds;
+    knobs.mask_ready_percent = 85;
+    rounds = 14;
+    void'($value$plusargs("rounds=%d", rounds));
+    start_run();
+    register_checks();
+    same_register_checks();
+
+    phase("random_state");
+    pick_mixed_tiles(40, 10, pool_tiles);
+    for (int r = 0; r < rounds; r++) begin
+      for (int q = 0; q < 30; q++) begin
+        plan(random_quad(any_tile(pool_tiles)), random_gap());
+      end
+      fork
+        random_register_action(rng.range(0, 40));
+        random_register_action(rng.range(20, 120));
+      join
+      if (r % 5 == 4) begin
+        phase("flush_and_clear");
+        wait_quiet();
+        csr_write(ADDR_COMMAND, 32'h3);
+        csr_check(ADDR_QUAD_COUNT, 0);
+        csr_check(ADDR_PASS_COUNT, 0);
+        csr_check(ADDR_EXPAND_COUNT, 0);
+        phase("random_state");
+      end
+    end
+
+    phase("counter_read");
+    for (int q = 0; q < 60; q++) begin
+      plan(random_quad(any_tile(pool_tiles)));
+    end
+    repeat (12) begin
+      csr_read(ADDR_QUAD_COUNT, data);
+      csr_read(ADDR_PASS_COUNT, data);
+    end
+    end_run();
+  endtask
+
+  // Mask backpressure, credit starvation on both channels, and reads behind pending writes
+  task automatic test_backpressure();
+    bit [19:0] pool_tiles[$];
+    bit [19:0] set_tiles[$];
+    knobs.mask_ready_percent = 50;
+    knobs.mask_stall_percent = 2;
+    knobs.rd_gap_percent = 30;
+    knobs.rd_latency_max = 30;
+    knobs.rd_credit_delay_max = 12;
+    knobs.wr_credit_delay_max = 12;
+    knobs.ack_delay_max = 40;
+    start_run();
+
+    phase("credit_starvation");
+    configure(random_depth_ctrl(), random_stencil_ctrl(), STENCIL_MASK_RESET);
+    pick_mixed_tiles(24, 6, pool_tiles);
+    for (int r = 0; r < 6; r++) begin
+      for (int q = 0; q < 40; q++) begin
+        plan(random_quad(any_tile(pool_tiles)), rng.chance(80) ? 0 : random_gap());
+      end
+      fork
+        begin
+          wait_cycles(rng.range(0, 50));
+          knobs.rd_starve = 1'b1;
+          wait_cycles(rng.range(100, 300));
+          knobs.rd_starve = 1'b0;
+        end
+        begin
+          wait_cycles(rng.range(0, 50));
+          knobs.wr_starve = 1'b1;
+          wait_cycles(rng.range(100, 300));
+          knobs.wr_starve = 1'b0;
+        end
+      join
+      wait_quiet();
+    end
+
+    // Evict a dirty tile with a slow acknowledgement and ask for it again at once
+    phase("read_after_write");
+    knobs.mask_ready_percent = 100;
+    knobs.mask_stall_percent = 0;
+    knobs.ack_delay_min = 80;
+    knobs.ack_delay_max = 150;
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+    for (int k = 0; k < 4; k++) begin
+      set_tiles.delete();
+      pick_tiles(k % 2 == 0 ? KIND_COMPRESSED : KIND_RAW, 3, 1, set_tiles);
+      plan(plane_quad(set_tiles[0], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h00_0100 + 24'(k))));
+      plan(random_quad(set_tiles[1]));
+      plan(random_quad(set_tiles[2]));
+      plan(random_quad(set_tiles[0]));
+      wait_quiet();
+    end
+    knobs.ack_delay_min = 2;
+    knobs.ack_delay_max = 8;
+    end_run();
+  endtask
+
+  // Core reset alone in mid-traffic, and R3 with write credits outstanding
+  task automatic test_core_reset();
+    bit [19:0] pool_tiles[$];
+    bit [19:0] raw_tiles[$];
+    bit [31:0] data;
+    knobs.mask_ready_percent = 90;
+    knobs.ack_delay_max = 30;
+    start_run();
+
+    phase("core_reset_mid_traffic");
+    pick_mixed_tiles(24, 6, pool_tiles);
+    for (int r = 0; r < 4; r++) begin
+      for (int q = 0; q < 60; q++) begin
+        plan(random_quad(any_tile(pool_tiles)), rng.chance(85) ? 0 : random_gap());
+      end
+      fork
+        begin
+          wait_cycles(rng.range(10, 60));
+          csr_write(ADDR_DEPTH_CTRL, random_depth_ctrl());
+        end
+        begin
+          wait_cycles(rng.range(30, 150));
+          core_reset(rng.range(4, 12));
+          csr_read(ADDR_ID, data);
+        end
+      join
+      wait_quiet();
+      csr_check(ADDR_DEPTH_CTRL, shadow[ADDR_DEPTH_CTRL]);
+    end
+    flush();
+
+    // R3: write credits held by the L2 slice across an idle core reset
+    phase("r3_reset_idle_credits");
+    pick_tiles(KIND_RAW, 4, 0, raw_tiles);
+    knobs.wr_starve = 1'b1;
+    plan(plane_quad(raw_tiles[0], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h00_0010)));
+    plan(plane_quad(raw_tiles[1], 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h00_0010)));
+    wait_quiet();
+    flush();
+    csr_check(ADDR_STATUS, STATUS_IDLE);
+    wait_cycles(40);
+    core_reset(20);
+    plan(plane_quad(raw_tiles[2], 2'd2, 16'hFFFF, 8'd0, flat_plane(24'h00_0008)));
+    plan(plane_quad(raw_tiles[3], 2'd3, 16'hFFFF, 8'd0, flat_plane(24'h00_0008)));
+    wait_quiet();
+    flush();
+    knobs.wr_starve = 1'b0;
+    wait_quiet();
+    plan(random_quad(pool_tiles[0]));
+    end_run();
+  endtask
+
+  // AXI reset alone in mid-traffic, cutting state writes and reads
+  task automatic test_axi_reset();
+    bit [19:0] pool_tiles[$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    knobs.mask_ready_percent = 80;
+    start_run();
+
+    phase("axi_reset_mid_traffic");
+    pick_mixed_tiles(24, 6, pool_tiles);
+    for (int r = 0; r < 4; r++) begin
+      for (int q = 0; q < 50; q++) begin
+        plan(random_quad(any_tile(pool_tiles)), rng.chance(85) ? 0 : random_gap());
+      end
+      wait_cycles(rng.range(5, 30));
+      fork
+        csr_write(r % 2 == 0 ? ADDR_DEPTH_CTRL : ADDR_STENCIL_CTRL,
+                  r % 2 == 0 ? random_depth_ctrl() : random_stencil_ctrl(), 4'hF, 1'b1);
+        repeat (4) csr_read(ADDR_STATUS, data, 1'b1);
+        begin
+          if (r < 3) begin
+            wait (write_accepted || !write_busy);
+          end
+          repeat (r) @(posedge axi_clk);
+          axi_reset(rng.range(4, 8));
+        end
+      join
+      resolve_after_axi_reset();
+      csr_read(ADDR_ID, data);
+      wait_quiet();
+    end
+    end_run();
+  endtask
+
+  initial begin
+    int errors;
+
+    // Bench state
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new({32'h7B00_0000, seed});
+    knobs = new();
+    l2_store = new(seed);
+    scoreboard = new(seed, l2_store, knobs);
+    cycle = 0;
+    offering = 1'b0;
+    wait_started = 1'b0;
+    wait_left = 0;
+    hold_quads = 1'b0;
+    offer_cycle = 0;
+    last_accept_cycle = 0;
+    accepted_total = 0;
+    accept_eligible = 1'b1;
+    window_on = 1'b0;
+    xbus_percent = 50;
+    xbus_force = 1'b0;
+    xbus_have_last = 1'b0;
+    xbus_transfers = 0;
+    core_reset_fell = 1'b0;
+    axi_abort = 1'b1;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    write_accepted = 1'b0;
+    write_responded = 1'b0;
+    write_must_fail = 1'b0;
+    read_accepted = 1'b0;
+    read_responded = 1'b0;
+    read_must_fail = 1'b0;
+    write_event = -1;
+    write_flush = null;
+    write_clear = 1'b0;
+    unresolved_event = -1;
+    core_resets = 0;
+    axi_resets = 0;
+    for (int s = 0; s < 3; s++) begin
+      hist_valid[s] = 1'b0;
+      hist_data[s] = '0;
+      hist_reset[s] = 1'b1;
+    end
+    reset_shadow();
+    checks_on = 1'b0;
+    axi_checks_on = 1'b0;
+
+    // Inputs idle
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    quad_valid = 1'b0;
+    quad_tile = '0;
+    quad_pos = '0;
+    quad_coverage = '0;
+    quad_stencil_ref = '0;
+    quad_z0 = '0;
+    quad_dzdx = '0;
+    quad_dzdy = '0;
+    xbus_in_valid = 1'b0;
+    xbus_in_data = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    // The model must hold its known answers before it judges the design
+    errors = self_test();
+    if (errors != 0) begin
+      fail($sformatf("reference model self-test: %0d errors", errors));
+    end
+    $display("test %s seed %0d period %0.3f ns, model self-test %s", test_name, seed, period_ns, errors == 0 ? "passed" : "FAILED");
+
+    case (test_name)
+      "workload":     test_workload();
+      "quarter":      test_quarter();
+      "idle":         test_idle();
+      "same_tile":    test_same_tile();
+      "raw_evict":    test_raw_evict();
+      "random_state": test_random_state();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "axi_reset":    test_axi_reset();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,520 @@
+// Columba-ZROP testbench scoreboard and shared state
+
+package zrop_tb_pkg;
+  import zrop_ref_pkg::*;
+
+  int unsigned error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR: %s", message);
+  endfunction
+
+  function automatic int popcount16(bit [15:0] value);
+    int count;
+    count = 0;
+    for (int b = 0; b < quad_samples; b++) begin
+      count += int'(value[b]);
+    end
+    return count;
+  endfunction
+
+  // Behaviour of the bench models, changed by the tests
+  class zrop_knobs;
+    int mask_ready_percent = 100;
+    int mask_stall_percent = 0;
+    int rd_latency_min = 2;
+    int rd_latency_max = 6;
+    int rd_gap_percent = 0;
+    int rd_credit_delay_max = 3;
+    int wr_credit_delay_max = 3;
+    int ack_delay_min = 2;
+    int ack_delay_max = 8;
+    bit rd_starve = 1'b0;
+    bit wr_starve = 1'b0;
+    bit junk_data = 1'b1;
+  endclass
+
+  // Tile contents of the L2 slice, and its own event counts
+  class zrop_l2_store;
+    int unsigned seed;
+    tile_t tiles[bit [19:0]];
+    int unsigned read_requests = 0;
+    int unsigned tile_writes = 0;
+    int unsigned total_read_requests = 0;
+    int unsigned total_tile_writes = 0;
+    int unsigned total_raw_writes = 0;
+
+    function new(int unsigned seed_value);
+      seed = seed_value;
+    endfunction
+
+    function tile_t get(bit [19:0] address);
+      if (!tiles.exists(address)) begin
+        tiles[address] = initial_tile(seed, address);
+      end
+      return tiles[address];
+    endfunction
+
+    function void put(bit [19:0] address, tile_t tile);
+      tiles[address] = tile;
+    endfunction
+  endclass
+
+  typedef struct {
+    bit [19:0] tile;
+    tile_t     old;
+  } undo_t;
+
+  // One possible order of the state writes against the quads
+  class zrop_candidate;
+    zrop_ref_model model;
+    int next_event;
+    undo_t undo[$];
+
+    function zrop_candidate clone();
+      zrop_candidate copy;
+      copy = new();
+      copy.model = model.clone();
+      copy.next_event = next_event;
+      copy.undo = undo;
+      return copy;
+    endfunction
+
+    function bit same(zrop_candidate other);
+      if (next_event != other.next_event || undo.size() != other.undo.size()) begin
+        return 1'b0;
+      end
+      foreach (undo[u]) begin
+        if (undo[u].tile != other.undo[u].tile || !tiles_identical(undo[u].old, other.undo[u].old)) begin
+          return 1'b0;
+        end
+      end
+      return model.same_state(other.model);
+    endfunction
+  endclass
+
+  localparam int EVENT_OPEN    = 0;
+  localparam int EVENT_CLOSED  = 1;
+  localparam int EVENT_DROPPED = 2;
+
+  class zrop_state_event;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    int lo;
+    int hi;
+    int state;
+  endclass
+
+  class zrop_flush_check;
+    int lo;
+    int hi;
+    bit closed;
+    tile_t snapshot[bit [19:0]];
+  endclass
+
+  typedef struct {
+    quad_t       quad;
+    int unsigned accept_cycle;
+    int unsigned reads_at_accept;
+    bit          eligible;
+  } pending_quad_t;
+
+  class zrop_scoreboard;
+    int unsigned seed;
+    zrop_l2_store l2;
+    zrop_knobs knobs;
+    pending_quad_t pending[$];
+    zrop_candidate candidates[$];
+    zrop_state_event events[$];
+    zrop_flush_check flushes[$];
+    int accepted;
+    int checked;
+    int undo_from;
+
+    // Counts since the last reset or counter clear
+    int unsigned quad_count;
+    int unsigned pass_count;
+
+    // Statistics of the run
+    int unsigned masks_total;
+    int unsigned skipped_masks;
+    int unsigned expansions_total;
+    int unsigned max_candidates;
+    int unsigned flush_checks_done;
+    int unsigned hit_latency_max;
+    int unsigned hit_latency_count;
+    int unsigned latency_max;
+
+    function new(int unsigned seed_value, zrop_l2_store store, zrop_knobs bench_knobs);
+      zrop_candidate first;
+      seed = seed_value;
+      l2 = store;
+      knobs = bench_knobs;
+      first = new();
+      first.model = new(seed);
+      candidates.push_back(first);
+      max_candidates = 1;
+    endfunction
+
+    function void quad_accepted(quad_t quad, int unsigned cycle, bit eligible);
+      pending_quad_t entry;
+      entry.quad = quad;
+      entry.accept_cycle = cycle;
+      entry.reads_at_accept = l2.total_read_requests;
+      entry.eligible = eligible;
+      pending.push_back(entry);
+      accepted++;
+      quad_count++;
+    endfunction
+
+    // Let a candidate take every state write that may fall before quad index
+    function void branch(zrop_candidate candidate, int index, ref zrop_candidate out[$]);
+      zrop_state_event event_item;
+      zrop_candidate applied;
+      forever begin
+        if (candidate.next_event >= events.size()) begin
+          break;
+        end
+        event_item = events[candidate.next_event];
+        if (event_item.state == EVENT_DROPPED) begin
+          candidate.next_event++;
+          continue;
+        end
+        if (event_item.lo > index) begin
+          break;
+        end
+        if (event_item.state == EVENT_CLOSED && index >= event_item.hi) begin
+          candidate.model.write_register(event_item.address, event_item.data, event_item.strobe);
+          candidate.next_event++;
+          continue;
+        end
+        applied = candidate.clone();
+        applied.model.write_register(event_item.address, event_item.data, event_item.strobe);
+        applied.next_event++;
+        branch(applied, index, out);
+        break;
+      end
+      out.push_back(candidate);
+    endfunction
+
+    function void mask_transferred(bit [15:0] bits, int unsigned cycle);
+      pending_quad_t entry;
+      zrop_candidate branched[$];
+      zrop_candidate survivors[$];
+      bit [15:0] expected[$];
+      bit [15:0] mask;
+      tile_t old;
+      string alternatives;
+      int unsigned latency;
+
+      if (pending.size() == 0) begin
+        fail($sformatf("mask %04h transferred with no quad outstanding", bits));
+        return;
+      end
+      entry = pending.pop_front();
+      masks_total++;
+      pass_count += popcount16(bits);
+
+      // Evaluate the quad in every candidate order
+      foreach (candidates[c]) begin
+        branch(candidates[c], checked, branched);
+      end
+      foreach (branched[c]) begin
+        old = branched[c].model.peek_tile(entry.quad.tile);
+        mask = branched[c].model.apply_quad(entry.quad);
+        branched[c].undo.push_back('{tile: entry.quad.tile, old: old});
+        expected.push_back(mask);
+        if (mask == bits) begin
+          survivors.push_back(branched[c]);
+        end
+      end
+      if (survivors.size() == 0) begin
+        alternatives = "";
+        foreach (expected[e]) begin
+          alternatives = {alternatives, $sformatf(" %04h", expected[e])};
+        end
+        fail($sformatf("quad %0d (tile %05h pos %0d cov %04h ref %02h z0 %08h dzdx %07h dzdy %07h) mask %04h, expected%s",
+                       checked, entry.quad.tile, entry.quad.pos, entry.quad.coverage, entry.quad.stencil_ref,
+                       entry.quad.z0, entry.quad.dzdx, entry.quad.dzdy, bits, alternatives));
+        survivors.push_back(branched[0]);
+      end
+      if (survivors[0].model.last_expanded) begin
+        expansions_total++;
+      end
+
+      // Latency of hits: no fill, no expansion and mask_ready high throughout
+      latency = cycle - entry.accept_cycle;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (entry.eligible && knobs.mask_ready_percent == 100 && l2.total_read_requests == entry.reads_at_accept &&
+          !survivors[0].model.last_expanded) begin
+        hit_latency_count++;
+        if (latency > hit_latency_max) begin
+          hit_latency_max = latency;
+        end
+      end
+
+      candidates = survivors;
+      checked++;
+      deduplicate();
+      process_flushes();
+      trim_undo();
+    endfunction
+
+    function void deduplicate();
+      zrop_candidate kept[$];
+      bit duplicate;
+      if (candidates.size() > 1) begin
+        foreach (candidates[c]) begin
+          duplicate = 1'b0;
+          foreach (kept[k]) begin
+            if (!duplicate && kept[k].same(candidates[c])) begin
+              duplicate = 1'b1;
+            end
+          end
+          if (!duplicate) begin
+            kept.push_back(candidates[c]);
+          end
+        end
+        candidates = kept;
+      end
+      if (candidates.size() > max_candidates) begin
+        max_candidates = candidates.size();
+      end
+      if (candidates.size() > 64) begin
+        fail($sformatf("%0d open orders of state writes, more than the bench follows", candidates.size()));
+        candidates = candidates[0:63];
+      end
+    endfunction
+
+    // Keep undo entries only as far back as an open flush check needs them
+    function void trim_undo();
+      int keep_from;
+      int drop;
+      keep_from = checked;
+      foreach (flushes[f]) begin
+        if (flushes[f].lo < keep_from) begin
+          keep_from = flushes[f].lo;
+        end
+      end
+      drop = keep_from - undo_from;
+      if (drop > 0) begin
+        foreach (candidates[c]) begin
+          if (drop >= candidates[c].undo.size()) begin
+            candidates[c].undo.delete();
+          end else begin
+            candidates[c].undo = candidates[c].undo[drop:$];
+          end
+        end
+        undo_from = keep_from;
+      end
+    endfunction
+
+    // State writes
+    function int open_state_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      zrop_state_event event_item;
+      event_item = new();
+      event_item.address = address;
+      event_item.data = data;
+      event_item.strobe = strobe;
+      event_item.lo = checked;
+      event_item.hi = -1;
+      event_item.state = EVENT_OPEN;
+      events.push_back(event_item);
+      return events.size() - 1;
+    endfunction
+
+    function void close_state_write(int index, bit applied);
+      zrop_candidate kept[$];
+      if (index < 0 || index >= events.size()) begin
+        return;
+      end
+      if (applied) begin
+        events[index].state = EVENT_CLOSED;
+        events[index].hi = accepted;
+        return;
+      end
+      events[index].state = EVENT_DROPPED;
+      foreach (candidates[c]) begin
+        if (candidates[c].next_event <= index) begin
+          kept.push_back(candidates[c]);
+        end
+      end
+      if (kept.size() == 0) begin
+        fail("every order left applied a state write that was dropped");
+        return;
+      end
+      candidates = kept;
+    endfunction
+
+    // Flush checks
+    function zrop_flush_check open_flush();
+      zrop_flush_check check;
+      check = new();
+      check.lo = checked;
+      check.hi = -1;
+      check.closed = 1'b0;
+      flushes.push_back(check);
+      return check;
+    endfunction
+
+    function void close_flush(zrop_flush_check check);
+      check.closed = 1'b1;
+      check.hi = accepted;
+      check.snapshot = l2.tiles;
+      process_flushes();
+    endfunction
+
+    function void drop_flush(zrop_flush_check check);
+      foreach (flushes[f]) begin
+        if (flushes[f] == check) begin
+          flushes.delete(f);
+          break;
+        end
+      end
+    endfunction
+
+    function bit snapshot_matches(zrop_candidate candidate, tile_t overlay[bit [19:0]], tile_t snapshot[bit [19:0]],
+                                  output string detail);
+      bit [19:0] address;
+      tile_t expected;
+      tile_t actual;
+      detail = "";
+      if (snapshot.first(address)) begin
+        do begin
+          expected = overlay.exists(address) ? overlay[address] : candidate.model.peek_tile(address);
+          actual = snapshot[address];
+          if (!tiles_identical(expected, actual)) begin
+            if (!tiles_match(expected, actual, detail)) begin
+              detail = $sformatf("tile %05h %s", address, detail);
+              return 1'b0;
+            end
+          end
+        end while (snapshot.next(address));
+      end
+      if (candidate.model.tiles.first(address)) begin
+        do begin
+          if (!snapshot.exists(address)) begin
+            expected = overlay.exists(address) ? overlay[address] : candidate.model.tiles[address];
+            if (!tiles_match(expected, initial_tile(seed, address), detail)) begin
+              detail = $sformatf("tile %05h never written back: %s", address, detail);
+              return 1'b0;
+            end
+          end
+        end while (candidate.model.tiles.next(address));
+      end
+      return 1'b1;
+    endfunction
+
+    // Accept a candidate when some point of the flush window gives the L2 contents
+    function bit flush_matches(zrop_candidate candidate, zrop_flush_check check, output string detail);
+      tile_t overlay[bit [19:0]];
+      string attempt;
+      undo_t entry;
+      detail = "";
+      for (int k = checked; k >= check.lo; k--) begin
+        if (k < checked) begin
+          if (k < undo_from) begin
+            break;
+          end
+          entry = candidate.undo[k - undo_from];
+          overlay[entry.tile] = entry.old;
+        end
+        if (snapshot_matches(candidate, overlay, check.snapshot, attempt)) begin
+          return 1'b1;
+        end
+        if (k == checked) begin
+          detail = attempt;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void process_flushes();
+      zrop_flush_check check;
+      zrop_candidate kept[$];
+      string detail;
+      string first_detail;
+      while (flushes.size() > 0 && flushes[0].closed && checked >= flushes[0].hi) begin
+        check = flushes.pop_front();
+        kept.delete();
+        first_detail = "";
+        foreach (candidates[c]) begin
+          if (flush_matches(candidates[c], check, detail)) begin
+            kept.push_back(candidates[c]);
+          end else if (first_detail == "") begin
+            first_detail = detail;
+          end
+        end
+        flush_checks_done++;
+        if (kept.size() == 0) begin
+          fail($sformatf("L2 contents after a flush differ from the model: %s", first_detail));
+          return;
+        end
+        candidates = kept;
+      end
+    endfunction
+
+    function bit flushes_pending();
+      return flushes.size() > 0;
+    endfunction
+
+    // Counters
+    function void clear_counters();
+      quad_count = 0;
+      pass_count = 0;
+      foreach (candidates[c]) begin
+        candidates[c].model.expand_count = 0;
+      end
+    endfunction
+
+    function bit expand_count_matches(int unsigned value);
+      zrop_candidate kept[$];
+      foreach (candidates[c]) begin
+        if (candidates[c].model.expand_count == value) begin
+          kept.push_back(candidates[c]);
+        end
+      end
+      if (kept.size() == 0) begin
+        return 1'b0;
+      end
+      candidates = kept;
+      return 1'b1;
+    endfunction
+
+    function int unsigned expected_expand_count();
+      return candidates[0].model.expand_count;
+    endfunction
+
+    function zrop_ref_model model();
+      return candidates[0].model;
+    endfunction
+
+    // A core reset loses the cache, so the model restarts from the L2 contents
+    function void core_reset();
+      zrop_candidate fresh;
+      skipped_masks += pending.size();
+      pending.delete();
+      events.delete();
+      flushes.delete();
+      fresh = new();
+      fresh.model = new(seed);
+      fresh.model.tiles = l2.tiles;
+      candidates.delete();
+      candidates.push_back(fresh);
+      accepted = 0;
+      checked = 0;
+      undo_from = 0;
+      quad_count = 0;
+      pass_count = 0;
+    endfunction
+  endclass
+
+  zrop_knobs knobs;
+  zrop_l2_store l2_store;
+  zrop_scoreboard scoreboard;
+
+endpackage
