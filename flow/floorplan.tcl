@@ -64,7 +64,7 @@ foreach {inst x y orient} $placements {
 
 # Find the crossing-bus stages by connectivity through buffers and inverters
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc flops_from_port {bterm} {

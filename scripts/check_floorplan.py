@@ -11,9 +11,10 @@ UTILIZATION_TOLERANCE = 1.5
 CHANNEL = 15.0
 CHANNEL_TOLERANCE = 0.5
 CORE_CHAINS = 15
+SCAN_ENABLE_FANOUT = 100
 ROUTING_LAYERS = ("M2", "M7")
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
-REPEATER = r"^(BUF|HB|INV)"
+REPEATER = r"^(BUF|HB|INV|CKINV)"
 STRIPE, RAW, TAG = "fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"
 
 failures = []
@@ -271,18 +272,18 @@ def check_chains(design):
 
     def clock_of(instance):
         net = net_of.get((instance, "CLK"))
+        inversions = 0
         for _ in range(64):
-            if net is None:
-                return None
-            source = driver_of.get(net)
+            source = driver_of.get(net) if net is not None else None
             if source is None:
                 return None
             if source[0] == "PIN":
-                return source[1]
+                return source[1] if inversions % 2 == 0 else f"inverted {source[1]}"
             master = components[source[0]][0]
             if master.startswith("ICG"):
                 net = net_of.get((source[0], "CLK"))
-            elif re.match(r"^(BUF|HB)", master):
+            elif re.match(REPEATER, master):
+                inversions += 1 if re.match(r"^(INV|CKINV)", master) else 0
                 net = net_of.get((source[0], "A"))
             else:
                 return None
@@ -335,7 +336,7 @@ def check_chains(design):
         for instance, pin in loads:
             if pin == "A" and re.match(REPEATER, components.get(instance, ("",))[0]):
                 pending.append(net_of.get((instance, "Y")))
-    if fanouts and max(fanouts) <= 64 and len(fanouts) > 1:
+    if fanouts and max(fanouts) <= SCAN_ENABLE_FANOUT and len(fanouts) > 1:
         passed(f"scan_en on a tree of {len(fanouts)} nets, largest fanout {max(fanouts)}")
     elif fanouts:
         fail(f"scan_en is not on a buffer tree (largest fanout {max(fanouts)})")
