@@ -256,19 +256,19 @@ module zrop
   logic [255:0] beat_raw_write_data;
   logic [LINE_W-1:0] line;
   logic lanes_active;
-  logic s1_valid;
-  logic [HALF_W-1:0] s1_half;
-  logic [1:0] s1_pos;
-  logic s1_raw;
-  logic s2_valid;
-  logic [HALF_W-1:0] s2_half;
-  logic [1:0] s2_pos;
-  plane_t s2_plane;
-  logic s3_valid;
-  logic [HALF_W-1:0] s3_half;
+  logic s1_next_valid;
+  logic [HALF_W-1:0] s1_next_half;
+  logic [1:0] s1_next_pos;
+  logic s1_next_raw;
+  logic s2_next_valid;
+  logic [HALF_W-1:0] s2_next_half;
+  logic s3_next_valid;
+  logic [HALF_W-1:0] s3_next_half;
+  logic [LANES-1:0][1:0] lane_selectors;
+  plane_t s1_plane;
+  logic [HISTORY-1:0] s2_forward;
   logic [15:0] s3_coverage;
   logic [7:0] s3_stencil_ref;
-  logic [HISTORY-1:0] s3_forward;
   logic base_load;
   logic [LINE_W-1:0] newest_line;
   logic mg1_valid;
@@ -277,7 +277,6 @@ module zrop
   logic mg2_valid;
   logic [1:0] mg2_pos;
   logic mg2_raw;
-  plane_t mg2_plane;
   logic [LINE_W-1:0] merged_line;
   logic merged_changed;
   logic merged_expand;
@@ -338,19 +337,19 @@ module zrop
     .stripe_read_data       (stripe_read_data),
     .line                   (line),
     .lanes_active           (lanes_active),
-    .s1_valid               (s1_valid),
-    .s1_half                (s1_half),
-    .s1_pos                 (s1_pos),
-    .s1_raw                 (s1_raw),
-    .s2_valid               (s2_valid),
-    .s2_half                (s2_half),
-    .s2_pos                 (s2_pos),
-    .s2_plane               (s2_plane),
-    .s3_valid               (s3_valid),
-    .s3_half                (s3_half),
+    .s1_next_valid          (s1_next_valid),
+    .s1_next_half           (s1_next_half),
+    .s1_next_pos            (s1_next_pos),
+    .s1_next_raw            (s1_next_raw),
+    .s2_next_valid          (s2_next_valid),
+    .s2_next_half           (s2_next_half),
+    .s3_next_valid          (s3_next_valid),
+    .s3_next_half           (s3_next_half),
+    .lane_selectors         (lane_selectors),
+    .s1_plane               (s1_plane),
+    .s2_forward             (s2_forward),
     .s3_coverage            (s3_coverage),
     .s3_stencil_ref         (s3_stencil_ref),
-    .s3_forward             (s3_forward),
     .base_load              (base_load),
     .newest_line            (newest_line),
     .mg1_valid              (mg1_valid),
@@ -359,7 +358,6 @@ module zrop
     .mg2_valid              (mg2_valid),
     .mg2_pos                (mg2_pos),
     .mg2_raw                (mg2_raw),
-    .mg2_plane              (mg2_plane),
     .merged_line            (merged_line),
     .merged_changed         (merged_changed),
     .merged_expand          (merged_expand),
@@ -467,20 +465,20 @@ module zrop
       .scan_en        (scan_en),
       .unit_enable    (lanes_active),
       .render_state   (render_state),
-      .s1_valid       (s1_valid),
-      .s1_half        (s1_half),
-      .s1_pos         (s1_pos),
-      .s1_raw         (s1_raw),
+      .s1_next_valid  (s1_next_valid),
+      .s1_next_half   (s1_next_half),
+      .s1_next_pos    (s1_next_pos),
+      .s1_next_raw    (s1_next_raw),
+      .s2_next_valid  (s2_next_valid),
+      .s2_next_half   (s2_next_half),
+      .s3_next_valid  (s3_next_valid),
+      .s3_next_half   (s3_next_half),
+      .s1_selector    (lane_selectors[i]),
       .line           (line),
-      .s2_valid       (s2_valid),
-      .s2_half        (s2_half),
-      .s2_pos         (s2_pos),
-      .s2_plane       (s2_plane),
-      .s3_valid       (s3_valid),
-      .s3_half        (s3_half),
+      .s1_plane       (s1_plane),
+      .s2_forward     (s2_forward),
       .s3_coverage    (s3_coverage),
       .s3_stencil_ref (s3_stencil_ref),
-      .s3_forward     (s3_forward),
       .result_depth   (lane_depth[i]),
       .result_stencil (lane_stencil[i]),
       .result_pass    (lane_pass[i]),
@@ -523,7 +521,6 @@ module zrop
     .mg2_valid      (mg2_valid),
     .mg2_pos        (mg2_pos),
     .mg2_raw        (mg2_raw),
-    .mg2_plane      (mg2_plane),
     .merged_line    (merged_line),
     .merged_changed (merged_changed),
     .merged_expand  (merged_expand),

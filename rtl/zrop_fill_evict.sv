@@ -118,6 +118,27 @@ module zrop_fill_evict
     end
   end
 
+  // Job registers
+  logic unit_clk;
+  logic active;
+  logic writeback_active;
+  logic writeback_started;
+  logic [TILE_W-1:0] writeback_tile_q;
+  logic writeback_raw_q;
+  logic [SET_W:0] writeback_line_q;
+  logic [SLOT_W-1:0] writeback_slot_q;
+  logic [2:0] read_beat;
+  logic [2:0] last_beat;
+  logic capture;
+  logic capture_last;
+  logic capture_odd;
+  logic fill_requesting;
+  logic fill_waiting;
+  logic [TILE_W-1:0] fill_tile_q;
+  logic [SET_W:0] fill_line_q;
+  logic [SLOT_W-1:0] fill_slot_q;
+  logic [2:0] fill_beat;
+
   // Unacknowledged tile writes, oldest first
   logic [TILE_W-1:0] pending_tile [PENDING_WRITES];
   logic [2:0] pending_head;
@@ -164,27 +185,7 @@ module zrop_fill_evict
     end
   end
 
-  // Job registers
-  logic unit_clk;
-  logic active;
-  logic writeback_active;
-  logic writeback_started;
-  logic [TILE_W-1:0] writeback_tile_q;
-  logic writeback_raw_q;
-  logic [SET_W:0] writeback_line_q;
-  logic [SLOT_W-1:0] writeback_slot_q;
-  logic [2:0] read_beat;
-  logic [2:0] last_beat;
-  logic capture;
-  logic capture_last;
-  logic capture_odd;
-  logic fill_requesting;
-  logic fill_waiting;
-  logic [TILE_W-1:0] fill_tile_q;
-  logic [SET_W:0] fill_line_q;
-  logic [SLOT_W-1:0] fill_slot_q;
-  logic [2:0] fill_beat;
-
+  // Unit gate
   assign active = writeback_start | fill_start | writeback_active | capture | fill_requesting | fill_waiting
                 | beat_valid | l2_wr_valid;
 

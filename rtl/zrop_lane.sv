@@ -15,25 +15,27 @@ module zrop_lane
   input  logic                      unit_enable,
   input  render_state_t             render_state,
 
-  // Entry select from the line register
-  input  logic                      s1_valid,
-  input  logic [HALF_W-1:0]         s1_half,
-  input  logic [1:0]                s1_pos,
-  input  logic                      s1_raw,
+  // Stage controls for the next cycle
+  input  logic                      s1_next_valid,
+  input  logic [HALF_W-1:0]         s1_next_half,
+  input  logic [1:0]                s1_next_pos,
+  input  logic                      s1_next_raw,
+  input  logic                      s2_next_valid,
+  input  logic [HALF_W-1:0]         s2_next_half,
+  input  logic                      s3_next_valid,
+  input  logic [HALF_W-1:0]         s3_next_half,
+
+  // S1: entry select and plane terms
+  input  logic [1:0]               s1_selector,
   input  logic [LINE_W-1:0]         line,
+  input  plane_t                    s1_plane,
 
-  // Plane evaluation
-  input  logic                      s2_valid,
-  input  logic [HALF_W-1:0]         s2_half,
-  input  logic [1:0]                s2_pos,
-  input  plane_t                    s2_plane,
+  // S2: sum, clamp and forwarding
+  input  logic [HISTORY-1:0]        s2_forward,
 
-  // Tests and stencil operation
-  input  logic                      s3_valid,
-  input  logic [HALF_W-1:0]         s3_half,
+  // S3: tests and stencil operation
   input  logic [15:0]               s3_coverage,
   input  logic [7:0]                s3_stencil_ref,
-  input  logic [HISTORY-1:0]        s3_forward,
 
   // Results of the last quad, one set per half
   output logic [HALVES-1:0][DEPTH_W-1:0] result_depth,
@@ -56,6 +58,36 @@ module zrop_lane
     .gated_clk   (lane_clk)
   );
 
+  // Own copies of the stage controls, to keep their fan-out inside the lane
+  logic s1_valid;
+  logic [HALF_W-1:0] s1_half;
+  logic [1:0] s1_pos;
+  logic s1_raw;
+  logic s2_valid;
+  logic [HALF_W-1:0] s2_half;
+  logic s3_valid;
+  logic [HALF_W-1:0] s3_half;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s1_valid <= s1_next_valid;
+      s2_valid <= s2_next_valid;
+      s3_valid <= s3_next_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    s1_half <= s1_next_half;
+    s1_pos <= s1_next_pos;
+    s1_raw <= s1_next_raw;
+    s2_half <= s2_next_half;
+    s3_half <= s3_next_half;
+  end
+
   zrop_clock_gate u_s1_gate (
     .clk         (lane_clk),
     .enable      (s1_valid | ~rst_n),
@@ -70,21 +102,22 @@ module zrop_lane
     .gated_clk   (s2_clk)
   );
 
-  // Entry select
+  // Samples of this lane, one per half
+  logic [3:0] samples [HALVES];
+
+  for (genvar h = 0; h < HALVES; h++) begin : g_sample
+    assign samples[h] = 4'((h * LANES + LANE) % 16);
+  end
+
+  // Entry select; the selector was picked when the line was read
   logic [3:0] s1_sample;
-  logic [1:0] selectors [64];
   logic [ENTRY_W-1:0] entries [4];
   logic [SAMPLE_W-1:0] raw_samples [16];
-  logic [1:0] selector;
   logic [ENTRY_W-1:0] entry;
   logic [SAMPLE_W-1:0] raw_sample;
-
-  assign s1_sample = 4'((32'(s1_half) * LANES + LANE) % 16);
+  plane_t selected;
 
   always_comb begin
-    for (int n = 0; n < 64; n++) begin
-      selectors[n] = line[384 + 2 * n +: 2];
-    end
     for (int k = 0; k < 4; k++) begin
       entries[k] = line[ENTRY_W * k +: ENTRY_W];
     end
@@ -93,117 +126,128 @@ module zrop_lane
     end
   end
 
-  assign selector = selectors[{s1_pos, s1_sample}];
-  assign entry = entries[selector];
+  assign s1_sample = samples[s1_half];
+  assign entry = entries[s1_selector];
   assign raw_sample = raw_samples[s1_sample];
+  assign selected = entry[PLANE_W-1:0];
 
-  // A raw sample rides in the z0 field
-  plane_t stored_plane;
+  // Both terms of both planes; a raw depth rides in the x term
+  logic [5:0] x16;
+  logic [5:0] y16;
+  logic signed [39:0] stored_x_part;
+  logic signed [39:0] stored_y_part;
+  logic signed [39:0] incoming_x_part;
+  logic signed [39:0] incoming_y_part;
   logic [7:0] stored_stencil;
   logic stored_raw;
 
+  assign x16 = sample_x16(s1_pos, s1_sample);
+  assign y16 = sample_y16(s1_pos, s1_sample);
+
   always_ff @(posedge s1_clk) begin
     if (s1_raw) begin
-      stored_plane <= {56'b0, 8'b0, raw_sample[23:0]};
+      stored_x_part <= {16'b0, raw_sample[23:0]};
       stored_stencil <= raw_sample[31:24];
     end else begin
-      stored_plane <= entry[PLANE_W-1:0];
+      stored_x_part <= depth_x_part(selected.z0, selected.dzdx, x16);
       stored_stencil <= entry[ENTRY_W-1:PLANE_W];
     end
+    stored_y_part <= depth_y_part(selected.dzdy, y16);
     stored_raw <= s1_raw;
-  end
-
-  // Plane evaluation
-  logic [3:0] s2_sample;
-  logic [5:0] x16;
-  logic [5:0] y16;
-  logic [DEPTH_W-1:0] stored_eval;
-  logic [DEPTH_W-1:0] incoming_eval;
-
-  assign s2_sample = 4'((32'(s2_half) * LANES + LANE) % 16);
-  assign x16 = sample_x16(s2_pos, s2_sample);
-  assign y16 = sample_y16(s2_pos, s2_sample);
-  assign stored_eval = plane_depth(stored_plane, x16, y16);
-  assign incoming_eval = plane_depth(s2_plane, x16, y16);
-
-  logic [DEPTH_W-1:0] stored_depth;
-  logic [DEPTH_W-1:0] incoming_depth;
-  logic [7:0] s2_stencil;
-
-  always_ff @(posedge s2_clk) begin
-    stored_depth <= stored_raw ? stored_plane.z0[DEPTH_W-1:0] : stored_eval;
-    incoming_depth <= incoming_eval;
-    s2_stencil <= stored_stencil;
+    incoming_x_part <= depth_x_part(s1_plane.z0, s1_plane.dzdx, x16);
+    incoming_y_part <= depth_y_part(s1_plane.dzdy, y16);
   end
 
   // Older results of the same sample, youngest first
-  logic [DEPTH_W-1:0] history_depth_q [HALVES][HISTORY];
-  logic [7:0] history_stencil_q [HALVES][HISTORY];
+  logic [DEPTH_W-1:0] older_depth [HALVES][HISTORY];
+  logic [7:0] older_stencil [HALVES][HISTORY];
 
   for (genvar h = 0; h < HALVES; h++) begin : g_history_view
     for (genvar e = 0; e < HISTORY; e++) begin : g_entry
-      assign history_depth_q[h][e] = g_half[h].depth_q[e];
-      assign history_stencil_q[h][e] = g_half[h].stencil_q[e];
+      assign older_depth[h][e] = g_half[h].depth_q[e];
+      assign older_stencil[h][e] = g_half[h].stencil_q[e];
     end
   end
 
   // Stored value, replaced by a forwarded result when an older quad at this position is too recent
-  logic [3:0] s3_sample;
-  logic [DEPTH_W-1:0] old_depth;
-  logic [7:0] old_stencil;
-
-  assign s3_sample = 4'((32'(s3_half) * LANES + LANE) % 16);
+  logic [DEPTH_W-1:0] forward_depth;
+  logic [7:0] forward_stencil;
 
   always_comb begin
-    old_depth = (|s3_forward) ? '0 : stored_depth;
-    old_stencil = (|s3_forward) ? '0 : s2_stencil;
+    forward_depth = '0;
+    forward_stencil = '0;
     for (int e = 0; e < HISTORY; e++) begin
-      if (s3_forward[e]) begin
-        old_depth = old_depth | history_depth_q[s3_half][e];
-        old_stencil = old_stencil | history_stencil_q[s3_half][e];
+      if (s2_forward[e]) begin
+        forward_depth = forward_depth | older_depth[s2_half][e];
+        forward_stencil = forward_stencil | older_stencil[s2_half][e];
       end
     end
   end
 
-  // Depth and stencil tests
+  logic [DEPTH_W-1:0] old_depth;
+  logic [DEPTH_W-1:0] incoming_depth;
+  logic [7:0] old_stencil;
+
+  always_ff @(posedge s2_clk) begin
+    if (|s2_forward) begin
+      old_depth <= forward_depth;
+      old_stencil <= forward_stencil;
+    end else begin
+      old_depth <= stored_raw ? stored_x_part[DEPTH_W-1:0] : depth_clamp(stored_x_part, stored_y_part);
+      old_stencil <= stored_stencil;
+    end
+    incoming_depth <= depth_clamp(incoming_x_part, incoming_y_part);
+  end
+
+  // Depth test, stencil test and the three candidate operations side by side
   logic covered;
   logic stencil_pass;
   logic depth_pass;
-  logic [2:0] stencil_op;
-  logic [7:0] op_result;
+  logic [2:0][7:0] candidate;
+  logic [2:0] candidate_differs;
+  logic [1:0] outcome;
   logic [7:0] new_stencil;
   logic pass;
   logic written;
 
-  assign covered = s3_coverage[s3_sample] & ((32'(s3_half) * LANES + LANE) < 16);
+  assign covered = s3_coverage[samples[s3_half]] & ((32'(s3_half) * LANES + LANE) < 16);
   assign stencil_pass = test_passes(render_state.stencil_func,
                                     (s3_stencil_ref & render_state.read_mask) < (old_stencil & render_state.read_mask),
                                     (s3_stencil_ref & render_state.read_mask) == (old_stencil & render_state.read_mask));
   assign depth_pass = test_passes(render_state.depth_func, incoming_depth < old_depth,
                                   incoming_depth == old_depth);
-  assign stencil_op = !stencil_pass ? render_state.stencil_sfail
-                    : !depth_pass ? render_state.stencil_zfail
-                    : render_state.stencil_zpass;
-  assign op_result = stencil_result(stencil_op, old_stencil, s3_stencil_ref);
-  assign new_stencil = covered ? ((old_stencil & ~render_state.write_mask) | (op_result & render_state.write_mask))
-                     : old_stencil;
+
+  always_comb begin
+    logic [2:0] op [3];
+    op[0] = render_state.stencil_sfail;
+    op[1] = render_state.stencil_zfail;
+    op[2] = render_state.stencil_zpass;
+    for (int c = 0; c < 3; c++) begin
+      candidate[c] = (old_stencil & ~render_state.write_mask)
+                   | (stencil_result(op[c], old_stencil, s3_stencil_ref) & render_state.write_mask);
+      candidate_differs[c] = (candidate[c] != old_stencil);
+    end
+  end
+
+  assign outcome = !stencil_pass ? 2'd0 : !depth_pass ? 2'd1 : 2'd2;
+  assign new_stencil = covered ? candidate[outcome] : old_stencil;
   assign pass = covered & stencil_pass & depth_pass;
   assign written = pass & render_state.depth_write;
 
   // Results and history, one group per half
   for (genvar h = 0; h < HALVES; h++) begin : g_half
+    logic [DEPTH_W-1:0] depth_q [HISTORY];
+    logic [7:0] stencil_q [HISTORY];
+    logic pass_q;
+    logic written_q;
+    logic changed_q;
+
     zrop_clock_gate u_result_gate (
       .clk         (lane_clk),
       .enable      ((s3_valid & (s3_half == HALF_W'(h))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (result_clk[h])
     );
-
-    logic [DEPTH_W-1:0] depth_q [HISTORY];
-    logic [7:0] stencil_q [HISTORY];
-    logic pass_q;
-    logic written_q;
-    logic changed_q;
 
     always_ff @(posedge result_clk[h]) begin
       depth_q[0] <= written ? incoming_depth : old_depth;
@@ -214,7 +258,7 @@ module zrop_lane
       end
       pass_q <= pass;
       written_q <= written;
-      changed_q <= written | (new_stencil != old_stencil);
+      changed_q <= written | (covered & candidate_differs[outcome]);
     end
 
     assign result_depth[h] = depth_q[0];

@@ -19,12 +19,10 @@ module zrop_mask_out
 );
 
   // The output register is the queue head; the array holds the rest
-  localparam int BODY = MASK_DEPTH - 1;
-
-  logic [15:0] body [BODY];
+  logic [15:0] body [MASK_DEPTH];
   logic [2:0] read_ptr;
   logic [2:0] write_ptr;
-  logic [2:0] body_count;
+  logic [3:0] body_count;
   logic head_valid;
   logic pop;
   logic load_head;
@@ -81,13 +79,9 @@ module zrop_mask_out
       head_valid <= 1'b0;
       event_pass_count <= '0;
     end else begin
-      if (body_pop) begin
-        read_ptr <= (read_ptr == 3'(BODY - 1)) ? '0 : read_ptr + 3'd1;
-      end
-      if (body_push) begin
-        write_ptr <= (write_ptr == 3'(BODY - 1)) ? '0 : write_ptr + 3'd1;
-      end
-      body_count <= body_count + 3'(body_push) - 3'(body_pop);
+      read_ptr <= read_ptr + 3'(body_pop);
+      write_ptr <= write_ptr + 3'(body_push);
+      body_count <= body_count + 4'(body_push) - 4'(body_pop);
       if (load_head) begin
         head_valid <= push | (body_count != 0);
       end
@@ -96,7 +90,7 @@ module zrop_mask_out
   end
 
   assign mask_valid = head_valid & rst_n;
-  assign count = 4'(body_count) + 4'(head_valid);
+  assign count = body_count + 4'(head_valid);
   assign empty = ~head_valid;
 
 endmodule

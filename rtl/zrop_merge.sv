@@ -25,7 +25,6 @@ module zrop_merge
   input  logic                     mg2_valid,
   input  logic [1:0]               mg2_pos,
   input  logic                     mg2_raw,
-  input  plane_t                   mg2_plane,
   output logic [LINE_W-1:0]        merged_line,
   output logic                     merged_changed,
   output logic                     merged_expand,
@@ -157,8 +156,10 @@ module zrop_merge
   logic [15:0][15:0] same_q;
   logic [15:0] first_q;
   logic [3:0] used_q;
+  plane_t plane_q;
 
   always_ff @(posedge mg1_clk) begin
+    plane_q <= mg1_plane;
     depth_q <= sample_depth;
     stencil_q <= sample_stencil;
     pass_q <= sample_pass;
@@ -278,27 +279,30 @@ module zrop_merge
     end
   end
 
-  // New entry contents from the first sample of each rank
-  logic [15:0][ENTRY_W-1:0] value;
+  // New entry contents: pick the short code of the first sample of the entry's rank, then its plane
   logic [3:0][ENTRY_W-1:0] new_entry;
 
   always_comb begin
-    for (int m = 0; m < 16; m++) begin
-      value[m] = {stencil_q[m], written_q[m] ? mg2_plane : plane_t'(base[ENTRY_W * current2[m] +: PLANE_W])};
-    end
     for (int k = 0; k < 4; k++) begin
       logic taken;
+      logic [7:0] code_stencil;
+      logic code_written;
+      logic [1:0] code_current;
+      plane_t code_plane;
       taken = 1'b0;
-      new_entry[k] = '0;
+      code_stencil = '0;
+      code_written = 1'b0;
+      code_current = '0;
       for (int m = 0; m < 16; m++) begin
         if (free[k] & first_q[m] & (ahead[m] == free_ahead[k])) begin
-          new_entry[k] = new_entry[k] | value[m];
           taken = 1'b1;
+          code_stencil = code_stencil | stencil_q[m];
+          code_written = code_written | written_q[m];
+          code_current = code_current | current2[m];
         end
       end
-      if (!taken) begin
-        new_entry[k] = base[ENTRY_W * k +: ENTRY_W];
-      end
+      code_plane = code_written ? plane_q : plane_t'(base[ENTRY_W * code_current +: PLANE_W]);
+      new_entry[k] = taken ? {code_stencil, code_plane} : base[ENTRY_W * k +: ENTRY_W];
     end
   end
 

@@ -98,14 +98,30 @@ package zrop_pkg;
     return {pos[1], sample[3], offset};
   endfunction
 
-  // Rounded and clamped plane depth at one sample
-  function automatic logic [DEPTH_W-1:0] plane_depth(input plane_t plane, input logic [5:0] x16,
-                                                      input logic [5:0] y16);
+  // Plane depth in two steps: the z0 and x term with the rounding constant beside the y term, then the sum and clamp
+  function automatic logic signed [39:0] depth_x_part(input logic [31:0] z0, input logic [27:0] dzdx,
+                                                        input logic [5:0] x16);
+    logic signed [39:0] corner;
+    logic signed [39:0] slope;
+    logic signed [39:0] offset;
+    corner = {4'b0, z0, 4'b0};
+    slope = {{12{dzdx[27]}}, dzdx};
+    offset = {34'b0, x16};
+    return corner + slope * offset + 40'sd2048;
+  endfunction
+
+  function automatic logic signed [39:0] depth_y_part(input logic [27:0] dzdy, input logic [5:0] y16);
+    logic signed [39:0] slope;
+    logic signed [39:0] offset;
+    slope = {{12{dzdy[27]}}, dzdy};
+    offset = {34'b0, y16};
+    return slope * offset;
+  endfunction
+
+  function automatic logic [DEPTH_W-1:0] depth_clamp(input logic signed [39:0] x_part,
+                                                     input logic signed [39:0] y_part);
     logic signed [39:0] z;
-    z = $signed({4'b0, plane.z0, 4'b0})
-      + $signed(plane.dzdx) * $signed({1'b0, x16})
-      + $signed(plane.dzdy) * $signed({1'b0, y16})
-      + 40'sd2048;
+    z = x_part + y_part;
     if (z[39]) begin
       return '0;
     end

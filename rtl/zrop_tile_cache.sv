@@ -67,19 +67,19 @@ module zrop_tile_cache
   // Lanes
   output logic [LINE_W-1:0]       line,
   output logic                    lanes_active,
-  output logic                    s1_valid,
-  output logic [HALF_W-1:0]       s1_half,
-  output logic [1:0]              s1_pos,
-  output logic                    s1_raw,
-  output logic                    s2_valid,
-  output logic [HALF_W-1:0]       s2_half,
-  output logic [1:0]              s2_pos,
-  output plane_t                  s2_plane,
-  output logic                    s3_valid,
-  output logic [HALF_W-1:0]       s3_half,
+  output logic                    s1_next_valid,
+  output logic [HALF_W-1:0]       s1_next_half,
+  output logic [1:0]              s1_next_pos,
+  output logic                    s1_next_raw,
+  output logic                    s2_next_valid,
+  output logic [HALF_W-1:0]       s2_next_half,
+  output logic                    s3_next_valid,
+  output logic [HALF_W-1:0]       s3_next_half,
+  output logic [LANES-1:0][1:0]   lane_selectors,
+  output plane_t                  s1_plane,
+  output logic [HISTORY-1:0]      s2_forward,
   output logic [15:0]             s3_coverage,
   output logic [7:0]              s3_stencil_ref,
-  output logic [HISTORY-1:0]      s3_forward,
 
   // Merge
   output logic                    base_load,
@@ -90,7 +90,6 @@ module zrop_tile_cache
   output logic                    mg2_valid,
   output logic [1:0]              mg2_pos,
   output logic                    mg2_raw,
-  output plane_t                  mg2_plane,
   input  logic [LINE_W-1:0]       merged_line,
   input  logic                    merged_changed,
   input  logic                    merged_expand,
@@ -284,16 +283,24 @@ module zrop_tile_cache
 
   assign expand_detect = stage[MG2].valid & ~stage[MG2].pseudo & merged_expand;
 
+  logic [WB:1] valid_next;
+
+  always_comb begin
+    valid_next[1] = issue_valid | pseudo_issue;
+    valid_next[2] = tag_result.valid;
+    for (int k = 3; k <= WB; k++) begin
+      valid_next[k] = stage[k-1].valid & ~(expand_pulse & (k <= MG2 + 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 1; k <= WB; k++) begin
         stage[k].valid <= 1'b0;
       end
     end else begin
-      stage[1].valid <= issue_valid | pseudo_issue;
-      stage[2].valid <= tag_result.valid;
-      for (int k = 3; k <= WB; k++) begin
-        stage[k].valid <= stage[k-1].valid & ~(expand_pulse & (k <= MG2 + 1));
+      for (int k = 1; k <= WB; k++) begin
+        stage[k].valid <= valid_next[k];
       end
     end
   end
@@ -392,15 +399,56 @@ module zrop_tile_cache
     .gated_clk   (line_clk)
   );
 
-  always_ff @(posedge line_clk) begin
+  logic [LINE_W-1:0] line_next;
+
+  always_comb begin
     if (read_forward[0]) begin
-      line <= merged[0];
+      line_next = merged[0];
     end else if (read_forward[1]) begin
-      line <= merged[1];
+      line_next = merged[1];
     end else if (stage[2].raw) begin
-      line <= raw_read_data;
+      line_next = raw_read_data;
     end else begin
-      line <= stripe_read_data;
+      line_next = stripe_read_data;
+    end
+  end
+
+  always_ff @(posedge line_clk) begin
+    line <= line_next;
+  end
+
+  // Pick each lane's selectors while the line is read, and present one half per cycle, so that S1 starts at its entry select
+  logic [LANES-1:0][HALVES-1:0][1:0] later_selectors;
+  logic selector_clk;
+  logic selector_shift;
+
+  always_comb begin
+    selector_shift = 1'b0;
+    for (int h = 0; h < HALVES - 1; h++) begin
+      selector_shift = selector_shift | stage[S1 + h].valid;
+    end
+  end
+
+  zrop_clock_gate u_selector_gate (
+    .clk         (clk),
+    .enable      (stage[2].valid | selector_shift | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (selector_clk)
+  );
+
+  always_ff @(posedge selector_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (stage[2].valid) begin
+        for (int h = 0; h < HALVES; h++) begin
+          later_selectors[i][h] <= line_next[384 + 2 * (16 * stage[2].pos + (h * LANES + i) % 16) +: 2];
+        end
+        lane_selectors[i] <= line_next[384 + 2 * (16 * stage[2].pos + i % 16) +: 2];
+      end else begin
+        for (int h = 0; h < HALVES - 1; h++) begin
+          later_selectors[i][h] <= later_selectors[i][h + 1];
+        end
+        lane_selectors[i] <= later_selectors[i][1];
+      end
     end
   end
 
@@ -437,36 +485,34 @@ module zrop_tile_cache
 
   assign base_load = stage[NEWEST].valid & ~stage[NEWEST].out_raw;
 
-  // Lane controls, one half per cycle
+  // Lane controls for the next cycle; each lane registers its own copy
   always_comb begin
-    s1_valid = 1'b0;
-    s1_half = '0;
-    s1_pos = stage[S1].pos;
-    s1_raw = stage[S1].raw;
-    s2_valid = 1'b0;
-    s2_half = '0;
-    s2_pos = stage[S2].pos;
-    s3_valid = 1'b0;
-    s3_half = '0;
-    lanes_active = 1'b0;
+    s1_next_valid = 1'b0;
+    s1_next_half = '0;
+    s1_next_pos = stage[S1 - 1].pos;
+    s1_next_raw = stage[S1 - 1].raw;
+    s2_next_valid = 1'b0;
+    s2_next_half = '0;
+    s3_next_valid = 1'b0;
+    s3_next_half = '0;
     for (int h = 0; h < HALVES; h++) begin
-      if (stage[S1 + h].valid) begin
-        s1_valid = 1'b1;
-        s1_half = HALF_W'(h);
-        s1_pos = stage[S1 + h].pos;
-        s1_raw = stage[S1 + h].raw;
+      if (valid_next[S1 + h]) begin
+        s1_next_valid = 1'b1;
+        s1_next_half = HALF_W'(h);
+        s1_next_pos = stage[S1 + h - 1].pos;
+        s1_next_raw = stage[S1 + h - 1].raw;
       end
-      if (stage[S2 + h].valid) begin
-        s2_valid = 1'b1;
-        s2_half = HALF_W'(h);
-        s2_pos = stage[S2 + h].pos;
+      if (valid_next[S2 + h]) begin
+        s2_next_valid = 1'b1;
+        s2_next_half = HALF_W'(h);
       end
-      if (stage[S3 + h].valid) begin
-        s3_valid = 1'b1;
-        s3_half = HALF_W'(h);
+      if (valid_next[S3 + h]) begin
+        s3_next_valid = 1'b1;
+        s3_next_half = HALF_W'(h);
       end
     end
-    for (int k = S1; k < S3 + HALVES; k++) begin
+    lanes_active = 1'b0;
+    for (int k = S1 - 1; k < S3 + HALVES; k++) begin
       lanes_active = lanes_active | stage[k].valid;
     end
   end
@@ -477,7 +523,7 @@ module zrop_tile_cache
 
   zrop_clock_gate u_plane_gate (
     .clk         (clk),
-    .enable      (stage[S1].valid | ~rst_n),
+    .enable      (stage[2].valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (plane_clk)
   );
@@ -490,7 +536,7 @@ module zrop_tile_cache
   );
 
   always_ff @(posedge plane_clk) begin
-    s2_plane <= entries[stage[S1].ptr[PTR_W-2:0]].plane;
+    s1_plane <= entries[stage[2].ptr[PTR_W-2:0]].plane;
   end
 
   always_ff @(posedge test_clk) begin
@@ -502,7 +548,6 @@ module zrop_tile_cache
   logic [HALVES-1:0][HISTORY-1:0] result_valid;
   logic [TILE_W-1:0] result_tile [HALVES][HISTORY];
   logic [1:0] result_pos [HALVES][HISTORY];
-  logic [HISTORY-1:0] forward_next;
 
   for (genvar h = 0; h < HALVES; h++) begin : g_result_view
     for (genvar e = 0; e < HISTORY; e++) begin : g_entry
@@ -544,35 +589,22 @@ module zrop_tile_cache
     end
   end
 
-  // Match at S2 for use at S3; no tag moves between the two
+  // Match at S2, against tags that move only with the results they name
   always_comb begin
     logic found;
-    forward_next = '0;
+    s2_forward = '0;
     found = 1'b0;
     for (int h = 0; h < HALVES; h++) begin
       if (stage[S2 + h].valid & ~stage[S2 + h].pseudo) begin
         for (int e = 0; e < HISTORY; e++) begin
           if (!found && result_valid[h][e] && (result_tile[h][e] == stage[S2 + h].tile)
               && (result_pos[h][e] == stage[S2 + h].pos)) begin
-            forward_next[e] = 1'b1;
+            s2_forward[e] = 1'b1;
             found = 1'b1;
           end
         end
       end
     end
-  end
-
-  logic forward_clk;
-
-  zrop_clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (s2_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    s3_forward <= forward_next;
   end
 
   // Merge stages
@@ -582,7 +614,6 @@ module zrop_tile_cache
   assign mg2_valid = stage[MG2].valid;
   assign mg2_pos = stage[MG2].pos;
   assign mg2_raw = stage[MG2].out_raw;
-  assign mg2_plane = entries[stage[MG2].ptr[PTR_W-2:0]].plane;
   assign retire = stage[MG2].valid & ~stage[MG2].pseudo;
   assign mask_push = retire;
 
