@@ -33,3 +33,19 @@ Area is the placed standard-cell and macro area, with its share of the core.
      - 234 tracks
      - not routed
      - 18,957 um2, 55%
+   * - `place_03 <place_03.rst>`_
+     - Placement
+     - -11.7
+     - -0.019
+     - not timed
+     - 182 tracks
+     - not routed
+     - 18,537 um2, 55%
+   * - `place_04 <place_04.rst>`_
+     - Placement
+     - -70.8
+     - -4.41
+     - not timed
+     - not run
+     - not routed
+     - 18,432 um2, 55%
