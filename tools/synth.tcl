@@ -46,3 +46,18 @@ report_results
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 5 > $out_dir/timing.rpt
 write_netlist $out_dir/zrop.v
+
+# Hold SLVT to 35% of the cells
+set total 0
+set slvt 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[string match *_ASAP7_75t_* $master]} {
+    incr total
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+  }
+}
+puts [format "Synthesis: %d of %d cells are SLVT (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+if {$slvt > 0.35 * $total} {
+  error "Synthesis: SLVT share over 35%"
+}
