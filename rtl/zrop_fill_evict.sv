@@ -61,6 +61,13 @@ module zrop_fill_evict
   output logic                    event_writeback
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   // Channel inputs, captured by registers that are never gated
   logic read_credit_in;
   logic write_credit_in;
@@ -93,7 +100,7 @@ module zrop_fill_evict
 
   zrop_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (l2_rd_valid | ~rst_n),
+    .enable      (l2_rd_valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -163,7 +170,7 @@ module zrop_fill_evict
 
   zrop_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (pending_push | ~rst_n),
+    .enable      (pending_push | gates_open),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -191,7 +198,7 @@ module zrop_fill_evict
 
   zrop_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (active | ~rst_n),
+    .enable      (active | gates_open),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -242,7 +249,7 @@ module zrop_fill_evict
 
   zrop_clock_gate u_data_gate (
     .clk         (unit_clk),
-    .enable      (capture | ~rst_n),
+    .enable      (capture | gates_open),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -45,15 +45,21 @@ module zrop_lane
   output logic [HALVES-1:0]              result_changed
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   logic lane_clk;
   logic s1_clk;
   logic s2_clk;
   logic [HALVES-1:0] result_clk;
 
-  // Open every gate while the domain is in reset
   zrop_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (unit_enable | ~rst_n),
+    .enable      (unit_enable | gates_open),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -90,14 +96,14 @@ module zrop_lane
 
   zrop_clock_gate u_s1_gate (
     .clk         (lane_clk),
-    .enable      (s1_valid | ~rst_n),
+    .enable      (s1_valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
 
   zrop_clock_gate u_s2_gate (
     .clk         (lane_clk),
-    .enable      (s2_valid | ~rst_n),
+    .enable      (s2_valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (s2_clk)
   );
@@ -244,7 +250,7 @@ module zrop_lane
 
     zrop_clock_gate u_result_gate (
       .clk         (lane_clk),
-      .enable      ((s3_valid & (s3_half == HALF_W'(h))) | ~rst_n),
+      .enable      ((s3_valid & (s3_half == HALF_W'(h))) | gates_open),
       .test_enable (scan_en),
       .gated_clk   (result_clk[h])
     );

@@ -18,6 +18,13 @@ module zrop_mask_out
   output logic [4:0]  event_pass_count
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   // The output register is the queue head; the array holds the rest
   logic [15:0] body [MASK_DEPTH];
   logic [2:0] read_ptr;
@@ -29,10 +36,22 @@ module zrop_mask_out
   logic body_push;
   logic body_pop;
 
+  // Prepare both outcomes of the port handshake, so that mask_ready only picks one
+  logic head_next_if_pop;
+  logic head_next_if_kept;
+  logic [3:0] count_if_pop;
+  logic [3:0] count_if_kept;
+
   assign pop = head_valid & mask_ready;
   assign load_head = ~head_valid | pop;
   assign body_pop = load_head & (body_count != 0);
   assign body_push = push & ~(load_head & (body_count == 0));
+  assign head_next_if_pop = push | (body_count != 0);
+  assign head_next_if_kept = head_valid | push | (body_count != 0);
+  assign count_if_pop = (body_count == 0) ? body_count
+                      : body_count + 4'(push & head_valid) - 4'd1;
+  assign count_if_kept = head_valid ? body_count + 4'(push) : (body_count == 0) ? body_count
+                       : body_count + 4'(push) - 4'd1;
 
   // Passed samples of the transferred mask
   logic [4:0] ones;
@@ -49,14 +68,14 @@ module zrop_mask_out
 
   zrop_clock_gate u_body_gate (
     .clk         (clk),
-    .enable      (body_push | ~rst_n),
+    .enable      (body_push | gates_open),
     .test_enable (scan_en),
     .gated_clk   (body_clk)
   );
 
   zrop_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      ((load_head & (push | (body_count != 0))) | ~rst_n),
+    .enable      ((load_head & (push | (body_count != 0))) | gates_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -81,10 +100,8 @@ module zrop_mask_out
     end else begin
       read_ptr <= read_ptr + 3'(body_pop);
       write_ptr <= write_ptr + 3'(body_push);
-      body_count <= body_count + 4'(body_push) - 4'(body_pop);
-      if (load_head) begin
-        head_valid <= push | (body_count != 0);
-      end
+      body_count <= pop ? count_if_pop : count_if_kept;
+      head_valid <= pop ? head_next_if_pop : head_next_if_kept;
       event_pass_count <= pop ? ones : '0;
     end
   end

@@ -31,27 +31,34 @@ module zrop_merge
   output logic [15:0]              merged_mask
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   logic unit_clk;
   logic base_clk;
   logic mg1_clk;
 
   zrop_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (base_load | mg1_valid | mg2_valid | ~rst_n),
+    .enable      (base_load | mg1_valid | mg2_valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
   zrop_clock_gate u_base_gate (
     .clk         (unit_clk),
-    .enable      (base_load | ~rst_n),
+    .enable      (base_load | gates_open),
     .test_enable (scan_en),
     .gated_clk   (base_clk)
   );
 
   zrop_clock_gate u_mg1_gate (
     .clk         (unit_clk),
-    .enable      (mg1_valid | ~rst_n),
+    .enable      (mg1_valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (mg1_clk)
   );

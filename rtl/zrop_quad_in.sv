@@ -39,6 +39,13 @@ module zrop_quad_in
   output logic                    event_quad
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   localparam int INTERVAL = issue_interval(LANES);
   localparam int WRITE_STAGE = write_stage(LANES);
   localparam int ISSUE_HISTORY = WRITE_STAGE - 1;
@@ -60,7 +67,7 @@ module zrop_quad_in
 
     zrop_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((accept & (tail_ptr[PTR_W-2:0] == 3'(q))) | ~rst_n),
+      .enable      ((accept & (tail_ptr[PTR_W-2:0] == 3'(q))) | gates_open),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -136,19 +143,26 @@ module zrop_quad_in
   logic [PTR_W-1:0] retire_next;
   logic [PTR_W-1:0] next_next;
   logic [PTR_W-1:0] new_next;
-  logic [PTR_W-1:0] tail_next;
-  logic [PTR_W-1:0] waiting_next;
-  logic [PTR_W-1:0] total_next;
+  logic [PTR_W-1:0] tail_plus_one;
+  logic [PTR_W-1:0] waiting_kept;
+  logic [PTR_W-1:0] total_kept;
+  logic ready_if_idle;
+  logic empty_if_accepted;
+  logic empty_if_idle;
 
   always_comb begin
     retire_next = retire_ptr + PTR_W'(retire);
-    tail_next = tail_ptr + PTR_W'(accept);
     new_next = new_ptr + PTR_W'(issue_valid & candidate_new);
     next_next = discard ? discard_ptr : next_ptr + PTR_W'(issue_valid);
-    waiting_next = tail_next - new_next;
-    total_next = tail_next - retire_next;
+    tail_plus_one = tail_ptr + PTR_W'(1);
+    waiting_kept = tail_ptr - new_next;
+    total_kept = tail_ptr - retire_next;
+    ready_if_idle = (waiting_kept == 0) & (total_kept < PTR_W'(QUADS));
+    empty_if_idle = (tail_ptr == retire_next);
+    empty_if_accepted = (tail_plus_one == retire_next);
   end
 
+  // The port picks between outcomes prepared from registers; a quad accepted now always waits a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_ptr <= '0;
@@ -163,11 +177,11 @@ module zrop_quad_in
       retire_ptr <= retire_next;
       next_ptr <= next_next;
       new_ptr <= new_next;
-      tail_ptr <= tail_next;
-      ready_q <= (waiting_next == 0) & (total_next < PTR_W'(QUADS));
+      tail_ptr <= accept ? tail_plus_one : tail_ptr;
+      ready_q <= ~accept & ready_if_idle;
       event_quad <= accept;
       admitted_empty <= (new_next == retire_next);
-      buffer_empty <= (tail_next == retire_next);
+      buffer_empty <= accept ? empty_if_accepted : empty_if_idle;
     end
   end
 

@@ -41,6 +41,13 @@ module zrop_raw_store
   output logic [SET_W:0]          oldest_owner
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   // Buffers
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic enable;
@@ -78,7 +85,7 @@ module zrop_raw_store
 
   zrop_clock_gate u_map_gate (
     .clk         (clk),
-    .enable      (slot_take | slot_release | release_all | ~rst_n),
+    .enable      (slot_take | slot_release | release_all | gates_open),
     .test_enable (scan_en),
     .gated_clk   (map_clk)
   );

@@ -104,6 +104,13 @@ module zrop_tile_cache
   output logic                    event_expand
 );
 
+  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  logic gates_open;
+
+  always_ff @(posedge clk) begin
+    gates_open <= ~rst_n;
+  end
+
   localparam int S1 = 3;
   localparam int S2 = 4;
   localparam int S3 = 5;
@@ -211,14 +218,16 @@ module zrop_tile_cache
     );
   end
 
-  // TAG stage: slots of both ways, looked up during issue
+  // TAG stage: slots of both ways, looked up during issue or for the sequencer
   logic lookup_clk;
   logic [1:0] tag_raw;
   logic [1:0][SLOT_W-1:0] tag_slot;
 
+  logic lookup_load;
+
   zrop_clock_gate u_lookup_gate (
     .clk         (clk),
-    .enable      (issue_valid | ~rst_n),
+    .enable      (lookup_load | gates_open),
     .test_enable (scan_en),
     .gated_clk   (lookup_clk)
   );
@@ -354,7 +363,7 @@ module zrop_tile_cache
 
   zrop_clock_gate u_merged_gate (
     .clk         (clk),
-    .enable      (stage[MG2].valid | ~rst_n),
+    .enable      (stage[MG2].valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (merged_clk)
   );
@@ -394,7 +403,7 @@ module zrop_tile_cache
 
   zrop_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (stage[2].valid | ~rst_n),
+    .enable      (stage[2].valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -431,7 +440,7 @@ module zrop_tile_cache
 
   zrop_clock_gate u_selector_gate (
     .clk         (clk),
-    .enable      (stage[2].valid | selector_shift | ~rst_n),
+    .enable      (stage[2].valid | selector_shift | gates_open),
     .test_enable (scan_en),
     .gated_clk   (selector_clk)
   );
@@ -458,7 +467,7 @@ module zrop_tile_cache
 
   zrop_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      ((stage[COPY].valid & ~stage[COPY].out_raw) | ~rst_n),
+    .enable      ((stage[COPY].valid & ~stage[COPY].out_raw) | gates_open),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -523,14 +532,14 @@ module zrop_tile_cache
 
   zrop_clock_gate u_plane_gate (
     .clk         (clk),
-    .enable      (stage[2].valid | ~rst_n),
+    .enable      (stage[2].valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (plane_clk)
   );
 
   zrop_clock_gate u_test_gate (
     .clk         (clk),
-    .enable      (stage[S2].valid | ~rst_n),
+    .enable      (stage[S2].valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (test_clk)
   );
@@ -566,7 +575,7 @@ module zrop_tile_cache
 
     zrop_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (push | ~rst_n),
+      .enable      (push | gates_open),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
@@ -859,8 +868,8 @@ module zrop_tile_cache
     if (state == MISS_VICTIM) begin
       victim_way <= victim_way_now;
       victim_valid <= victim_valid_now;
-      victim_raw <= lookup_raw[victim_way_now];
-      victim_slot <= lookup_slot[victim_way_now];
+      victim_raw <= tag_raw[victim_way_now];
+      victim_slot <= tag_slot[victim_way_now];
       victim_tile <= {read_tag[victim_way_now], job_set};
       other_tag <= read_tag[~victim_way_now];
     end
@@ -869,6 +878,9 @@ module zrop_tile_cache
       evict_line <= oldest_owner;
     end
   end
+
+  // The sequencer takes its slot lookups through the TAG-stage registers, a cycle after its tag read
+  assign lookup_load = issue_valid | (state == MISS_TAG) | (state == FLUSH_SCAN);
 
   // Tag SRAM port: issue reads, sequencer reads and the fill's tag write
   always_comb begin
@@ -905,9 +917,9 @@ module zrop_tile_cache
       MISS_VICTIM: begin
         writeback_start = victim_valid_now & victim_dirty_now;
         writeback_tile = {read_tag[victim_way_now], job_set};
-        writeback_raw = lookup_raw[victim_way_now];
+        writeback_raw = tag_raw[victim_way_now];
         writeback_line = {job_set, victim_way_now};
-        writeback_slot = lookup_slot[victim_way_now];
+        writeback_slot = tag_slot[victim_way_now];
       end
       EVICT_DECIDE: begin
         writeback_start = line_dirty[evict_line];
@@ -919,9 +931,9 @@ module zrop_tile_cache
       FLUSH_WAY: begin
         writeback_start = line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}];
         writeback_tile = {read_tag[flush_way], job_set};
-        writeback_raw = lookup_raw[flush_way];
+        writeback_raw = tag_raw[flush_way];
         writeback_line = {job_set, flush_way};
-        writeback_slot = lookup_slot[flush_way];
+        writeback_slot = tag_slot[flush_way];
       end
       default: begin
       end
@@ -957,6 +969,24 @@ module zrop_tile_cache
     end
   end
 
+  // A hit marks its way a cycle later, so that the LRU gate enables come from registers
+  logic hit_update;
+  logic [SET_W-1:0] hit_set;
+  logic hit_used_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_update <= 1'b0;
+    end else begin
+      hit_update <= stage[1].valid & ~stage[1].pseudo & hit & ~kill_young;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_set <= tag_set;
+    hit_used_way <= hit_way;
+  end
+
   // Cache state updates, gated in groups of 16 lines by their write enables
   logic [255:0] valid_set;
   logic [255:0] valid_clear;
@@ -975,9 +1005,9 @@ module zrop_tile_cache
     if (write_back & ~stage[WB].pseudo) begin
       dirty_set[write_line] = 1'b1;
     end
-    if (stage[1].valid & ~stage[1].pseudo & hit & ~kill_young) begin
-      lru_write[tag_set] = 1'b1;
-      lru_value[tag_set] = ~hit_way;
+    if (hit_update) begin
+      lru_write[hit_set] = 1'b1;
+      lru_value[hit_set] = ~hit_used_way;
     end
     case (state)
       MISS_FREE: begin
@@ -1024,14 +1054,14 @@ module zrop_tile_cache
 
     zrop_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      ((|lines) | ~rst_n),
+      .enable      ((|lines) | gates_open),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
     zrop_clock_gate u_lru_gate (
       .clk         (clk),
-      .enable      ((|sets) | ~rst_n),
+      .enable      ((|sets) | gates_open),
       .test_enable (scan_en),
       .gated_clk   (lru_clk)
     );
