@@ -261,8 +261,16 @@ module zrop_fill_evict
       l2_wr_data <= stripe_read_data[256 * capture_odd +: 256];
     end
     l2_wr_tile <= writeback_tile_q;
-    l2_wr_raw <= writeback_raw_q;
-    l2_wr_last <= capture_last;
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      l2_wr_raw <= 1'b0;
+      l2_wr_last <= 1'b0;
+    end else begin
+      l2_wr_raw <= writeback_raw_q;
+      l2_wr_last <= capture_last;
+    end
   end
 
   logic write_valid_q;

@@ -132,7 +132,17 @@ module zrop_quad_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Issued tiles shift only while a recent issue is tracked
+  logic tile_clk;
+
+  zrop_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (issue_valid | (|issued[SAME_TILE_GAP-2:1]) | gates_open),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
     issued_tile[1] <= candidate.tile;
     for (int k = 2; k < SAME_TILE_GAP; k++) begin
       issued_tile[k] <= issued_tile[k-1];

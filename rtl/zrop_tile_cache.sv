@@ -302,50 +302,61 @@ module zrop_tile_cache
     end
   end
 
+  logic [WB:1] stage_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 1; k <= WB; k++) begin
-        stage[k].valid <= 1'b0;
-      end
+      stage_valid <= '0;
     end else begin
-      for (int k = 1; k <= WB; k++) begin
-        stage[k].valid <= valid_next[k];
-      end
+      stage_valid <= valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage fields, each group clocked only when the stage before holds a quad
+  localparam int FIELDS = $bits(stage_t) - 1;
+
+  logic [FIELDS-1:0] issue_fields;
+
+  always_comb begin
     if (pseudo_issue) begin
-      stage[1].pseudo <= 1'b1;
-      stage[1].ptr <= '0;
-      stage[1].tile <= TILE_W'(expand_set);
-      stage[1].pos <= pseudo_pos;
-      stage[1].way <= expand_way;
-      stage[1].raw <= 1'b0;
-      stage[1].out_raw <= 1'b1;
-      stage[1].slot <= expand_slot;
+      issue_fields = {1'b1, PTR_W'(0), TILE_W'(expand_set), pseudo_pos, expand_way, 1'b0, 1'b1, expand_slot, 1'b0};
     end else begin
-      stage[1].pseudo <= 1'b0;
-      stage[1].ptr <= issue_ptr;
-      stage[1].tile <= issue_quad.tile;
-      stage[1].pos <= issue_quad.pos;
-      stage[1].way <= 1'b0;
-      stage[1].raw <= 1'b0;
-      stage[1].out_raw <= 1'b0;
-      stage[1].slot <= '0;
+      issue_fields = {1'b0, issue_ptr, issue_quad.tile, issue_quad.pos, 1'b0, 1'b0, 1'b0, SLOT_W'(0), 1'b0};
     end
-    stage[1].write <= 1'b0;
-    {stage[2].pseudo, stage[2].ptr, stage[2].tile, stage[2].pos, stage[2].way, stage[2].raw,
-     stage[2].out_raw, stage[2].slot, stage[2].write} <= tag_result[$bits(stage_t)-2:0];
-    for (int k = 3; k <= WB; k++) begin
-      if (k == MG2 + 1) begin
-        {stage[k].pseudo, stage[k].ptr, stage[k].tile, stage[k].pos, stage[k].way, stage[k].raw,
-         stage[k].out_raw, stage[k].slot, stage[k].write} <= merge_result[$bits(stage_t)-2:0];
-      end else begin
-        {stage[k].pseudo, stage[k].ptr, stage[k].tile, stage[k].pos, stage[k].way, stage[k].raw,
-         stage[k].out_raw, stage[k].slot, stage[k].write} <= stage[k-1][$bits(stage_t)-2:0];
-      end
+  end
+
+  for (genvar k = 1; k <= WB; k++) begin : g_stage
+    logic load;
+    logic [FIELDS-1:0] fields_next;
+    logic [FIELDS-1:0] fields;
+    logic fields_clk;
+
+    if (k == 1) begin : g_issue
+      assign load = issue_valid | pseudo_issue;
+      assign fields_next = issue_fields;
+    end else if (k == 2) begin : g_tag
+      assign load = stage[1].valid;
+      assign fields_next = tag_result[FIELDS-1:0];
+    end else if (k == MG2 + 1) begin : g_merged
+      assign load = stage[MG2].valid;
+      assign fields_next = merge_result[FIELDS-1:0];
+    end else begin : g_shift
+      assign load = stage[k-1].valid;
+      assign fields_next = stage[k-1][FIELDS-1:0];
     end
+
+    zrop_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (load | gates_open),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields <= fields_next;
+    end
+
+    assign stage[k] = {stage_valid[k], fields};
   end
 
   always_comb begin
@@ -703,7 +714,17 @@ module zrop_tile_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Sequencer data, clocked only around a miss, an expansion or a flush
+  logic sequencer_clk;
+
+  zrop_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (maintenance | miss_detect | expand_detect | miss_request | expand_request | flush_start | gates_open),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk) begin
     if (miss_detect) begin
       miss_tile <= stage[1].tile;
       miss_ptr <= stage[1].ptr;
@@ -831,7 +852,7 @@ module zrop_tile_cache
   end
 
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       issue_count <= '0;
       flush_way <= 1'b0;
@@ -851,7 +872,7 @@ module zrop_tile_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (state == IDLE) begin
       job_set <= miss_tile[SET_W-1:0];
     end
