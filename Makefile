@@ -1,0 +1,32 @@
+# Columba-ZROP build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/zrop.toml
+SIGNOFF_JOBS ?= 12
+
+include tools/tools.mk
+include mk/flow.mk
+include mk/model.mk
+
+.PHONY: help bench function ci
+
+help:
+	@echo "make function   testbench and mutants on the RTL (sign-off function group)"
+	@echo "make place      synthesis, floorplan, scan and global placement"
+	@echo "make eqcheck    placed netlist against the RTL"
+	@echo "make early      constraints and taps on the placed design"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make ci         what CI runs"
+
+# Run the testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Add the mutants to the bench runs
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# Run the checks of every landing in order
+ci: function place eqcheck early check-floorplan check-floorplan-bad
