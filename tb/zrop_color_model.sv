@@ -1,5 +1,7 @@
 // Columba-ZROP color unit model
 
+`timescale 1ns / 1ps
+
 module zrop_color_model #(
   parameter longint unsigned SEED = 1
 ) (
@@ -13,6 +15,9 @@ module zrop_color_model #(
 
   import zrop_ref_pkg::*;
   import zrop_tb_pkg::*;
+
+  // Inputs change just after the clock edge, because gated clocks inside the design see their edge a delta later
+  localparam realtime DRIVE_DELAY = 0.05;
 
   zrop_rng rng;
   int unsigned cycle;
@@ -63,12 +68,12 @@ module zrop_color_model #(
     // Backpressure: a ready percentage and occasional long stalls
     if (stall_left > 0) begin
       stall_left--;
-      mask_ready <= 1'b0;
+      mask_ready <= #(DRIVE_DELAY) 1'b0;
     end else if (knobs != null && rng.chance(knobs.mask_stall_percent)) begin
       stall_left = rng.range(10, 60);
-      mask_ready <= 1'b0;
+      mask_ready <= #(DRIVE_DELAY) 1'b0;
     end else begin
-      mask_ready <= knobs == null || rng.chance(knobs.mask_ready_percent);
+      mask_ready <= #(DRIVE_DELAY) knobs == null || rng.chance(knobs.mask_ready_percent);
     end
   end
 

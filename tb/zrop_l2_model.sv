@@ -1,5 +1,7 @@
 // Columba-ZROP L2 slice model
 
+`timescale 1ns / 1ps
+
 module zrop_l2_model #(
   parameter longint unsigned SEED = 1
 ) (
@@ -26,6 +28,9 @@ module zrop_l2_model #(
 
   import zrop_ref_pkg::*;
   import zrop_tb_pkg::*;
+
+  // Inputs change just after the clock edge, because gated clocks inside the design see their edge a delta later
+  localparam realtime DRIVE_DELAY = 0.05;
 
   localparam int READ_CREDITS = 4;
   localparam int WRITE_CREDITS = 16;
@@ -113,14 +118,14 @@ module zrop_l2_model #(
 
   always @(posedge clk) begin
     cycle++;
-    l2_rd_req_credit <= 1'b0;
-    l2_rd_valid <= 1'b0;
-    l2_rd_last <= 1'b0;
-    l2_wr_credit <= 1'b0;
-    l2_wr_ack <= 1'b0;
+    l2_rd_req_credit <= #(DRIVE_DELAY) 1'b0;
+    l2_rd_valid <= #(DRIVE_DELAY) 1'b0;
+    l2_rd_last <= #(DRIVE_DELAY) 1'b0;
+    l2_wr_credit <= #(DRIVE_DELAY) 1'b0;
+    l2_wr_ack <= #(DRIVE_DELAY) 1'b0;
     if (knobs != null && knobs.junk_data) begin
-      l2_rd_data <= {8{rng.next()}};
-      l2_rd_raw <= rng.next() % 2 == 1;
+      l2_rd_data <= #(DRIVE_DELAY) {8{rng.next()}};
+      l2_rd_raw <= #(DRIVE_DELAY) rng.next() % 2 == 1;
     end
 
     if (!rst_n) begin
@@ -150,6 +155,7 @@ module zrop_l2_model #(
         read_credit_due.push_back(cycle + rng.range(1, knobs.rd_credit_delay_max));
         l2_store.read_requests++;
         l2_store.total_read_requests++;
+        l2_store.last_request_cycle = cycle;
       end
 
       // Write beats
@@ -192,6 +198,7 @@ module zrop_l2_model #(
           writing = 1'b0;
           l2_store.tile_writes++;
           l2_store.total_tile_writes++;
+          l2_store.last_write_cycle = cycle;
           if (write_raw) begin
             l2_store.total_raw_writes++;
           end
@@ -202,19 +209,19 @@ module zrop_l2_model #(
       if (read_credit_due.size() > 0 && read_credit_due[0] <= cycle && !knobs.rd_starve) begin
         void'(read_credit_due.pop_front());
         read_credits++;
-        l2_rd_req_credit <= 1'b1;
+        l2_rd_req_credit <= #(DRIVE_DELAY) 1'b1;
       end
       if (write_credit_due.size() > 0 && write_credit_due[0] <= cycle && !knobs.wr_starve) begin
         void'(write_credit_due.pop_front());
         write_credits++;
-        l2_wr_credit <= 1'b1;
+        l2_wr_credit <= #(DRIVE_DELAY) 1'b1;
       end
 
       // Make the oldest write visible and acknowledge it
       if (unacked.size() > 0 && unacked[0].due <= cycle) begin
         l2_store.put(unacked[0].tile, unacked[0].data);
         void'(unacked.pop_front());
-        l2_wr_ack <= 1'b1;
+        l2_wr_ack <= #(DRIVE_DELAY) 1'b1;
       end
 
       // Answer requests in order, with random gaps
@@ -226,10 +233,10 @@ module zrop_l2_model #(
         void'(requests.pop_front());
       end
       if (answering && !rng.chance(knobs.rd_gap_percent)) begin
-        l2_rd_valid <= 1'b1;
-        l2_rd_raw <= answer.raw;
-        l2_rd_last <= answer_beat == answer_beats - 1;
-        l2_rd_data <= tile_beat(answer, answer_beat);
+        l2_rd_valid <= #(DRIVE_DELAY) 1'b1;
+        l2_rd_raw <= #(DRIVE_DELAY) answer.raw;
+        l2_rd_last <= #(DRIVE_DELAY) answer_beat == answer_beats - 1;
+        l2_rd_data <= #(DRIVE_DELAY) tile_beat(answer, answer_beat);
         answer_beat++;
         if (answer_beat == answer_beats) begin
           answering = 1'b0;

@@ -153,6 +153,9 @@ module zrop_tb;
     .mask_ready (mask_ready)
   );
 
+  // Inputs change just after the clock edge, because gated clocks inside the design see their edge a delta later
+  localparam realtime DRIVE_DELAY = 0.05;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -167,6 +170,7 @@ module zrop_tb;
   zrop_rng     rng;
   int unsigned cycle;
   int unsigned timeout_cycles;
+  bit          trace_axi;
 
   // Quad driver state
   planned_quad_t quad_plan[$];
@@ -192,6 +196,7 @@ module zrop_tb;
   // Crossing bus
   int           xbus_percent;
   bit           xbus_force;
+  int           xbus_hold_off;
   bit           hist_valid[3];
   bit [127:0]   hist_data[3];
   bit           hist_reset[3];
@@ -218,7 +223,9 @@ module zrop_tb;
   bit           read_must_fail;
   bit [11:0]    read_address;
   bit [31:0]    shadow[bit [11:0]];
-  bit           pending_new_seen;
+  int unsigned  write_serial;
+  int unsigned  ar_write_serial;
+  int unsigned  new_seen_serial;
   int           unresolved_event;
   bit [31:0]    unresolved_value;
   bit [11:0]    unresolved_address;
@@ -236,6 +243,17 @@ module zrop_tb;
   bit [31:0]    ar_shadow;
   int unsigned  last_counter[bit [11:0]];
   int unsigned  core_resets;
+  int unsigned  aw_count;
+  int unsigned  w_count;
+  int unsigned  b_count;
+  int unsigned  ar_count;
+  int unsigned  r_count;
+  bit [1:0]     b_response;
+  bit [1:0]     r_response;
+  bit [31:0]    r_data;
+  int unsigned  ar_cycle;
+  int unsigned  quads_before_edge;
+  int unsigned  r_cycle;
   int unsigned  axi_resets;
 
   // Clocks: axi_clk rises with every other rising edge of clk
@@ -295,6 +313,7 @@ module zrop_tb;
   // Quad driver, acceptance and port checks, all sampled at the rising edge
   always @(posedge clk) begin
     cycle++;
+    quads_before_edge = scoreboard.quad_count;
 
     // Quad acceptance
     if (quad_valid && quad_ready === 1'b1) begin
@@ -328,18 +347,18 @@ module zrop_tb;
         offer_cycle = cycle;
       end
     end
-    quad_valid <= offering;
+    quad_valid <= #(DRIVE_DELAY) offering;
     if (offering || knobs.junk_data) begin
       if (!offering) begin
         current_quad = quad_t'({rng.next(), rng.next(), rng.next(), rng.next(), rng.next()});
       end
-      quad_tile <= current_quad.tile;
-      quad_pos <= current_quad.pos;
-      quad_coverage <= current_quad.coverage;
-      quad_stencil_ref <= current_quad.stencil_ref;
-      quad_z0 <= current_quad.z0;
-      quad_dzdx <= current_quad.dzdx;
-      quad_dzdy <= current_quad.dzdy;
+      quad_tile <= #(DRIVE_DELAY) current_quad.tile;
+      quad_pos <= #(DRIVE_DELAY) current_quad.pos;
+      quad_coverage <= #(DRIVE_DELAY) current_quad.coverage;
+      quad_stencil_ref <= #(DRIVE_DELAY) current_quad.stencil_ref;
+      quad_z0 <= #(DRIVE_DELAY) current_quad.z0;
+      quad_dzdx <= #(DRIVE_DELAY) current_quad.dzdx;
+      quad_dzdy <= #(DRIVE_DELAY) current_quad.dzdy;
     end
 
     // Outputs of the core domain in reset
@@ -441,16 +460,23 @@ module zrop_tb;
 
   task automatic drive_xbus();
     bit valid;
-    valid = xbus_force || rng.chance(xbus_percent);
+    valid = xbus_force || (xbus_hold_off == 0 && rng.chance(xbus_percent));
     xbus_force = 1'b0;
-    xbus_in_valid <= valid;
+    if (xbus_hold_off > 0) begin
+      xbus_hold_off--;
+    end
+    xbus_in_valid <= #(DRIVE_DELAY) valid;
     if (valid || knobs.junk_data) begin
-      xbus_in_data <= {rng.next(), rng.next(), rng.next(), rng.next()};
+      xbus_in_data <= #(DRIVE_DELAY) {rng.next(), rng.next(), rng.next(), rng.next()};
     end
   endtask
 
   // AXI handshakes as the register rules see them
   task automatic monitor_axi();
+    if (trace_axi) begin
+      $display("cycle %0d AXI aw %b%b w %b%b b %b%b ar %b%b r %b%b", cycle, axi_awvalid, axi_awready, axi_wvalid, axi_wready,
+               axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready);
+    end
     if (!axi_rst_n) begin
       return;
     end
@@ -460,23 +486,41 @@ module zrop_tb;
     if (axi_awvalid && axi_awready) begin
       write_accepted = 1'b1;
       write_accept_effects();
+      aw_count++;
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_count++;
     end
     if (axi_bvalid && axi_bready) begin
+      if (trace_axi) begin
+        $display("cycle %0d write %03h = %08h strobe %h resp %0d", cycle, write_address, write_data, write_strobe, axi_bresp);
+      end
       write_response_effects(axi_bresp);
+      b_response = axi_bresp;
+      b_count++;
     end
     if (axi_arvalid && axi_arready) begin
+      ar_count++;
+      ar_cycle = cycle;
       read_accepted = 1'b1;
-      ar_quads = scoreboard.quad_count;
-      ar_passes = scoreboard.pass_count;
-      ar_reads = l2_store.read_requests;
-      ar_writes = l2_store.tile_writes;
+
+      // Lower bounds count the events before this edge, since the core may take the read in this cycle
+      ar_quads = quads_before_edge;
+      ar_passes = scoreboard.pass_count - (scoreboard.last_mask_cycle == cycle ? scoreboard.last_mask_passes : 0);
+      ar_reads = l2_store.read_requests - (l2_store.last_request_cycle == cycle ? 1 : 0);
+      ar_writes = l2_store.tile_writes - (l2_store.last_write_cycle == cycle ? 1 : 0);
       ar_write_pending = write_busy && !write_responded;
+      ar_write_serial = write_serial;
       ar_write_address = write_address;
       ar_write_value = shadow.exists(write_address) ? apply_strobe(shadow[write_address], write_data, write_strobe, write_address) : 0;
       ar_shadow = shadow.exists(axi_araddr) ? shadow[axi_araddr] : 0;
     end
     if (axi_rvalid && axi_rready) begin
       read_responded = 1'b1;
+      r_data = axi_rdata;
+      r_response = axi_rresp;
+      r_count++;
+      r_cycle = cycle;
       r_quads = scoreboard.quad_count;
       r_passes = scoreboard.pass_count;
       r_reads = l2_store.read_requests;
@@ -505,7 +549,6 @@ module zrop_tb;
     shadow[ADDR_DEPTH_CTRL] = DEPTH_CTRL_RESET;
     shadow[ADDR_STENCIL_CTRL] = STENCIL_CTRL_RESET;
     shadow[ADDR_STENCIL_MASK] = STENCIL_MASK_RESET;
-    pending_new_seen = 1'b0;
     last_counter.delete();
   endfunction
 
@@ -550,8 +593,7 @@ module zrop_tb;
       if (response == RESP_OKAY) begin
         shadow[write_address] = apply_strobe(shadow[write_address], write_data, write_strobe, write_address);
       end
-      pending_new_seen = 1'b0;
-      write_event = -1;
+        write_event = -1;
     end
     if (write_flush != null) begin
       if (response == RESP_OKAY) begin
@@ -573,24 +615,13 @@ module zrop_tb;
     write_clear = 1'b0;
   endfunction
 
-  // AXI4-Lite master
-  task automatic axi_wait(ref logic signal, input string what);
-    int waited;
-    waited = 0;
-    do begin
-      @(posedge axi_clk);
-      waited++;
-      if (waited > 20000) begin
-        fail($sformatf("cycle %0d: no %s after %0d AXI cycles", cycle, what, waited));
-        finish_run();
-      end
-    end while (!(signal === 1'b1 && axi_rst_n) && !axi_abort);
-  endtask
-
+  // AXI4-Lite master. Handshakes are counted by the monitor, which samples before the edge, and the master
+  // waits on those counts because a task resumed by the clock can see outputs that the edge has already changed.
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
                            output bit [1:0] response, output bit completed);
     int aw_delay;
     int w_delay;
+    int unsigned b_start;
     while (write_busy) begin
       @(posedge axi_clk);
     end
@@ -600,6 +631,7 @@ module zrop_tb;
       return;
     end
     write_busy = 1'b1;
+    write_serial++;
     write_address = address;
     write_data = data;
     write_strobe = strobe;
@@ -608,36 +640,39 @@ module zrop_tb;
     write_must_fail = 1'b0;
     aw_delay = rng.below(3);
     w_delay = rng.below(3);
+    b_start = b_count;
     fork
       begin
+        int unsigned aw_start;
         repeat (aw_delay) @(posedge axi_clk);
-        axi_awaddr <= address;
-        axi_awvalid <= 1'b1;
-        axi_wait(axi_awready, "awready");
-        axi_awvalid <= 1'b0;
+        aw_start = aw_count;
+        axi_awaddr <= #(DRIVE_DELAY) address;
+        axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+        wait (aw_count != aw_start || axi_abort);
+        axi_awvalid <= #(DRIVE_DELAY) 1'b0;
       end
       begin
+        int unsigned w_start;
         repeat (w_delay) @(posedge axi_clk);
-        axi_wdata <= data;
-        axi_wstrb <= strobe;
-        axi_wvalid <= 1'b1;
-        axi_wait(axi_wready, "wready");
-        axi_wvalid <= 1'b0;
+        w_start = w_count;
+        axi_wdata <= #(DRIVE_DELAY) data;
+        axi_wstrb <= #(DRIVE_DELAY) strobe;
+        axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+        wait (w_count != w_start || axi_abort);
+        axi_wvalid <= #(DRIVE_DELAY) 1'b0;
       end
     join
-    wait (write_accepted || axi_abort);
-    axi_bready <= 1'b1;
-    if (!axi_abort) begin
-      axi_wait(axi_bvalid, "bvalid");
-    end
-    axi_bready <= 1'b0;
-    wait (write_responded || axi_abort);
+    axi_bready <= #(DRIVE_DELAY) 1'b1;
+    wait (b_count != b_start || axi_abort);
+    axi_bready <= #(DRIVE_DELAY) 1'b0;
     completed = !axi_abort;
-    response = axi_bresp;
+    response = b_response;
     write_busy = 1'b0;
   endtask
 
   task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response, output bit completed);
+    int unsigned ar_start;
+    int unsigned r_start;
     while (read_busy) begin
       @(posedge axi_clk);
     end
@@ -652,19 +687,18 @@ module zrop_tb;
     read_accepted = 1'b0;
     read_responded = 1'b0;
     read_must_fail = 1'b0;
-    axi_araddr <= address;
-    axi_arvalid <= 1'b1;
-    axi_wait(axi_arready, "arready");
-    axi_arvalid <= 1'b0;
-    axi_rready <= 1'b1;
-    if (!axi_abort) begin
-      axi_wait(axi_rvalid, "rvalid");
-    end
-    axi_rready <= 1'b0;
-    wait (read_responded || axi_abort);
+    ar_start = ar_count;
+    r_start = r_count;
+    axi_araddr <= #(DRIVE_DELAY) address;
+    axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    wait (ar_count != ar_start || axi_abort);
+    axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    axi_rready <= #(DRIVE_DELAY) 1'b1;
+    wait (r_count != r_start || axi_abort);
+    axi_rready <= #(DRIVE_DELAY) 1'b0;
     completed = !axi_abort;
-    data = axi_rdata;
-    response = axi_rresp;
+    data = r_data;
+    response = r_response;
     read_busy = 1'b0;
   endtask
 
@@ -691,7 +725,7 @@ module zrop_tb;
     writes_issued = 0;
     writes_done = 0;
     forever begin
-      wait (write_requests.size() > 0);
+      wait (writes_issued > writes_done);
       request = write_requests.pop_front();
       axi_write(request.address, request.data, request.strobe, response, completed);
       if (!completed && !request.unchecked) begin
@@ -709,7 +743,7 @@ module zrop_tb;
     reads_issued = 0;
     reads_done = 0;
     forever begin
-      wait (read_requests.size() > 0);
+      wait (reads_issued > reads_done);
       request = read_requests.pop_front();
       axi_read(request.address, data, response, completed);
       if (completed && !request.unchecked) begin
@@ -742,6 +776,10 @@ module zrop_tb;
     bit [1:0] expected_response;
     int unsigned low;
     int unsigned high;
+    if (trace_axi) begin
+      $display("cycle %0d read %03h = %08h resp %0d, accepted at %0d, write pending %0b", cycle, address, data, response,
+               ar_cycle, ar_write_pending);
+    end
     expected_response = (is_mapped(address) && !read_must_fail) ? RESP_OKAY : RESP_SLVERR;
     if (response != expected_response) begin
       fail($sformatf("read of %03h answered %0d, expected %0d", address, response, expected_response));
@@ -769,8 +807,8 @@ module zrop_tb;
       ADDR_DEPTH_CTRL, ADDR_STENCIL_CTRL, ADDR_STENCIL_MASK: begin
         if (ar_write_pending && ar_write_address == address) begin
           if (data == ar_write_value) begin
-            pending_new_seen = 1'b1;
-          end else if (data != ar_shadow || pending_new_seen) begin
+            new_seen_serial = ar_write_serial;
+          end else if (data != ar_shadow || new_seen_serial == ar_write_serial) begin
             fail($sformatf("read of %03h returned %08h during a write of %08h over %08h", address, data, ar_write_value, ar_shadow));
           end
         end else if (data != ar_shadow) begin
@@ -786,7 +824,8 @@ module zrop_tb;
           default: begin low = ar_writes; high = r_writes; end
         endcase
         if (data < low || data > high) begin
-          fail($sformatf("counter %03h read %0d, expected %0d to %0d", address, data, low, high));
+          fail($sformatf("counter %03h read %0d, expected %0d to %0d (address accepted at cycle %0d, data at %0d, last quad at %0d)",
+                         address, data, low, high, ar_cycle, r_cycle, last_accept_cycle));
         end
         if (last_counter.exists(address) && data < last_counter[address]) begin
           fail($sformatf("counter %03h went back from %0d to %0d", address, last_counter[address], data));
@@ -839,9 +878,12 @@ module zrop_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_resets++;
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (length - 1) @(posedge clk);
+
+    // Offer a crossing-bus transfer in the first cycle after the release
     xbus_force = 1'b1;
+    @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
     scoreboard.core_reset();
     l2_store.read_requests = 0;
     l2_store.tile_writes = 0;
@@ -863,15 +905,15 @@ module zrop_tb;
     write_event = -1;
     write_clear = 1'b0;
     repeat (length) @(posedge axi_clk);
-    axi_rst_n <= 1'b1;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
     axi_abort = 1'b0;
     write_busy = 1'b0;
     read_busy = 1'b0;
-    axi_awvalid <= 1'b0;
-    axi_wvalid <= 1'b0;
-    axi_arvalid <= 1'b0;
-    axi_bready <= 1'b0;
-    axi_rready <= 1'b0;
+    axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    axi_bready <= #(DRIVE_DELAY) 1'b0;
+    axi_rready <= #(DRIVE_DELAY) 1'b0;
     $display("AXI reset of %0d cycles released at cycle %0d", length, cycle);
   endtask
 
@@ -1071,11 +1113,13 @@ module zrop_tb;
     checks_on = 1'b1;
     axi_checks_on = 1'b1;
     repeat (9) @(posedge clk);
+
+    // The first cycle after a reset is tested by the reset runs alone
+    xbus_hold_off = 8;
     @(posedge axi_clk);
-    axi_rst_n <= 1'b1;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
     axi_abort = 1'b0;
-    rst_n <= 1'b1;
-    xbus_force = 1'b1;
+    rst_n <= #(DRIVE_DELAY) 1'b1;
     csr_check(ADDR_ID, ID_VALUE);
     csr_check(ADDR_STATUS, STATUS_IDLE);
     csr_check(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
@@ -1494,9 +1538,14 @@ module zrop_tb;
       for (int q = 0; q < 30; q++) begin
         plan(random_quad(any_tile(pool_tiles)), random_gap());
       end
+
+      // A flush soon after each state write settles which quads the write reached
       fork
         random_register_action(rng.range(0, 40));
-        random_register_action(rng.range(20, 120));
+        begin
+          wait_cycles(rng.range(60, 160));
+          flush();
+        end
       join
       if (r % 5 == 4) begin
         phase("flush_and_clear");
@@ -1673,6 +1722,7 @@ module zrop_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_axi = $test$plusargs("trace_axi");
     rng = new({32'h7B00_0000, seed});
     knobs = new();
     l2_store = new(seed);
@@ -1689,6 +1739,7 @@ module zrop_tb;
     window_on = 1'b0;
     xbus_percent = 50;
     xbus_force = 1'b0;
+    xbus_hold_off = 0;
     xbus_have_last = 1'b0;
     xbus_transfers = 0;
     core_reset_fell = 1'b0;
@@ -1707,6 +1758,13 @@ module zrop_tb;
     unresolved_event = -1;
     core_resets = 0;
     axi_resets = 0;
+    write_serial = 1;
+    new_seen_serial = 0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
     for (int s = 0; s < 3; s++) begin
       hist_valid[s] = 1'b0;
       hist_data[s] = '0;

@@ -44,6 +44,8 @@ package zrop_tb_pkg;
     int unsigned total_read_requests = 0;
     int unsigned total_tile_writes = 0;
     int unsigned total_raw_writes = 0;
+    int unsigned last_request_cycle = 0;
+    int unsigned last_write_cycle = 0;
 
     function new(int unsigned seed_value);
       seed = seed_value;
@@ -136,6 +138,8 @@ package zrop_tb_pkg;
     // Counts since the last reset or counter clear
     int unsigned quad_count;
     int unsigned pass_count;
+    int unsigned last_mask_cycle;
+    int unsigned last_mask_passes;
 
     // Statistics of the run
     int unsigned masks_total;
@@ -216,6 +220,8 @@ package zrop_tb_pkg;
       entry = pending.pop_front();
       masks_total++;
       pass_count += popcount16(bits);
+      last_mask_cycle = cycle;
+      last_mask_passes = popcount16(bits);
 
       // Evaluate the quad in every candidate order
       foreach (candidates[c]) begin
