@@ -45,7 +45,8 @@ module zrop_lane
   output logic [HALVES-1:0]              result_changed
 );
 
-  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  // Open every gate in reset. The enable takes a registered copy of the reset, to keep the reset tree
+  // off the enable paths; a reset lasts at least 4 cycles, so the one-cycle lag is harmless.
   logic gates_open;
 
   always_ff @(posedge clk) begin
@@ -217,9 +218,13 @@ module zrop_lane
   logic written;
 
   assign covered = s3_coverage[samples[s3_half]] & ((32'(s3_half) * LANES + LANE) < 16);
-  assign stencil_pass = test_passes(render_state.stencil_func,
-                                    (s3_stencil_ref & render_state.read_mask) < (old_stencil & render_state.read_mask),
-                                    (s3_stencil_ref & render_state.read_mask) == (old_stencil & render_state.read_mask));
+  logic [7:0] masked_ref;
+  logic [7:0] masked_stencil;
+
+  assign masked_ref = s3_stencil_ref & render_state.read_mask;
+  assign masked_stencil = old_stencil & render_state.read_mask;
+  assign stencil_pass = test_passes(render_state.stencil_func, masked_ref < masked_stencil,
+                                    masked_ref == masked_stencil);
   assign depth_pass = test_passes(render_state.depth_func, incoming_depth < old_depth,
                                   incoming_depth == old_depth);
 

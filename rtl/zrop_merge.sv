@@ -31,7 +31,8 @@ module zrop_merge
   output logic [15:0]              merged_mask
 );
 
-  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  // Open every gate in reset. The enable takes a registered copy of the reset, to keep the reset tree
+  // off the enable paths; a reset lasts at least 4 cycles, so the one-cycle lag is harmless.
   logic gates_open;
 
   always_ff @(posedge clk) begin

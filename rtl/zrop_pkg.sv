@@ -98,7 +98,7 @@ package zrop_pkg;
     return {pos[1], sample[3], offset};
   endfunction
 
-  // Plane depth in two steps: the z0 and x term with the rounding constant beside the y term, then the sum and clamp
+  // Plane depth in two steps: the x and y terms side by side, then the sum and clamp
   function automatic logic signed [39:0] depth_x_part(input logic [31:0] z0, input logic [27:0] dzdx,
                                                         input logic [5:0] x16);
     logic signed [39:0] corner;

@@ -39,7 +39,8 @@ module zrop_quad_in
   output logic                    event_quad
 );
 
-  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  // Open every gate in reset. The enable takes a registered copy of the reset, to keep the reset tree
+  // off the enable paths; a reset lasts at least 4 cycles, so the one-cycle lag is harmless.
   logic gates_open;
 
   always_ff @(posedge clk) begin
@@ -149,7 +150,7 @@ module zrop_quad_in
     end
   end
 
-  // Pointer updates; one quad may wait for admission, which is enough for the issue rate and keeps the mask latency short
+  // Pointer updates. One waiting quad is enough for the issue rate and keeps the mask latency short.
   logic [PTR_W-1:0] retire_next;
   logic [PTR_W-1:0] next_next;
   logic [PTR_W-1:0] new_next;

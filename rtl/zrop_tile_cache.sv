@@ -104,7 +104,8 @@ module zrop_tile_cache
   output logic                    event_expand
 );
 
-  // Every gate opens while the domain is in reset, from a registered copy of the reset so that the reset tree stays off the enable paths
+  // Open every gate in reset. The enable takes a registered copy of the reset, to keep the reset tree
+  // off the enable paths; a reset lasts at least 4 cycles, so the one-cycle lag is harmless.
   logic gates_open;
 
   always_ff @(posedge clk) begin
@@ -319,7 +320,8 @@ module zrop_tile_cache
 
   always_comb begin
     if (pseudo_issue) begin
-      issue_fields = {1'b1, PTR_W'(0), TILE_W'(expand_set), pseudo_pos, expand_way, 1'b0, 1'b1, expand_slot, 1'b0};
+      issue_fields = {1'b1, PTR_W'(0), TILE_W'(expand_set), pseudo_pos, expand_way, 1'b0, 1'b1, expand_slot,
+                      1'b0};
     end else begin
       issue_fields = {1'b0, issue_ptr, issue_quad.tile, issue_quad.pos, 1'b0, 1'b0, 1'b0, SLOT_W'(0), 1'b0};
     end
@@ -408,7 +410,8 @@ module zrop_tile_cache
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      read_forward[e] = ~stage[2].pseudo & tag_matches(merged_valid[e], merged_tag[e], stage[2].tile, stage[2].raw, stage[2].pos);
+      read_forward[e] = ~stage[2].pseudo
+                      & tag_matches(merged_valid[e], merged_tag[e], stage[2].tile, stage[2].raw, stage[2].pos);
     end
   end
 
@@ -437,7 +440,7 @@ module zrop_tile_cache
     line <= line_next;
   end
 
-  // Pick each lane's selectors while the line is read, and present one half per cycle, so that S1 starts at its entry select
+  // Pick each lane's selectors while the line is read, one half per cycle, so that S1 starts at the entry select
   logic [LANES-1:0][HALVES-1:0][1:0] later_selectors;
   logic selector_clk;
   logic selector_shift;
@@ -492,7 +495,8 @@ module zrop_tile_cache
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      newest_forward[e] = tag_matches(merged_valid[e], merged_tag[e], stage[NEWEST].tile, 1'b0, stage[NEWEST].pos);
+      newest_forward[e] = tag_matches(merged_valid[e], merged_tag[e], stage[NEWEST].tile, 1'b0,
+                                      stage[NEWEST].pos);
     end
     if (newest_forward[0]) begin
       newest_line = merged[0];
@@ -719,7 +723,8 @@ module zrop_tile_cache
 
   zrop_clock_gate u_sequencer_gate (
     .clk         (clk),
-    .enable      (maintenance | miss_detect | expand_detect | miss_request | expand_request | flush_start | gates_open),
+    .enable      (maintenance | miss_detect | expand_detect | miss_request | expand_request | flush_start
+                  | gates_open),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );
@@ -752,6 +757,13 @@ module zrop_tile_cache
                         : lru_way[job_set];
   assign victim_valid_now = line_valid[{job_set, victim_way_now}];
   assign victim_dirty_now = line_dirty[{job_set, victim_way_now}];
+
+  // Dirty lines of the set and way under the flush
+  logic set_dirty;
+  logic way_dirty;
+
+  assign set_dirty = |(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2]);
+  assign way_dirty = line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}];
 
   // Sequencer
   logic [TAG_W-1:0] read_tag [2];
@@ -812,14 +824,14 @@ module zrop_tile_cache
         EVICT_WRITEBACK: if (writeback_done) state <= EVICT_FREE;
         EVICT_FREE: state <= DONE;
         FLUSH_SCAN: begin
-          if (|(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2])) begin
+          if (set_dirty) begin
             state <= FLUSH_WAY;
           end else if (job_set == '1) begin
             state <= FLUSH_CLEAR;
           end
         end
         FLUSH_WAY: begin
-          if (line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}]) begin
+          if (way_dirty) begin
             state <= FLUSH_WRITEBACK;
           end else if (flush_way & (job_set == '1)) begin
             state <= FLUSH_CLEAR;
@@ -851,7 +863,6 @@ module zrop_tile_cache
     end
   end
 
-
   always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       issue_count <= '0;
@@ -862,7 +873,7 @@ module zrop_tile_cache
       end else begin
         issue_count <= '0;
       end
-      if (state == FLUSH_WAY && !(line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}])) begin
+      if (state == FLUSH_WAY && !way_dirty) begin
         flush_way <= ~flush_way;
       end else if (state == FLUSH_WRITEBACK && writeback_done) begin
         flush_way <= ~flush_way;
@@ -879,10 +890,10 @@ module zrop_tile_cache
     if (state == DRAIN && job == JOB_FLUSH && !expand_request) begin
       job_set <= '0;
     end
-    if (state == FLUSH_SCAN && !(|(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2]))) begin
+    if (state == FLUSH_SCAN && !set_dirty) begin
       job_set <= job_set + SET_W'(1);
     end
-    if ((state == FLUSH_WAY && flush_way && !(line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}]))
+    if ((state == FLUSH_WAY && flush_way && !way_dirty)
         || (state == FLUSH_WRITEBACK && writeback_done && flush_way)) begin
       job_set <= job_set + SET_W'(1);
     end
@@ -910,7 +921,7 @@ module zrop_tile_cache
     tag_address = issue_quad.tile[SET_W-1:0];
     tag_write_data = '0;
     lookup_set = maintenance ? job_set : issue_quad.tile[SET_W-1:0];
-    if (state == MISS_TAG || (state == FLUSH_SCAN && (|(line_valid[{job_set, 1'b0} +: 2] & line_dirty[{job_set, 1'b0} +: 2])))) begin
+    if (state == MISS_TAG || (state == FLUSH_SCAN && set_dirty)) begin
       tag_enable = 1'b1;
       tag_address = job_set;
     end
@@ -950,7 +961,7 @@ module zrop_tile_cache
         writeback_slot = evict_slot;
       end
       FLUSH_WAY: begin
-        writeback_start = line_valid[{job_set, flush_way}] & line_dirty[{job_set, flush_way}];
+        writeback_start = way_dirty;
         writeback_tile = {read_tag[flush_way], job_set};
         writeback_raw = tag_raw[flush_way];
         writeback_line = {job_set, flush_way};
