@@ -5,14 +5,17 @@ FLOW_THREADS ?= 6
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-# Synthesis
+# Synthesis, from a copy of the RTL that the equivalence check reads as well
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/zrop.v
+SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/source/,$(RTL_FILES))
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/zrop_func.sdc $(RTL_FILES)
-	mkdir -p $(FLOW_BUILD)/synth
-	rm -rf $(FLOW_BUILD)/synth/stages
-	gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/zrop_func.sdc $(FLOW_THREADS) $(RTL_FILES) \
-	  > $(FLOW_BUILD)/synth/synth.log 2>&1; status=$$?; tail -20 $(FLOW_BUILD)/synth/synth.log; exit $$status
+	rm -rf $(FLOW_BUILD)/synth
+	mkdir -p $(FLOW_BUILD)/synth/source
+	cp --parents $(RTL_FILES) $(FLOW_BUILD)/synth/source
+	gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/zrop_func.sdc $(FLOW_THREADS) $(SYNTH_RTL) \
+	  > $(FLOW_BUILD)/synth.log 2>&1; status=$$?; mv $(FLOW_BUILD)/synth.log $(FLOW_BUILD)/synth/; \
+	  tail -20 $(FLOW_BUILD)/synth/synth.log; exit $$status
 
 # Layout on the flow scripts, with the synthesized netlist in place of their own synthesis
 LAYOUT_WORK := $(abspath $(FLOW_BUILD)/orfs)
@@ -49,8 +52,8 @@ place: $(LAYOUT_RESULTS)/3_place.def
 # Equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out.
 # The checker refuses linked paths, so it runs in the real build folder with its inputs one level down.
 # The RTL reads past the end of some arrays, which the reference gives as x, so an x may take any value.
-comma := ,
-space := $(subst ,, )
+EQUIV_COMMA := ,
+EQUIV_SPACE := $(subst ,, )
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/eqcheck
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -65,13 +68,13 @@ eqcheck: $(LAYOUT_RESULTS)/3_place.def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top zrop $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL)
 	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/in/placed.v
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: zrop" "verilog_design2_top: zrop" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS) $(EQUIV_MACROS))))]" \
+	  "liberty_files: [$(subst $(EQUIV_SPACE),$(EQUIV_COMMA) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS) $(EQUIV_MACROS))))]" \
 	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
 	  "clock: [clk, axi_clk]" "control_rule: off" "constants: {scan_en: 0}" \
 	  "hints: [in/stages]" "budget_wall_s: 900" "threads: $(FLOW_THREADS)" \
