@@ -196,6 +196,9 @@ module zrop_l2_model #(
         if (l2_wr_last || write_beat == (write_raw ? 8 : 2)) begin
           unacked.push_back('{tile: write_tile, data: write_data, due: cycle + rng.range(knobs.ack_delay_min, knobs.ack_delay_max)});
           writing = 1'b0;
+          if (unacked.size() > l2_store.max_unacked) begin
+            l2_store.max_unacked = unacked.size();
+          end
           l2_store.tile_writes++;
           l2_store.total_tile_writes++;
           l2_store.last_write_cycle = cycle;

@@ -281,10 +281,10 @@ module zrop_tb;
   endtask
 
   task automatic finish_run();
-    $display("SUMMARY quads %0d masks %0d skipped_masks %0d expansions %0d flush_checks %0d max_orders %0d reads %0d writes %0d raw_writes %0d xbus %0d core_resets %0d axi_resets %0d",
+    $display("SUMMARY quads %0d masks %0d skipped_masks %0d expansions %0d flush_checks %0d max_orders %0d reads %0d writes %0d raw_writes %0d max_unacked %0d xbus %0d core_resets %0d axi_resets %0d",
              accepted_total, scoreboard.masks_total, scoreboard.skipped_masks, scoreboard.expansions_total,
              scoreboard.flush_checks_done, scoreboard.max_candidates, l2_store.total_read_requests,
-             l2_store.total_tile_writes, l2_store.total_raw_writes, xbus_transfers, core_resets, axi_resets);
+             l2_store.total_tile_writes, l2_store.total_raw_writes, l2_store.max_unacked, xbus_transfers, core_resets, axi_resets);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -303,7 +303,7 @@ module zrop_tb;
 
   // Watchdog
   initial begin
-    timeout_cycles = 400000;
+    timeout_cycles = 100000;
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
     wait (cycle >= timeout_cycles);
     fail($sformatf("watchdog: run still going after %0d cycles", timeout_cycles));
@@ -800,6 +800,9 @@ module zrop_tb;
       end
       ADDR_STATUS: begin
         if (data[31:3] != 0) fail($sformatf("STATUS read %08h with unused bits set", data));
+        if (!ar_write_pending && !write_busy && write_serial == ar_write_serial && data[1:0] != 0) begin
+          fail($sformatf("STATUS read %08h with no state write in flight", data));
+        end
       end
       ADDR_COMMAND: begin
         if (data != 0) fail($sformatf("COMMAND read %08h", data));
@@ -1526,7 +1529,7 @@ module zrop_tb;
     bit [31:0] data;
     int rounds;
     knobs.mask_ready_percent = 85;
-    rounds = 14;
+    rounds = 20;
     void'($value$plusargs("rounds=%d", rounds));
     start_run();
     register_checks();
@@ -1585,7 +1588,7 @@ module zrop_tb;
     phase("credit_starvation");
     configure(random_depth_ctrl(), random_stencil_ctrl(), STENCIL_MASK_RESET);
     pick_mixed_tiles(24, 6, pool_tiles);
-    for (int r = 0; r < 6; r++) begin
+    for (int r = 0; r < 8; r++) begin
       for (int q = 0; q < 40; q++) begin
         plan(random_quad(any_tile(pool_tiles)), rng.chance(80) ? 0 : random_gap());
       end
@@ -1622,8 +1625,40 @@ module zrop_tb;
       plan(random_quad(set_tiles[0]));
       wait_quiet();
     end
+
+    // Twelve dirty tiles and slow acknowledgements: no more than 8 writes may wait
+    phase("unacknowledged_limit");
+    set_tiles.delete();
+    pick_tiles(KIND_COMPRESSED, 12, 0, set_tiles);
+    foreach (set_tiles[t]) begin
+      plan(plane_quad(set_tiles[t], 2'(t), 16'hFFFF, 8'd0, flat_plane(24'h00_0020)));
+    end
+    wait_quiet();
+    flush();
+
+    // A flush held up by write credits shows both busy bits
+    phase("status_during_flush");
     knobs.ack_delay_min = 2;
     knobs.ack_delay_max = 8;
+    set_tiles.delete();
+    pick_tiles(KIND_RAW, 3, 0, set_tiles);
+    foreach (set_tiles[t]) begin
+      plan(plane_quad(set_tiles[t], 2'(t), 16'hFFFF, 8'd0, flat_plane(24'h00_0020)));
+    end
+    wait_quiet();
+    knobs.wr_starve = 1'b1;
+    fork
+      flush();
+      begin
+        bit [31:0] data;
+        wait_cycles(200);
+        csr_read(ADDR_STATUS, data);
+        if (data[1:0] != 2'b11) begin
+          fail($sformatf("STATUS read %08h while a flush waits for write credits", data));
+        end
+        knobs.wr_starve = 1'b0;
+      end
+    join
     end_run();
   endtask
 
@@ -1636,7 +1671,7 @@ module zrop_tb;
     knobs.ack_delay_max = 30;
     start_run();
 
-    phase("core_reset_mid_traffic");
+    phase("r4_core_reset_mid_traffic");
     pick_mixed_tiles(24, 6, pool_tiles);
     for (int r = 0; r < 4; r++) begin
       for (int q = 0; q < 60; q++) begin
@@ -1688,7 +1723,7 @@ module zrop_tb;
     knobs.mask_ready_percent = 80;
     start_run();
 
-    phase("axi_reset_mid_traffic");
+    phase("r4_axi_reset_mid_traffic");
     pick_mixed_tiles(24, 6, pool_tiles);
     for (int r = 0; r < 4; r++) begin
       for (int q = 0; q < 50; q++) begin

@@ -46,6 +46,7 @@ package zrop_tb_pkg;
     int unsigned total_raw_writes = 0;
     int unsigned last_request_cycle = 0;
     int unsigned last_write_cycle = 0;
+    int unsigned max_unacked = 0;
 
     function new(int unsigned seed_value);
       seed = seed_value;
