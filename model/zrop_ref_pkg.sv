@@ -68,7 +68,7 @@ package zrop_ref_pkg;
 
   localparam bit [31:0] FAR_Z0 = 32'hFFFF_FF00;
 
-  // Loop bounds are variables so that the simulator keeps these loops rolled; unrolled, the bench compiles for many minutes
+  // Loop bounds are variables, not constants, because unrolled loops make the bench compile for many minutes
   int tile_samples = 64;
   int quad_samples = 16;
 
