@@ -1125,13 +1125,14 @@ module zrop_tile_cache
     assign lru_way[8 * g +: 8] = lru_q;
   end
 
-  // Status
+  // Status. An issue in this cycle is not yet in admitted_empty, so it is counted here to keep the drain exact.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipeline_empty <= 1'b1;
       block_idle <= 1'b1;
     end else begin
-      pipeline_empty <= admitted_empty & ~maintenance & ~pipe_busy & ~miss_request & ~expand_request;
+      pipeline_empty <= admitted_empty & ~issue_valid & ~(|valid_next) & ~maintenance & ~pipe_busy & ~miss_request
+                      & ~expand_request;
       block_idle <= buffer_empty & ~maintenance & ~pipe_busy & ~miss_request & ~expand_request & writes_idle
                   & mask_empty;
     end
