@@ -5,6 +5,7 @@ Each row is a run that decided something about the flow or the design.
 Times are at the slow corner with ideal clocks until the clock tree is built, and hold is not timed before it.
 Overflow is from a trial global route of the placed design with the flow's layer adjustment of 0.25.
 Area is the placed standard-cell and macro area, with its share of the core.
+The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
 
 .. list-table::
    :header-rows: 1
