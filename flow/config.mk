@@ -30,6 +30,8 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
+
+# Rows stop 1 um short of every macro, which keeps cells out of the halo and leaves 13 um of rows in each channel
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

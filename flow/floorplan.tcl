@@ -1,4 +1,4 @@
-# Macro columns, halos and crossing-bus regions
+# Macro columns and crossing-bus regions
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
