@@ -364,7 +364,8 @@ Registers
 The registers are 32 bits wide at 4-byte aligned addresses on the AXI4-Lite port.
 They sit in the core domain; the ``axi_clk`` domain holds only the protocol engine.
 A write to an address that is not writable, and any access to an unmapped address, returns SLVERR and has no effect; such a read returns 0.
-Byte strobes apply to every writable register.
+Address bits 1:0 are ignored.
+Byte strobes apply to every writable register, and bits above 15 of every writable register are read-only zeros.
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +446,8 @@ FLUSH (COMMAND bit 0) then writes back every dirty tile, compressed or raw, inva
 Quads are not admitted until the response is sent.
 CLEAR_COUNTERS (bit 1) sets every counter to 0; an event in the cycle of the clear is lost.
 Both bits in one write flush first, then clear.
+A COMMAND write with neither bit set still drains the pipeline and answers OKAY.
+STATUS.FLUSH_BUSY is 1 from the cycle in which a FLUSH write reaches the core until the flush is done, and STATUS.STATE_BUSY while any state write holds quad admission.
 
 Reads and writes
 ~~~~~~~~~~~~~~~~
@@ -459,6 +462,8 @@ Reset
 -----
 
 Each reset is asserted asynchronously and released synchronously inside the block, and must be held for at least 4 cycles of its clock with the clock running.
+The reset ends at the second rising edge of its clock at which the reset input is high.
+From the cycle that follows that edge, every port of the domain takes transfers, and crossing-bus words offered before it are ignored.
 While a reset is asserted, no port of its domain accepts or offers a transfer.
 
 A core reset (``rst_n``) alone:
@@ -472,7 +477,7 @@ A core reset (``rst_n``) alone:
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
 A state write that has not yet been applied is dropped, and the core goes on processing quads with its current state.
 
-The first cycle after a reset ends may carry a transfer on any port of that domain.
+A transfer may be offered on any port of the domain in the first cycle after the reset ends, and is taken as in any other cycle (a handshake port may still hold its ready low for a few cycles).
 
 Test mode
 ---------
