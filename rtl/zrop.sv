@@ -3,7 +3,7 @@
 module zrop
   import zrop_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         axi_clk,
