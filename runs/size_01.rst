@@ -44,7 +44,7 @@ Six lanes come nearest 50,000 cells, so ``LANES`` is set to 6.
 Two lanes fewer save only 3,000 cells, because each lane then takes three samples of a quad and keeps a deeper result history, and the tile cache and the merge unit do not depend on the lane count.
 About a fifth of the cells are the inverters that every register needs under same-polarity mapping, since the kit's scan flop has only an inverted output.
 
-At six lanes the issue interval is 3 cycles, so a hitting quad takes 3 cycles and the crossing bus and mask figures are unchanged.
+At six lanes the issue interval is 3 cycles, so a hitting quad takes 3 cycles, while the same-tile interval of 4 cycles and the mask latency of 16 stay as they are.
 The locked throughput limit of 2.0 cycles states the 8-lane interval, so it is listed as open with this reason until it is restated for six lanes.
 
 Not checked here: placement and timing at six lanes, which the next placement run records.
