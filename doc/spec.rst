@@ -9,7 +9,8 @@ The block is hardened as one flat macro on ASAP7 at 1.1 GHz.
 
 What you see at the ports and registers is defined in the Columba-ZROP interface.
 This document describes how the block is built to meet it, and derives the sizes and margins of its layout.
-Figures marked as estimates rest on planned cell counts or on typical-only SRAM views, and are replaced by measured ones as the layout matures.
+Figures marked as estimates rest on planned cell counts or on typical-only SRAM views.
+Figures taken from a run name that run, and they change as the RTL and the layout move on.
 
 Names and parameters
 --------------------
@@ -22,13 +23,15 @@ Core clock              ``clk``, 1.1 GHz (909 ps)
 AXI4-Lite clock         ``axi_clk``, 550 MHz (1818 ps), divided from the ``clk`` source and synchronous to it
 Resets                  ``rst_n`` for the core domain and ``axi_rst_n`` for the AXI domain, both active low
 Modes                   ``func``, and ``shift`` for scan shift with both clocks at 100 MHz
-Sample lanes            ``LANES``, 8 planned, 4 to 8 accepted
-Issue interval          ``I = ceil(16/LANES)`` cycles, 2 at 8 lanes
+Sample lanes            ``LANES`` = 6, a parameter of ``zrop``
+Issue interval          ``I = ceil(16/LANES)`` cycles, 3 at 6 lanes
 Sign-off configuration  ``signoff/zrop.toml``, which includes the locked ``signoff/zrop.limits.toml``
 ======================  =====================================================================================
 
-``LANES`` is fixed after the first synthesis at the size that comes nearest 50,000 cells.
-A hitting quad then occupies the lanes for ``I`` cycles, and quads on different tiles are accepted every ``I`` cycles.
+``LANES`` was set after trial synthesis to the size that comes nearest 50,000 cells.
+The same RTL gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the block has 6 lanes.
+A hitting quad then occupies the lanes for 3 cycles, and quads on different tiles are accepted every 3 cycles.
+A hitting quad every two cycles, which meets the chip's depth-fill rate, needs 8 lanes, and that rate is given up for size, as the sizing rule asks.
 
 Memories
 --------
@@ -47,60 +50,84 @@ Raw-tile buffers  ``fakeram7_64x256``  2      64 x 256      ``4*slot + quad``  B
 
 The cache is two-way set associative over 128 sets, and the set is ``quad_tile[6:0]``.
 The compressed line and the raw D24S8 layout are given in the Columba-ZROP interface, section Tile formats.
-The valid, dirty, raw and LRU bits and the raw-slot map are held in registers.
+The valid, dirty and LRU bits and the raw-slot map are held in registers.
 A reset clears them at once, and a hit writes no tag.
 The tag SRAM is written only when a line is filled.
 
 The raw-tile buffers hold 16 slots of one raw tile each.
 One slot is always kept free, which allows 15 resident raw tiles.
+A line is raw while the slot map names a slot for it.
 A compressed line moves to and from L2 as two beats (stripes 0 and 1, then stripes 2 and 3).
 A raw tile moves as eight beats, and beat ``b`` lies in buffer ``b % 2`` at address ``4*slot + b/2``.
 
 Units
 -----
 
-===============================================================  =========================================================  ================
-Unit                                                             Module                                                     Cells (estimate)
-===============================================================  =========================================================  ================
-Quad input, setup, admission, same-tile detection, replay queue  ``zrop_quad_in``                                           1,500
-Tag lookup, state bits, line register, forwarding                ``zrop_tile_cache``                                        4,000
-Sample lanes, ``LANES`` copies at 3,700 each                     ``zrop_lane``                                              29,600
-Merge and recompress, expansion sequencer                        ``zrop_merge``                                             5,000
-Raw-tile buffers and slot allocation                             ``zrop_raw_store``                                         1,500
-Fill and evict, L2 channels                                      ``zrop_fill_evict``                                        3,500
-Pass-mask queue                                                  ``zrop_mask_out``                                          300
-Crossing bus, two stages                                         ``zrop_xbus``                                              400
-AXI4-Lite slave, configuration, counters                         ``zrop_csr``                                               2,500
-Wrappers for SRAMs, clock gates and reset synchronizers          ``zrop_sram_*``, ``zrop_clock_gate``, ``zrop_reset_sync``  200
-Total                                                                                                                       48,500
-===============================================================  =========================================================  ================
+===============================================================  ==================================================================  ================
+Unit                                                             Module                                                              Cells (estimate)
+===============================================================  ==================================================================  ================
+Quad input, quad buffer, admission and replay                    ``zrop_quad_in``                                                    1,500
+Tag lookup, state bits, line register, forwarding, sequencer     ``zrop_tile_cache``                                                 4,000
+Sample lanes, 8 copies at 3,700 each                             ``zrop_lane``                                                       29,600
+Merge and recompress                                             ``zrop_merge``                                                      5,000
+Raw-tile buffers and slot allocation                             ``zrop_raw_store``                                                  1,500
+Fill and evict, L2 channels                                      ``zrop_fill_evict``                                                 3,500
+Pass-mask queue                                                  ``zrop_mask_out``                                                   300
+Crossing bus, two stages                                         ``zrop_xbus``                                                       400
+AXI4-Lite engine, configuration, counters                        ``zrop_csr_axi``, ``zrop_csr``                                      2,500
+Wrappers for SRAMs, clock gates and reset synchronizers          ``zrop_sram_*``, ``zrop_clock_gate``, ``zrop_reset_sync``           200
+Total                                                                                                                                48,500
+===============================================================  ==================================================================  ================
 
-These are synthesized cells at 8 lanes.
+These are the planned counts at 8 lanes, kept for comparison.
+Trial synthesis measured 56,419 cells at 8 lanes and 53,405 at the chosen 6, with the SRAMs counted.
+Two lanes fewer save only about 3,000 cells, because each lane then takes three samples of a quad and keeps results for each of its sample groups, while the tile cache and the merge unit do not depend on the lane count.
 Placement adds hold buffers at the SRAM inputs and on shift paths, and the clock tree adds its buffers.
 
 Quad pipeline
 -------------
 
-A quad is accepted into a two-entry skid buffer, because ``quad_ready`` comes from a register.
-The input stage compares its tile with the quads in flight and admits it to the tag lookup.
-The tag read gives the way, the line format and the stripe or raw-buffer address, while the depths of the incoming plane at all 16 samples start to be computed.
-The four stripes (or both raw buffers for a raw tile) are then read into a 512-bit line register.
+An accepted quad is written into the quad buffer, a ring of 8 entries that holds every quad from its acceptance until its merge.
+The buffer also serves as the replay queue, because a discard moves the issue pointer back to the oldest discarded quad.
+``quad_ready`` comes from a register and is high only while no accepted quad is waiting to issue and the ring has room.
+A quad therefore issues no earlier than the cycle after its acceptance.
 
-Lane ``i`` takes quad sample ``i + LANES*h`` in lane cycle ``h``, for ``h`` from 0 to ``I - 1``, and idles where that sample number reaches 16.
-For each sample it selects one of the four stored entries by the sample's selector, evaluates the stored plane, rounds and clamps both depths, and applies the depth test, the stencil test and the stencil operation.
-The merge unit then collects the entries that the changed samples need, removes duplicates and matches them against the newest entries of the tile.
-It allocates free entry slots, rewrites the selectors and builds the merged line, and queues the pass mask.
-The merged line is finally written back to the stripes, or the quad's 16 samples to the raw buffers.
+A quad issues from the buffer when all of these hold:
 
-Because the stripes and raw buffers are single-port, the write-back is placed at an offset from the read that is not a multiple of ``I``.
-At a steady issue rate a write then cannot meet a read.
-At 8 lanes the stripes are busy in all cycles, and fills and evictions use the cycles of a stall.
+* no quad issued in the last ``I - 1`` cycles
+* no quad on the same tile issued in the last 3 cycles
+* no quad issued exactly ``WB - 1`` cycles earlier (see below)
+* no miss, expansion or flush is being handled
+* no state write holds admission
+* the mask queue has room for it and for every quad admitted before it
+
+A replay was admitted once, so it skips the last two checks.
+The tag SRAM and the raw-slot map are read in the issue cycle.
+The tag compare then gives the way and the format, and the stripes are read at ``{set, way}``, or both raw buffers at ``4*slot + pos``.
+The 512-bit line register takes that data, or a forwarded merged line, and each lane's selectors are picked from it in the same cycle.
+
+Lane ``i`` takes quad sample ``i + LANES*h`` in sample group ``h``, for ``h`` from 0 to ``I - 1``, and idles where that sample number reaches 16.
+Each group passes three lane stages, one cycle apart, and a new group enters every cycle.
+S1 selects the stored entry by the sample's selector and computes the x and y terms of the stored and incoming planes.
+S2 sums and clamps both depths, and S3 applies the depth test, the stencil test and the stencil operation and registers the results.
+
+One cycle before MG1 the merge unit takes its base line, which is the newest matching merged line or else the quad's own line.
+MG1 compares the changed samples' planes and stencils with the base line's entries and with each other, and finds each value's first occurrence.
+MG2 allocates free entries, rewrites the selectors, builds the merged line and queues the pass mask, or finds that the tile must expand.
+At WB the merged line is written to the stripes, or the quad's 16 samples to the raw buffers.
+A quad that changes no sample writes nothing.
+
+The stripes and raw buffers are single-port, and the pipeline reads them one cycle after issue.
+WB is therefore placed so that ``WB - 1`` is not a multiple of ``I``, and the third issue check above removes the one issue slot in which a read would still meet a write.
+At a steady rate of one quad every ``I`` cycles that slot is never wanted.
+When gaps of ``I`` and 4 cycles mix, for example after a same-tile quad, it can delay a quad by one cycle.
+Fills and write-backs use the SRAMs only while admission is stopped and the pipeline is empty.
 
 Pass masks
 ~~~~~~~~~~
 
-Each quad's mask enters the mask queue at the merge, in acceptance order.
-A quad is admitted only when the queue has room for it and for all quads in flight or waiting for replay.
+Each quad's mask enters the mask queue at MG2, in acceptance order.
+A quad is admitted only when the queue has room for it and for all quads admitted before it, including those waiting for replay.
 The pipeline between the tag lookup and the write-back therefore does not stall on ``mask_ready``.
 
 Same-tile hazards and forwarding
@@ -108,38 +135,50 @@ Same-tile hazards and forwarding
 
 An entry is not changed while a selector names it, and a merge allocates only free slots.
 A younger quad at another position of a compressed tile therefore reads correct stored planes even from a stale line.
-Three forwarding paths cover the remaining cases, and each takes the youngest match:
+Two forwarding paths cover the remaining cases, and each takes the youngest match:
 
-* The two youngest merged lines stay in registers until their write-back, tagged by tile and format, and for a raw tile also by quad position.
-  The line register takes a matching one in place of the SRAM data, and the merge always works against the newest line of the tile, at all positions.
-* Each lane keeps the per-sample results (24-bit depth, stencil, written flag) of the last two quads, tagged by tile and position.
-  A younger quad at the same position of the same tile takes them in place of the stored-plane value.
-* A tag is cleared when its write is done or when its tile expands.
-  Raw rows are not forwarded between quad positions, because they hold different samples.
+* The two youngest merged lines are held in registers, tagged by tile and format, and for a raw tile also by quad position.
+  Each MG2 pushes a new line and displaces the older one.
+  The line register at RD takes a matching line in place of the SRAM data, and the merge base is the newest matching compressed line, at all positions.
+* Each lane keeps its results (24-bit depth and stencil) for each sample group of the last ``(4 + I)/I`` quads, rounded down, which is 2 at 6 lanes and 3 at 8.
+  Their tags (tile and position) are kept beside them and shift only when the results they name shift.
+  At S2 a younger quad at the same position of the same tile takes the youngest matching result in place of the stored value.
 
-When ``I`` is below 4, a quad issues no earlier than 4 cycles after the previous quad on the same tile.
-At 8 lanes this adds one two-cycle gap only when the two quads are adjacent, and quads that alternate between two tiles still issue every ``I`` cycles.
+Raw rows are not forwarded between quad positions, because they hold different samples.
+A merged line keeps its tag until two younger merges displace it, and is not cleared at its write-back.
+A younger quad on the same tile can read the stripes before the older quad's write-back and reach MG1 after it, so clearing the tag at write-back would make the merge work against a stale line.
+All tags, of merged lines and of lane results, are cleared when the pipeline has drained for a miss, an expansion or a flush, and at a core reset.
+This also clears the results that discarded quads left behind, whatever their tile, so a replayed quad does not test against its own first result.
+
+With ``I`` below 4, a quad issues no earlier than 4 cycles after the previous quad on the same tile.
+At 6 lanes it delays only a quad that directly follows one on the same tile, by one cycle.
+Quads that alternate between two tiles are 6 cycles apart on each tile and are not held back by it.
 
 Misses
 ~~~~~~
 
-A miss stalls at the tag lookup until the older quads have written back.
+A quad that misses at TAG leaves the pipeline with every younger quad, and they wait in the quad buffer for replay.
+Admission stops and the older quads drain.
 The victim is an invalid way, or else the LRU way.
-A dirty victim is read from its SRAMs and written out as write credits allow, while the fill request goes out.
-A raw fill lands directly in the free raw slot.
-The missing quad then replays from the tag lookup.
+A dirty victim is written back first, and the fill request goes out only after its last beat has been read from the SRAMs.
+A compressed fill lands in the victim's line, so this ordering keeps a fill from overwriting a victim that is still being read out.
+The block also requests no tile while a write of that tile is unacknowledged, because the L2 slice could still return the old tile.
+A raw fill lands in the free raw slot.
+Once the fill is written, the tag, valid and LRU bits are updated and the quads replay from the missing one.
 Misses are handled one at a time.
 
 Expansion and raw slots
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When a merge needs a fifth entry, the tile expands to raw.
-Admission stops, the younger quads in flight are discarded, and they replay later from the replay queue in the input stage.
-The free raw slot is taken, and the lanes evaluate the old entries at the other three quad positions, which takes ``3*I`` lane cycles.
-The 64 samples are written to the raw buffers and the line is marked raw.
+When a merge needs a fifth entry, MG2 marks the tile for expansion and writes the quad's own 16 results to the free raw slot at its WB.
+Admission stops, and every younger quad in flight is discarded.
+Discarded quads replay oldest first, ahead of any quad not yet issued, so that quads still take effect in acceptance order when a replay expands a second tile.
+When the pipeline has drained, the sequencer runs three internal quads, one every ``I`` cycles, through the pipeline for the other three positions.
+They read the old compressed line, change no sample, and produce the raw rows of their positions from the old entries.
+The slot map then takes the slot for the line, which becomes raw and dirty.
 A raw tile stays raw until it is evicted.
 
-When a fill or an expansion takes the free slot, the least recently filled raw tile is evicted in the stall cycles that follow.
+When a fill or an expansion takes the free slot, the least recently filled raw tile is evicted before admission resumes.
 This keeps a slot ready for the next raw fill, which has no ready signal and cannot wait.
 
 FLUSH and state writes
@@ -148,31 +187,36 @@ FLUSH and state writes
 Configuration and counters are registers of the core domain, and the AXI domain holds only the AXI4-Lite protocol engine.
 A state write stops admission and waits until the pipeline and the replay queue are empty.
 The write is then applied and the response sent, and each quad sees one consistent state.
-FLUSH drains in the same way, then writes back all dirty lines, compressed or raw, invalidates the cache and waits for all write acknowledgements.
+FLUSH drains in the same way and then steps through the sets, one cycle for each set without a dirty line, which the valid and dirty registers show.
+It reads the tags only of the sets that hold a dirty line, writes back every dirty line of those sets, compressed or raw, invalidates the cache, frees every raw slot and waits for all write acknowledgements.
 The visible behaviour, including the STATUS bits, is given in the Columba-ZROP interface, section State writes and commands.
 
 Pipeline timing
 ---------------
 
-The table gives the stage cycles at 8 lanes, counted from the cycle in which a quad is accepted.
-These are the planned figures, and they stand until the cycles measured on the RTL replace them.
+The stage cycles follow from ``I`` through the schedule functions of ``zrop_pkg``.
+The table counts from the issue cycle, which is at least one cycle after acceptance.
 
-=====  =====  ===============================================================================
-Stage  Cycle  Work
-=====  =====  ===============================================================================
-IN     0      Accept into the skid buffer, compare the tile with the quads in flight, admit
-TAG    1      Tag read and compare, state bits, SRAM address, incoming-plane depths start
-RD     2      Stripe or raw-buffer read into the line register, or a forwarded merged line
-L1     3, 4   Entry select by selector, stored-plane evaluation
-L2     4, 5   Round and clamp, depth and stencil tests, stencil operation, results registered
-MG1    6      Needed entries, duplicate removal, match against the newest entries
-MG2    7      Slot allocation, selector rewrite or expansion, merged line, mask queued
-WB     9      Merged line or raw samples written back
-=====  =====  ===============================================================================
+=====  ==============================  ===========  ================================================================================
+Stage  Cycle                           At 6 lanes   Work
+=====  ==============================  ===========  ================================================================================
+IN     0                               0            Admission checks, tag SRAM read, raw-slot lookup of both ways
+TAG    1                               1            Tag compare, stripe read at ``{set, way}`` or raw-buffer read at ``4*slot + pos``
+RD     2                               2            Line register from the youngest matching merged line or the SRAMs, lane selectors
+S1     3 to ``2 + I``                  3 to 5       One sample group a cycle, entry select, x and y terms of both planes
+S2     4 to ``3 + I``                  4 to 6       Sum and clamp, forwarded lane result in place of the stored value
+S3     5 to ``4 + I``                  5 to 7       Depth test, stencil test, stencil operation
+Base   ``4 + I``                       7            Merge base from the newest matching merged line, else the quad's own line
+MG1    ``5 + I``                       8            Plane and stencil compares, matches, first occurrences
+MG2    ``6 + I``                       9            Allocation, merged line, mask queued, expansion detected
+WB     ``7 + I`` or ``8 + I``          11           Stripes or raw buffers written from the newest merged line
+=====  ==============================  ===========  ================================================================================
 
-WB comes 7 cycles after RD.
-At ``I = 2`` the reads fall on even cycles and the writes on odd ones.
-At full rate a mask leaves about 11 cycles after its quad is accepted, against the limit of 16.
+WB is ``8 + I`` when ``I`` divides 6, and ``7 + I`` otherwise.
+At 6 lanes WB falls 10 cycles after the SRAM read, so issue is blocked 10 cycles after an earlier issue.
+The newest merged line at WB is always the quad's own, because no younger quad can reach MG2 by then.
+A mask is ready to leave 11 cycles after its quad's acceptance at the earliest.
+The testbench measures a largest hit mask latency of 12 cycles in its sustained run at 6 lanes (10 at 8 lanes), against the limit of 16.
 
 Clocks, gating, reset and scan
 ------------------------------
@@ -195,11 +239,11 @@ Clock gating
 
 Each pipeline register sits behind an integrated clock gate (``ICGx*``) in ``zrop_clock_gate``, at two levels.
 A unit gate stops each unit's whole subtree when the unit is idle (each lane, the merge unit, fill and evict, the raw store and the counters).
-Below it, register-group gates are enabled by the valid bit of the stage before, and the cache-state registers are gated in groups by their write enables.
+Below it, register-group gates are enabled by the valid bit of the stage before, and the cache-state registers are gated in groups of 16 lines by their write enables.
 
 Each crossing-bus stage has a single gate level enabled by the valid bit at its input, because the first stage's enable comes straight from ``xbus_in_valid`` and has no time for a second level.
 The L2 credit and acknowledge inputs are captured and counted by ungated registers, to avoid losing a pulse while fill and evict is gated off.
-Enables come from registers one stage ahead.
+Other enables come from registers one stage ahead.
 No gating or AND isolation is placed on the SRAM read paths or on the forwarding muxes.
 
 Resets
@@ -208,11 +252,20 @@ Resets
 Each reset is asserted asynchronously and released synchronously by ``zrop_reset_sync``.
 Its two registers are ``DFFASRHQNx1`` cells with asynchronous clear and set, kept out of the scan chains and bypassed by ``test_mode``.
 The synchronizer output is the domain reset, which the other registers of the domain take as a synchronous reset.
-While a domain reset is asserted, the gates in front of registers with a reset are open, and those registers reset too.
-Registers without a reset may keep their gates closed, which is how the crossing-bus data stages hold their last data through a core reset.
-The handshake outputs also pass one AND gate with their domain reset and fall as soon as the reset pin falls.
 A reset must be held for at least 4 cycles of its clock with the clock running.
-What a reset of one domain alone does is given in the Columba-ZROP interface, section Reset.
+
+While a domain reset is asserted, every clock gate of the domain is open, so that every register with a reset is reset.
+In the core units the gate enables take a registered copy of the domain reset, to keep the reset tree off the enable paths.
+Those gates open one cycle after the reset is asserted, which the minimum length of a reset covers.
+The crossing-bus data gates are the exception and stay closed during a core reset.
+The bus's data registers have no reset and must hold their last valid word, and its inputs are ignored during the reset.
+
+The handshake outputs pass one AND gate with their domain reset and fall as soon as the reset pin falls.
+The AXI ready outputs are also ANDed with the core reset, and with a copy of it sampled on ``axi_clk``, so that they fall with a core reset at once and rise again only on an ``axi_clk`` edge.
+The AXI valid outputs are ANDed with the AXI reset only, because AXI forbids withdrawing a response once it is offered.
+A response already offered when a core reset arrives therefore stays offered, and no new response is offered while the core reset is asserted.
+A transaction accepted before the core reset, whose response was not yet offered, answers SLVERR once the reset ends.
+What a reset of one domain alone does at the ports is given in the Columba-ZROP interface, section Reset.
 
 Scan
 ~~~~
@@ -300,30 +353,34 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, wider than tall, fixed at RTL freeze from the measured cell area.
-The sizes below are derived from the estimated cell area.
-At RTL freeze you repeat steps 2 to 4 with the measured area, and the outline joins the locked limits.
+Until then the floorplan script derives it in every run from the synthesized netlist, and the outline joins the locked limits at the freeze.
+The figures below are those of the placement run ``place_03`` at 8 lanes, the last placement recorded.
 
 #. The macros take 9,091 um\ :sup:`2` by their LEF views.
    Each stripe is 16.72 x 84 um (1,404.5 um\ :sup:`2`), each raw buffer 33.25 x 46.8 um (1,556.1 um\ :sup:`2`) and the tag SRAM 16.72 x 21.6 um (361.2 um\ :sup:`2`).
-#. The 48,500 synthesized cells take about 6,200 um\ :sup:`2` after scan (estimate, about 0.13 um\ :sup:`2` a cell).
-   Tap cells add about 140 um\ :sup:`2` (estimate).
-#. At the starting utilization of 54% (cells, taps and macros over the core), the core needs 15,431 / 0.54 = 28,576 um\ :sup:`2`.
-#. At 1.6:1 that is 213.8 x 133.6 um, which rounds up to the row grid as 213.84 x 133.65 um (3,960 sites by 495 rows of 0.27 um).
+#. Synthesis gave 8,016 um\ :sup:`2` of standard cells, which the scan swap makes 8,836 um\ :sup:`2`.
+   Tap cells, at one every 25 um of each row, add about 176 um\ :sup:`2`.
+#. At the starting utilization of 54% (cells, taps and macros over the core), the core needs 18,103 / 0.54 = 33,524 um\ :sup:`2`.
+#. At 1.6:1 the height is 144.75 um, which rounds up to an even 538 rows of 0.27 um, or 145.26 um.
+   The width is then 4,305 sites of 0.054 um, or 232.47 um.
+#. A margin of 1.08 um on each side makes a die of 234.63 x 147.42 um.
+
+The core of ``place_03`` is therefore 232.470 x 145.260 um, and the floorplan check read 53.49% utilization from its DEF.
 
 The macros stand in two columns at the west and east edges, and all logic lies between them.
 Each column holds two stripes side by side at the north, above one raw buffer at the south.
-The stripes and raw buffer take 84 + 46.8 = 130.8 um of the 133.65 um height, and the 2.85 um between them is kept free of cells.
+The stripes and raw buffer take 84 + 46.8 = 130.8 um of the 145.26 um height, which leaves 14.46 um of rows between them.
 All SRAM pins lie on one edge (M4).
 The west macros are mirrored, and all pin edges face the centre.
 
 The inner stripe's pins face the logic directly.
 The outer stripe's pins face a 15 um channel behind the inner stripe, and its data crosses the inner stripe on M5 to M7.
-The channel must stay wider than 14 um, because narrower rows beside a macro get no tap cells.
-Each stripe column is then 16.72 + 15 + 16.72 = 48.44 um wide, which leaves a centre of 213.84 - 2 x 48.44 = 116.96 um beside the stripes and 147.34 um beside the raw buffers.
+Rows stop 1 um short of every macro, to keep cells out of the macro halo, so each channel holds 13 um of rows.
+Tap cells still fit there, and the tap check of the early sign-off passes.
+Each stripe column is 16.72 + 15 + 16.72 = 48.44 um wide, which leaves a centre of 232.47 - 2 x 48.44 = 135.59 um beside the stripes and 165.97 um beside the raw buffers.
 
-The centre holds 116.96 x 133.65 um less the tag SRAM, or 15,271 um\ :sup:`2` of rows.
-With all 6,200 um\ :sup:`2` of cells there, its logic density is about 41% at synthesis (estimate).
-The project's floorplan script reports the density of the centre and of each channel.
+The centre holds 135.59 x 145.26 um less the tag SRAM, or 19,335 um\ :sup:`2`.
+In ``place_03`` the floorplan script reported 9,281 um\ :sup:`2` of placed cells there, a density of 47.1%, and less than 2% in each channel.
 
 The tag SRAM is placed in the north part of the centre next to the input stage.
 Below it lie the line register, the lanes and the merge unit, and the raw store and fill and evict lie at the south next to the L2 pins.
@@ -335,15 +392,16 @@ Above the macros, M1 to M4 are blocked and M5 to M7 are kept free except for the
 Horizontal routes across a stripe column therefore use M6, which has 1,312 tracks over the 84 um of a stripe.
 The 267 signal pins of the outer stripe and the 129 bits of the crossing bus need about 30% of them before the power straps.
 
-=====  ===================================================================  ====  ========================================
-Side   Ports                                                                Pins  Span
-=====  ===================================================================  ====  ========================================
-North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets  280   Centre, 117 um (0.42 um a pin)
-South  ``l2_*``                                                             562   Below the centre, 147 um (0.26 um a pin)
-West   ``xbus_in_*``                                                        129   Mid-height, on M6
-East   ``xbus_out_*``, ``mask_*``                                           147   Mid-height, on M6
-=====  ===================================================================  ====  ========================================
+=====  ===================================================================  ====  ==================================================
+Side   Ports                                                                Pins  Span in ``place_03``
+=====  ===================================================================  ====  ==================================================
+North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets  280   Over the centre between the stripe columns, 135.6 um
+South  ``l2_*``                                                             562   Between the raw buffers, 166.0 um
+West   ``xbus_in_*``                                                        129   44 um at mid-height, on M6
+East   ``xbus_out_*``, ``mask_*``                                           147   Crossing bus at mid-height, masks just below, M6
+=====  ===================================================================  ====  ==================================================
 
+The clocks and resets sit in the middle 8 um of the north side.
 Signals route on M1 to M7, and M8 and M9 carry power only.
 West and east pins must be on M6, because the macro columns block M4 along those edges.
 
@@ -360,16 +418,16 @@ The current is derived as follows:
 
 #. The macros take 32 mW (5 mW for each stripe and raw buffer, 2 mW for the tag SRAM).
 #. The standard cells take 15 to 25 mW in the sustained run (estimate).
-#. The 47 to 57 mW at 0.7 V is 67 to 81 mA on each rail, or 1.6 to 2.0 W/mm\ :sup:`2` over the core.
-   Over the macro columns the density is about 2.5 W/mm\ :sup:`2`.
-#. The core spans 4.3 x 2.7 bump pitches.
+#. The 47 to 57 mW at 0.7 V is 67 to 81 mA on each rail, or 1.4 to 1.7 W/mm\ :sup:`2` over the ``place_03`` core.
+   Over the macro columns the density is about 2.2 W/mm\ :sup:`2`.
+#. The core spans 4.6 x 2.9 bump pitches.
    Between 8 and 15 bumps of each rail land on it, depending on where the bump grid falls, and each carries up to 10 mA.
 
 M9 is thin in the kit's resistance rules, and the way a bump meets the grid decides the drop.
 A real bump's pad touches all M9 straps of its rail under its 16 um width, and the current spreads into the grid through all of them.
 Fed at one point instead, the same current is forced through a single strap and its vias.
 A reference case on this kit (50 um bumps at 1.6 W/mm\ :sup:`2`, from the closing notes of the sign-off command help) read 2.7% with one feed point a bump and 1.3% with the straps under the pad fed.
-Scaled to 2.5 W/mm\ :sup:`2` over the columns, that is about 4.2% against 2.0% (estimate), and only the pad feed meets the budget.
+Scaled to 2.2 W/mm\ :sup:`2` over the columns, that is about 3.7% against 1.8% (estimate), and only the pad feed meets the budget.
 
 The M9 straps of each rail must therefore lie no more than 8 um apart, to make each pad cover at least two of them.
 The IR analysis lists as sources the M9 straps under each pad at the bump positions that the chip will use.
@@ -391,7 +449,8 @@ Idle          None, both clocks running                                         
 Each ratio divides that run's standard-cell power by the full-load standard-cell power of the same netlist.
 With the two-level gating, idle power is leakage, the clock tree down to the unit gates, the AXI domain and the control registers that stay awake.
 The cache-state registers are gated by their write enables, to avoid their clock load counting at idle.
-Most cells are LVT, SLVT is used for at most 35% of cells and RVT where slack allows.
+Synthesis chooses among LVT, RVT and SLVT cells and stops when SLVT exceeds 35% of them.
+In ``place_03`` SLVT took 8.6% of the placed cells, LVT 22.7% and RVT 68.7%.
 
 Verification plan
 -----------------
@@ -400,6 +459,7 @@ The reference model (``model/zrop_ref_pkg.sv``) is untimed SystemVerilog.
 It gives each quad's pass mask and, after a flush, the decoded samples and format of each tile.
 The self-checking testbench (``tb/zrop_tb.sv``) is written from this specification and the Columba-ZROP interface, independently of the RTL.
 It contains an L2 slice model with credits and write acknowledgements and a color-unit model with ``mask_ready`` control.
+The L2 slice model makes every tile write whose last beat was sent visible before a core reset ends, without an acknowledgement, as the interface requires of the real endpoint.
 Each run compares all masks with the model, and ends with a flush that compares all tiles.
 Assertions check that no port transfers while its domain is in reset.
 
@@ -407,31 +467,33 @@ The runs, at most twelve and under 40 s together, cover these purposes:
 
 * the sustained workload at full load, which measures the throughput figures and gives the activity for power
 * quarter load and idle, for the power ratios
-* same-tile streams (T, T and T, U, T, U at full rate, same and other positions)
+* same-tile streams (T, T and T, U, T, U at full rate, same and other positions), and quads after random idle gaps
 * expansions, more than 15 raw tiles, raw evictions, and same-tile quads right after an expansion
 * random depth and stencil state, all functions and operations, state writes and FLUSH in mid-traffic
-* backpressure on ``mask_ready``, credit starvation and gaps in L2 read data
+* backpressure on ``mask_ready``, credit starvation, and gaps in L2 read data
+* a miss on a tile whose write-back is still unacknowledged, with three tiles in one set
 * each reset alone in mid-traffic with an access in the first cycle after it ends, and a core reset while idle with write credits outstanding
 * the crossing bus, with its latency and its held data
 
 Runs print figures as ``FIGURE name value`` lines:
 
-=======================  ===============================================================================================================================================================================================  ===========
-Figure                   Definition                                                                                                                                                                                       Limit
-=======================  ===============================================================================================================================================================================================  ===========
-``cycles_per_hit_quad``  In the sustained run, with all quads hitting and ``mask_ready`` high, the cycles from the first to the last accepted quad of the measured window divided by the number of quads after the first  ``I`` (2.0)
-``hit_mask_latency``     The largest number of cycles from a hitting quad's acceptance to its mask's transfer, over the sustained run                                                                                     16
-``same_tile_interval``   In the same-tile run, with ``quad_valid`` always high, the largest gap between the acceptances of consecutive quads on one tile                                                                  4
-=======================  ===============================================================================================================================================================================================  ===========
+===========================  ===============================================================================================================================================================================  ===========
+Figure                       Definition                                                                                                                                                                       Limit
+===========================  ===============================================================================================================================================================================  ===========
+``cycles_per_hit_quad``      In the sustained run, with all quads hitting and ``mask_ready`` high, the cycles from the first to the last accepted quad of the measured window over the number of quads in it  ``I`` (3.0)
+``hit_mask_latency``         The largest number of cycles from a hitting quad's acceptance to its mask's transfer, over the sustained run                                                                     16
+``same_tile_interval``       In the same-tile run, with ``quad_valid`` always high, the largest gap between the acceptances of consecutive quads on one tile                                                  4
+``alternate_tile_interval``  In the same-tile run, the largest gap between the acceptances of back-to-back quads that alternate between two tiles                                                             ``I`` (3)
+===========================  ===============================================================================================================================================================================  ===========
 
-If trial synthesis sets ``LANES`` below 8, the throughput limit becomes the new ``I``.
+The locked limit of ``cycles_per_hit_quad`` still reads 2.0, the 8-lane interval, and stays an open miss until it is restated for 6 lanes.
 
-Before the tile cache and pipeline control are written, two Murphi models are checked by ``make model``.
-The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and treats a message that a state does not expect as an error.
-The second steps the pipeline from TAG to WB cycle by cycle, with its tables, forwarding and replay, and only the stalls and bypasses stated here.
-Both run at the smallest size at which requests collide and check ownership, data, order and deadlock.
-A model that runs past five minutes is cut down, and what it leaves out is stated beside its results.
-Each counterexample becomes a testbench case in ``tests/cases/``.
+Two Murphi models were checked before the tile cache and pipeline control were written, and the Columba-ZROP protocol models describe them with their findings and the sequences that the testbench replays.
+The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and the second steps the pipeline from TAG to WB cycle by cycle.
+``make model`` runs them outside CI in ten configurations and needs the ``rumur`` package.
+Each model runs once as designed, and the pipeline model again with three tiles, and each of these must find no error.
+Each of the other six turns one design rule off and must reproduce its counterexample.
+The pipeline model keeps the 8-lane stage cycles and an issue grid in place of the blocked write slot, so the 6-lane schedule rests on the testbench alone.
 
 Sign-off runs ``signoff run signoff/zrop.toml`` over the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
 CI runs the lock, design and bench groups, the flow through global placement with an equivalence proof of its netlist, and the early check of the constraints.
