@@ -2,7 +2,8 @@ Columba-ZROP integration notes
 ==============================
 
 Columba-ZROP is delivered as one flat hard macro on ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C) with hold also closed at FF (0.77 V, 0 C).
-Its core is about 213.84 x 133.65 um (estimate), and the outline is fixed at RTL freeze from the measured cell area.
+The outline is derived from the measured cell area in every run and fixed at RTL freeze.
+In the last recorded placement (``place_03``, at 8 lanes) the core was 232.470 x 145.260 um in a die of 234.630 x 147.420 um, and the derivation is in the Columba-ZROP specification, section Floorplan.
 What the block does at its ports and registers is defined in the Columba-ZROP interface, and how it is built in the Columba-ZROP specification.
 These notes give what you need to place it in the chip.
 
@@ -48,8 +49,18 @@ Both are active low, asserted asynchronously and released synchronously inside t
 Hold each one low for at least 4 cycles of its own clock with the clock running, which is 3.7 ns for ``rst_n`` and 7.3 ns for ``axi_rst_n``.
 At power-up, assert both with both clocks running, and release them in either order.
 
+A reset ends at the second rising edge of its clock at which the reset input is high, and the ports of its domain take transfers from the cycle after that edge.
+A crossing-bus word offered before then is dropped.
+
 The L2 slice's channel endpoint must be reset by the same ``rst_n``, because both credit counts restart from their starting values when the block's core domain resets.
-The crossing bus is part of the core domain, and a core reset drops the transfers in its two stages and holds ``xbus_out_valid`` low until the reset ends.
+Before that reset ends, the endpoint must make visible every tile write whose last beat was sent, without acknowledging it.
+Otherwise a fill or a FLUSH after the reset can pass the write, because the block has forgotten it.
+
+The crossing bus is part of the core domain.
+A core reset drops the transfers in its two stages and holds ``xbus_out_valid`` low until the reset ends, while ``xbus_out_data`` keeps its last valid word.
+On the AXI4-Lite port a core reset stops new addresses from being accepted.
+A response that is already offered when the core reset arrives stays offered, and no new response is offered until the reset ends.
+A transaction accepted before the core reset, whose response was not yet offered, is then answered with SLVERR and has no effect.
 What each reset does alone is given in the Columba-ZROP interface, section Reset.
 
 Scan
@@ -74,15 +85,16 @@ After shift, reset both domains before functional operation.
 Pins and layers
 ---------------
 
-=====  =======================================================================  ====
-Side   Ports                                                                    Pins
-=====  =======================================================================  ====
-North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets      280
-South  ``l2_*``                                                                 562
-West   ``xbus_in_*``, at mid-height                                             129
-East   ``xbus_out_*`` and ``mask_*``, at mid-height                             147
-=====  =======================================================================  ====
+=====  =======================================================================  ====  ==============================================================
+Side   Ports                                                                    Pins  Place
+=====  =======================================================================  ====  ==============================================================
+North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets      280   Between the stripe columns, clocks and resets in the middle 8 um
+South  ``l2_*``                                                                 562   Between the raw buffers
+West   ``xbus_in_*``                                                            129   44 um at mid-height
+East   ``xbus_out_*`` and ``mask_*``                                            147   Crossing bus at mid-height, masks just below it
+=====  =======================================================================  ====  ==============================================================
 
+In ``place_03`` the north span was 135.6 um and the south span 166.0 um.
 Signals route on M1 to M7 inside the block, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
 Do not route top-level signals across the block.
@@ -122,6 +134,7 @@ Scan               ``scan_*``, ``test_mode``  40% of the period
 
 All ports take 40% of the period in ``shift``.
 Outputs come straight from registers, and the handshake outputs pass one AND gate with their domain reset.
+The AXI ready outputs are also gated by the core reset.
 Inputs go into a register after at most a few gates.
 The skew of the port registers from the mean clock arrival is kept small and is checked at sign-off.
 
@@ -129,7 +142,7 @@ Crossing bus
 ------------
 
 The 128-bit bus and its valid bit enter on the west and leave on the east beside the mask pins, with a fixed latency of two cycles and no backpressure.
-``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low.
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, through a core reset too.
 The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
 
 L2 channels
@@ -161,5 +174,6 @@ Known limits
 * The block has no at-speed capture mode, and ``scan_en`` is timed only as a constant in both modes.
   Let it settle before a capture clock.
 * The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
-* The quad rate is one hitting quad every ``ceil(16/LANES)`` cycles, which is 2 at the planned 8 lanes.
+* The block has 6 sample lanes, so it accepts one hitting quad every 3 cycles, against the 2 cycles that 8 lanes would give.
+  A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 12).
 * The sign-off state of the views you receive is given in the README's table of targets and results.
