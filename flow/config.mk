@@ -1,12 +1,13 @@
 # Columba-ZROP layout settings
 
 # Design
-PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export DESIGN_NAME = zrop
 export DESIGN_NICKNAME = zrop
 export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/zrop_func.sdc
 export CONSTRAINTS_FILE = $(PROJECT_DIR)/constraints/zrop_func.sdc
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/zrop_func.sdc
 export SCAN_CONTROLS_FREE = 1
 
 # Libraries, both corners with the macros' views
@@ -45,6 +46,21 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/check_place.tcl
 
-# Routing
+# Clock trees, with the SRAMs on the register tree and the repair after the tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_global.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail.tcl
+
+# Fill and final report
+export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,21 @@
+# Final timing at both corners
+
+# Read the extracted parasitics for each corner, since one read serves the first corner alone
+set spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Report setup and hold at each corner
+foreach corner {slow fast} {
+  puts "Final: $corner corner"
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,3 @@
+# Detailed route record
+
+write_def $::env(RESULTS_DIR)/5_2_route.def
