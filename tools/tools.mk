@@ -44,10 +44,37 @@ $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 	$(LAYOUT_MAKE) place
 	test -s $@
 
-.PHONY: synth floorplan place
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl scripts/clock_latency.tcl
+ROUTE_INPUTS := flow/route_detail.tcl flow/fill.tcl
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.def $(CTS_INPUTS)
+	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) cts
+	test -s $(LAYOUT_RESULTS)/4_cts.def
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/route_global.tcl
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) grt
+	test -s $(LAYOUT_RESULTS)/5_1_grt.def
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) route
+	test -s $(LAYOUT_RESULTS)/5_3_fillcell.def
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
+	rm -f $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) finish
+	test -s $(LAYOUT_RESULTS)/6_final.def
+
+.PHONY: synth floorplan place cts grt route final
 synth: $(SYNTH_NETLIST)
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.def
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.gds
 
 # Equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out.
 # The checker refuses linked paths, so it runs in the real build folder with its inputs one level down.
