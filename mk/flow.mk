@@ -2,7 +2,7 @@
 
 LAYOUT_RESULTS ?= $(abspath build/flow/orfs)/results/asap7/zrop/base
 
-.PHONY: check-floorplan check-floorplan-bad early place-picture
+.PHONY: check-floorplan check-floorplan-bad early place-picture route-picture
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_RESULTS)/2_floorplan.def \
@@ -25,3 +25,55 @@ place-picture:
 	  PICTURE_PNG=$(realpath build)/flow/place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 	magick build/flow/place_full.png -resize 50% -colors 64 build/flow/place.png
+
+route-picture:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(realpath build)/flow/route_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl
+	magick build/flow/route_full.png -resize 50% -colors 64 build/flow/route.png
+
+# Clock skew and insertion delay of both domains, at both corners
+SKEW_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+
+.PHONY: check-skew check-skew-bad
+check-skew:
+	mkdir -p build/flow/skew
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SKEW_DEF=$(SKEW_DEF) SKEW_CORNER=$$corner \
+	    openroad -no_splash -exit scripts/clock_skew.tcl > build/flow/skew/$$corner.log 2>&1; \
+	  grep "^Skew:" build/flow/skew/$$corner.log; \
+	  grep -q "^Skew: PASS" build/flow/skew/$$corner.log || exit 1; \
+	done
+
+# Expect the check to fail on the tree before the axi_clk root is padded
+check-skew-bad:
+	mkdir -p build/flow/skew
+	if PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SKEW_DEF=$(LAYOUT_RESULTS)/4_cts_unpadded.def SKEW_CORNER=slow \
+	  openroad -no_splash -exit scripts/clock_skew.tcl > build/flow/skew/bad.log 2>&1; then \
+	  echo "check-skew-bad: the check passed an unpadded axi_clk tree"; exit 1; fi
+	grep "^Skew:" build/flow/skew/bad.log
+	grep -q "^Skew: FAIL" build/flow/skew/bad.log
+	echo "check-skew-bad: the unpadded axi_clk tree was caught"
+
+# Timing and layout groups of sign-off on the current layout
+.PHONY: signoff-timing signoff-layout
+signoff-timing:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only slack,electrical,clocks --out build/flow/signoff-timing
+
+signoff-layout:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only placement,macros,grid,routing --out build/flow/signoff-layout
+
+# Whole sign-off from a clean build, then the project's own scripts. Every script runs even when an
+# earlier step fails, so that one run lists every miss.
+SIGNOFF_SCRIPTS ?= check-skew
+
+.PHONY: signoff
+signoff:
+	rm -rf $(FLOW_BUILD)/synth $(LAYOUT_WORK)
+	$(MAKE) final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; \
+	done; \
+	exit $$status
