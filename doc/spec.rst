@@ -493,7 +493,7 @@ The first holds the fill and evict messages against an L2 slice with credits and
 ``make model`` runs them outside CI in ten configurations and needs the ``rumur`` package.
 Each model runs once as designed, and the pipeline model again with three tiles, and each of these must find no error.
 Each of the other six turns one design rule off and must reproduce its counterexample.
-The pipeline model keeps the 8-lane stage cycles and an issue grid in place of the blocked write slot, so the 6-lane schedule rests on the testbench alone.
+The pipeline model keeps the planned 8-lane stage cycles (WB at 9), an issue grid in place of the blocked write slot and lane results cleared at WB, so the schedule as built rests on the testbench alone.
 
 Sign-off runs ``signoff run signoff/zrop.toml`` over the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
 CI runs the lock, design and bench groups, the flow through global placement with an equivalence proof of its netlist, and the early check of the constraints.
