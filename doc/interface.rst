@@ -471,7 +471,7 @@ A core reset (``rst_n``) alone:
 * clears the cache state, the configuration registers and the counters; dirty tiles in the cache are lost, so software flushes first;
 * discards every quad in the block and every mask not yet transferred;
 * takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and ignores the crossing-bus inputs;
-* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset completes with SLVERR and no effect;
+* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset whose response was not yet offered completes with SLVERR and no effect once the reset ends, while a response already offered stays offered until it is taken, because AXI forbids withdrawing it;
 * restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
