@@ -1,0 +1,75 @@
+# Project checks beside sign-off
+
+SCRIPTS_BUILD := build/scripts
+LAYOUT_RESULTS ?= $(abspath build/flow/orfs)/results/asap7/zrop/base
+CHECK_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS := $(wildcard tb/models/fakeram*.sv)
+
+# Netlist and layout under check. Point CHECK_NETLIST at the routed netlist once it exists;
+# the utilization stays a figure of the first placement.
+CHECK_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
+FIRST_PLACEMENT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+
+.PHONY: own-checks own-checks-bad
+.NOTPARALLEL: own-checks own-checks-bad
+
+# Kit cell models for netlist runs. The platform models RVT cells only, so the LVT and SLVT
+# cells are renamed copies without the shared primitives. Flop outputs get a 10 ps delay, because
+# with zero delays a flop on a short clock branch can change before one on a longer branch samples it.
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_GROUPS := INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
+SIM_CELLS := $(SCRIPTS_BUILD)/cells/asap7_cells.v
+
+$(SIM_CELLS): mk/scripts.mk
+	mkdir -p $(dir $@)
+	for flavour in R L SL; do \
+	  drop=$$([ $$flavour = R ] || echo "/^primitive/,/^endprimitive/d"); \
+	  for group in $(KIT_GROUPS); do \
+	    sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/^(\s*)buf \((QN?),/\1buf #(0.01) (\2,/' \
+	      -e "$$drop" $(KIT_MODELS)/asap7sc7p5t_$$group.v || exit 1; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS)/empty.v || exit 1; \
+	done > $@.tmp
+	mv $@.tmp $@
+
+# SLVT share of the netlist and utilization of the first placement
+.PHONY: check-vt-utilization check-vt-utilization-bad
+
+check-vt-utilization:
+	python3 scripts/check_vt_utilization.py --netlist $(CHECK_NETLIST) --placed $(FIRST_PLACEMENT_DEF)
+
+# Expect a netlist with SLVT on most cells and a sparse placement to fail both limits
+check-vt-utilization-bad:
+	mkdir -p $(SCRIPTS_BUILD)
+	if python3 scripts/check_vt_utilization.py --netlist tests/cases/vt_heavy.v --placed tests/cases/vt_heavy.def \
+	  > $(SCRIPTS_BUILD)/vt_utilization_bad.log 2>&1; then \
+	  echo "check-vt-utilization-bad: the check passed the bad case"; exit 1; fi
+	grep -q "FAIL SLVT share 60.00% (limit 35%)" $(SCRIPTS_BUILD)/vt_utilization_bad.log
+	grep -q "FAIL utilization 48.75%" $(SCRIPTS_BUILD)/vt_utilization_bad.log
+	echo "check-vt-utilization-bad: both limits caught"
+
+# Control outputs known after reset, on the RTL and on the netlist
+.PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --simulator "$(SIM_RTL)" --out $(SCRIPTS_BUILD)/reset_x/rtl \
+	  --source $(CHECK_RTL_FILES) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv
+
+check-reset-x-netlist: $(SIM_CELLS)
+	python3 scripts/check_reset_x.py --simulator "$(SIM_NETLIST)" --out $(SCRIPTS_BUILD)/reset_x/netlist \
+	  --source $(CHECK_NETLIST) $(SIM_CELLS) $(SRAM_MODELS) scripts/reset_x_tb.sv
+
+# Expect a copy of the RTL whose mask queue head has lost its reset to leave mask_valid unknown
+RESET_X_BAD := $(SCRIPTS_BUILD)/reset_x/bad
+
+check-reset-x-bad:
+	rm -rf $(RESET_X_BAD)
+	mkdir -p $(RESET_X_BAD)/source
+	cp --parents $(CHECK_RTL_FILES) $(RESET_X_BAD)/source
+	patch -p1 -d $(RESET_X_BAD)/source < tests/cases/reset_x_mask_head.patch
+	if python3 scripts/check_reset_x.py --simulator "$(SIM_RTL)" --out $(RESET_X_BAD) \
+	  --source $(addprefix $(RESET_X_BAD)/source/,$(CHECK_RTL_FILES)) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv \
+	  > $(RESET_X_BAD)/check.log 2>&1; then \
+	  echo "check-reset-x-bad: the check passed the bad case"; exit 1; fi
+	grep -q "FAIL, 400 unknown values on mask_valid" $(RESET_X_BAD)/check.log
+	echo "check-reset-x-bad: the unreset mask queue head was caught"
