@@ -19,7 +19,6 @@ package zrop_pkg;
   localparam int PTR_W = 4;
   localparam int MASK_DEPTH = 8;
   localparam int PENDING_WRITES = 8;
-  localparam int SAME_TILE_GAP = 4;
 
   // L2 channel credits after reset
   localparam int READ_CREDITS = 4;
@@ -65,6 +64,13 @@ package zrop_pkg;
     int interval;
     interval = issue_interval(lanes);
     return (6 % interval != 0) ? 7 + interval : 8 + interval;
+  endfunction
+
+  // The merge base of a quad is picked 3 cycles after its issue, relative to the merged line of the quad before,
+  // so an interval of 3 or more needs no same-tile gap. At an interval of 2 the gap is 4, to keep issues on even
+  // offsets from each other.
+  function automatic int same_tile_gap(input int lanes);
+    return (issue_interval(lanes) < 3) ? 4 : issue_interval(lanes);
   endfunction
 
   function automatic int history_depth(input int lanes);

@@ -50,6 +50,7 @@ module zrop_quad_in
   localparam int INTERVAL = issue_interval(LANES);
   localparam int WRITE_STAGE = write_stage(LANES);
   localparam int ISSUE_HISTORY = WRITE_STAGE - 1;
+  localparam int SAME_TILE_GAP = same_tile_gap(LANES);
 
   // Ring pointers: retired, next to issue, first never issued, tail
   logic [PTR_W-1:0] retire_ptr;
@@ -93,7 +94,6 @@ module zrop_quad_in
 
   // Recent issues for spacing, the same-tile gap and write slots
   logic [ISSUE_HISTORY:1] issued;
-  logic [TILE_W-1:0] issued_tile [1:SAME_TILE_GAP-1];
   logic spacing_ok;
   logic same_tile_ok;
   logic write_slot_ok;
@@ -105,12 +105,6 @@ module zrop_quad_in
     for (int k = 1; k < INTERVAL; k++) begin
       if (issued[k]) begin
         spacing_ok = 1'b0;
-      end
-    end
-    same_tile_ok = 1'b1;
-    for (int k = 1; k < SAME_TILE_GAP; k++) begin
-      if (issued[k] & (issued_tile[k] == candidate.tile)) begin
-        same_tile_ok = 1'b0;
       end
     end
   end
@@ -133,21 +127,36 @@ module zrop_quad_in
     end
   end
 
-  // Issued tiles shift only while a recent issue is tracked
-  logic tile_clk;
+  // Same-tile gap, only where the issue interval is shorter
+  if (SAME_TILE_GAP > INTERVAL) begin : g_same_tile
+    logic [TILE_W-1:0] issued_tile [1:SAME_TILE_GAP-1];
+    logic tile_clk;
 
-  zrop_clock_gate u_tile_gate (
-    .clk         (clk),
-    .enable      (issue_valid | (|issued[SAME_TILE_GAP-2:1]) | gates_open),
-    .test_enable (scan_en),
-    .gated_clk   (tile_clk)
-  );
-
-  always_ff @(posedge tile_clk) begin
-    issued_tile[1] <= candidate.tile;
-    for (int k = 2; k < SAME_TILE_GAP; k++) begin
-      issued_tile[k] <= issued_tile[k-1];
+    always_comb begin
+      same_tile_ok = 1'b1;
+      for (int k = 1; k < SAME_TILE_GAP; k++) begin
+        if (issued[k] & (issued_tile[k] == candidate.tile)) begin
+          same_tile_ok = 1'b0;
+        end
+      end
     end
+
+    // Issued tiles shift only while a recent issue is tracked
+    zrop_clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      (issue_valid | (|issued[SAME_TILE_GAP-2:1]) | gates_open),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      issued_tile[1] <= candidate.tile;
+      for (int k = 2; k < SAME_TILE_GAP; k++) begin
+        issued_tile[k] <= issued_tile[k-1];
+      end
+    end
+  end else begin : g_no_same_tile
+    assign same_tile_ok = 1'b1;
   end
 
   // Pointer updates. One waiting quad is enough for the issue rate and keeps the mask latency short.
