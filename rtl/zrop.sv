@@ -264,7 +264,7 @@ module zrop
   logic [HALF_W-1:0] s2_next_half;
   logic s3_next_valid;
   logic [HALF_W-1:0] s3_next_half;
-  logic [LANES-1:0][1:0] lane_selectors;
+  logic [LANES-1:0][SELECT_COPIES-1:0][3:0] lane_selects;
   plane_t s1_plane;
   logic [HISTORY-1:0] s2_forward;
   logic [15:0] s3_coverage;
@@ -345,7 +345,7 @@ module zrop
     .s2_next_half           (s2_next_half),
     .s3_next_valid          (s3_next_valid),
     .s3_next_half           (s3_next_half),
-    .lane_selectors         (lane_selectors),
+    .lane_selects           (lane_selects),
     .s1_plane               (s1_plane),
     .s2_forward             (s2_forward),
     .s3_coverage            (s3_coverage),
@@ -473,7 +473,7 @@ module zrop
       .s2_next_half   (s2_next_half),
       .s3_next_valid  (s3_next_valid),
       .s3_next_half   (s3_next_half),
-      .s1_selector    (lane_selectors[i]),
+      .s1_select      (lane_selects[i]),
       .line           (line),
       .s1_plane       (s1_plane),
       .s2_forward     (s2_forward),

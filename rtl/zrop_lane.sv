@@ -26,7 +26,7 @@ module zrop_lane
   input  logic [HALF_W-1:0]         s3_next_half,
 
   // S1: entry select and plane terms
-  input  logic [1:0]               s1_selector,
+  input  logic [SELECT_COPIES-1:0][3:0] s1_select,
   input  logic [LINE_W-1:0]         line,
   input  plane_t                    s1_plane,
 
@@ -111,18 +111,27 @@ module zrop_lane
 
   // Samples of this lane, one per half
   logic [3:0] samples [HALVES];
+  logic [3:0] s1_sample;
 
   for (genvar h = 0; h < HALVES; h++) begin : g_sample
     assign samples[h] = 4'((h * LANES + LANE) % 16);
   end
 
-  // Entry select; the selector was picked when the line was read
-  logic [3:0] s1_sample;
+  always_comb begin
+    s1_sample = samples[0];
+    for (int h = 1; h < HALVES; h++) begin
+      if (s1_half == HALF_W'(h)) begin
+        s1_sample = samples[h];
+      end
+    end
+  end
+
+  // Entry select, one-hot; the selector was picked when the line was read
   logic [ENTRY_W-1:0] entries [4];
   logic [SAMPLE_W-1:0] raw_samples [16];
-  logic [ENTRY_W-1:0] entry;
   logic [SAMPLE_W-1:0] raw_sample;
   plane_t selected;
+  logic [7:0] selected_stencil;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -131,12 +140,17 @@ module zrop_lane
     for (int m = 0; m < 16; m++) begin
       raw_samples[m] = line[SAMPLE_W * m +: SAMPLE_W];
     end
+    selected = '0;
+    selected_stencil = '0;
+    for (int k = 0; k < 4; k++) begin
+      selected.z0 = selected.z0 | (entries[k][31:0] & {32{s1_select[0][k]}});
+      selected.dzdx = selected.dzdx | (entries[k][59:32] & {28{s1_select[1][k]}});
+      selected.dzdy = selected.dzdy | (entries[k][87:60] & {28{s1_select[2][k]}});
+      selected_stencil = selected_stencil | (entries[k][95:88] & {8{s1_select[3][k]}});
+    end
   end
 
-  assign s1_sample = samples[s1_half];
-  assign entry = entries[s1_selector];
   assign raw_sample = raw_samples[s1_sample];
-  assign selected = entry[PLANE_W-1:0];
 
   // Both terms of both planes; a raw depth rides in the x term
   logic [5:0] x16;
@@ -157,7 +171,7 @@ module zrop_lane
       stored_stencil <= raw_sample[31:24];
     end else begin
       stored_x_part <= depth_x_part(selected.z0, selected.dzdx, x16);
-      stored_stencil <= entry[ENTRY_W-1:PLANE_W];
+      stored_stencil <= selected_stencil;
     end
     stored_y_part <= depth_y_part(selected.dzdy, y16);
     stored_raw <= s1_raw;
@@ -183,10 +197,12 @@ module zrop_lane
   always_comb begin
     forward_depth = '0;
     forward_stencil = '0;
-    for (int e = 0; e < HISTORY; e++) begin
-      if (s2_forward[e]) begin
-        forward_depth = forward_depth | older_depth[s2_half][e];
-        forward_stencil = forward_stencil | older_stencil[s2_half][e];
+    for (int h = 0; h < HALVES; h++) begin
+      for (int e = 0; e < HISTORY; e++) begin
+        if ((s2_half == HALF_W'(h)) & s2_forward[e]) begin
+          forward_depth = forward_depth | older_depth[h][e];
+          forward_stencil = forward_stencil | older_stencil[h][e];
+        end
       end
     end
   end
@@ -217,7 +233,16 @@ module zrop_lane
   logic pass;
   logic written;
 
-  assign covered = s3_coverage[samples[s3_half]] & ((32'(s3_half) * LANES + LANE) < 16);
+  // A lane idles in a half where its sample number reaches 16
+  always_comb begin
+    covered = 1'b0;
+    for (int h = 0; h < HALVES; h++) begin
+      if ((s3_half == HALF_W'(h)) && (h * LANES + LANE < 16)) begin
+        covered = s3_coverage[samples[h]];
+      end
+    end
+  end
+
   logic [7:0] masked_ref;
   logic [7:0] masked_stencil;
 

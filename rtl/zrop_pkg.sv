@@ -14,6 +14,9 @@ package zrop_pkg;
   localparam int SLOTS = 16;
   localparam int SLOT_W = 4;
 
+  // Copies of each lane's one-hot entry select: z0, dzdx, dzdy and the stencil
+  localparam int SELECT_COPIES = 4;
+
   // Queue sizes
   localparam int QUADS = 8;
   localparam int PTR_W = 4;
@@ -79,6 +82,10 @@ package zrop_pkg;
 
   function automatic int half_width(input int lanes);
     return (issue_interval(lanes) > 2) ? 2 : 1;
+  endfunction
+
+  function automatic logic [3:0] one_hot(input logic [1:0] code);
+    return 4'b0001 << code;
   endfunction
 
   // Sample offset from the tile corner in 1/16 pixel

@@ -75,7 +75,7 @@ module zrop_tile_cache
   output logic [HALF_W-1:0]       s2_next_half,
   output logic                    s3_next_valid,
   output logic [HALF_W-1:0]       s3_next_half,
-  output logic [LANES-1:0][1:0]   lane_selectors,
+  output logic [LANES-1:0][SELECT_COPIES-1:0][3:0] lane_selects,
   output plane_t                  s1_plane,
   output logic [HISTORY-1:0]      s2_forward,
   output logic [15:0]             s3_coverage,
@@ -440,8 +440,10 @@ module zrop_tile_cache
     line <= line_next;
   end
 
-  // Pick each lane's selectors while the line is read, one half per cycle, so that S1 starts at the entry select
-  logic [LANES-1:0][HALVES-1:0][1:0] later_selectors;
+  // Pick each lane's selectors while the line is read, one half per cycle, so that S1 starts at the entry select.
+  // A lane takes its selector one-hot, in a copy for each plane field and the stencil, to keep the load of each
+  // register bit small.
+  logic [LANES-1:0][HALVES-1:1][1:0] later_selectors;
   logic selector_clk;
   logic selector_shift;
 
@@ -462,15 +464,15 @@ module zrop_tile_cache
   always_ff @(posedge selector_clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (stage[2].valid) begin
-        for (int h = 0; h < HALVES; h++) begin
+        for (int h = 1; h < HALVES; h++) begin
           later_selectors[i][h] <= line_next[384 + 2 * (16 * stage[2].pos + (h * LANES + i) % 16) +: 2];
         end
-        lane_selectors[i] <= line_next[384 + 2 * (16 * stage[2].pos + i % 16) +: 2];
+        lane_selects[i] <= {SELECT_COPIES{one_hot(line_next[384 + 2 * (16 * stage[2].pos + i % 16) +: 2])}};
       end else begin
-        for (int h = 0; h < HALVES - 1; h++) begin
+        for (int h = 1; h < HALVES - 1; h++) begin
           later_selectors[i][h] <= later_selectors[i][h + 1];
         end
-        lane_selectors[i] <= later_selectors[i][1];
+        lane_selects[i] <= {SELECT_COPIES{one_hot(later_selectors[i][1])}};
       end
     end
   end
