@@ -49,6 +49,7 @@ module zrop_l2_model #(
 
   zrop_rng rng;
   int unsigned cycle;
+  bit trace;
 
   int read_credits;
   int write_credits;
@@ -71,6 +72,7 @@ module zrop_l2_model #(
   initial begin
     rng = new(SEED ^ 64'h4C32);
     cycle = 0;
+    trace = $test$plusargs("trace_l2");
     drop_all();
     l2_rd_req_credit = 1'b0;
     l2_rd_valid = 1'b0;
@@ -151,6 +153,9 @@ module zrop_l2_model #(
         if (tile_unacknowledged(l2_rd_req_tile)) begin
           fail($sformatf("cycle %0d: read request for tile %05h while its write is unacknowledged", cycle, l2_rd_req_tile));
         end
+        if (trace) begin
+          $display("cycle %0d L2 request tile %05h, %0d write credits", cycle, l2_rd_req_tile, write_credits);
+        end
         requests.push_back('{tile: l2_rd_req_tile, due: cycle + rng.range(knobs.rd_latency_min, knobs.rd_latency_max)});
         read_credit_due.push_back(cycle + rng.range(1, knobs.rd_credit_delay_max));
         l2_store.read_requests++;
@@ -194,6 +199,9 @@ module zrop_l2_model #(
         end
         write_beat++;
         if (l2_wr_last || write_beat == (write_raw ? 8 : 2)) begin
+          if (trace) begin
+            $display("cycle %0d L2 write of tile %05h raw %0d complete, %0d write credits", cycle, write_tile, write_raw, write_credits);
+          end
           unacked.push_back('{tile: write_tile, data: write_data, due: cycle + rng.range(knobs.ack_delay_min, knobs.ack_delay_max)});
           writing = 1'b0;
           if (unacked.size() > l2_store.max_unacked) begin

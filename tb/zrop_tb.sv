@@ -156,6 +156,14 @@ module zrop_tb;
   // Inputs change just after the clock edge, because gated clocks inside the design see their edge a delta later
   localparam realtime DRIVE_DELAY = 0.05;
 
+  // The specification sets LANES = 6, so a quad holds the lanes for ISSUE_INTERVAL cycles
+  localparam int LANES = 6;
+  localparam int ISSUE_INTERVAL = (16 + LANES - 1) / LANES;
+
+  // Bounds of the Performance section
+  localparam int SAME_TILE_BOUND = 4;
+  localparam int MASK_LATENCY_BOUND = 16;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -168,9 +176,12 @@ module zrop_tb;
   int unsigned seed;
   real         period_ns;
   zrop_rng     rng;
+  zrop_rng     drive_rng;
+  zrop_rng     axi_rng;
   int unsigned cycle;
   int unsigned timeout_cycles;
   bit          trace_axi;
+  bit          trace_quads;
 
   // Quad driver state
   planned_quad_t quad_plan[$];
@@ -196,11 +207,18 @@ module zrop_tb;
   // Crossing bus
   int           xbus_percent;
   bit           xbus_force;
-  int           xbus_hold_off;
   bit           hist_valid[3];
   bit [127:0]   hist_data[3];
   bit           hist_reset[3];
   bit           core_reset_fell;
+  bit           core_reset_checked;
+  bit           axi_reset_checked;
+
+  // Reset state as the ports see it: a reset ends at the second rising edge with its input high
+  int unsigned  core_high_edges;
+  bit           core_in_reset;
+  int unsigned  axi_high_edges;
+  bit           axi_in_reset;
   bit           xbus_have_last;
   bit [127:0]   xbus_last;
   int unsigned  xbus_transfers;
@@ -315,12 +333,38 @@ module zrop_tb;
     cycle++;
     quads_before_edge = scoreboard.quad_count;
 
+    // Count the edges since the core reset input rose
+    if (!rst_n || core_reset_fell) begin
+      core_high_edges = 0;
+    end else if (core_high_edges < 3) begin
+      core_high_edges++;
+    end
+    core_in_reset = core_high_edges < 3;
+    if (axi_clk) begin
+      if (!axi_rst_n) begin
+        axi_high_edges = 0;
+      end else if (axi_high_edges < 3) begin
+        axi_high_edges++;
+      end
+      axi_in_reset = axi_high_edges < 3;
+      if (axi_checks_on && axi_high_edges == 3 && !axi_reset_checked) begin
+        axi_reset_checked = 1'b1;
+        $display("cycle %0d: first AXI cycle after the AXI reset, axi_arvalid %0b", cycle, axi_arvalid);
+        if (!axi_arvalid) begin
+          fail("the bench offered no AXI read in the first cycle after the AXI reset");
+        end
+      end
+    end
+
     // Quad acceptance
     if (quad_valid && quad_ready === 1'b1) begin
-      if (!rst_n || core_reset_fell) begin
-        fail($sformatf("cycle %0d: quad accepted while rst_n is low", cycle));
+      if (core_in_reset) begin
+        fail($sformatf("cycle %0d: quad accepted before the core reset ended", cycle));
       end else begin
         scoreboard.quad_accepted(current_quad, cycle, accept_eligible);
+        if (trace_quads) begin
+          $display("cycle %0d accept tile %05h pos %0d offered at %0d", cycle, current_quad.tile, current_quad.pos, offer_cycle);
+        end
         accepted_total++;
         if (window_on) begin
           window_cycle.push_back(cycle);
@@ -332,11 +376,14 @@ module zrop_tb;
       offering = 1'b0;
     end
 
-    // Next quad after its gap
+    // Next quad after its gap, or at once in the first cycle after a core reset
     if (!offering && quad_plan.size() > 0 && !hold_quads) begin
       if (!wait_started) begin
         wait_left = quad_plan[0].gap;
         wait_started = 1'b1;
+      end
+      if (core_high_edges == 2) begin
+        wait_left = 0;
       end
       if (wait_left > 0) begin
         wait_left--;
@@ -350,7 +397,7 @@ module zrop_tb;
     quad_valid <= #(DRIVE_DELAY) offering;
     if (offering || knobs.junk_data) begin
       if (!offering) begin
-        current_quad = quad_t'({rng.next(), rng.next(), rng.next(), rng.next(), rng.next()});
+        current_quad = quad_t'({drive_rng.next(), drive_rng.next(), drive_rng.next(), drive_rng.next(), drive_rng.next()});
       end
       quad_tile <= #(DRIVE_DELAY) current_quad.tile;
       quad_pos <= #(DRIVE_DELAY) current_quad.pos;
@@ -361,15 +408,26 @@ module zrop_tb;
       quad_dzdy <= #(DRIVE_DELAY) current_quad.dzdy;
     end
 
-    // Outputs of the core domain in reset
-    if (checks_on && (!rst_n || core_reset_fell)) begin
+    // Outputs of the core domain until the reset ends
+    if (checks_on && core_in_reset) begin
       if (quad_ready !== 1'b0 || mask_valid !== 1'b0 || l2_rd_req_valid !== 1'b0 || l2_wr_valid !== 1'b0 || xbus_out_valid !== 1'b0) begin
-        fail($sformatf("cycle %0d: core handshake output high while rst_n is low", cycle));
+        fail($sformatf("cycle %0d: core handshake output high %0d edges after rst_n rose, before the reset ended", cycle,
+                       core_high_edges));
+      end
+    end
+
+    // The first cycle after the core reset carries a quad and a crossing-bus word
+    if (checks_on && core_high_edges == 3 && !core_reset_checked) begin
+      core_reset_checked = 1'b1;
+      $display("cycle %0d: first cycle after the core reset, quad_valid %0b xbus_in_valid %0b axi_arvalid %0b", cycle, quad_valid,
+               xbus_in_valid, axi_arvalid);
+      if (core_resets > 0 && !(quad_valid && xbus_in_valid && axi_arvalid)) begin
+        fail("the bench offered no quad, crossing-bus word or AXI read in the first cycle after the core reset");
       end
     end
 
     // Control outputs known once out of reset
-    if (checks_on && rst_n && !core_reset_fell) begin
+    if (checks_on && !core_in_reset) begin
       if ($isunknown({quad_ready, mask_valid, l2_rd_req_valid, l2_wr_valid, xbus_out_valid})) begin
         fail($sformatf("cycle %0d: core control output unknown", cycle));
       end
@@ -377,7 +435,7 @@ module zrop_tb;
         fail($sformatf("cycle %0d: L2 request fields unknown", cycle));
       end
     end
-    if (axi_checks_on && axi_clk && axi_rst_n) begin
+    if (axi_checks_on && axi_clk && !axi_in_reset) begin
       if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}) ||
           (axi_bvalid && $isunknown(axi_bresp)) || (axi_rvalid && $isunknown({axi_rresp, axi_rdata}))) begin
         fail($sformatf("cycle %0d: AXI output unknown", cycle));
@@ -395,6 +453,7 @@ module zrop_tb;
 
   always @(negedge rst_n) begin
     core_reset_fell = 1'b1;
+    core_reset_checked = 1'b0;
     if (write_accepted && !write_responded && !axi_bvalid) begin
       write_must_fail = 1'b1;
     end
@@ -416,6 +475,7 @@ module zrop_tb;
 
   always @(negedge axi_rst_n) begin
     axi_abort = 1'b1;
+    axi_reset_checked = 1'b0;
     #0.001;
     if (axi_checks_on && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0 ||
                           axi_rvalid !== 1'b0)) begin
@@ -427,7 +487,7 @@ module zrop_tb;
   task automatic check_xbus();
     bit expected_valid;
     bit reset_now;
-    reset_now = !rst_n || core_reset_fell;
+    reset_now = core_in_reset;
     for (int s = 2; s > 0; s--) begin
       hist_valid[s] = hist_valid[s-1];
       hist_data[s] = hist_data[s-1];
@@ -460,14 +520,12 @@ module zrop_tb;
 
   task automatic drive_xbus();
     bit valid;
-    valid = xbus_force || (xbus_hold_off == 0 && rng.chance(xbus_percent));
+    // Offer a word in every cycle until the reset ends and in the first cycle after it
+    valid = xbus_force || core_in_reset || drive_rng.chance(xbus_percent);
     xbus_force = 1'b0;
-    if (xbus_hold_off > 0) begin
-      xbus_hold_off--;
-    end
     xbus_in_valid <= #(DRIVE_DELAY) valid;
     if (valid || knobs.junk_data) begin
-      xbus_in_data <= #(DRIVE_DELAY) {rng.next(), rng.next(), rng.next(), rng.next()};
+      xbus_in_data <= #(DRIVE_DELAY) {drive_rng.next(), drive_rng.next(), drive_rng.next(), drive_rng.next()};
     end
   endtask
 
@@ -477,11 +535,16 @@ module zrop_tb;
       $display("cycle %0d AXI aw %b%b w %b%b b %b%b ar %b%b r %b%b", cycle, axi_awvalid, axi_awready, axi_wvalid, axi_wready,
                axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready);
     end
-    if (!axi_rst_n) begin
+    if (axi_in_reset) begin
+      if (axi_checks_on && axi_rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 ||
+                                         axi_arready !== 1'b0 || axi_rvalid !== 1'b0)) begin
+        fail($sformatf("cycle %0d: AXI handshake output high %0d edges after axi_rst_n rose, before the reset ended", cycle,
+                       axi_high_edges));
+      end
       return;
     end
-    if (axi_checks_on && !rst_n && ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
-      fail($sformatf("cycle %0d: AXI address accepted while rst_n is low", cycle));
+    if (axi_checks_on && core_in_reset && ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
+      fail($sformatf("cycle %0d: AXI address accepted before the core reset ended", cycle));
     end
     if (axi_awvalid && axi_awready) begin
       write_accepted = 1'b1;
@@ -638,8 +701,8 @@ module zrop_tb;
     write_accepted = 1'b0;
     write_responded = 1'b0;
     write_must_fail = 1'b0;
-    aw_delay = rng.below(3);
-    w_delay = rng.below(3);
+    aw_delay = axi_rng.below(3);
+    w_delay = axi_rng.below(3);
     b_start = b_count;
     fork
       begin
@@ -871,26 +934,41 @@ module zrop_tb;
     end
   endtask
 
+  task automatic wait_for_write_credits(int count);
+    int waited;
+    waited = 0;
+    while (l2.write_credits != count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cycle %0d: the design holds %0d write credits, not %0d, after 2000 cycles", cycle, l2.write_credits, count));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic flush();
     csr_write(ADDR_COMMAND, 32'h1);
   endtask
 
-  // Reset sequences
-  task automatic core_reset(int length);
+  // Reset sequences. A core reset returns at the edge where it ends, so that the caller's next AXI request and the
+  // quad planned here are offered in the first cycle after it.
+  task automatic core_reset(int length, bit [19:0] tile);
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_resets++;
-    repeat (length - 1) @(posedge clk);
-
-    // Offer a crossing-bus transfer in the first cycle after the release
-    xbus_force = 1'b1;
-    @(posedge clk);
+    repeat (length) @(posedge clk);
     rst_n <= #(DRIVE_DELAY) 1'b1;
     scoreboard.core_reset();
     l2_store.read_requests = 0;
     l2_store.tile_writes = 0;
-    $display("core reset of %0d cycles released at cycle %0d, %0d masks skipped so far", length, cycle, scoreboard.skipped_masks);
+    if (!offering && quad_plan.size() == 0) begin
+      plan(random_quad(tile));
+    end
+    wait (core_high_edges == 2);
+    $display("core reset of %0d cycles ends at cycle %0d (axi_clk %0b), %0d masks skipped so far", length, cycle, axi_clk,
+             scoreboard.skipped_masks);
   endtask
 
   task automatic axi_reset(int length);
@@ -917,7 +995,8 @@ module zrop_tb;
     axi_arvalid <= #(DRIVE_DELAY) 1'b0;
     axi_bready <= #(DRIVE_DELAY) 1'b0;
     axi_rready <= #(DRIVE_DELAY) 1'b0;
-    $display("AXI reset of %0d cycles released at cycle %0d", length, cycle);
+    wait (axi_high_edges == 2);
+    $display("AXI reset of %0d cycles ends at cycle %0d", length, cycle);
   endtask
 
   // Resolve a state write cut by an AXI reset from the register's value
@@ -944,11 +1023,13 @@ module zrop_tb;
   // Tiles and quads
   // Tiles of one kind, each in its own set or spread over a few sets
   function automatic void pick_tiles(int kind, int count, int set_count, ref bit [19:0] tiles[$]);
-    int first_set;
+    pick_tiles_at(kind, int'(rng.below(128)), count, set_count, tiles);
+  endfunction
+
+  function automatic void pick_tiles_at(int kind, int first_set, int count, int set_count, ref bit [19:0] tiles[$]);
     bit [12:0] tag;
     bit [6:0] set;
     bit [19:0] address;
-    first_set = int'(rng.below(128));
     tag = 13'(rng.next());
     for (int i = 0; i < count; i++) begin
       set = 7'(first_set + (set_count == 0 ? i : i % set_count));
@@ -1062,6 +1143,18 @@ module zrop_tb;
     quad_plan.push_back(item);
   endtask
 
+  // Name all four entries of a cleared tile: entry 0 stays at positions 0, and positions 1 to 3 take a plane each
+  task automatic fill_entries(bit [19:0] tile, bit [23:0] depth);
+    for (int p = 1; p < 4; p++) begin
+      plan(plane_quad(tile, 2'(p), 16'hFFFF, 8'd0, flat_plane(depth + 24'(p))));
+    end
+  endtask
+
+  // A quad that brings its tile into the cache and changes nothing
+  task automatic touch(bit [19:0] tile, int gap = 0);
+    plan(plane_quad(tile, 2'(rng.below(4)), 16'h0000, 8'd0, flat_plane(24'd0)), gap);
+  endtask
+
   function automatic int random_gap();
     case (rng.below(10))
       0, 1, 2, 3, 4, 5: return 0;
@@ -1117,12 +1210,12 @@ module zrop_tb;
     axi_checks_on = 1'b1;
     repeat (9) @(posedge clk);
 
-    // The first cycle after a reset is tested by the reset runs alone
-    xbus_hold_off = 8;
+    // Release both resets together and read ID in the first AXI cycle after the AXI reset ends
     @(posedge axi_clk);
     axi_rst_n <= #(DRIVE_DELAY) 1'b1;
     axi_abort = 1'b0;
     rst_n <= #(DRIVE_DELAY) 1'b1;
+    wait (axi_high_edges == 2);
     csr_check(ADDR_ID, ID_VALUE);
     csr_check(ADDR_STATUS, STATUS_IDLE);
     csr_check(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
@@ -1168,9 +1261,15 @@ module zrop_tb;
       if (window_back_to_back[i]) begin
         gap = window_cycle[i] - window_cycle[i-1];
         if (window_tile[i] == window_tile[i-1]) begin
-          if (gap > same_tile_max) same_tile_max = gap;
+          if (gap > same_tile_max) begin
+            same_tile_max = gap;
+            $display("same-tile interval %0d at cycle %0d", gap, window_cycle[i]);
+          end
         end else if (i >= 2 && window_tile[i] == window_tile[i-2] && window_back_to_back[i-1]) begin
-          if (gap > alternate_max) alternate_max = gap;
+          if (gap > alternate_max) begin
+            alternate_max = gap;
+            $display("alternating-tile interval %0d at cycle %0d", gap, window_cycle[i]);
+          end
         end
       end
     end
@@ -1221,17 +1320,17 @@ module zrop_tb;
     $display("FIGURE window_start_ns %0.1f", window_start_ns);
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
     $display("%0d hits measured, %0d quads in the window", scoreboard.hit_latency_count, window_cycle.size());
-    if (per_quad > 2.0) begin
-      fail($sformatf("%0.3f cycles per hitting quad, the specification allows 2", per_quad));
+    if (per_quad > real'(ISSUE_INTERVAL)) begin
+      fail($sformatf("%0.3f cycles per hitting quad, the specification allows %0d", per_quad, ISSUE_INTERVAL));
     end
-    if (scoreboard.hit_latency_max > 16 || scoreboard.hit_latency_count == 0) begin
-      fail($sformatf("hit mask latency %0d over %0d hits, the specification allows 16", scoreboard.hit_latency_max,
-                     scoreboard.hit_latency_count));
+    if (scoreboard.hit_latency_max > MASK_LATENCY_BOUND || scoreboard.hit_latency_count == 0) begin
+      fail($sformatf("hit mask latency %0d over %0d hits, the specification allows %0d", scoreboard.hit_latency_max,
+                     scoreboard.hit_latency_count, MASK_LATENCY_BOUND));
     end
     end_run();
   endtask
 
-  // Quarter load: a quad every eighth cycle, the crossing bus in a quarter of the cycles
+  // Quarter load: a quad every 4 issue intervals, the crossing bus in a quarter of the cycles
   task automatic test_quarter();
     bit [19:0] tiles[$];
     entry_t pool[$];
@@ -1257,7 +1356,7 @@ module zrop_tb;
     for (int q = 0; q < count; q++) begin
       index = int'(rng.below(tiles.size()));
       plan(plane_quad(tiles[index], 2'(rng.below(4)), rng.chance(80) ? 16'hFFFF : 16'(rng.next()), 8'd0,
-                      pool_plane(pool, index)), 7);
+                      pool_plane(pool, index)), 4 * ISSUE_INTERVAL - 1);
     end
     wait_quiet();
     window_end();
@@ -1295,6 +1394,8 @@ module zrop_tb;
     bit [19:0] tiles[$];
     bit [19:0] raw_tiles[$];
     bit [19:0] expand_tiles[$];
+    bit [19:0] cleared[$];
+    bit [19:0] tile;
     entry_t pool[$];
     bit [1:0] pos;
     int index;
@@ -1343,6 +1444,15 @@ module zrop_tb;
         endcase
       end
     end
+
+    // T, U, T, U for every pair of positions
+    for (int p = 0; p < 16; p++) begin
+      for (int q = 0; q < 6; q++) begin
+        index = q % 2;
+        pos = 2'(index == 0 ? p % 4 : p / 4);
+        plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)));
+      end
+    end
     wait_quiet();
     window_end();
     window_intervals();
@@ -1386,13 +1496,49 @@ module zrop_tb;
     wait_quiet();
     csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
 
+    // B merges against A's line even after A's write-back, or it takes A's new entry
+    phase("pipeline_clear_at_wb");
+    flush();
+    pick_tiles(KIND_CLEARED, 18, 0, cleared);
+    foreach (cleared[t]) begin
+      touch(cleared[t]);
+    end
+    wait_quiet();
+    for (int g = 0; g < 9; g++) begin
+      for (int p = 0; p < 2; p++) begin
+        tile = cleared[2*g + p];
+        plan(plane_quad(tile, 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h80_0000 + 24'(g))), 16);
+        plan(plane_quad(tile, 2'(p), 16'hFFFF, 8'd0, flat_plane(24'h40_0000 + 24'(g))), g);
+      end
+    end
+    wait_quiet();
+    flush();
+
+    // A second quad after each idle gap, so that reads and write-backs meet wherever the grid allows
+    phase("pipeline_issue_any_cycle");
+    foreach (tiles[t]) begin
+      touch(tiles[t]);
+    end
+    wait_quiet();
+    for (int g = 1; g <= 3 * ISSUE_INTERVAL + 2; g++) begin
+      index = int'(rng.below(4));
+      other = (index + 1) % 4;
+      pos = 2'(rng.below(4));
+      plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)), 16);
+      plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)), g);
+      plan(plane_quad(tiles[index], pos + 2'd1, 16'hFFFF, 8'd0, pool_plane(pool, index)), g);
+      plan(plane_quad(tiles[other], pos, 16'hFFFF, 8'd0, pool_plane(pool, other)), g);
+      plan(plane_quad(tiles[index], pos, random_coverage(), 8'd0, pool_plane(pool, index)), g);
+    end
+    wait_quiet();
+
     $display("FIGURE same_tile_interval %0d", same_tile_max);
     $display("FIGURE alternate_tile_interval %0d", alternate_max);
-    if (same_tile_max == 0 || same_tile_max > 4) begin
-      fail($sformatf("same-tile interval %0d, the specification allows 4", same_tile_max));
+    if (same_tile_max == 0 || same_tile_max > SAME_TILE_BOUND) begin
+      fail($sformatf("same-tile interval %0d, the specification allows %0d", same_tile_max, SAME_TILE_BOUND));
     end
-    if (alternate_max == 0 || alternate_max > 2) begin
-      fail($sformatf("alternating-tile interval %0d, the specification allows 2", alternate_max));
+    if (alternate_max == 0 || alternate_max > ISSUE_INTERVAL) begin
+      fail($sformatf("alternating-tile interval %0d, the specification allows %0d", alternate_max, ISSUE_INTERVAL));
     end
     end_run();
   endtask
@@ -1402,8 +1548,12 @@ module zrop_tb;
     bit [19:0] raw_tiles[$];
     bit [19:0] compressed[$];
     bit [19:0] pool_tiles[$];
+    bit [19:0] full[$];
+    bit [19:0] others[$];
+    bit [19:0] recent[$];
     int unsigned raw_writes;
     int unsigned expansions;
+    int base;
     start_run();
 
     phase("r5_raw_slots");
@@ -1438,6 +1588,56 @@ module zrop_tb;
       fail("the raw-fill phase expanded fewer than two tiles");
     end
 
+    // D, discarded by Q's expansion, must test against the stored plane again when it replays
+    phase("pipeline_discard_keeps_results");
+    flush();
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LESS});
+    csr_write(ADDR_STENCIL_CTRL, {20'd0, OP_INCR_WRAP, OP_KEEP, OP_KEEP, FUNC_ALWAYS});
+    base = int'(rng.below(128));
+    pick_tiles_at(KIND_CLEARED, base, 9, 0, full);
+    pick_tiles_at(KIND_CLEARED, base + 9, 9, 0, others);
+    foreach (full[t]) begin
+      fill_entries(full[t], 24'hA0_0000 + 24'(16 * t));
+      plan(plane_quad(others[t], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
+    end
+    wait_quiet();
+    for (int k = 0; k < 9; k++) begin
+      plan(plane_quad(full[k], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0000 + 24'(k))), 16);
+      for (int x = 5; x < k; x++) begin
+        touch(others[x - 5]);
+      end
+      plan(plane_quad(others[k], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h4C_CCCD)), k < 6 ? k : 0);
+    end
+    wait_quiet();
+    flush();
+
+    // A replay that misses behind an expansion, and a replayed quad that expands a second tile
+    phase("pipeline_replay_at_tail");
+    base = int'(rng.below(128));
+    full.delete();
+    pick_tiles_at(KIND_RAW, base, 15, 0, recent);
+    pick_tiles_at(KIND_CLEARED, base + 15, 4, 0, full);
+    foreach (recent[t]) begin
+      touch(recent[t]);
+    end
+    foreach (full[t]) begin
+      fill_entries(full[t], 24'hA0_0000 + 24'(16 * t));
+    end
+    wait_quiet();
+    plan(plane_quad(full[0], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0000)), 16);
+    plan(plane_quad(recent[0], 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'h00_0100)));
+    plan(plane_quad(full[1], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0001)));
+    plan(plane_quad(full[0], 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h0F_0000)));
+    plan(plane_quad(full[1], 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h0F_0001)));
+    wait_quiet();
+    plan(plane_quad(full[2], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0002)), 16);
+    plan(plane_quad(full[3], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0003)));
+    plan(plane_quad(full[2], 2'd2, 16'hFFFF, 8'd0, flat_plane(24'h0F_0002)));
+    plan(plane_quad(full[3], 2'd2, 16'hFFFF, 8'd0, flat_plane(24'h0F_0003)));
+    wait_quiet();
+    flush();
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+
     phase("raw_mix");
     pick_mixed_tiles(32, 6, pool_tiles);
     for (int q = 0; q < 400; q++) begin
@@ -1454,8 +1654,6 @@ module zrop_tb;
 
   task automatic register_checks();
     bit [31:0] data;
-    bit [1:0] response;
-    bit completed;
     phase("registers");
     csr_check(ADDR_COMMAND, 0);
     csr_write(ADDR_ID, 32'h1234_5678);
@@ -1489,13 +1687,15 @@ module zrop_tb;
   task automatic same_register_checks();
     bit [31:0] value;
     bit [31:0] data;
+    int delay;
     phase("same_register");
     for (int k = 0; k < 6; k++) begin
       value = random_stencil_ctrl();
+      delay = int'(rng.below(3));
       fork
         csr_write(ADDR_STENCIL_CTRL, value);
         begin
-          repeat (int'(rng.below(3))) @(posedge axi_clk);
+          repeat (delay) @(posedge axi_clk);
           repeat (5) csr_read(ADDR_STENCIL_CTRL, data);
         end
       join
@@ -1528,6 +1728,8 @@ module zrop_tb;
     bit [19:0] pool_tiles[$];
     bit [31:0] data;
     int rounds;
+    int action_delay;
+    int flush_delay;
     knobs.mask_ready_percent = 85;
     rounds = 20;
     void'($value$plusargs("rounds=%d", rounds));
@@ -1543,10 +1745,12 @@ module zrop_tb;
       end
 
       // A flush soon after each state write settles which quads the write reached
+      action_delay = rng.range(0, 40);
+      flush_delay = rng.range(60, 160);
       fork
-        random_register_action(rng.range(0, 40));
+        random_register_action(action_delay);
         begin
-          wait_cycles(rng.range(60, 160));
+          wait_cycles(flush_delay);
           flush();
         end
       join
@@ -1576,6 +1780,13 @@ module zrop_tb;
   task automatic test_backpressure();
     bit [19:0] pool_tiles[$];
     bit [19:0] set_tiles[$];
+    bit [19:0] tile;
+    int unsigned reads;
+    int base;
+    int read_start;
+    int read_length;
+    int write_start;
+    int write_length;
     knobs.mask_ready_percent = 50;
     knobs.mask_stall_percent = 2;
     knobs.rd_gap_percent = 30;
@@ -1592,17 +1803,21 @@ module zrop_tb;
       for (int q = 0; q < 40; q++) begin
         plan(random_quad(any_tile(pool_tiles)), rng.chance(80) ? 0 : random_gap());
       end
+      read_start = rng.range(0, 50);
+      read_length = rng.range(100, 300);
+      write_start = rng.range(0, 50);
+      write_length = rng.range(100, 300);
       fork
         begin
-          wait_cycles(rng.range(0, 50));
+          wait_cycles(read_start);
           knobs.rd_starve = 1'b1;
-          wait_cycles(rng.range(100, 300));
+          wait_cycles(read_length);
           knobs.rd_starve = 1'b0;
         end
         begin
-          wait_cycles(rng.range(0, 50));
+          wait_cycles(write_start);
           knobs.wr_starve = 1'b1;
-          wait_cycles(rng.range(100, 300));
+          wait_cycles(write_length);
           knobs.wr_starve = 1'b0;
         end
       join
@@ -1626,6 +1841,61 @@ module zrop_tb;
       wait_quiet();
     end
 
+    // A compressed victim waits for write credits, and the fill that takes its line must wait for its last beat
+    phase("l2_channels_early_fill");
+    knobs.ack_delay_min = 2;
+    knobs.ack_delay_max = 8;
+    flush();
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_ALWAYS});
+    base = int'(rng.below(128));
+    set_tiles.delete();
+    pick_tiles_at(KIND_RAW, base, 2, 0, set_tiles);
+    pick_tiles_at(KIND_COMPRESSED, base, 4, 2, set_tiles);
+    pick_tiles_at(KIND_CLEARED, base + 2, 1, 1, set_tiles);
+    pick_tiles_at(KIND_COMPRESSED, base + 2, 2, 1, set_tiles);
+    wait_for_write_credits(16);
+    knobs.wr_starve = 1'b1;
+
+    // Spend every credit on the two raw victims, then evict the dirty compressed tile
+    plan(plane_quad(set_tiles[0], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h00_0040)));
+    plan(plane_quad(set_tiles[1], 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h00_0040)));
+    for (int t = 2; t < 6; t++) begin
+      touch(set_tiles[t]);
+    end
+    plan(plane_quad(set_tiles[6], 2'd2, 16'hFFFF, 8'd0, random_plane(rng, seed)));
+    touch(set_tiles[7]);
+    wait_quiet();
+    if (l2.write_credits != 0) begin
+      fail($sformatf("the design holds %0d write credits, so the victim need not wait", l2.write_credits));
+    end
+    reads = l2_store.total_read_requests;
+    touch(set_tiles[8]);
+    wait_cycles(300);
+    $display("cycle %0d: %0d fill requests while the victim waited for write credits", cycle, l2_store.total_read_requests - reads);
+    knobs.wr_starve = 1'b0;
+    wait_quiet();
+    flush();
+
+    // The victim is requested again only after its write is acknowledged
+    phase("l2_channels_early_request");
+    knobs.ack_delay_min = 150;
+    knobs.ack_delay_max = 250;
+    csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
+    base = int'(rng.below(128));
+    set_tiles.delete();
+    pick_tiles_at(KIND_CLEARED, base, 1, 0, set_tiles);
+    pick_tiles_at(KIND_COMPRESSED, base, 2, 1, set_tiles);
+    tile = set_tiles[0];
+    fill_entries(tile, 24'hA0_0000);
+    plan(plane_quad(tile, 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0000)));
+    touch(set_tiles[1]);
+    touch(set_tiles[2]);
+    plan(plane_quad(tile, 2'd3, 16'hFFFF, 8'd0, flat_plane(24'h08_0000)));
+    wait_quiet();
+    if (scoreboard.model().peek_tile(tile).raw != 1'b1) begin
+      fail($sformatf("tile %05h did not expand, so the phase missed its case", tile));
+    end
+
     // Twelve dirty tiles and slow acknowledgements: no more than 8 writes may wait
     phase("unacknowledged_limit");
     set_tiles.delete();
@@ -1636,25 +1906,31 @@ module zrop_tb;
     wait_quiet();
     flush();
 
-    // A flush held up by write credits shows both busy bits
+    // A flush held up by write credits shows both busy bits. Three dirty raw tiles need 24 beats, and STATUS is
+    // read only once the 16 starting credits are spent, so the flush cannot have finished.
     phase("status_during_flush");
     knobs.ack_delay_min = 2;
     knobs.ack_delay_max = 8;
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_ALWAYS});
     set_tiles.delete();
     pick_tiles(KIND_RAW, 3, 0, set_tiles);
     foreach (set_tiles[t]) begin
       plan(plane_quad(set_tiles[t], 2'(t), 16'hFFFF, 8'd0, flat_plane(24'h00_0020)));
     end
     wait_quiet();
+    wait_for_write_credits(16);
     knobs.wr_starve = 1'b1;
     fork
       flush();
       begin
         bit [31:0] data;
-        wait_cycles(200);
+        wait_for_write_credits(0);
+        wait_cycles(20);
         csr_read(ADDR_STATUS, data);
+        $display("cycle %0d: STATUS %08h with %0d raw tiles written and no write credit left", cycle, data,
+                 l2_store.total_raw_writes);
         if (data[1:0] != 2'b11) begin
-          fail($sformatf("STATUS read %08h while a flush waits for write credits", data));
+          fail($sformatf("STATUS read %08h while a flush waits for write credits (read accepted at cycle %0d)", data, ar_cycle));
         end
         knobs.wr_starve = 1'b0;
       end
@@ -1666,6 +1942,13 @@ module zrop_tb;
   task automatic test_core_reset();
     bit [19:0] pool_tiles[$];
     bit [19:0] raw_tiles[$];
+    bit [19:0] set_tiles[$];
+    bit [19:0] tile;
+    bit [31:0] depth_ctrl;
+    int unsigned writes;
+    int write_delay;
+    int reset_delay;
+    int reset_length;
     bit [31:0] data;
     knobs.mask_ready_percent = 90;
     knobs.ack_delay_max = 30;
@@ -1677,14 +1960,19 @@ module zrop_tb;
       for (int q = 0; q < 60; q++) begin
         plan(random_quad(any_tile(pool_tiles)), rng.chance(85) ? 0 : random_gap());
       end
+      write_delay = rng.range(10, 60);
+      depth_ctrl = random_depth_ctrl();
+      reset_delay = rng.range(30, 150);
+      reset_length = rng.range(4, 12);
+      tile = any_tile(pool_tiles);
       fork
         begin
-          wait_cycles(rng.range(10, 60));
-          csr_write(ADDR_DEPTH_CTRL, random_depth_ctrl());
+          wait_cycles(write_delay);
+          csr_write(ADDR_DEPTH_CTRL, depth_ctrl);
         end
         begin
-          wait_cycles(rng.range(30, 150));
-          core_reset(rng.range(4, 12));
+          wait_cycles(reset_delay);
+          core_reset(reset_length, tile);
           csr_read(ADDR_ID, data);
         end
       join
@@ -1692,6 +1980,27 @@ module zrop_tb;
       csr_check(ADDR_DEPTH_CTRL, shadow[ADDR_DEPTH_CTRL]);
     end
     flush();
+
+    // A core reset after a tile's last write beat and before its acknowledgement, then a fill of that tile
+    phase("l2_channels_lazy_reset");
+    knobs.ack_delay_min = 100;
+    knobs.ack_delay_max = 150;
+    set_tiles.delete();
+    pick_tiles(KIND_CLEARED, 3, 1, set_tiles);
+    writes = l2_store.total_tile_writes;
+    plan(plane_quad(set_tiles[0], 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h30_0000)));
+    touch(set_tiles[1]);
+    touch(set_tiles[2]);
+    wait_quiet();
+    while (l2_store.total_tile_writes == writes) begin
+      @(posedge clk);
+    end
+    core_reset(6, set_tiles[0]);
+    csr_read(ADDR_ID, data);
+    wait_quiet();
+    flush();
+    knobs.ack_delay_min = 2;
+    knobs.ack_delay_max = 30;
 
     // R3: write credits held by the L2 slice across an idle core reset
     phase("r3_reset_idle_credits");
@@ -1703,7 +2012,8 @@ module zrop_tb;
     flush();
     csr_check(ADDR_STATUS, STATUS_IDLE);
     wait_cycles(40);
-    core_reset(20);
+    core_reset(20, raw_tiles[2]);
+    csr_read(ADDR_ID, data);
     plan(plane_quad(raw_tiles[2], 2'd2, 16'hFFFF, 8'd0, flat_plane(24'h00_0008)));
     plan(plane_quad(raw_tiles[3], 2'd3, 16'hFFFF, 8'd0, flat_plane(24'h00_0008)));
     wait_quiet();
@@ -1718,8 +2028,8 @@ module zrop_tb;
   task automatic test_axi_reset();
     bit [19:0] pool_tiles[$];
     bit [31:0] data;
-    bit [1:0] response;
-    bit completed;
+    bit [31:0] value;
+    int reset_length;
     knobs.mask_ready_percent = 80;
     start_run();
 
@@ -1730,16 +2040,18 @@ module zrop_tb;
         plan(random_quad(any_tile(pool_tiles)), rng.chance(85) ? 0 : random_gap());
       end
       wait_cycles(rng.range(5, 30));
+      value = r % 2 == 0 ? random_depth_ctrl() : random_stencil_ctrl();
+      reset_length = rng.range(4, 8);
       fork
-        csr_write(r % 2 == 0 ? ADDR_DEPTH_CTRL : ADDR_STENCIL_CTRL,
-                  r % 2 == 0 ? random_depth_ctrl() : random_stencil_ctrl(), 4'hF, 1'b1);
+        csr_write(r % 2 == 0 ? ADDR_DEPTH_CTRL : ADDR_STENCIL_CTRL, value, 4'hF, 1'b1);
         repeat (4) csr_read(ADDR_STATUS, data, 1'b1);
         begin
           if (r < 3) begin
             wait (write_accepted || !write_busy);
           end
           repeat (r) @(posedge axi_clk);
-          axi_reset(rng.range(4, 8));
+          axi_reset(reset_length);
+          csr_read(ADDR_ID, data);
         end
       join
       resolve_after_axi_reset();
@@ -1758,7 +2070,12 @@ module zrop_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_axi = $test$plusargs("trace_axi");
+    trace_quads = $test$plusargs("trace_quads");
+    // Separate streams for the test thread, the edge-driven inputs and the AXI master, so that the order in which a
+    // simulator runs processes of one time step does not change the stimulus
     rng = new({32'h7B00_0000, seed});
+    drive_rng = new({32'h7B01_0000, seed});
+    axi_rng = new({32'h7B02_0000, seed});
     knobs = new();
     l2_store = new(seed);
     scoreboard = new(seed, l2_store, knobs);
@@ -1774,7 +2091,12 @@ module zrop_tb;
     window_on = 1'b0;
     xbus_percent = 50;
     xbus_force = 1'b0;
-    xbus_hold_off = 0;
+    core_high_edges = 0;
+    core_in_reset = 1'b1;
+    core_reset_checked = 1'b0;
+    axi_high_edges = 0;
+    axi_in_reset = 1'b1;
+    axi_reset_checked = 1'b0;
     xbus_have_last = 1'b0;
     xbus_transfers = 0;
     core_reset_fell = 1'b0;
