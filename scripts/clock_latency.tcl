@@ -13,7 +13,8 @@ proc register_latencies {clock {scene ""}} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} continue
     if {[string match ICG* [get_property $cell ref_name]]} continue
-    with_output_to_variable text { report_arrival {*}$scene_option -digits 3 $pin }
+    # Build the command as a list, since the capture runs it outside this procedure
+    with_output_to_variable text [list report_arrival {*}$scene_option -digits 3 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       error "Latency: no rising arrival of $clock at [get_full_name $pin]"
