@@ -9,6 +9,7 @@ SRAM_MODELS := $(wildcard tb/models/fakeram*.sv)
 # the utilization stays a figure of the first placement.
 CHECK_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 FIRST_PLACEMENT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+SCAN_CHAINS ?= $(abspath build/flow/orfs)/reports/asap7/zrop/base/scan_chains.txt
 
 .PHONY: own-checks own-checks-bad
 .NOTPARALLEL: own-checks own-checks-bad
@@ -16,6 +17,7 @@ FIRST_PLACEMENT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 # Kit cell models for netlist runs. The platform models RVT cells only, so the LVT and SLVT
 # cells are renamed copies without the shared primitives. Flop outputs get a 10 ps delay, because
 # with zero delays a flop on a short clock branch can change before one on a longer branch samples it.
+# The delay also took the scan shift run of the placed netlist from 1073 s to 12 s.
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_GROUPS := INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
 SIM_CELLS := $(SCRIPTS_BUILD)/cells/asap7_cells.v
@@ -73,3 +75,21 @@ check-reset-x-bad:
 	  echo "check-reset-x-bad: the check passed the bad case"; exit 1; fi
 	grep -q "FAIL, 400 unknown values on mask_valid" $(RESET_X_BAD)/check.log
 	echo "check-reset-x-bad: the unreset mask queue head was caught"
+
+# Scan shift through every chain of the netlist, in the order that the flow wrote
+.PHONY: check-scan-shift check-scan-shift-bad
+
+check-scan-shift: $(SIM_CELLS)
+	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --simulator "$(SIM_NETLIST)" --models $(SIM_CELLS) $(SRAM_MODELS) --out $(SCRIPTS_BUILD)/scan_shift/design
+
+# Expect a small netlist with one chain stitched out of order and one cut chain to fail on both
+check-scan-shift-bad: $(SIM_CELLS)
+	mkdir -p $(SCRIPTS_BUILD)/scan_shift/bad
+	if python3 scripts/check_scan_shift.py --netlist tests/cases/scan_small.v --chains tests/cases/scan_small_chains.txt \
+	  --simulator "$(SIM_NETLIST)" --models $(SIM_CELLS) $(SRAM_MODELS) --out $(SCRIPTS_BUILD)/scan_shift/bad \
+	  > $(SCRIPTS_BUILD)/scan_shift/bad/check.log 2>&1; then \
+	  echo "check-scan-shift-bad: the check passed the bad case"; exit 1; fi
+	grep -q "chain 3: 4 load errors, 0 of 7 outputs wrong" $(SCRIPTS_BUILD)/scan_shift/bad/check.log
+	grep -q "chain 9: 2 load errors, 3 of 7 outputs wrong" $(SCRIPTS_BUILD)/scan_shift/bad/check.log
+	echo "check-scan-shift-bad: the reordered and the cut chain were caught"
