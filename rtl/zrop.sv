@@ -271,11 +271,10 @@ module zrop
   logic [7:0] s3_stencil_ref;
   logic base_load;
   logic [LINE_W-1:0] newest_line;
+  plane_t newest_plane;
+  logic [1:0] newest_pos;
   logic mg1_valid;
-  logic [1:0] mg1_pos;
-  plane_t mg1_plane;
   logic mg2_valid;
-  logic [1:0] mg2_pos;
   logic mg2_raw;
   logic [LINE_W-1:0] merged_line;
   logic merged_changed;
@@ -352,11 +351,10 @@ module zrop
     .s3_stencil_ref         (s3_stencil_ref),
     .base_load              (base_load),
     .newest_line            (newest_line),
+    .newest_plane           (newest_plane),
+    .newest_pos             (newest_pos),
     .mg1_valid              (mg1_valid),
-    .mg1_pos                (mg1_pos),
-    .mg1_plane              (mg1_plane),
     .mg2_valid              (mg2_valid),
-    .mg2_pos                (mg2_pos),
     .mg2_raw                (mg2_raw),
     .merged_line            (merged_line),
     .merged_changed         (merged_changed),
@@ -510,16 +508,15 @@ module zrop
     .scan_en        (scan_en),
     .base_load      (base_load),
     .newest_line    (newest_line),
+    .newest_plane   (newest_plane),
+    .newest_pos     (newest_pos),
     .mg1_valid      (mg1_valid),
-    .mg1_pos        (mg1_pos),
-    .mg1_plane      (mg1_plane),
     .sample_depth   (sample_depth),
     .sample_stencil (sample_stencil),
     .sample_pass    (sample_pass),
     .sample_written (sample_written),
     .sample_changed (sample_changed),
     .mg2_valid      (mg2_valid),
-    .mg2_pos        (mg2_pos),
     .mg2_raw        (mg2_raw),
     .merged_line    (merged_line),
     .merged_changed (merged_changed),

@@ -68,7 +68,6 @@ module zrop_lane
   // Own copies of the stage controls, to keep their fan-out inside the lane
   logic s1_valid;
   logic [HALF_W-1:0] s1_half;
-  logic [1:0] s1_pos;
   logic s1_raw;
   logic s2_valid;
   logic [HALF_W-1:0] s2_half;
@@ -89,7 +88,6 @@ module zrop_lane
 
   always_ff @(posedge lane_clk) begin
     s1_half <= s1_next_half;
-    s1_pos <= s1_next_pos;
     s1_raw <= s1_next_raw;
     s2_half <= s2_next_half;
     s3_half <= s3_next_half;
@@ -112,6 +110,7 @@ module zrop_lane
   // Samples of this lane, one per half
   logic [3:0] samples [HALVES];
   logic [3:0] s1_sample;
+  logic [3:0] next_sample;
 
   for (genvar h = 0; h < HALVES; h++) begin : g_sample
     assign samples[h] = 4'((h * LANES + LANE) % 16);
@@ -119,11 +118,30 @@ module zrop_lane
 
   always_comb begin
     s1_sample = samples[0];
+    next_sample = samples[0];
     for (int h = 1; h < HALVES; h++) begin
       if (s1_half == HALF_W'(h)) begin
         s1_sample = samples[h];
       end
+      if (s1_next_half == HALF_W'(h)) begin
+        next_sample = samples[h];
+      end
     end
+  end
+
+  // Sample offsets, registered a cycle ahead in one copy for each plane. Bit 1 is 1 at every sample and stays
+  // a constant.
+  logic [5:0] next_x16;
+  logic [5:0] next_y16;
+  logic [1:0][5:2] x16_high;
+  logic [1:0][5:2] y16_high;
+
+  assign next_x16 = sample_x16(s1_next_pos, next_sample);
+  assign next_y16 = sample_y16(s1_next_pos, next_sample);
+
+  always_ff @(posedge lane_clk) begin
+    x16_high <= {2{next_x16[5:2]}};
+    y16_high <= {2{next_y16[5:2]}};
   end
 
   // Entry select, one-hot; the selector was picked when the line was read
@@ -152,31 +170,24 @@ module zrop_lane
 
   assign raw_sample = raw_samples[s1_sample];
 
-  // Both terms of both planes; a raw depth rides in the x term
-  logic [5:0] x16;
-  logic [5:0] y16;
-  logic signed [39:0] stored_x_part;
-  logic signed [39:0] stored_y_part;
-  logic signed [39:0] incoming_x_part;
-  logic signed [39:0] incoming_y_part;
+  // Depth terms of both planes; a raw depth rides in the sum word
+  depth_terms_t stored_terms;
+  depth_terms_t incoming_terms;
   logic [7:0] stored_stencil;
   logic stored_raw;
 
-  assign x16 = sample_x16(s1_pos, s1_sample);
-  assign y16 = sample_y16(s1_pos, s1_sample);
-
   always_ff @(posedge s1_clk) begin
     if (s1_raw) begin
-      stored_x_part <= {16'b0, raw_sample[23:0]};
+      stored_terms <= '{sum: 28'(raw_sample[23:0]), carry: '0, low_carry: 1'b0};
       stored_stencil <= raw_sample[31:24];
     end else begin
-      stored_x_part <= depth_x_part(selected.z0, selected.dzdx, x16);
+      stored_terms <= depth_terms(selected.z0, selected.dzdx, selected.dzdy, {x16_high[0], 1'b1},
+                                  {y16_high[0], 1'b1});
       stored_stencil <= selected_stencil;
     end
-    stored_y_part <= depth_y_part(selected.dzdy, y16);
     stored_raw <= s1_raw;
-    incoming_x_part <= depth_x_part(s1_plane.z0, s1_plane.dzdx, x16);
-    incoming_y_part <= depth_y_part(s1_plane.dzdy, y16);
+    incoming_terms <= depth_terms(s1_plane.z0, s1_plane.dzdx, s1_plane.dzdy, {x16_high[1], 1'b1},
+                                  {y16_high[1], 1'b1});
   end
 
   // Older results of the same sample, youngest first
@@ -216,10 +227,10 @@ module zrop_lane
       old_depth <= forward_depth;
       old_stencil <= forward_stencil;
     end else begin
-      old_depth <= stored_raw ? stored_x_part[DEPTH_W-1:0] : depth_clamp(stored_x_part, stored_y_part);
+      old_depth <= stored_raw ? stored_terms.sum[DEPTH_W-1:0] : depth_clamp(stored_terms);
       old_stencil <= stored_stencil;
     end
-    incoming_depth <= depth_clamp(incoming_x_part, incoming_y_part);
+    incoming_depth <= depth_clamp(incoming_terms);
   end
 
   // Depth test, stencil test and the three candidate operations side by side

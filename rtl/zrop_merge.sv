@@ -7,14 +7,14 @@ module zrop_merge
   input  logic                     rst_n,
   input  logic                     scan_en,
 
-  // Newest line of the tile, taken one cycle before MG1
+  // Newest line of the tile, with the quad's plane and position, taken one cycle before MG1
   input  logic                     base_load,
   input  logic [LINE_W-1:0]        newest_line,
+  input  plane_t                   newest_plane,
+  input  logic [1:0]               newest_pos,
 
   // MG1: sample results from the lanes
   input  logic                     mg1_valid,
-  input  logic [1:0]               mg1_pos,
-  input  plane_t                   mg1_plane,
   input  logic [15:0][DEPTH_W-1:0] sample_depth,
   input  logic [15:0][7:0]         sample_stencil,
   input  logic [15:0]              sample_pass,
@@ -23,7 +23,6 @@ module zrop_merge
 
   // MG2: allocation and the merged line
   input  logic                     mg2_valid,
-  input  logic [1:0]               mg2_pos,
   input  logic                     mg2_raw,
   output logic [LINE_W-1:0]        merged_line,
   output logic                     merged_changed,
@@ -64,44 +63,64 @@ module zrop_merge
     .gated_clk   (mg1_clk)
   );
 
+  // Fields of the newest line
+  logic [1:0] newest_selectors [64];
+  plane_t newest_entry_plane [4];
+  logic [3:0] newest_used;
+  logic [15:0][1:0] newest_current;
+  logic [3:0] newest_plane_is_entry;
+  logic [3:0][3:0] newest_entries_equal;
+
+  always_comb begin
+    newest_used = '0;
+    for (int n = 0; n < 64; n++) begin
+      newest_selectors[n] = newest_line[384 + 2 * n +: 2];
+      newest_used[newest_selectors[n]] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      newest_entry_plane[k] = newest_line[ENTRY_W * k +: PLANE_W];
+    end
+    for (int m = 0; m < 16; m++) begin
+      newest_current[m] = newest_selectors[{newest_pos, 4'(m)}];
+    end
+  end
+
+  // Compare planes once, ahead of MG1, then work on entry codes
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      newest_plane_is_entry[k] = (newest_plane == newest_entry_plane[k]);
+      for (int j = 0; j < 4; j++) begin
+        newest_entries_equal[k][j] = (newest_entry_plane[k] == newest_entry_plane[j]);
+      end
+    end
+  end
+
+  // The base and its plane compares hold from MG1 through MG2
   logic [LINE_W-1:0] base;
+  plane_t plane;
+  logic [3:0] position;
+  logic [3:0] used;
+  logic [1:0] current [16];
+  logic [3:0] plane_is_entry;
+  logic [3:0][3:0] entries_equal;
 
   always_ff @(posedge base_clk) begin
     base <= newest_line;
-  end
-
-  // Base line fields
-  logic [1:0] selectors [64];
-  plane_t entry_plane [4];
-  logic [7:0] entry_stencil [4];
-  logic [3:0] used;
-
-  always_comb begin
-    used = '0;
-    for (int n = 0; n < 64; n++) begin
-      selectors[n] = base[384 + 2 * n +: 2];
-      used[selectors[n]] = 1'b1;
-    end
-    for (int k = 0; k < 4; k++) begin
-      entry_plane[k] = base[ENTRY_W * k +: PLANE_W];
-      entry_stencil[k] = base[ENTRY_W * k + PLANE_W +: 8];
-    end
-  end
-
-  // Compare planes once, then work on entry codes
-  logic [3:0] plane_is_entry;
-  logic [3:0][3:0] entries_equal;
-  logic [1:0] current [16];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      plane_is_entry[k] = (mg1_plane == entry_plane[k]);
-      for (int j = 0; j < 4; j++) begin
-        entries_equal[k][j] = (entry_plane[k] == entry_plane[j]);
-      end
-    end
+    plane <= newest_plane;
+    position <= one_hot(newest_pos);
+    used <= newest_used;
     for (int m = 0; m < 16; m++) begin
-      current[m] = selectors[{mg1_pos, 4'(m)}];
+      current[m] <= newest_current[m];
+    end
+    plane_is_entry <= newest_plane_is_entry;
+    entries_equal <= newest_entries_equal;
+  end
+
+  logic [7:0] entry_stencil [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      entry_stencil[k] = base[ENTRY_W * k + PLANE_W +: 8];
     end
   end
 
@@ -163,11 +182,8 @@ module zrop_merge
   logic [15:0] need_q;
   logic [15:0][15:0] same_q;
   logic [15:0] first_q;
-  logic [3:0] used_q;
-  plane_t plane_q;
 
   always_ff @(posedge mg1_clk) begin
-    plane_q <= mg1_plane;
     depth_q <= sample_depth;
     stencil_q <= sample_stencil;
     pass_q <= sample_pass;
@@ -178,7 +194,6 @@ module zrop_merge
     need_q <= need;
     same_q <= same;
     first_q <= first;
-    used_q <= used;
   end
 
   // Count new values ahead of each sample, as thermometer codes saturating at 4
@@ -224,7 +239,7 @@ module zrop_merge
   logic [3:0][3:0] free_ahead;
   logic [3:0] free_total;
 
-  assign free = ~used_q;
+  assign free = ~used;
 
   always_comb begin
     logic [3:0] running;
@@ -249,7 +264,6 @@ module zrop_merge
   end
 
   // Entry for each changed sample: its match, else the free entry of its value's rank
-  logic [1:0] current2 [16];
   logic [15:0][3:0] rank;
   logic [15:0][1:0] new_selector;
 
@@ -257,7 +271,6 @@ module zrop_merge
     for (int m = 0; m < 16; m++) begin
       logic [15:0] leader;
       logic found;
-      current2[m] = base[384 + 2 * (16 * mg2_pos + m) +: 2];
       leader = '0;
       found = 1'b0;
       for (int j = 0; j <= m; j++) begin
@@ -272,7 +285,7 @@ module zrop_merge
           rank[m] = rank[m] | ahead[j];
         end
       end
-      new_selector[m] = current2[m];
+      new_selector[m] = current[m];
       if (changed_q[m]) begin
         if (matched_q[m]) begin
           new_selector[m] = match_entry_q[m];
@@ -306,10 +319,10 @@ module zrop_merge
           taken = 1'b1;
           code_stencil = code_stencil | stencil_q[m];
           code_written = code_written | written_q[m];
-          code_current = code_current | current2[m];
+          code_current = code_current | current[m];
         end
       end
-      code_plane = code_written ? plane_q : plane_t'(base[ENTRY_W * code_current +: PLANE_W]);
+      code_plane = code_written ? plane : plane_t'(base[ENTRY_W * code_current +: PLANE_W]);
       new_entry[k] = taken ? {code_stencil, code_plane} : base[ENTRY_W * k +: ENTRY_W];
     end
   end
@@ -323,8 +336,14 @@ module zrop_merge
     for (int k = 0; k < 4; k++) begin
       compressed_line[ENTRY_W * k +: ENTRY_W] = new_entry[k];
     end
+    for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 16; m++) begin
+        if (position[p]) begin
+          compressed_line[384 + 2 * (16 * p + m) +: 2] = new_selector[m];
+        end
+      end
+    end
     for (int m = 0; m < 16; m++) begin
-      compressed_line[384 + 2 * (16 * mg2_pos + m) +: 2] = new_selector[m];
       raw_row[SAMPLE_W * m +: SAMPLE_W] = {stencil_q[m], depth_q[m]};
     end
   end

@@ -111,37 +111,78 @@ package zrop_pkg;
     return {pos[1], sample[3], offset};
   endfunction
 
-  // Plane depth in two steps: the x and y terms side by side, then the sum and clamp
-  function automatic logic signed [39:0] depth_x_part(input logic [31:0] z0, input logic [27:0] dzdx,
-                                                        input logic [5:0] x16);
-    logic signed [39:0] corner;
-    logic signed [39:0] slope;
-    logic signed [39:0] offset;
-    corner = {4'b0, z0, 4'b0};
-    slope = {{12{dzdx[27]}}, dzdx};
-    offset = {34'b0, x16};
-    return corner + slope * offset + 40'sd2048;
+  // Plane depth in two steps. S1 reduces the terms of Z + 2048 = 16*z0 + 2048 + dzdx*x16 + dzdy*y16 to a sum and a
+  // carry word and adds their low 12 bits, which leave only a carry. S2 adds the upper 28 bits and clamps.
+  // Sample offsets are even, so bit 0 of x16 and y16 is left out.
+  typedef struct packed {
+    logic [27:0] sum;
+    logic [27:0] carry;
+    logic        low_carry;
+  } depth_terms_t;
+
+  function automatic depth_terms_t depth_terms(input logic [31:0] z0, input logic [27:0] dzdx,
+                                               input logic [27:0] dzdy, input logic [5:1] x16,
+                                               input logic [5:1] y16);
+    logic [11:0][39:0] rows;
+    logic [11:0][39:0] next;
+    logic [39:0] sum;
+    logic [39:0] carry;
+    logic [12:0] low;
+    int count;
+    int kept;
+    depth_terms_t terms;
+
+    // Terms: the corner, the rounding and one row per offset bit
+    rows[0] = {4'b0, z0, 4'b0};
+    rows[1] = 40'd2048;
+    for (int b = 1; b < 6; b++) begin
+      rows[1 + b] = x16[b] ? {{12{dzdx[27]}}, dzdx} << b : 40'd0;
+      rows[6 + b] = y16[b] ? {{12{dzdy[27]}}, dzdy} << b : 40'd0;
+    end
+
+    // Reduce three rows to two at each level until two are left
+    count = 12;
+    for (int level = 0; level < 6; level++) begin
+      next = '0;
+      kept = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (3 * g + 2 < count) begin
+          next[kept] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
+          next[kept + 1] = ((rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g] & rows[3 * g + 2])
+                            | (rows[3 * g + 1] & rows[3 * g + 2])) << 1;
+          kept = kept + 2;
+        end
+      end
+      for (int r = 0; r < 12; r++) begin
+        if (r >= 3 * (count / 3) && r < count) begin
+          next[kept] = rows[r];
+          kept = kept + 1;
+        end
+      end
+      rows = next;
+      count = kept;
+    end
+    sum = rows[0];
+    carry = rows[1];
+
+    // Rounding carry from the low bits
+    low = {1'b0, sum[11:0]} + {1'b0, carry[11:0]};
+    terms.sum = sum[39:12];
+    terms.carry = carry[39:12];
+    terms.low_carry = low[12];
+    return terms;
   endfunction
 
-  function automatic logic signed [39:0] depth_y_part(input logic [27:0] dzdy, input logic [5:0] y16);
-    logic signed [39:0] slope;
-    logic signed [39:0] offset;
-    slope = {{12{dzdy[27]}}, dzdy};
-    offset = {34'b0, y16};
-    return slope * offset;
-  endfunction
-
-  function automatic logic [DEPTH_W-1:0] depth_clamp(input logic signed [39:0] x_part,
-                                                     input logic signed [39:0] y_part);
-    logic signed [39:0] z;
-    z = x_part + y_part;
-    if (z[39]) begin
+  function automatic logic [DEPTH_W-1:0] depth_clamp(input depth_terms_t terms);
+    logic [27:0] z;
+    z = terms.sum + terms.carry + 28'(terms.low_carry);
+    if (z[27]) begin
       return '0;
     end
-    if (|z[38:36]) begin
+    if (|z[26:24]) begin
       return '1;
     end
-    return z[35:12];
+    return z[23:0];
   endfunction
 
   function automatic logic test_passes(input logic [2:0] func, input logic less, input logic equal);

@@ -84,11 +84,10 @@ module zrop_tile_cache
   // Merge
   output logic                    base_load,
   output logic [LINE_W-1:0]       newest_line,
+  output plane_t                  newest_plane,
+  output logic [1:0]              newest_pos,
   output logic                    mg1_valid,
-  output logic [1:0]              mg1_pos,
-  output plane_t                  mg1_plane,
   output logic                    mg2_valid,
-  output logic [1:0]              mg2_pos,
   output logic                    mg2_raw,
   input  logic [LINE_W-1:0]       merged_line,
   input  logic                    merged_changed,
@@ -510,6 +509,8 @@ module zrop_tile_cache
   end
 
   assign base_load = stage[NEWEST].valid & ~stage[NEWEST].out_raw;
+  assign newest_plane = entries[stage[NEWEST].ptr[PTR_W-2:0]].plane;
+  assign newest_pos = stage[NEWEST].pos;
 
   // Lane controls for the next cycle; each lane registers its own copy
   always_comb begin
@@ -635,10 +636,7 @@ module zrop_tile_cache
 
   // Merge stages
   assign mg1_valid = stage[MG1].valid;
-  assign mg1_pos = stage[MG1].pos;
-  assign mg1_plane = entries[stage[MG1].ptr[PTR_W-2:0]].plane;
   assign mg2_valid = stage[MG2].valid;
-  assign mg2_pos = stage[MG2].pos;
   assign mg2_raw = stage[MG2].out_raw;
   assign retire = stage[MG2].valid & ~stage[MG2].pseudo;
   assign mask_push = retire;
