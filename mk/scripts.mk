@@ -93,3 +93,32 @@ check-scan-shift-bad: $(SIM_CELLS)
 	grep -q "chain 3: 4 load errors, 0 of 7 outputs wrong" $(SCRIPTS_BUILD)/scan_shift/bad/check.log
 	grep -q "chain 9: 2 load errors, 3 of 7 outputs wrong" $(SCRIPTS_BUILD)/scan_shift/bad/check.log
 	echo "check-scan-shift-bad: the reordered and the cut chain were caught"
+
+# Power ratios at the typical corner, from the bench's idle, quarter-load and sustained runs on the netlist.
+# Give POWER_DEF and POWER_SPEF of the routed design together with its netlist; without a SPEF the
+# parasitics are estimated from the placement.
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_DEF ?= $(FIRST_PLACEMENT_DEF)
+POWER_SPEF ?=
+
+.PHONY: check-power check-power-bad
+
+check-power: $(SIM_CELLS)
+	python3 scripts/power_ratios.py --simulator "$(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" \
+	  --power-tool "$(POWER_TOOL)" --netlist $(CHECK_NETLIST) --models $(SIM_CELLS) $(SRAM_MODELS) \
+	  --bench $(BENCH_FILES) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --sdc constraints/zrop_func.sdc --layer-rc flow/layer_rc.tcl --out $(SCRIPTS_BUILD)/power
+
+# Expect reports with idle at 19% of full load and no quarter-load report to fail twice
+check-power-bad:
+	mkdir -p $(SCRIPTS_BUILD)
+	if python3 scripts/power_ratios.py --judge tests/cases/power_idle_high > $(SCRIPTS_BUILD)/power_bad.log 2>&1; then \
+	  echo "check-power-bad: the check passed the bad case"; exit 1; fi
+	grep -q "FAIL no power report for test=quarter" $(SCRIPTS_BUILD)/power_bad.log
+	grep -q "FAIL idle/full 19.4% (limit 15%)" $(SCRIPTS_BUILD)/power_bad.log
+	echo "check-power-bad: the high idle power and the missing report were caught"
+
+# Every project check in turn, and every bad case
+own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-power check-vt-utilization
+
+own-checks-bad: check-scan-shift-bad check-reset-x-bad check-power-bad check-vt-utilization-bad
