@@ -233,6 +233,7 @@ module zrop
   logic [SLOT_W-1:0] release_slot;
   logic release_all;
   logic writeback_start;
+  logic writeback_window;
   logic [TILE_W-1:0] writeback_tile;
   logic writeback_raw;
   logic [SET_W:0] writeback_line;
@@ -256,10 +257,10 @@ module zrop
   logic [255:0] beat_raw_write_data;
   logic [LINE_W-1:0] line;
   logic lanes_active;
-  logic s1_next_valid;
-  logic [HALF_W-1:0] s1_next_half;
-  logic [1:0] s1_next_pos;
-  logic s1_next_raw;
+  logic sel_next_valid;
+  logic [HALF_W-1:0] sel_next_half;
+  logic [1:0] sel_next_pos;
+  logic sel_next_raw;
   logic s2_next_valid;
   logic [HALF_W-1:0] s2_next_half;
   logic s3_next_valid;
@@ -318,6 +319,7 @@ module zrop
     .release_slot           (release_slot),
     .release_all            (release_all),
     .writeback_start        (writeback_start),
+    .writeback_window       (writeback_window),
     .writeback_tile         (writeback_tile),
     .writeback_raw          (writeback_raw),
     .writeback_line         (writeback_line),
@@ -336,10 +338,10 @@ module zrop
     .stripe_read_data       (stripe_read_data),
     .line                   (line),
     .lanes_active           (lanes_active),
-    .s1_next_valid          (s1_next_valid),
-    .s1_next_half           (s1_next_half),
-    .s1_next_pos            (s1_next_pos),
-    .s1_next_raw            (s1_next_raw),
+    .sel_next_valid         (sel_next_valid),
+    .sel_next_half          (sel_next_half),
+    .sel_next_pos           (sel_next_pos),
+    .sel_next_raw           (sel_next_raw),
     .s2_next_valid          (s2_next_valid),
     .s2_next_half           (s2_next_half),
     .s3_next_valid          (s3_next_valid),
@@ -419,6 +421,7 @@ module zrop
     .l2_wr_credit      (l2_wr_credit),
     .l2_wr_ack         (l2_wr_ack),
     .writeback_start   (writeback_start),
+    .writeback_window  (writeback_window),
     .writeback_tile    (writeback_tile),
     .writeback_raw     (writeback_raw),
     .writeback_line    (writeback_line),
@@ -463,15 +466,15 @@ module zrop
       .scan_en        (scan_en),
       .unit_enable    (lanes_active),
       .render_state   (render_state),
-      .s1_next_valid  (s1_next_valid),
-      .s1_next_half   (s1_next_half),
-      .s1_next_pos    (s1_next_pos),
-      .s1_next_raw    (s1_next_raw),
+      .sel_next_valid (sel_next_valid),
+      .sel_next_half  (sel_next_half),
+      .sel_next_pos   (sel_next_pos),
+      .sel_next_raw   (sel_next_raw),
       .s2_next_valid  (s2_next_valid),
       .s2_next_half   (s2_next_half),
       .s3_next_valid  (s3_next_valid),
       .s3_next_half   (s3_next_half),
-      .s1_select      (lane_selects[i]),
+      .sel_select     (lane_selects[i]),
       .line           (line),
       .s1_plane       (s1_plane),
       .s2_forward     (s2_forward),

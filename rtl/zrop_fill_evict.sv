@@ -27,6 +27,7 @@ module zrop_fill_evict
 
   // Tile write job
   input  logic                    writeback_start,
+  input  logic                    writeback_window,
   input  logic [TILE_W-1:0]       writeback_tile,
   input  logic                    writeback_raw,
   input  logic [SET_W:0]          writeback_line,
@@ -194,7 +195,7 @@ module zrop_fill_evict
   end
 
   // Unit gate
-  assign active = writeback_start | fill_start | writeback_active | capture | fill_requesting | fill_waiting
+  assign active = writeback_window | fill_start | writeback_active | capture | fill_requesting | fill_waiting
                 | beat_valid | l2_wr_valid;
 
   zrop_clock_gate u_unit_gate (

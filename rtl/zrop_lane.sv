@@ -16,18 +16,20 @@ module zrop_lane
   input  render_state_t             render_state,
 
   // Stage controls for the next cycle
-  input  logic                      s1_next_valid,
-  input  logic [HALF_W-1:0]         s1_next_half,
-  input  logic [1:0]                s1_next_pos,
-  input  logic                      s1_next_raw,
+  input  logic                      sel_next_valid,
+  input  logic [HALF_W-1:0]         sel_next_half,
+  input  logic [1:0]                sel_next_pos,
+  input  logic                      sel_next_raw,
   input  logic                      s2_next_valid,
   input  logic [HALF_W-1:0]         s2_next_half,
   input  logic                      s3_next_valid,
   input  logic [HALF_W-1:0]         s3_next_half,
 
-  // S1: entry select and plane terms
-  input  logic [SELECT_COPIES-1:0][3:0] s1_select,
+  // SEL: entry select
+  input  logic [SELECT_COPIES-1:0][3:0] sel_select,
   input  logic [LINE_W-1:0]         line,
+
+  // S1: plane terms
   input  plane_t                    s1_plane,
 
   // S2: sum, clamp and forwarding
@@ -54,6 +56,7 @@ module zrop_lane
   end
 
   logic lane_clk;
+  logic sel_clk;
   logic s1_clk;
   logic s2_clk;
   logic [HALVES-1:0] result_clk;
@@ -66,8 +69,11 @@ module zrop_lane
   );
 
   // Own copies of the stage controls, to keep their fan-out inside the lane
+  logic sel_valid;
+  logic [HALF_W-1:0] sel_half;
+  logic [1:0] sel_pos;
+  logic sel_raw;
   logic s1_valid;
-  logic [HALF_W-1:0] s1_half;
   logic s1_raw;
   logic s2_valid;
   logic [HALF_W-1:0] s2_half;
@@ -76,22 +82,33 @@ module zrop_lane
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
+      sel_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s1_valid <= s1_next_valid;
+      sel_valid <= sel_next_valid;
+      s1_valid <= sel_valid;
       s2_valid <= s2_next_valid;
       s3_valid <= s3_next_valid;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    s1_half <= s1_next_half;
-    s1_raw <= s1_next_raw;
+    sel_half <= sel_next_half;
+    sel_pos <= sel_next_pos;
+    sel_raw <= sel_next_raw;
+    s1_raw <= sel_raw;
     s2_half <= s2_next_half;
     s3_half <= s3_next_half;
   end
+
+  zrop_clock_gate u_sel_gate (
+    .clk         (lane_clk),
+    .enable      (sel_valid | gates_open),
+    .test_enable (scan_en),
+    .gated_clk   (sel_clk)
+  );
 
   zrop_clock_gate u_s1_gate (
     .clk         (lane_clk),
@@ -109,45 +126,26 @@ module zrop_lane
 
   // Samples of this lane, one per half
   logic [3:0] samples [HALVES];
-  logic [3:0] s1_sample;
-  logic [3:0] next_sample;
+  logic [3:0] sel_sample;
 
   for (genvar h = 0; h < HALVES; h++) begin : g_sample
     assign samples[h] = 4'((h * LANES + LANE) % 16);
   end
 
   always_comb begin
-    s1_sample = samples[0];
-    next_sample = samples[0];
+    sel_sample = samples[0];
     for (int h = 1; h < HALVES; h++) begin
-      if (s1_half == HALF_W'(h)) begin
-        s1_sample = samples[h];
-      end
-      if (s1_next_half == HALF_W'(h)) begin
-        next_sample = samples[h];
+      if (sel_half == HALF_W'(h)) begin
+        sel_sample = samples[h];
       end
     end
   end
 
-  // Sample offsets, registered a cycle ahead in one copy for each plane. Bit 1 is 1 at every sample and stays
-  // a constant.
-  logic [5:0] next_x16;
-  logic [5:0] next_y16;
-  logic [1:0][5:2] x16_high;
-  logic [1:0][5:2] y16_high;
-
-  assign next_x16 = sample_x16(s1_next_pos, next_sample);
-  assign next_y16 = sample_y16(s1_next_pos, next_sample);
-
-  always_ff @(posedge lane_clk) begin
-    x16_high <= {2{next_x16[5:2]}};
-    y16_high <= {2{next_y16[5:2]}};
-  end
-
-  // Entry select, one-hot; the selector was picked when the line was read
+  // Entry select, one-hot; the selector was picked when the line was read. A raw sample rides in z0.
   logic [ENTRY_W-1:0] entries [4];
   logic [SAMPLE_W-1:0] raw_samples [16];
-  logic [SAMPLE_W-1:0] raw_sample;
+  plane_t picked;
+  logic [7:0] picked_stencil;
   plane_t selected;
   logic [7:0] selected_stencil;
 
@@ -158,17 +156,38 @@ module zrop_lane
     for (int m = 0; m < 16; m++) begin
       raw_samples[m] = line[SAMPLE_W * m +: SAMPLE_W];
     end
-    selected = '0;
-    selected_stencil = '0;
+    picked = '0;
+    picked_stencil = '0;
     for (int k = 0; k < 4; k++) begin
-      selected.z0 = selected.z0 | (entries[k][31:0] & {32{s1_select[0][k]}});
-      selected.dzdx = selected.dzdx | (entries[k][59:32] & {28{s1_select[1][k]}});
-      selected.dzdy = selected.dzdy | (entries[k][87:60] & {28{s1_select[2][k]}});
-      selected_stencil = selected_stencil | (entries[k][95:88] & {8{s1_select[3][k]}});
+      picked.z0 = picked.z0 | (entries[k][31:0] & {32{sel_select[0][k]}});
+      picked.dzdx = picked.dzdx | (entries[k][59:32] & {28{sel_select[1][k]}});
+      picked.dzdy = picked.dzdy | (entries[k][87:60] & {28{sel_select[2][k]}});
+      picked_stencil = picked_stencil | (entries[k][95:88] & {8{sel_select[3][k]}});
+    end
+    if (sel_raw) begin
+      picked.z0 = raw_samples[sel_sample];
     end
   end
 
-  assign raw_sample = raw_samples[s1_sample];
+  always_ff @(posedge sel_clk) begin
+    selected <= picked;
+    selected_stencil <= picked_stencil;
+  end
+
+  // Sample offsets for S1, in copies for the low and high bits of each plane's terms. Bit 1 is 1 at every
+  // sample and stays a constant.
+  logic [5:0] sel_x16;
+  logic [5:0] sel_y16;
+  logic [3:0][5:2] x16_high;
+  logic [3:0][5:2] y16_high;
+
+  assign sel_x16 = sample_x16(sel_pos, sel_sample);
+  assign sel_y16 = sample_y16(sel_pos, sel_sample);
+
+  always_ff @(posedge lane_clk) begin
+    x16_high <= {4{sel_x16[5:2]}};
+    y16_high <= {4{sel_y16[5:2]}};
+  end
 
   // Depth terms of both planes; a raw depth rides in the sum word
   depth_terms_t stored_terms;
@@ -178,16 +197,18 @@ module zrop_lane
 
   always_ff @(posedge s1_clk) begin
     if (s1_raw) begin
-      stored_terms <= '{sum: 28'(raw_sample[23:0]), carry: '0, low_carry: 1'b0};
-      stored_stencil <= raw_sample[31:24];
+      stored_terms <= '{sum: 28'(selected.z0[23:0]), carry: '0, low_carry: 1'b0};
+      stored_stencil <= selected.z0[31:24];
     end else begin
-      stored_terms <= depth_terms(selected.z0, selected.dzdx, selected.dzdy, {x16_high[0], 1'b1},
-                                  {y16_high[0], 1'b1});
+      stored_terms <= depth_terms(selected.z0, selected.dzdx, selected.dzdy,
+                                  {{x16_high[1], 1'b1}, {x16_high[0], 1'b1}},
+                                  {{y16_high[1], 1'b1}, {y16_high[0], 1'b1}});
       stored_stencil <= selected_stencil;
     end
     stored_raw <= s1_raw;
-    incoming_terms <= depth_terms(s1_plane.z0, s1_plane.dzdx, s1_plane.dzdy, {x16_high[1], 1'b1},
-                                  {y16_high[1], 1'b1});
+    incoming_terms <= depth_terms(s1_plane.z0, s1_plane.dzdx, s1_plane.dzdy,
+                                  {{x16_high[3], 1'b1}, {x16_high[2], 1'b1}},
+                                  {{y16_high[3], 1'b1}, {y16_high[2], 1'b1}});
   end
 
   // Older results of the same sample, youngest first
@@ -233,6 +254,14 @@ module zrop_lane
     incoming_depth <= depth_clamp(incoming_terms);
   end
 
+  // Own copy of the rendering state, to keep its load inside the lane. The state changes only while the
+  // pipeline is empty, and the lane clock runs for at least 3 cycles before a quad reaches S3.
+  render_state_t state;
+
+  always_ff @(posedge lane_clk) begin
+    state <= render_state;
+  end
+
   // Depth test, stencil test and the three candidate operations side by side
   logic covered;
   logic stencil_pass;
@@ -257,21 +286,21 @@ module zrop_lane
   logic [7:0] masked_ref;
   logic [7:0] masked_stencil;
 
-  assign masked_ref = s3_stencil_ref & render_state.read_mask;
-  assign masked_stencil = old_stencil & render_state.read_mask;
-  assign stencil_pass = test_passes(render_state.stencil_func, masked_ref < masked_stencil,
+  assign masked_ref = s3_stencil_ref & state.read_mask;
+  assign masked_stencil = old_stencil & state.read_mask;
+  assign stencil_pass = test_passes(state.stencil_func, masked_ref < masked_stencil,
                                     masked_ref == masked_stencil);
-  assign depth_pass = test_passes(render_state.depth_func, incoming_depth < old_depth,
+  assign depth_pass = test_passes(state.depth_func, incoming_depth < old_depth,
                                   incoming_depth == old_depth);
 
   always_comb begin
     logic [2:0] op [3];
-    op[0] = render_state.stencil_sfail;
-    op[1] = render_state.stencil_zfail;
-    op[2] = render_state.stencil_zpass;
+    op[0] = state.stencil_sfail;
+    op[1] = state.stencil_zfail;
+    op[2] = state.stencil_zpass;
     for (int c = 0; c < 3; c++) begin
-      candidate[c] = (old_stencil & ~render_state.write_mask)
-                   | (stencil_result(op[c], old_stencil, s3_stencil_ref) & render_state.write_mask);
+      candidate[c] = (old_stencil & ~state.write_mask)
+                   | (stencil_result(op[c], old_stencil, s3_stencil_ref) & state.write_mask);
       candidate_differs[c] = (candidate[c] != old_stencil);
     end
   end
@@ -279,7 +308,7 @@ module zrop_lane
   assign outcome = !stencil_pass ? 2'd0 : !depth_pass ? 2'd1 : 2'd2;
   assign new_stencil = covered ? candidate[outcome] : old_stencil;
   assign pass = covered & stencil_pass & depth_pass;
-  assign written = pass & render_state.depth_write;
+  assign written = pass & state.depth_write;
 
   // Results and history, one group per half
   for (genvar h = 0; h < HALVES; h++) begin : g_half

@@ -59,14 +59,14 @@ package zrop_pkg;
   endfunction
 
   function automatic int merge1_stage(input int lanes);
-    return 5 + issue_interval(lanes);
+    return 6 + issue_interval(lanes);
   endfunction
 
   // The write must not fall on a read slot of a later quad at the steady rate
   function automatic int write_stage(input int lanes);
     int interval;
     interval = issue_interval(lanes);
-    return (6 % interval != 0) ? 7 + interval : 8 + interval;
+    return (7 % interval != 0) ? 8 + interval : 9 + interval;
   endfunction
 
   // The merge base of a quad is picked 3 cycles after its issue, relative to the merged line of the quad before,
@@ -113,7 +113,8 @@ package zrop_pkg;
 
   // Plane depth in two steps. S1 reduces the terms of Z + 2048 = 16*z0 + 2048 + dzdx*x16 + dzdy*y16 to a sum and a
   // carry word and adds their low 12 bits, which leave only a carry. S2 adds the upper 28 bits and clamps.
-  // Sample offsets are even, so bit 0 of x16 and y16 is left out.
+  // Sample offsets are even, so bit 0 of x16 and y16 is left out. Each offset comes in two copies, for the low
+  // and the high 20 bits of the terms, to halve the load of a register bit.
   typedef struct packed {
     logic [27:0] sum;
     logic [27:0] carry;
@@ -121,8 +122,8 @@ package zrop_pkg;
   } depth_terms_t;
 
   function automatic depth_terms_t depth_terms(input logic [31:0] z0, input logic [27:0] dzdx,
-                                               input logic [27:0] dzdy, input logic [5:1] x16,
-                                               input logic [5:1] y16);
+                                               input logic [27:0] dzdy, input logic [1:0][5:1] x16,
+                                               input logic [1:0][5:1] y16);
     logic [11:0][39:0] rows;
     logic [11:0][39:0] next;
     logic [39:0] sum;
@@ -136,8 +137,12 @@ package zrop_pkg;
     rows[0] = {4'b0, z0, 4'b0};
     rows[1] = 40'd2048;
     for (int b = 1; b < 6; b++) begin
-      rows[1 + b] = x16[b] ? {{12{dzdx[27]}}, dzdx} << b : 40'd0;
-      rows[6 + b] = y16[b] ? {{12{dzdy[27]}}, dzdy} << b : 40'd0;
+      rows[1 + b] = {{12{dzdx[27]}}, dzdx} << b;
+      rows[6 + b] = {{12{dzdy[27]}}, dzdy} << b;
+      for (int i = 0; i < 40; i++) begin
+        rows[1 + b][i] = rows[1 + b][i] & x16[i / 20][b];
+        rows[6 + b][i] = rows[6 + b][i] & y16[i / 20][b];
+      end
     end
 
     // Reduce three rows to two at each level until two are left

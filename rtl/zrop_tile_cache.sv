@@ -47,6 +47,7 @@ module zrop_tile_cache
 
   // Fill and evict
   output logic                    writeback_start,
+  output logic                    writeback_window,
   output logic [TILE_W-1:0]       writeback_tile,
   output logic                    writeback_raw,
   output logic [SET_W:0]          writeback_line,
@@ -67,10 +68,10 @@ module zrop_tile_cache
   // Lanes
   output logic [LINE_W-1:0]       line,
   output logic                    lanes_active,
-  output logic                    s1_next_valid,
-  output logic [HALF_W-1:0]       s1_next_half,
-  output logic [1:0]              s1_next_pos,
-  output logic                    s1_next_raw,
+  output logic                    sel_next_valid,
+  output logic [HALF_W-1:0]       sel_next_half,
+  output logic [1:0]              sel_next_pos,
+  output logic                    sel_next_raw,
   output logic                    s2_next_valid,
   output logic [HALF_W-1:0]       s2_next_half,
   output logic                    s3_next_valid,
@@ -111,11 +112,13 @@ module zrop_tile_cache
     gates_open <= ~rst_n;
   end
 
-  localparam int S1 = 3;
-  localparam int S2 = 4;
-  localparam int S3 = 5;
+  // Lane stages of the first half, with S1 between SEL and S2. The own line must last until NEWEST, which needs
+  // an issue interval of 3 or more.
+  localparam int SEL = 3;
+  localparam int S2 = 5;
+  localparam int S3 = 6;
   localparam int COPY = 2 + HALVES;
-  localparam int NEWEST = 4 + HALVES;
+  localparam int NEWEST = 5 + HALVES;
   localparam int MG1 = merge1_stage(LANES);
   localparam int MG2 = MG1 + 1;
   localparam int WB = write_stage(LANES);
@@ -439,7 +442,7 @@ module zrop_tile_cache
     line <= line_next;
   end
 
-  // Pick each lane's selectors while the line is read, one half per cycle, so that S1 starts at the entry select.
+  // Pick each lane's selectors while the line is read, one half per cycle, so that SEL starts at the entry select.
   // A lane takes its selector one-hot, in a copy for each plane field and the stencil, to keep the load of each
   // register bit small.
   logic [LANES-1:0][HALVES-1:1][1:0] later_selectors;
@@ -449,7 +452,7 @@ module zrop_tile_cache
   always_comb begin
     selector_shift = 1'b0;
     for (int h = 0; h < HALVES - 1; h++) begin
-      selector_shift = selector_shift | stage[S1 + h].valid;
+      selector_shift = selector_shift | stage[SEL + h].valid;
     end
   end
 
@@ -514,20 +517,20 @@ module zrop_tile_cache
 
   // Lane controls for the next cycle; each lane registers its own copy
   always_comb begin
-    s1_next_valid = 1'b0;
-    s1_next_half = '0;
-    s1_next_pos = stage[S1 - 1].pos;
-    s1_next_raw = stage[S1 - 1].raw;
+    sel_next_valid = 1'b0;
+    sel_next_half = '0;
+    sel_next_pos = stage[SEL - 1].pos;
+    sel_next_raw = stage[SEL - 1].raw;
     s2_next_valid = 1'b0;
     s2_next_half = '0;
     s3_next_valid = 1'b0;
     s3_next_half = '0;
     for (int h = 0; h < HALVES; h++) begin
-      if (valid_next[S1 + h]) begin
-        s1_next_valid = 1'b1;
-        s1_next_half = HALF_W'(h);
-        s1_next_pos = stage[S1 + h - 1].pos;
-        s1_next_raw = stage[S1 + h - 1].raw;
+      if (valid_next[SEL + h]) begin
+        sel_next_valid = 1'b1;
+        sel_next_half = HALF_W'(h);
+        sel_next_pos = stage[SEL + h - 1].pos;
+        sel_next_raw = stage[SEL + h - 1].raw;
       end
       if (valid_next[S2 + h]) begin
         s2_next_valid = 1'b1;
@@ -539,7 +542,7 @@ module zrop_tile_cache
       end
     end
     lanes_active = 1'b0;
-    for (int k = S1 - 1; k < S3 + HALVES; k++) begin
+    for (int k = SEL - 1; k < S3 + HALVES; k++) begin
       lanes_active = lanes_active | stage[k].valid;
     end
   end
@@ -550,7 +553,7 @@ module zrop_tile_cache
 
   zrop_clock_gate u_plane_gate (
     .clk         (clk),
-    .enable      (stage[2].valid | gates_open),
+    .enable      (stage[SEL].valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (plane_clk)
   );
@@ -563,7 +566,7 @@ module zrop_tile_cache
   );
 
   always_ff @(posedge plane_clk) begin
-    s1_plane <= entries[stage[2].ptr[PTR_W-2:0]].plane;
+    s1_plane <= entries[stage[SEL].ptr[PTR_W-2:0]].plane;
   end
 
   always_ff @(posedge test_clk) begin
@@ -972,6 +975,9 @@ module zrop_tile_cache
     endcase
   end
 
+  // States that can start a tile write, decoded from the state alone for the clock gate of fill and evict
+  assign writeback_window = (state == MISS_VICTIM) | (state == EVICT_DECIDE) | (state == FLUSH_WAY);
+
   assign fill_start = (state == FILL);
   assign fill_tile = miss_tile;
   assign fill_line = {job_set, victim_way};
@@ -1071,29 +1077,41 @@ module zrop_tile_cache
     endcase
   end
 
+  // Group enables, decoded from the set numbers rather than from the line vectors above, so that they come
+  // early enough for the clock gates
+  logic [15:0] group_write;
+  logic [15:0] group_lru;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_write[g] = (write_back & ~stage[WB].pseudo & (write_line[SET_W:4] == 4'(g)))
+                     | ((state == MISS_FREE) & (job_set[SET_W-1:3] == 4'(g)))
+                     | ((state == FILL_WAIT) & fill_done & (job_set[SET_W-1:3] == 4'(g)))
+                     | ((state == EXPAND_WAIT) & ~pipe_busy & (expand_set[SET_W-1:3] == 4'(g)))
+                     | ((state == EVICT_FREE) & (evict_line[SET_W:4] == 4'(g)))
+                     | (state == FLUSH_CLEAR);
+      group_lru[g] = (hit_update & (hit_set[SET_W-1:3] == 4'(g)))
+                   | ((state == FILL_WAIT) & fill_done & (job_set[SET_W-1:3] == 4'(g)));
+    end
+  end
+
   for (genvar g = 0; g < 16; g++) begin : g_state_group
     logic group_clk;
     logic lru_clk;
-    logic [15:0] lines;
-    logic [7:0] sets;
     logic [15:0] valid_q;
     logic [15:0] dirty_q;
     logic [7:0] lru_q;
 
-    assign lines = valid_set[16 * g +: 16] | valid_clear[16 * g +: 16] | dirty_set[16 * g +: 16]
-                 | dirty_clear[16 * g +: 16];
-    assign sets = lru_write[8 * g +: 8];
-
     zrop_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      ((|lines) | gates_open),
+      .enable      (group_write[g] | gates_open),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
     zrop_clock_gate u_lru_gate (
       .clk         (clk),
-      .enable      ((|sets) | gates_open),
+      .enable      (group_lru[g] | gates_open),
       .test_enable (scan_en),
       .gated_clk   (lru_clk)
     );
