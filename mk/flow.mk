@@ -39,7 +39,7 @@ SKEW_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 check-skew:
 	mkdir -p build/flow/skew
 	for corner in slow fast; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SKEW_DEF=$(SKEW_DEF) SKEW_CORNER=$$corner \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SKEW_DEF=$(SKEW_DEF) SKEW_CORNER=$$corner SKEW_SPEF=build/flow/skew/$$corner.spef \
 	    openroad -no_splash -exit scripts/clock_skew.tcl > build/flow/skew/$$corner.log 2>&1; \
 	  grep "^Skew:" build/flow/skew/$$corner.log; \
 	  grep -q "^Skew: PASS" build/flow/skew/$$corner.log || exit 1; \

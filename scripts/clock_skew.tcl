@@ -44,8 +44,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # Pass the extraction to the timer through a SPEF file, which is how the timer takes it
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(SKEW_SPEF)
+  read_spef $::env(SKEW_SPEF)
   puts "Skew: parasitics extracted from the routed wires"
 } else {
   estimate_parasitics -placement
