@@ -5,8 +5,14 @@ LAYOUT_RESULTS ?= $(abspath build/flow/orfs)/results/asap7/zrop/base
 CHECK_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := $(wildcard tb/models/fakeram*.sv)
 
-# Netlist and layout under check. Point CHECK_NETLIST at the routed netlist once it exists;
-# the utilization stays a figure of the first placement.
+# Design under check: the placed one, or the routed one with its parasitics when ROUTED=1.
+# The utilization stays a figure of the first placement.
+CHECK_STAGE := $(if $(filter 1,$(ROUTED)),routed,placed)
+ifeq ($(ROUTED),1)
+CHECK_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+POWER_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+POWER_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+endif
 CHECK_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 FIRST_PLACEMENT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 SCAN_CHAINS ?= $(abspath build/flow/orfs)/reports/asap7/zrop/base/scan_chains.txt
@@ -58,7 +64,7 @@ check-reset-x:
 	  --source $(CHECK_RTL_FILES) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv
 
 check-reset-x-netlist: $(SIM_CELLS)
-	python3 scripts/check_reset_x.py --simulator "$(SIM_NETLIST)" --out $(SCRIPTS_BUILD)/reset_x/netlist \
+	python3 scripts/check_reset_x.py --simulator "$(SIM_NETLIST)" --out $(SCRIPTS_BUILD)/reset_x/$(CHECK_STAGE) \
 	  --source $(CHECK_NETLIST) $(SIM_CELLS) $(SRAM_MODELS) scripts/reset_x_tb.sv
 
 # Expect a copy of the RTL whose mask queue head has lost its reset to leave mask_valid unknown
@@ -81,7 +87,7 @@ check-reset-x-bad:
 
 check-scan-shift: $(SIM_CELLS)
 	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
-	  --simulator "$(SIM_NETLIST)" --models $(SIM_CELLS) $(SRAM_MODELS) --out $(SCRIPTS_BUILD)/scan_shift/design
+	  --simulator "$(SIM_NETLIST)" --models $(SIM_CELLS) $(SRAM_MODELS) --out $(SCRIPTS_BUILD)/scan_shift/$(CHECK_STAGE)
 
 # Expect a small netlist with one chain stitched out of order and one cut chain to fail on both
 check-scan-shift-bad: $(SIM_CELLS)
@@ -95,8 +101,7 @@ check-scan-shift-bad: $(SIM_CELLS)
 	echo "check-scan-shift-bad: the reordered and the cut chain were caught"
 
 # Power ratios at the typical corner, from the bench's idle, quarter-load and sustained runs on the netlist.
-# Give POWER_DEF and POWER_SPEF of the routed design together with its netlist; without a SPEF the
-# parasitics are estimated from the placement.
+# Without a SPEF the parasitics are estimated from the placement.
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 POWER_DEF ?= $(FIRST_PLACEMENT_DEF)
 POWER_SPEF ?=
@@ -107,7 +112,7 @@ check-power: $(SIM_CELLS)
 	python3 scripts/power_ratios.py --simulator "$(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" \
 	  --power-tool "$(POWER_TOOL)" --netlist $(CHECK_NETLIST) --models $(SIM_CELLS) $(SRAM_MODELS) \
 	  --bench $(BENCH_FILES) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --sdc constraints/zrop_func.sdc --layer-rc flow/layer_rc.tcl --out $(SCRIPTS_BUILD)/power
+	  --sdc constraints/zrop_func.sdc --layer-rc flow/layer_rc.tcl --out $(SCRIPTS_BUILD)/power/$(CHECK_STAGE)
 
 # Expect reports with idle at 19% of full load and no quarter-load report to fail twice
 check-power-bad:
