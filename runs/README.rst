@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something about the flow or the design.
 Times are at the slow corner with ideal clocks until the clock tree is built, and hold is not timed before it.
-Overflow is from a trial global route of the placed design with the flow's layer adjustment of 0.25.
+Overflow is from a trial global route of the placed design with the flow's layer adjustment of 0.25, or from the flow's own global route once the clock tree is built.
+Routed runs give sign-off's setup at SS and hold at FF in the functional mode, with the worst shift-mode miss beside the hold, and the router's own violation count as DRC.
 Area is the placed standard-cell and macro area, with its share of the core.
 The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
 
@@ -50,3 +51,19 @@ The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
      - not run
      - not routed
      - 18,432 um2, 55%
+   * - `route_01 <route_01.rst>`_
+     - GDS
+     - +35.2
+     - 0
+     - +8.8 ps, shift removal -60.6 ps
+     - 293 tracks
+     - 0 router
+     - 19,346 um2, 59%
+   * - `route_02 <route_02.rst>`_
+     - GDS
+     - +35.6
+     - 0
+     - +11.2 ps, shift removal -19.3 ps
+     - 261 tracks
+     - 0 router
+     - 19,355 um2, 59%
