@@ -908,7 +908,7 @@ module zrop_tile_cache
       victim_tile <= {read_tag[victim_way_now], job_set};
       other_tag <= read_tag[~victim_way_now];
     end
-    if (state == EVICT_TAG) begin
+    if (state == CHECK_SLOTS) begin
       evict_slot <= oldest_slot;
       evict_line <= oldest_owner;
     end
@@ -930,7 +930,7 @@ module zrop_tile_cache
     end
     if (state == EVICT_TAG) begin
       tag_enable = 1'b1;
-      tag_address = oldest_owner[SET_W:1];
+      tag_address = evict_line[SET_W:1];
     end
     if (state == FILL_WAIT && fill_done) begin
       tag_enable = 1'b1;
