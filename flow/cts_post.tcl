@@ -4,44 +4,54 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(PROJECT_DIR)/scripts/clock_latency.tcl
 
-# Collect the nets of the ungated clk tree that drive register clock pins, with the polarity of each
-proc register_leaf_nets {block port} {
-  set leaves {}
-  set pending [list [[$block findBTerm $port] getNet] 0]
+# Collect the nets of the ungated clk tree one level above the nets that drive register clock
+# pins, so that a new buffer on one of them reaches about the registers' own latency
+proc register_feeder_nets {block port} {
+  set root [[$block findBTerm $port] getNet]
+  set parent($root) ""
+  set parity($root) 0
+  set feeders {}
+  set pending [list $root]
   while {[llength $pending]} {
-    set pending [lassign $pending net inversions]
+    set pending [lassign $pending net]
     set drives_registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|CKINV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
-        set parity [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet] $parity
+            set child [$output getNet]
+            set parent($child) $net
+            set parity($child) [expr {$parity($net) + [regexp {^(INV|CKINV)} $master]}]
+            lappend pending $child
           }
         }
       } elseif {[[$inst getMaster] isSequential] && [$iterm isClocked] && ![string match ICG* $master]} {
         set drives_registers 1
       }
     }
-    if {$drives_registers && $inversions % 2 == 0} {
-      lappend leaves $net
+    set feeder $parent($net)
+    if {$drives_registers && $feeder ne "" && $parity($feeder) % 2 == 0 && $feeder ni $feeders} {
+      lappend feeders $feeder
     }
   }
-  return $leaves
+  return $feeders
 }
 
-# Hang each SRAM clock pin on the nearest leaf net of the register tree
-set leaves [register_leaf_nets $block clk]
-puts "Clock tree: [llength $leaves] leaf nets of the clk register tree"
+# Give each SRAM a clock buffer of its own at its pin, fed from the nearest of those nets. A leaf
+# that drove an SRAM pin directly over a long wire reached 223 ps of slew at SS, which slowed the
+# registers on it and the reset synchronizer's removal check.
+set sram_clock_cell BUFx4f_ASAP7_75t_L
+set feeders [register_feeder_nets $block clk]
+puts "Clock tree: [llength $feeders] nets feed the leaves of the clk register tree"
 foreach name $::sram_clock_pins {
   set iterm [[$block findInst $name] findITerm clk]
   set pin [$iterm getBBox]
   set best ""
   set best_distance 0
-  foreach net $leaves {
+  foreach net $feeders {
     foreach candidate [$net getITerms] {
       if {![$candidate isOutputSignal]} continue
       lassign [[$candidate getInst] getLocation] x y
@@ -53,8 +63,15 @@ foreach name $::sram_clock_pins {
     }
   }
   $iterm connect $best
-  puts [format "Clock tree: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  set pin_x [expr {[$pin xMin] / double($dbu)}]
+  set pin_y [expr {[$pin yMin] / double($dbu)}]
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $sram_clock_cell \
+    -location [list $pin_x $pin_y] -buffer_name sram_clock -net_name sram_clock
+  puts [format "Clock tree: %s buffered from %s, driver %.1f um away" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
+repair_clock_nets
+detailed_placement
 
 # Measure both trees at the slow corner
 estimate_parasitics -placement
@@ -90,6 +107,26 @@ estimate_parasitics -placement
 set axi_mean [mean_latency axi_clk]
 puts [format "Clock tree: %d pads at the axi_clk root, mean insertion clk %.1f ps, axi_clk %.1f ps" \
   $pads $clk_mean $axi_mean]
+
+# Delay the reset ports at their synchronizers' asynchronous pins. In shift the removal check
+# there runs from the port's budget against the tree's late leaves and missed by 61 ps at SS and
+# 41 ps at FF, which the functional constraints, holding no hold check from the reset ports, can't
+# show to repair. Six buffers give about twice that at both corners.
+set delay_cell BUFx2_ASAP7_75t_R
+foreach {synchronizer} {u_core_reset u_axi_reset} {
+  set pins [get_pins [list $synchronizer.u_stage1/RESETN $synchronizer.u_stage2/SETN]]
+  if {[llength $pins] != 2} {
+    error "Clock tree: $synchronizer has no asynchronous pins to delay"
+  }
+  lassign [[$block findInst $synchronizer.u_stage1] getLocation] x y
+  for {set stage 0} {$stage < 6} {incr stage} {
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $delay_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${synchronizer}_delay -net_name ${synchronizer}_delay]
+    set_dont_touch $buffer
+  }
+}
+detailed_placement
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
