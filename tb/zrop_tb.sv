@@ -210,18 +210,18 @@ module zrop_tb;
   bit           hist_valid[3];
   bit [127:0]   hist_data[3];
   bit           hist_reset[3];
-  bit           core_reset_fell;
-  bit           core_reset_checked;
-  bit           axi_reset_checked;
-
-  // Reset state as the ports see it: a reset ends at the second rising edge with its input high
-  int unsigned  core_high_edges;
-  bit           core_in_reset;
-  int unsigned  axi_high_edges;
-  bit           axi_in_reset;
   bit           xbus_have_last;
   bit [127:0]   xbus_last;
   int unsigned  xbus_transfers;
+
+  // Reset state as the ports see it: a reset ends at the second rising edge with its input high
+  bit           core_reset_fell;
+  int unsigned  core_high_edges;
+  bit           core_in_reset;
+  bit           core_reset_checked;
+  int unsigned  axi_high_edges;
+  bit           axi_in_reset;
+  bit           axi_reset_checked;
 
   // AXI master and monitor state
   bit           axi_abort;
@@ -684,6 +684,7 @@ module zrop_tb;
                            output bit [1:0] response, output bit completed);
     int aw_delay;
     int w_delay;
+    int b_delay;
     int unsigned b_start;
     while (write_busy) begin
       @(posedge axi_clk);
@@ -703,6 +704,7 @@ module zrop_tb;
     write_must_fail = 1'b0;
     aw_delay = axi_rng.below(3);
     w_delay = axi_rng.below(3);
+    b_delay = axi_rng.below(3);
     b_start = b_count;
     fork
       begin
@@ -725,6 +727,7 @@ module zrop_tb;
         axi_wvalid <= #(DRIVE_DELAY) 1'b0;
       end
     join
+    repeat (b_delay) @(posedge axi_clk);
     axi_bready <= #(DRIVE_DELAY) 1'b1;
     wait (b_count != b_start || axi_abort);
     axi_bready <= #(DRIVE_DELAY) 1'b0;
@@ -736,6 +739,7 @@ module zrop_tb;
   task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response, output bit completed);
     int unsigned ar_start;
     int unsigned r_start;
+    int r_delay;
     while (read_busy) begin
       @(posedge axi_clk);
     end
@@ -752,10 +756,12 @@ module zrop_tb;
     read_must_fail = 1'b0;
     ar_start = ar_count;
     r_start = r_count;
+    r_delay = axi_rng.below(3);
     axi_araddr <= #(DRIVE_DELAY) address;
     axi_arvalid <= #(DRIVE_DELAY) 1'b1;
     wait (ar_count != ar_start || axi_abort);
     axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    repeat (r_delay) @(posedge axi_clk);
     axi_rready <= #(DRIVE_DELAY) 1'b1;
     wait (r_count != r_start || axi_abort);
     axi_rready <= #(DRIVE_DELAY) 1'b0;
