@@ -6,11 +6,16 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/zrop.toml
 SIGNOFF_JOBS ?= 12
 
+# Project scripts that the whole sign-off runs after the sign-off command
+SIGNOFF_SCRIPTS := check-skew own-checks-routed
+
 include tools/tools.mk
+include tools/scripts.mk
 include mk/flow.mk
+include mk/scripts.mk
 include mk/model.mk
 
-.PHONY: help bench function ci
+.PHONY: help bench function ci own-checks-routed
 
 help:
 	@echo "make function   testbench and mutants on the RTL (sign-off function group)"
@@ -21,6 +26,7 @@ help:
 	@echo "make check-skew clock skew and insertion delay of both domains"
 	@echo "make signoff    clean build to GDS, whole sign-off and the project's own scripts"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "make ci         what CI runs"
 
 # Run the testbench on the RTL
@@ -31,5 +37,9 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
+# Run the project's own checks on the routed layout
+own-checks-routed:
+	$(MAKE) own-checks ROUTED=1
+
 # Run the checks of every landing in order
-ci: function place eqcheck early check-floorplan check-floorplan-bad
+ci: function place eqcheck early check-floorplan check-floorplan-bad own-checks-bad
