@@ -76,7 +76,7 @@ detailed_placement
 # Measure both trees at the slow corner
 estimate_parasitics -placement
 proc mean_latency {clock} {
-  lindex [latency_summary [register_latencies $clock slow]] 1
+  lindex [latency_summary [dict values [register_latencies $clock slow]]] 1
 }
 set clk_mean [mean_latency clk]
 set axi_mean [mean_latency axi_clk]

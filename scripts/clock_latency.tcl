@@ -1,7 +1,8 @@
 # Register clock latency
 
-# Return the latency in ps of each rising-edge register of a clock, midway between early and late
-# arrival. Macros and clock gates are left out, since they are no sinks of the register tree.
+# Return the latency in ps of each rising-edge register of a clock by clock pin name, midway
+# between early and late arrival. The SRAMs and clock gates are left out, since they are no sinks
+# of the register tree.
 proc register_latencies {clock {scene ""}} {
   set scene_option {}
   if {$scene ne ""} {
@@ -11,17 +12,16 @@ proc register_latencies {clock {scene ""}} {
   set latencies {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
-    if {[string match ICG* [get_property $cell ref_name]]} continue
+    if {[regexp {^(fakeram|ICG)} [get_property $cell ref_name]]} continue
     # Build the command as a list, since the capture runs it outside this procedure
     with_output_to_variable text [list report_arrival {*}$scene_option -digits 3 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       error "Latency: no rising arrival of $clock at [get_full_name $pin]"
     }
-    lappend latencies [expr {($early + $late) / 2.0}]
+    dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0}]
   }
-  if {![llength $latencies]} {
+  if {![dict size $latencies]} {
     error "Latency: $clock reaches no register"
   }
   return $latencies

@@ -57,9 +57,16 @@ if {$routed} {
 
 # Measure each domain
 foreach clock {clk axi_clk} {
-  lassign [latency_summary [register_latencies $clock]] count mean($clock) least greatest
+  set latencies [register_latencies $clock]
+  lassign [latency_summary [dict values $latencies]] count mean($clock) least greatest
   puts [format "Skew: %-8s %6d registers, mean insertion %7.1f ps, least %7.1f ps, greatest %7.1f ps, skew %6.1f ps" \
     $clock $count $mean($clock) $least $greatest [expr {$greatest - $least}]]
+
+  # Name the earliest and latest registers
+  set ranked [lsort -real -stride 2 -index 1 $latencies]
+  foreach {pin latency} [concat [lrange $ranked 0 5] [lrange $ranked end-5 end]] {
+    puts [format "Skew: %-8s %7.1f ps at %s" $clock $latency $pin]
+  }
 }
 report_clock_skew -digits 1
 
