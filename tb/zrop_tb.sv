@@ -160,7 +160,7 @@ module zrop_tb;
   localparam int LANES = 6;
   localparam int ISSUE_INTERVAL = (16 + LANES - 1) / LANES;
 
-  // Bounds of the Performance section
+  // Performance bounds
   localparam int SAME_TILE_BOUND = 4;
   localparam int MASK_LATENCY_BOUND = 16;
 
@@ -416,7 +416,7 @@ module zrop_tb;
       end
     end
 
-    // The first cycle after the core reset carries a quad and a crossing-bus word
+    // Check the offers of the first cycle after a core reset
     if (checks_on && core_high_edges == 3 && !core_reset_checked) begin
       core_reset_checked = 1'b1;
       $display("cycle %0d: first cycle after the core reset, quad_valid %0b xbus_in_valid %0b axi_arvalid %0b", cycle, quad_valid,
@@ -1156,7 +1156,7 @@ module zrop_tb;
     end
   endtask
 
-  // A quad that brings its tile into the cache and changes nothing
+  // Bring a tile into the cache without changing it
   task automatic touch(bit [19:0] tile, int gap = 0);
     plan(plane_quad(tile, 2'(rng.below(4)), 16'h0000, 8'd0, flat_plane(24'd0)), gap);
   endtask
@@ -1502,7 +1502,7 @@ module zrop_tb;
     wait_quiet();
     csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
 
-    // B merges against A's line even after A's write-back, or it takes A's new entry
+    // Merge B against A's line after A's write-back
     phase("pipeline_clear_at_wb");
     flush();
     pick_tiles(KIND_CLEARED, 18, 0, cleared);
@@ -1520,7 +1520,7 @@ module zrop_tb;
     wait_quiet();
     flush();
 
-    // A second quad after each idle gap, so that reads and write-backs meet wherever the grid allows
+    // Offer a second quad after each idle gap
     phase("pipeline_issue_any_cycle");
     foreach (tiles[t]) begin
       touch(tiles[t]);
@@ -1594,7 +1594,7 @@ module zrop_tb;
       fail("the raw-fill phase expanded fewer than two tiles");
     end
 
-    // D, discarded by Q's expansion, must test against the stored plane again when it replays
+    // Replay D after Q's expansion discards it
     phase("pipeline_discard_keeps_results");
     flush();
     csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LESS});
@@ -1617,7 +1617,7 @@ module zrop_tb;
     wait_quiet();
     flush();
 
-    // A replay that misses behind an expansion, and a replayed quad that expands a second tile
+    // Replay a miss and a second expansion
     phase("pipeline_replay_at_tail");
     base = int'(rng.below(128));
     full.delete();
@@ -1847,7 +1847,7 @@ module zrop_tb;
       wait_quiet();
     end
 
-    // A compressed victim waits for write credits, and the fill that takes its line must wait for its last beat
+    // Hold a compressed victim on write credits
     phase("l2_channels_early_fill");
     knobs.ack_delay_min = 2;
     knobs.ack_delay_max = 8;
@@ -1882,7 +1882,7 @@ module zrop_tb;
     wait_quiet();
     flush();
 
-    // The victim is requested again only after its write is acknowledged
+    // Request an expanded victim again
     phase("l2_channels_early_request");
     knobs.ack_delay_min = 150;
     knobs.ack_delay_max = 250;
@@ -1987,7 +1987,7 @@ module zrop_tb;
     end
     flush();
 
-    // A core reset after a tile's last write beat and before its acknowledgement, then a fill of that tile
+    // Reset between a write's last beat and its acknowledgement
     phase("l2_channels_lazy_reset");
     knobs.ack_delay_min = 100;
     knobs.ack_delay_max = 150;
@@ -2077,8 +2077,8 @@ module zrop_tb;
     void'($value$plusargs("seed=%d", seed));
     trace_axi = $test$plusargs("trace_axi");
     trace_quads = $test$plusargs("trace_quads");
-    // Separate streams for the test thread, the edge-driven inputs and the AXI master, so that the order in which a
-    // simulator runs processes of one time step does not change the stimulus
+    // Give the test thread, the edge-driven inputs and the AXI master a stream each, to keep the stimulus of one
+    // process independent of when the simulator runs the others
     rng = new({32'h7B00_0000, seed});
     drive_rng = new({32'h7B01_0000, seed});
     axi_rng = new({32'h7B02_0000, seed});
