@@ -5,11 +5,13 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(PROJECT_DIR)/scripts/clock_latency.tcl
 
 # Collect the nets of the ungated clk tree one level above the nets that drive register clock
-# pins, so that a new buffer on one of them reaches about the registers' own latency
+# pins, so that a new buffer on one of them reaches about the registers' own latency. Keep the
+# net above each net of the tree, with even polarity, for the SRAM buffers to climb.
 proc register_feeder_nets {block port} {
   set root [[$block findBTerm $port] getNet]
   set parent($root) ""
   set parity($root) 0
+  array unset ::clock_parent
   set feeders {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -25,6 +27,9 @@ proc register_feeder_nets {block port} {
             set child [$output getNet]
             set parent($child) $net
             set parity($child) [expr {$parity($net) + [regexp {^(INV|CKINV)} $master]}]
+            if {$parity($net) % 2 == 0} {
+              set ::clock_parent([$child getName]) $net
+            }
             lappend pending $child
           }
         }
@@ -70,14 +75,38 @@ foreach name $::sram_clock_pins {
   puts [format "Clock tree: %s buffered from %s, driver %.1f um away" $name [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# Move an SRAM's buffer one level up the tree while its clock arrives more than 20 ps after the
+# registers' mean, since the wire from a far feeder can make the SRAM the latest sink
+proc mean_latency {clock} {
+  lindex [latency_summary [dict values [register_latencies $clock slow]]] 1
+}
+estimate_parasitics -placement
+set clk_mean [mean_latency clk]
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach name $::sram_clock_pins {
+    set late [expr {[pin_latency [get_pins $name/clk] clk slow] - $clk_mean}]
+    set sram_net [[[$block findInst $name] findITerm clk] getNet]
+    foreach candidate [$sram_net getITerms] {
+      if {[$candidate isOutputSignal]} { set buffer_input [[$candidate getInst] findITerm A] }
+    }
+    set feeder [[$buffer_input getNet] getName]
+    puts [format "Clock tree: %s clocked %.1f ps after the register mean from %s" $name $late $feeder]
+    if {$late > 20.0 && [info exists ::clock_parent($feeder)]} {
+      $buffer_input disconnect
+      $buffer_input connect $::clock_parent($feeder)
+      incr moved
+    }
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
 repair_clock_nets
 detailed_placement
 
 # Measure both trees at the slow corner
 estimate_parasitics -placement
-proc mean_latency {clock} {
-  lindex [latency_summary [dict values [register_latencies $clock slow]]] 1
-}
 set clk_mean [mean_latency clk]
 set axi_mean [mean_latency axi_clk]
 puts [format "Clock tree: mean insertion clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
