@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone.
+Each finding below was shown with a concrete failing case, and the plan was changed before any RTL was written.
+The last column names the test or run that covers the fix, so that a regression shows up in the named place.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Quads A (tile T, position 0), X (tile U) and B (T, 0) issue two cycles apart. B reads the stripes before A's write-back, and X has displaced A's results and merged line, so B (0.50, LESS) passes against the stale 0.80 instead of failing against A's 0.30, and B's write-back undoes A's selectors.
+     - Serious
+     - The two youngest merged lines and each lane's results of the last two quads are kept, tagged by tile and position, and the youngest match is forwarded. A quad issues no earlier than 4 cycles after the previous quad on its tile.
+     - Bench run ``same_tile``, phases ``r1_forwarding`` and ``same_tile_compressed`` (T,T and T,U,T,U at full rate); phase ``pipeline_clear_at_wb``; the pipeline model of ``make model``
+   * - R2
+     - A (raw tile T, position 0) and B (T, position 1) four cycles apart. Forwarding matched the tile alone, so B merged A's position-0 row into row 1. After an expansion a stale compressed line of T could be forwarded as a raw row.
+     - Serious
+     - Forwarding tags hold tile, format and, for a raw tile, the quad position. A tag is cleared when its tile expands. The merge works against the newest line of the tile at every position.
+     - Bench run ``same_tile``, phases ``r2_raw_positions`` and ``r2_after_expansion``; phase ``pipeline_discard_keeps_results``; the pipeline model
+   * - R3
+     - Fill and evict is idle with its clock gate closed and 16 write beats outstanding. A 20-cycle core reset leaves its credit count at 0, and the next dirty eviction hangs. Credit pulses that arrive while the unit is gated are lost.
+     - Serious
+     - Every clock gate of a domain is open while its reset is asserted, a reset lasts at least 4 cycles with the clock running, and the credit and acknowledge inputs are counted by registers that are never gated.
+     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``)
+   * - R4
+     - With a plain two-register synchronizer, ``quad_ready`` stays high for two edges after ``rst_n`` falls, so two quads are accepted and lost, and ``axi_bvalid`` stays high into the AXI reset.
+     - Serious
+     - The synchronizers clear asynchronously, stay out of the scan chains and are bypassed by ``test_mode``. Every handshake output is ANDed with its domain's reset.
+     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run
+   * - R5
+     - All 16 raw slots are in use when a miss returns ``l2_rd_raw`` on beat 0. Beats 1 to 7 follow with no ready, and there is no slot or buffer for them.
+     - Serious
+     - One raw slot is always kept free, so 15 raw tiles can be resident. When a fill or an expansion takes the free slot, the least recently filled raw tile is evicted.
+     - Bench run ``raw_evict``, phases ``r5_raw_slots`` and ``r5_raw_fill_then_expand``
+   * - R6
+     - At 6 lanes a quad needs 3 lane cycles, but reads were allowed only on even cycles, so every size below 8 lanes gave one quad every 4 cycles, and the fixed same-tile gap gave 6 at 4 lanes.
+     - Serious
+     - The issue interval is ``I = ceil(16/LANES)``, write-back sits at an offset from the read that is not a multiple of ``I``, and the same-tile gap applies only when ``I`` is below 4. The throughput limit is ``I``.
+     - Run record ``size_01`` (syntheses at 8, 6 and 4 lanes) and the bench figures at six lanes (``workload``, ``same_tile``); phase ``pipeline_issue_any_cycle``
+   * - R7
+     - With the raw buffers above the south band, the centre left the lanes 35 x 116 um, 115% full before the clock tree, while the rest of the core was 12% full.
+     - Serious
+     - Two macro columns at the west and east edges, each with two stripes above a raw buffer and every pin edge facing the centre, and all logic in the centre at about 40%.
+     - Placement runs ``place_01`` to ``place_04`` and the floorplan check (``make check-floorplan``), which reports the centre and channel densities
+   * - R8
+     - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.7 to 2.0 W/mm2 (about 2.5 over the macro columns).
+     - Serious
+     - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
+     - Sign-off's ir check in the first whole sign-off run (not yet run)
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 26 20
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Covered by
+   * - Two clock trees
+     - Separate ports give trees of about 300 and 100 ps of insertion, which costs hold buffers on every bit between the domains.
+     - The ``axi_clk`` root is padded to within 30 ps of the ``clk`` tree's mean insertion.
+     - The skew script (``make check-skew``, and ``make check-skew-bad`` on the unpadded tree), run record ``route_02``
+   * - Idle power of the cache state
+     - About 1,000 to 1,900 ungated state registers would use 6 to 12% of full-load power at idle.
+     - The state registers are gated in groups by their write enables.
+     - The power check (``make check-power``), idle against full load
+   * - Crossing-bus stage 1 gate
+     - Its enable comes straight from ``xbus_in_valid`` at 500 ps, which leaves about 60 ps with two gate levels.
+     - Each crossing-bus stage has a single gate level.
+     - RTL of the crossing bus (one gate a stage) and the functional constraints, timed by sign-off's slack check
+   * - Scan chains
+     - A chain of about 200 AXI registers cannot be balanced with the rest.
+     - 15 balanced ``clk`` chains and one ``axi_clk`` chain.
+     - The floorplan check, which counts the chains, their lengths and clocks
+   * - FLUSH and state writes
+     - A flush that does not drain could write back a line that a quad in flight is still changing.
+     - FLUSH stops admission and drains like a state write, and the drain includes the replay queue.
+     - Bench runs ``random_state`` (state writes and flushes against quads in flight) and ``backpressure``, phase ``status_during_flush``
+   * - Mask latency and same-position merges
+     - Latency had no stated start, and a same-position quad merged against its own stale line.
+     - Latency counts from acceptance (about 11 cycles at full rate), and every merge uses the newest line of the tile.
+     - Bench run ``workload`` (figure ``hit_mask_latency``) and run ``same_tile``
+   * - Placed cell count
+     - At 8 lanes, hold buffers at the SRAM inputs and on shift paths could add 5,000 to 8,000 cells.
+     - The SRAM clock pins hang on the register tree, and ``LANES`` is set from the first synthesis.
+     - Run record ``size_01`` and the placed cell counts in the run table
