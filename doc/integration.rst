@@ -160,6 +160,7 @@ Dirty tiles live only in the block until they are evicted or flushed.
 Before a core reset, write FLUSH to COMMAND and wait for its write response, which comes after all write acknowledgements.
 A state write or FLUSH holds its response until the pipeline has drained, while reads are answered at once.
 To follow a flush without waiting on the response, poll STATUS until FLUSH_BUSY is 0.
+A STATUS read accepted on the same ``axi_clk`` edge as the FLUSH write's last AW or W handshake can still return FLUSH_BUSY as 0, so start polling after that edge.
 Poll STATUS for IDLE before you stop the clocks or change the L2 slice.
 After a core reset, program DEPTH_CTRL, STENCIL_CTRL and STENCIL_MASK again, since they return to their reset values.
 
@@ -175,5 +176,8 @@ Known limits
   Let it settle before a capture clock.
 * The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
 * The block has 6 sample lanes, so it accepts one hitting quad every 3 cycles, against the 2 cycles that 8 lanes would give.
-  A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 12).
+  Quads on one tile and quads that alternate between two tiles keep the same rate.
+  A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 13).
+* The RTL supports 4 to 7 lanes.
+  Eight lanes, which the requirements also accept, would need a second copy register for the merge base (Columba-ZROP specification, section Names and parameters).
 * The sign-off state of the views you receive is given in the README's table of targets and results.

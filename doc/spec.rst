@@ -30,8 +30,14 @@ Sign-off configuration  ``signoff/zrop.toml``, which includes the locked ``signo
 
 ``LANES`` was set after trial synthesis to the size that comes nearest 50,000 cells.
 The same RTL gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the block has 6 lanes.
-A hitting quad then occupies the lanes for 3 cycles, and quads on different tiles are accepted every 3 cycles.
+A hitting quad then occupies the lanes for 3 cycles, and hitting quads are accepted every 3 cycles, on one tile or on different tiles.
 A hitting quad every two cycles, which meets the chip's depth-fill rate, needs 8 lanes, and that rate is given up for size, as the sizing rule asks.
+
+The RTL as it stands supports ``LANES`` from 4 to 7, which is an issue interval of 3 or more.
+This is narrower than the 4 to 8 lanes that the requirements accept.
+The tile cache holds the quad's own line for the merge base in one copy register, loaded at cycle ``2 + I`` after issue and read at ``5 + I``.
+The next quad loads it ``I`` cycles later, which is too early when ``I`` is 2.
+Eight lanes would need a second copy register for the merge base, and the RTL has no check that stops an 8-lane build.
 
 Memories
 --------
@@ -95,7 +101,6 @@ A quad therefore issues no earlier than the cycle after its acceptance.
 A quad issues from the buffer when all of these hold:
 
 * no quad issued in the last ``I - 1`` cycles
-* no quad on the same tile issued in the last 3 cycles
 * no quad issued exactly ``WB - 1`` cycles earlier (see below)
 * no miss, expansion or flush is being handled
 * no state write holds admission
@@ -107,20 +112,26 @@ The tag compare then gives the way and the format, and the stripes are read at `
 The 512-bit line register takes that data, or a forwarded merged line, and each lane's selectors are picked from it in the same cycle.
 
 Lane ``i`` takes quad sample ``i + LANES*h`` in sample group ``h``, for ``h`` from 0 to ``I - 1``, and idles where that sample number reaches 16.
-Each group passes three lane stages, one cycle apart, and a new group enters every cycle.
-S1 selects the stored entry by the sample's selector and computes the x and y terms of the stored and incoming planes.
-S2 sums and clamps both depths, and S3 applies the depth test, the stencil test and the stencil operation and registers the results.
+Each group passes four lane stages, one cycle apart, and a new group enters every cycle.
+SEL selects the stored entry by the sample's one-hot selector and registers it, so that S1 starts from a registered plane.
+S1 reduces the x and y terms of the stored and incoming planes to carry-save words.
+S2 adds their upper bits, clamps both depths and takes a forwarded lane result in place of the stored value.
+S3 applies the depth test, the stencil test and the stencil operation and registers the results.
+
+Each lane keeps its own registered copy of the rendering state, to keep the load of the state registers inside the lane.
+The copy is safe because a state write is applied only while the pipeline is empty, and the lane clock runs for at least 3 cycles before a quad reaches S3.
 
 One cycle before MG1 the merge unit takes its base line, which is the newest matching merged line or else the quad's own line.
+While the base is loaded it also compares the quad's plane with the entries and picks the used entries, the current selectors and the one-hot position, so that MG1 and MG2 start from registers.
 MG1 compares the changed samples' planes and stencils with the base line's entries and with each other, and finds each value's first occurrence.
 MG2 allocates free entries, rewrites the selectors, builds the merged line and queues the pass mask, or finds that the tile must expand.
 At WB the merged line is written to the stripes, or the quad's 16 samples to the raw buffers.
 A quad that changes no sample writes nothing.
 
 The stripes and raw buffers are single-port, and the pipeline reads them one cycle after issue.
-WB is therefore placed so that ``WB - 1`` is not a multiple of ``I``, and the third issue check above removes the one issue slot in which a read would still meet a write.
+WB is therefore placed so that ``WB - 1`` is not a multiple of ``I``, and the second issue check above removes the one issue slot in which a read would still meet a write.
 At a steady rate of one quad every ``I`` cycles that slot is never wanted.
-When gaps of ``I`` and 4 cycles mix, for example after a same-tile quad, it can delay a quad by one cycle.
+When gaps of ``I`` and ``I + 1`` cycles mix, for example after an idle cycle at the input, it can delay a quad by one cycle.
 Fills and write-backs use the SRAMs only while admission is stopped and the pipeline is empty.
 
 Pass masks
@@ -140,7 +151,7 @@ Two forwarding paths cover the remaining cases, and each takes the youngest matc
 * The two youngest merged lines are held in registers, tagged by tile and format, and for a raw tile also by quad position.
   Each MG2 pushes a new line and displaces the older one.
   The line register at RD takes a matching line in place of the SRAM data, and the merge base is the newest matching compressed line, at all positions.
-* Each lane keeps its results (24-bit depth and stencil) for each sample group of the last ``(4 + I)/I`` quads, rounded down, which is 2 at 6 lanes and 3 at 8.
+* Each lane keeps its results (24-bit depth and stencil) for each sample group of the last ``(4 + I)/I`` quads, rounded down, which is 2 at every supported size.
   Their tags (tile and position) are kept beside them and shift only when the results they name shift.
   At S2 a younger quad at the same position of the same tile takes the youngest matching result in place of the stored value.
 
@@ -150,9 +161,10 @@ A younger quad on the same tile can read the stripes before the older quad's wri
 All tags, of merged lines and of lane results, are cleared when the pipeline has drained for a miss, an expansion or a flush, and at a core reset.
 This also clears the results that discarded quads left behind, whatever their tile, so a replayed quad does not test against its own first result.
 
-With ``I`` below 4, a quad issues no earlier than 4 cycles after the previous quad on the same tile.
-At 6 lanes it delays only a quad that directly follows one on the same tile, by one cycle.
-Quads that alternate between two tiles are 6 cycles apart on each tile and are not held back by it.
+A quad picks its merge base ``5 + I`` cycles after its issue, and the previous quad on the same tile registers its merged line at its MG2, ``7 + I`` cycles after its own issue.
+A gap of 3 cycles or more between the two issues lets the base take that line, and at ``I`` of 3 or more the issue interval already gives that gap.
+Quads on one tile and quads that alternate between two tiles therefore both issue every ``I`` cycles.
+The same-tile gap of 4 cycles in ``zrop_pkg`` now applies only at ``I`` = 2, which the merge base copy does not support.
 
 Misses
 ~~~~~~
@@ -190,6 +202,9 @@ The write is then applied and the response sent, and each quad sees one consiste
 FLUSH drains in the same way and then steps through the sets, one cycle for each set without a dirty line, which the valid and dirty registers show.
 It reads the tags only of the sets that hold a dirty line, writes back every dirty line of those sets, compressed or raw, invalidates the cache, frees every raw slot and waits for all write acknowledgements.
 The visible behaviour, including the STATUS bits, is given in the Columba-ZROP interface, section State writes and commands.
+STATUS.FLUSH_BUSY and STATE_BUSY rise in the cycle after the core first sees the write.
+A STATUS read that the core takes in that same cycle therefore returns 0 for both bits.
+At the ports this is a read whose AR handshake falls on the same ``axi_clk`` edge as the later of the write's AW and W handshakes.
 
 Pipeline timing
 ---------------
@@ -203,20 +218,21 @@ Stage  Cycle                           At 6 lanes   Work
 IN     0                               0            Admission checks, tag SRAM read, raw-slot lookup of both ways
 TAG    1                               1            Tag compare, stripe read at ``{set, way}`` or raw-buffer read at ``4*slot + pos``
 RD     2                               2            Line register from the youngest matching merged line or the SRAMs, lane selectors
-S1     3 to ``2 + I``                  3 to 5       One sample group a cycle, entry select, x and y terms of both planes
-S2     4 to ``3 + I``                  4 to 6       Sum and clamp, forwarded lane result in place of the stored value
-S3     5 to ``4 + I``                  5 to 7       Depth test, stencil test, stencil operation
-Base   ``4 + I``                       7            Merge base from the newest matching merged line, else the quad's own line
-MG1    ``5 + I``                       8            Plane and stencil compares, matches, first occurrences
-MG2    ``6 + I``                       9            Allocation, merged line, mask queued, expansion detected
-WB     ``7 + I`` or ``8 + I``          11           Stripes or raw buffers written from the newest merged line
+SEL    3 to ``2 + I``                  3 to 5       One sample group a cycle, stored entry selected and registered
+S1     4 to ``3 + I``                  4 to 6       Plane terms of both planes as carry-save words
+S2     5 to ``4 + I``                  5 to 7       Sum and clamp, forwarded lane result in place of the stored value
+S3     6 to ``5 + I``                  6 to 8       Depth test, stencil test, stencil operation, results registered
+Base   ``5 + I``                       8            Merge base from the newest matching merged line, else the quad's own line
+MG1    ``6 + I``                       9            Plane and stencil compares, matches, first occurrences
+MG2    ``7 + I``                       10           Allocation, merged line, mask queued, expansion detected
+WB     ``8 + I`` or ``9 + I``          11           Stripes or raw buffers written from the newest merged line
 =====  ==============================  ===========  ================================================================================
 
-WB is ``8 + I`` when ``I`` divides 6, and ``7 + I`` otherwise.
+WB is ``9 + I`` when ``I`` divides 7, and ``8 + I`` otherwise, so it is ``8 + I`` at every supported size.
 At 6 lanes WB falls 10 cycles after the SRAM read, so issue is blocked 10 cycles after an earlier issue.
 The newest merged line at WB is always the quad's own, because no younger quad can reach MG2 by then.
-A mask is ready to leave 11 cycles after its quad's acceptance at the earliest.
-The testbench measures a largest hit mask latency of 12 cycles in its sustained run at 6 lanes (10 at 8 lanes), against the limit of 16.
+A mask is ready to leave 12 cycles after its quad's acceptance at the earliest.
+The testbench measures a largest hit mask latency of 13 cycles in its sustained run at 6 lanes, against the limit of 16.
 
 Clocks, gating, reset and scan
 ------------------------------
@@ -477,15 +493,16 @@ The runs, at most twelve and under 40 s together, cover these purposes:
 
 Runs print figures as ``FIGURE name value`` lines:
 
-===========================  ===============================================================================================================================================================================  ===========
-Figure                       Definition                                                                                                                                                                       Limit
-===========================  ===============================================================================================================================================================================  ===========
-``cycles_per_hit_quad``      In the sustained run, with all quads hitting and ``mask_ready`` high, the cycles from the first to the last accepted quad of the measured window over the number of quads in it  ``I`` (3.0)
-``hit_mask_latency``         The largest number of cycles from a hitting quad's acceptance to its mask's transfer, over the sustained run                                                                     16
-``same_tile_interval``       In the same-tile run, with ``quad_valid`` always high, the largest gap between the acceptances of consecutive quads on one tile                                                  4
-``alternate_tile_interval``  In the same-tile run, the largest gap between the acceptances of back-to-back quads that alternate between two tiles                                                             ``I`` (3)
-===========================  ===============================================================================================================================================================================  ===========
+===========================  ===============================================================================================================================================================================  ===========  ========
+Figure                       Definition                                                                                                                                                                       Limit        Measured
+===========================  ===============================================================================================================================================================================  ===========  ========
+``cycles_per_hit_quad``      In the sustained run, with all quads hitting and ``mask_ready`` high, the cycles from the first to the last accepted quad of the measured window over the number of quads in it  ``I`` (3.0)  2.999
+``hit_mask_latency``         The largest number of cycles from a hitting quad's acceptance to its mask's transfer, over the sustained run                                                                     16           13
+``same_tile_interval``       In the same-tile run, with ``quad_valid`` always high, the largest gap between the acceptances of consecutive quads on one tile                                                  4            3
+``alternate_tile_interval``  In the same-tile run, the largest gap between the acceptances of back-to-back quads that alternate between two tiles                                                             ``I`` (3)    3
+===========================  ===============================================================================================================================================================================  ===========  ========
 
+The Measured column gives the figures of the testbench at 6 lanes on the current RTL.
 The locked limit of ``cycles_per_hit_quad`` still reads 2.0, the 8-lane interval, and stays an open miss until it is restated for 6 lanes.
 
 Two Murphi models were checked before the tile cache and pipeline control were written, and the Columba-ZROP protocol models describe them with their findings and the sequences that the testbench replays.
