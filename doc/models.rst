@@ -180,6 +180,11 @@ The stage cycles are constants at the top of the model and follow the plan for 8
      - 9
      - Stripes or raw row written, lane-result tag of the quad cleared
 
+The RTL at six lanes (``I`` = 3) uses other stage cycles: entry select in cycles 3 to 5, lane forwarding at S2 in 5 to 7, results registered at S3 in 6 to 8, the merge base in 8, MG1 in 9, MG2 in 10 and WB in 11.
+The model would need ``ISSUE_INTERVAL`` and ``SAME_TILE_GAP`` at 3, ``L2_AT`` = 5 for a lane window to cycle 7, ``MG1_AT`` = 8 (the model picks the base at MG1), ``MG2_AT`` = 10 and ``WB_AT`` = 11.
+Its lane results would also be pushed a cycle after the window, at the end of cycle 8, which needs a constant of its own.
+The model has not been run with these settings.
+
 A compressed line is reduced to which entries each position uses and, for each position, whether its data is the newest.
 Data is tracked against a reference that every quad moves on at MG2 in acceptance order.
 Each copy of a position's data (stripes, raw rows, line registers, merged lines, lane results, the value that the lanes used) is current, stale, one lane result ahead of the reference, or wrong, that is, computed from something that was not current.
@@ -202,7 +207,7 @@ Every quad changes its samples. A quad that changes nothing takes the same path 
      - 4
      - 2
    * - Issue interval ``I``
-     - 2
+     - 2 in the plan, 3 as built
      - 2
    * - Expansion stall
      - 6 cycles
