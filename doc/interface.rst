@@ -447,7 +447,7 @@ Quads are not admitted until the response is sent.
 CLEAR_COUNTERS (bit 1) sets every counter to 0; an event in the cycle of the clear is lost.
 Both bits in one write flush first, then clear.
 A COMMAND write with neither bit set still drains the pipeline and answers OKAY.
-STATUS.FLUSH_BUSY is 1 from the cycle in which a FLUSH write reaches the core until the flush is done, and STATUS.STATE_BUSY while any state write holds quad admission.
+STATUS.STATE_BUSY is 1 while a state write holds quad admission, and STATUS.FLUSH_BUSY while a flush is under way. A STATUS read whose address handshake falls on the same edge as the last handshake of the write may still read 0 in either bit; every later read reads 1 until the write or the flush is done.
 
 Reads and writes
 ~~~~~~~~~~~~~~~~
