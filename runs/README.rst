@@ -67,3 +67,19 @@ The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
      - 261 tracks
      - 0 router
      - 19,355 um2, 59%
+   * - `route_03 <route_03.rst>`_
+     - GDS
+     - +25.7
+     - 0
+     - +7.1 ps
+     - 245 tracks
+     - 0 router
+     - 19,342 um2, 58%
+   * - `route_04 <route_04.rst>`_
+     - GDS
+     - +23.9
+     - 0
+     - +0.2 ps
+     - 1,305 tracks
+     - 0 router
+     - 19,090 um2, 57%
