@@ -222,6 +222,7 @@ module zrop_tb;
   int unsigned  axi_high_edges;
   bit           axi_in_reset;
   bit           axi_reset_checked;
+  bit           first_cycle_read;
 
   // AXI master and monitor state
   bit           axi_abort;
@@ -231,6 +232,7 @@ module zrop_tb;
   bit [31:0]    write_data;
   bit [3:0]     write_strobe;
   bit           write_accepted;
+  bit           write_data_accepted;
   bit           write_responded;
   bit           write_must_fail;
   int           write_event;
@@ -421,7 +423,7 @@ module zrop_tb;
       core_reset_checked = 1'b1;
       $display("cycle %0d: first cycle after the core reset, quad_valid %0b xbus_in_valid %0b axi_arvalid %0b", cycle, quad_valid,
                xbus_in_valid, axi_arvalid);
-      if (core_resets > 0 && !(quad_valid && xbus_in_valid && axi_arvalid)) begin
+      if (core_resets > 0 && !(quad_valid && xbus_in_valid && (axi_arvalid || !first_cycle_read))) begin
         fail("the bench offered no quad, crossing-bus word or AXI read in the first cycle after the core reset");
       end
     end
@@ -454,7 +456,8 @@ module zrop_tb;
   always @(negedge rst_n) begin
     core_reset_fell = 1'b1;
     core_reset_checked = 1'b0;
-    if (write_accepted && !write_responded && !axi_bvalid) begin
+    // A write whose address or data has transferred counts as accepted
+    if ((write_accepted || write_data_accepted) && !write_responded && !axi_bvalid) begin
       write_must_fail = 1'b1;
     end
     if (read_accepted && !axi_rvalid) begin
@@ -552,6 +555,7 @@ module zrop_tb;
       aw_count++;
     end
     if (axi_wvalid && axi_wready) begin
+      write_data_accepted = 1'b1;
       w_count++;
     end
     if (axi_bvalid && axi_bready) begin
@@ -700,6 +704,7 @@ module zrop_tb;
     write_data = data;
     write_strobe = strobe;
     write_accepted = 1'b0;
+    write_data_accepted = 1'b0;
     write_responded = 1'b0;
     write_must_fail = 1'b0;
     aw_delay = axi_rng.below(3);
@@ -1736,6 +1741,8 @@ module zrop_tb;
     int rounds;
     int action_delay;
     int flush_delay;
+    bit [19:0] alloc_tiles[$];
+    bit [15:0] coverage;
     knobs.mask_ready_percent = 85;
     rounds = 20;
     void'($value$plusargs("rounds=%d", rounds));
@@ -1770,6 +1777,30 @@ module zrop_tb;
         phase("random_state");
       end
     end
+
+    // Allocate up to three new entries in one quad, from samples that name different entries
+    phase("merge_allocation");
+    wait_quiet();
+    flush();
+    configure({28'd0, 1'b1, FUNC_ALWAYS}, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+    pick_tiles(KIND_CLEARED, 24, 0, alloc_tiles);
+    foreach (alloc_tiles[t]) begin
+      plan(plane_quad(alloc_tiles[t], 2'(t), 16'(rng.next()), 8'd0, flat_plane(24'h20_0000 + 24'(t))));
+      if (t % 3 != 0) begin
+        plan(plane_quad(alloc_tiles[t], 2'(t), 16'(rng.next()), 8'd0, flat_plane(24'h30_0000 + 24'(t))));
+      end
+    end
+    wait_quiet();
+    configure({28'd0, 1'b0, FUNC_ALWAYS}, {20'd0, OP_INCR_WRAP, OP_INCR_WRAP, OP_INCR_WRAP, FUNC_ALWAYS},
+              STENCIL_MASK_RESET);
+    for (int round = 0; round < 3; round++) begin
+      foreach (alloc_tiles[t]) begin
+        coverage = round == 0 ? 16'hFFFF : 16'(rng.next());
+        plan(plane_quad(alloc_tiles[t], 2'(t), coverage, 8'd0, flat_plane(24'd0)));
+      end
+    end
+    wait_quiet();
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
 
     phase("counter_read");
     for (int q = 0; q < 60; q++) begin
@@ -2026,6 +2057,24 @@ module zrop_tb;
     flush();
     knobs.wr_starve = 1'b0;
     wait_quiet();
+
+    // Cut an AXI read and a state write with a core reset at each point of their transfer. A read in flight may
+    // hold the read channel past the end of the reset, so no read is required in its first cycle here.
+    phase("axi_across_core_reset");
+    first_cycle_read = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      depth_ctrl = random_depth_ctrl();
+      fork
+        csr_read(ADDR_STATUS, data);
+        csr_write(ADDR_DEPTH_CTRL, depth_ctrl);
+        begin
+          wait_cycles(k);
+          core_reset(12, pool_tiles[k]);
+          csr_read(ADDR_ID, data);
+        end
+      join
+      wait_quiet();
+    end
     plan(random_quad(pool_tiles[0]));
     end_run();
   endtask
@@ -2103,6 +2152,7 @@ module zrop_tb;
     axi_high_edges = 0;
     axi_in_reset = 1'b1;
     axi_reset_checked = 1'b0;
+    first_cycle_read = 1'b1;
     xbus_have_last = 1'b0;
     xbus_transfers = 0;
     core_reset_fell = 1'b0;
@@ -2110,6 +2160,7 @@ module zrop_tb;
     write_busy = 1'b0;
     read_busy = 1'b0;
     write_accepted = 1'b0;
+    write_data_accepted = 1'b0;
     write_responded = 1'b0;
     write_must_fail = 1'b0;
     read_accepted = 1'b0;
