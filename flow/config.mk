@@ -52,7 +52,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Routing on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
