@@ -1649,7 +1649,11 @@ module zrop_tb;
     flush();
     configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
 
+    // Mix raw and compressed tiles behind mask backpressure and gaps in read data
     phase("raw_mix");
+    knobs.mask_ready_percent = 60;
+    knobs.mask_stall_percent = 1;
+    knobs.rd_gap_percent = 30;
     pick_mixed_tiles(32, 6, pool_tiles);
     for (int q = 0; q < 400; q++) begin
       if (q % 100 == 0) begin
