@@ -83,3 +83,11 @@ The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
      - 1,305 tracks
      - 0 router
      - 19,090 um2, 57%
+   * - `route_05 <route_05.rst>`_
+     - GDS
+     - +44.6
+     - 0
+     - +7.8 ps
+     - 296 tracks
+     - 0 router
+     - 19,237 um2, 58%
