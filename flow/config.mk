@@ -52,9 +52,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
+
+# Sign-off reads hold 4 to 10 ps below the flow's global-route figure, and 10 ps here left 0.2 ps
 export HOLD_SLACK_MARGIN = 15
 
-# Routing on M2 to M7, M8 and M9 carry power only
+# Signal routing up to M7, below the M8 and M9 supply straps
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_global.tcl

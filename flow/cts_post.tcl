@@ -137,10 +137,9 @@ set axi_mean [mean_latency axi_clk]
 puts [format "Clock tree: %d pads at the axi_clk root, mean insertion clk %.1f ps, axi_clk %.1f ps" \
   $pads $clk_mean $axi_mean]
 
-# Delay the reset ports at their synchronizers' asynchronous pins. In shift the removal check
-# there runs from the port's budget against the tree's late leaves and missed by 61 ps at SS and
-# 41 ps at FF, which the functional constraints, holding no hold check from the reset ports, can't
-# show to repair. Six buffers give about twice that at both corners.
+# Delay each reset port at its synchronizer's asynchronous pins. The functional constraints take
+# hold off the reset ports, so repair never sees the removal check that shift times there, which
+# missed by 61 ps at SS and 41 ps at FF. Six buffers give about twice that at both corners.
 set delay_cell BUFx2_ASAP7_75t_R
 foreach {synchronizer} {u_core_reset u_axi_reset} {
   set pins [get_pins [list $synchronizer.u_stage1/RESETN $synchronizer.u_stage2/SETN]]
