@@ -24,7 +24,6 @@ help:
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make final      clock trees, routing, fill and GDS"
 	@echo "make check-skew clock skew and insertion delay of both domains"
-	@echo "make signoff    clean build to GDS, whole sign-off and the project's own scripts"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "make ci         what CI runs"
