@@ -315,10 +315,10 @@ Pass masks leave in acceptance order.
 Performance
 -----------
 
-With ``LANES`` sample lanes (8 in this design) the issue interval is ``I = ceil(16/LANES)`` cycles.
+With ``LANES`` sample lanes (6 in this design) the issue interval is ``I = ceil(16/LANES)`` cycles.
 With quads offered every cycle, every quad hitting in the cache and ``mask_ready`` high:
 
-* quads on different tiles are accepted every ``I`` cycles (2 at 8 lanes);
+* quads on different tiles are accepted every ``I`` cycles (3 at 6 lanes);
 * a quad on the same tile as the previous quad is accepted at most 4 cycles after it, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
 * a hitting quad's mask transfers within 16 cycles of its acceptance.
 
