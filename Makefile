@@ -18,7 +18,7 @@ include mk/model.mk
 .PHONY: help bench function ci own-checks-routed
 
 help:
-	@echo "make function   testbench and mutants on the RTL (sign-off function group)"
+	@echo "make function   testbench, coverage and mutants on the RTL"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make eqcheck    placed netlist against the RTL"
 	@echo "make early      constraints and taps on the placed design"
@@ -32,9 +32,9 @@ help:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
-# Add the mutants to the bench runs
+# Add coverage and the mutants to the bench runs
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Run the project's own checks on the routed layout
 own-checks-routed:

@@ -509,11 +509,11 @@ Two Murphi models were checked before the tile cache and pipeline control were w
 The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and the second steps the pipeline from TAG to WB cycle by cycle.
 ``make model`` runs them outside CI in ten configurations and needs the ``rumur`` package.
 Each model runs once as designed, and the pipeline model again with three tiles, and each of these must find no error.
-Each of the other six turns one design rule off and must reproduce its counterexample.
+Each of the other seven turns one design rule off and must reproduce its counterexample.
 The pipeline model keeps the planned 8-lane stage cycles (WB at 9), an issue grid in place of the blocked write slot and lane results cleared at WB, so the schedule as built rests on the testbench alone.
 
 Sign-off runs ``signoff run signoff/zrop.toml`` over the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
-CI runs the lock, design and bench groups, the flow through global placement with an equivalence proof of its netlist, and the early check of the constraints.
+CI runs the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check and each project script on its bad input.
 The project's own scripts cover the rest:
 
 ===========================  ===============================================================================
