@@ -56,7 +56,7 @@ Serious findings
      - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.7 to 2.0 W/mm2 (about 2.5 over the macro columns).
      - Serious
      - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
-     - Sign-off's ir check in the first whole sign-off run (not yet run)
+     - Sign-off's ir check in run ``signoff_01``: 1.07% on VDD and 0.96% on VSS
 
 Minor findings
 --------------

@@ -91,3 +91,11 @@ The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
      - 296 tracks
      - 0 router
      - 19,237 um2, 58%
+   * - `signoff_01 <signoff_01.rst>`_
+     - Whole sign-off of route_05, rebuilt
+     - +44.6
+     - 0
+     - +7.8 ps
+     - not read
+     - 0 router, DRC clean
+     - 19,121 um2, 58%
