@@ -90,8 +90,8 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 EQUIV_MACROS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram7_64x256,$(ASAP7)/lib/NLDM/$(macro).lib)
 
-.PHONY: eqcheck
-eqcheck: $(LAYOUT_RESULTS)/3_place.def
+.PHONY: equivalence check-tools
+equivalence: $(LAYOUT_RESULTS)/3_place.def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top zrop $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
@@ -107,3 +107,10 @@ eqcheck: $(LAYOUT_RESULTS)/3_place.def
 	  "hints: [in/stages]" "budget_wall_s: 900" "threads: $(FLOW_THREADS)" \
 	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+
+# Tools that the targets above call
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: gatesyn, laypnr, poppy and eqcheck found"
