@@ -20,7 +20,7 @@ include mk/model.mk
 help:
 	@echo "make function   testbench, coverage and mutants on the RTL"
 	@echo "make place      synthesis, floorplan, scan and global placement"
-	@echo "make eqcheck    placed netlist against the RTL"
+	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make final      clock trees, routing, fill and GDS"
 	@echo "make check-skew clock skew and insertion delay of both domains"
@@ -41,4 +41,4 @@ own-checks-routed:
 	$(MAKE) own-checks ROUTED=1
 
 # Run the checks of every landing in order
-ci: function place eqcheck early check-floorplan check-floorplan-bad own-checks-bad
+ci: check-tools function place equivalence early check-floorplan check-floorplan-bad own-checks-bad
