@@ -437,10 +437,12 @@ State writes and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to DEPTH_CTRL, STENCIL_CTRL, STENCIL_MASK or COMMAND is a state write.
-It stops quad admission, waits until no quad is in the pipeline or waiting for replay, applies the write, and only then sends the write response.
+It stops quad acceptance (``quad_ready`` falls within 4 ``clk`` cycles of the later of its AW and W handshakes), waits until every quad already accepted has passed the pipeline and its mask has entered the mask queue, applies the write, and only then sends the write response.
 Every quad is tested with one state for all its samples.
-A quad whose mask has transferred before the write's address handshake used the old state, and a quad accepted after the write response used the new one.
-For a quad between those points the order is free.
+A quad accepted before the later of the write's AW and W handshakes is tested with the old state, and a flush writes back what it changed.
+A quad accepted after the write response is tested with the new state.
+No quad is accepted between those points.
+A quad that is accepted but waits for room in the mask queue therefore holds the write until ``mask_ready`` lets its mask in.
 
 FLUSH (COMMAND bit 0) then writes back every dirty tile, compressed or raw, invalidates the cache, and waits for every write acknowledgement before the response is sent.
 Quads are not admitted until the response is sent.
@@ -461,7 +463,10 @@ A counter read returns the count of every event in the core cycles before the on
 Reset
 -----
 
-Each reset is asserted asynchronously and released synchronously inside the block, and must be held for at least 4 cycles of its clock with the clock running.
+Each reset must be held for at least 4 cycles of its clock with the clock running.
+Its ports' handshakes stop as soon as the reset input falls.
+The logic behind them enters reset at the second rising edge of the clock after the input falls, all of it at the same edge, so that no register of either domain sees a partly reset state.
+A state write, a read or a transaction that the other domain completes in those two edges takes effect as in any other cycle.
 The reset ends at the second rising edge of its clock at which the reset input is high.
 From the cycle that follows that edge, every port of the domain takes transfers, and crossing-bus words offered before it are ignored.
 While a reset is asserted, no port of its domain accepts or offers a transfer.
@@ -475,7 +480,7 @@ A core reset (``rst_n``) alone:
 * restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
-A state write that has not yet been applied is dropped, and the core goes on processing quads with its current state.
+A state write that the core has not applied by the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls is dropped, and the core goes on processing quads with its current state.
 
 A transfer may be offered on any port of the domain in the first cycle after the reset ends, and is taken as in any other cycle (a handshake port may still hold its ready low for a few cycles).
 
