@@ -83,18 +83,19 @@ set_output_delay {*}$axi_edge -max 727.2 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# rst_n is asserted asynchronously and reaches the synchronizer's clear and set pins and the reset
-# gates of the handshake outputs, so bound it to one clk period instead of timing it to a clock.
+# rst_n reaches the first register of each synchronizer chain (a data pin and an asynchronous clear)
+# and the reset gates of the handshake outputs, so bound it to one clk period instead of timing it
+# to a clock.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-# Release passes the two synchronizer stages, so hold from the port has no meaning
+# Release passes two synchronizer stages, so hold from the port has no meaning
 set_false_path -hold -from [get_ports rst_n]
-# The AXI ready outputs also fall with rst_n, through the core reset net. Their external delay is
+# The AXI ready outputs also fall with rst_n, through the core port reset. Their external delay is
 # counted against axi_clk, so give that assertion one axi_clk period from port to port.
 set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
-# The AXI ready outputs fall with the core reset at once but rise only after core_ready_q has
-# sampled its release on an axi_clk edge, and the synchronizer's last stage falls only through its
-# asynchronous set, which the rst_n bound covers. No clocked change of that stage reaches them.
-set_false_path -from [get_pins u_core_reset.u_stage2/CLK] -to [get_ports {axi_awready axi_wready axi_arready}]
+# No clocked change of the core synchronizers' last stages reaches the AXI ready outputs. The
+# asynchronous stage falls with the pin, before the sampled stage can, and both rise while
+# core_ready_q still holds the outputs low until it samples the release on an axi_clk edge.
+set_false_path -from [get_pins {u_core_reset.u_stage2/CLK u_core_reset.u_sample2/CLK}] -to [get_ports {axi_awready axi_wready axi_arready}]
 # axi_rst_n is asserted asynchronously like rst_n, so bound it to one axi_clk period
 set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]
 # Release passes the two synchronizer stages, so hold from the port has no meaning

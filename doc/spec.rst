@@ -95,7 +95,7 @@ Quad pipeline
 
 An accepted quad is written into the quad buffer, a ring of 8 entries that holds every quad from its acceptance until its merge.
 The buffer also serves as the replay queue, because a discard moves the issue pointer back to the oldest discarded quad.
-``quad_ready`` comes from a register and is high only while no accepted quad is waiting to issue and the ring has room.
+``quad_ready`` comes from a register and is high only while no accepted quad is waiting to issue, the ring has room and no state write holds acceptance.
 A quad therefore issues no earlier than the cycle after its acceptance.
 
 A quad issues from the buffer when all of these hold:
@@ -103,10 +103,9 @@ A quad issues from the buffer when all of these hold:
 * no quad issued in the last ``I - 1`` cycles
 * no quad issued exactly ``WB - 1`` cycles earlier (see below)
 * no miss, expansion or flush is being handled
-* no state write holds admission
 * the mask queue has room for it and for every quad admitted before it
 
-A replay was admitted once, so it skips the last two checks.
+A replay was admitted once, so it skips the last check.
 The tag SRAM and the raw-slot map are read in the issue cycle.
 The tag compare then gives the way and the format, and the stripes are read at ``{set, way}``, or both raw buffers at ``4*slot + pos``.
 The 512-bit line register takes that data, or a forwarded merged line, and each lane's selectors are picked from it in the same cycle.
@@ -197,8 +196,9 @@ FLUSH and state writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration and counters are registers of the core domain, and the AXI domain holds only the AXI4-Lite protocol engine.
-A state write stops admission and waits until the pipeline and the replay queue are empty.
+A state write stops quad acceptance and waits until every accepted quad has passed the pipeline, including a quad that waits for room in the mask queue and every quad waiting for replay.
 The write is then applied and the response sent, and each quad sees one consistent state.
+Because ``quad_ready`` is a register, one quad can still be accepted in the first cycle of the hold, so the write is applied no earlier than the third cycle of the hold, when the registered empty flag includes that quad.
 FLUSH drains in the same way and then steps through the sets, one cycle for each set without a dirty line, which the valid and dirty registers show.
 It reads the tags only of the sets that hold a dirty line, writes back every dirty line of those sets, compressed or raw, invalidates the cache, frees every raw slot and waits for all write acknowledgements.
 The visible behaviour, including the STATUS bits, is given in the Columba-ZROP interface, section State writes and commands.
@@ -265,9 +265,13 @@ No gating or AND isolation is placed on the SRAM read paths or on the forwarding
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released synchronously by ``zrop_reset_sync``.
-Its two registers are ``DFFASRHQNx1`` cells with asynchronous clear and set, kept out of the scan chains and bypassed by ``test_mode``.
-The synchronizer output is the domain reset, which the other registers of the domain take as a synchronous reset.
+``zrop_reset_sync`` gives each domain two resets from its reset input, both released at the second rising edge at which the input is high.
+
+* The logic reset passes two plain sampling registers, so it is asserted as well as released on a clock edge. Every register of the domain takes it as a synchronous reset, and the other domain reads the domain's registers only through it, so neither domain can see a partly reset state.
+* The port reset is the AND of the logic reset and a second chain whose registers are cleared and set asynchronously by the input. It falls as soon as the input falls, and gates only the handshake outputs and the handshakes that the units take from them.
+
+The four registers are ``DFFASRHQNx1`` cells, kept out of the scan chains, and ``test_mode`` bypasses both chains.
+The bypass is built from an inverter and an ``AO22x1`` cell in the wrapper, because a synthesized mux may keep a consensus term through which the raw input would reach the logic reset in functional mode.
 A reset must be held for at least 4 cycles of its clock with the clock running.
 
 While a domain reset is asserted, every clock gate of the domain is open, so that every register with a reset is reset.
@@ -276,9 +280,11 @@ Those gates open one cycle after the reset is asserted, which the minimum length
 The crossing-bus data gates are the exception and stay closed during a core reset.
 The bus's data registers have no reset and must hold their last valid word, and its inputs are ignored during the reset.
 
-The handshake outputs pass one AND gate with their domain reset and fall as soon as the reset pin falls.
-The AXI ready outputs are also ANDed with the core reset, and with a copy of it sampled on ``axi_clk``, so that they fall with a core reset at once and rise again only on an ``axi_clk`` edge.
-The AXI valid outputs are ANDed with the AXI reset only, because AXI forbids withdrawing a response once it is offered.
+The handshake outputs pass one AND gate with their domain's port reset and fall as soon as the reset pin falls.
+The AXI ready outputs are also ANDed with the core port reset, and with a copy of the core logic reset sampled on ``axi_clk``, so that they fall with a core reset at once and rise again only on an ``axi_clk`` edge.
+The AXI valid outputs are ANDed with the AXI port reset only, because AXI forbids withdrawing a response once it is offered.
+Between the fall of a reset input and the edge at which its logic reset is asserted, the domain's logic runs on while its ports are closed.
+What it does in those two edges is lost in the reset, except a state write or a read that the core completes for the AXI engine, which takes effect.
 A response already offered when a core reset arrives therefore stays offered, and no new response is offered while the core reset is asserted.
 A transaction accepted before the core reset, whose response was not yet offered, answers SLVERR once the reset ends.
 What a reset of one domain alone does at the ports is given in the Columba-ZROP interface, section Reset.

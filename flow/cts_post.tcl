@@ -137,14 +137,14 @@ set axi_mean [mean_latency axi_clk]
 puts [format "Clock tree: %d pads at the axi_clk root, mean insertion clk %.1f ps, axi_clk %.1f ps" \
   $pads $clk_mean $axi_mean]
 
-# Delay each reset port at its synchronizer's asynchronous pins. The functional constraints take
-# hold off the reset ports, so repair never sees the removal check that shift times there, which
-# missed by 61 ps at SS and 41 ps at FF. Six buffers give about twice that at both corners.
+# Delay each reset port at its synchronizer's first registers. The functional constraints take
+# hold off the reset ports, so repair never sees the removal and hold checks that shift times there,
+# which missed by 61 ps at SS and 41 ps at FF. Six buffers give about twice that at both corners.
 set delay_cell BUFx2_ASAP7_75t_R
 foreach {synchronizer} {u_core_reset u_axi_reset} {
-  set pins [get_pins [list $synchronizer.u_stage1/RESETN $synchronizer.u_stage2/SETN]]
-  if {[llength $pins] != 2} {
-    error "Clock tree: $synchronizer has no asynchronous pins to delay"
+  set pins [get_pins [list $synchronizer.u_stage1/RESETN $synchronizer.u_stage2/SETN $synchronizer.u_sample1/D]]
+  if {[llength $pins] != 3} {
+    error "Clock tree: $synchronizer has no reset input pins to delay"
   }
   lassign [[$block findInst $synchronizer.u_stage1] getLocation] x y
   for {set stage 0} {$stage < 6} {incr stage} {

@@ -85,20 +85,24 @@ module zrop
 
   // Resets
   logic core_rst_n;
+  logic core_port_rst_n;
   logic axi_core_rst_n;
+  logic axi_port_rst_n;
 
   zrop_reset_sync u_core_reset (
-    .clk         (clk),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_rst_n)
+    .clk           (clk),
+    .reset_n_in    (rst_n),
+    .test_mode     (test_mode),
+    .reset_n_logic (core_rst_n),
+    .reset_n_port  (core_port_rst_n)
   );
 
   zrop_reset_sync u_axi_reset (
-    .clk         (axi_clk),
-    .reset_n_in  (axi_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (axi_core_rst_n)
+    .clk           (axi_clk),
+    .reset_n_in    (axi_rst_n),
+    .test_mode     (test_mode),
+    .reset_n_logic (axi_core_rst_n),
+    .reset_n_port  (axi_port_rst_n)
   );
 
   // Registers and counters
@@ -117,8 +121,10 @@ module zrop
   zrop_csr u_csr (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .core_port_rst_n    (core_port_rst_n),
     .axi_clk            (axi_clk),
     .axi_rst_n          (axi_core_rst_n),
+    .axi_port_rst_n     (axi_port_rst_n),
     .scan_en            (scan_en),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
@@ -161,6 +167,7 @@ module zrop
   zrop_xbus u_xbus (
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .port_rst_n (core_port_rst_n),
     .scan_en    (scan_en),
     .in_valid   (xbus_in_valid),
     .in_data    (xbus_in_data),
@@ -187,6 +194,7 @@ module zrop
   ) u_quad_in (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (core_port_rst_n),
     .scan_en          (scan_en),
     .quad_valid       (quad_valid),
     .quad_ready       (quad_ready),
@@ -405,6 +413,7 @@ module zrop
   zrop_fill_evict u_fill_evict (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (core_port_rst_n),
     .scan_en           (scan_en),
     .l2_rd_req_valid   (l2_rd_req_valid),
     .l2_rd_req_tile    (l2_rd_req_tile),
@@ -531,6 +540,7 @@ module zrop
   zrop_mask_out u_mask_out (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (core_port_rst_n),
     .scan_en          (scan_en),
     .push             (mask_push),
     .push_bits        (merged_mask),

@@ -3,8 +3,10 @@
 module zrop_csr (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        core_port_rst_n,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        axi_port_rst_n,
   input  logic        scan_en,
 
   input  logic        axi_awvalid,
@@ -82,7 +84,7 @@ module zrop_csr (
   logic [31:0] read_data_q;
 
   write_state_t write_state_q;
-  logic        drain_settled_q;
+  logic [1:0]  drain_settled_q;
   logic        select_depth_q;
   logic        select_stencil_ctrl_q;
   logic        select_stencil_mask_q;
@@ -117,8 +119,10 @@ module zrop_csr (
   // Protocol engine on axi_clk
   zrop_csr_axi u_axi (
     .axi_clk       (axi_clk),
-    .axi_rst_n     (axi_rst_n),
-    .core_rst_n    (core_rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .axi_port_rst_n  (axi_port_rst_n),
+    .core_rst_n      (core_rst_n),
+    .core_port_rst_n (core_port_rst_n),
     .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
@@ -156,10 +160,10 @@ module zrop_csr (
                         | (write_address == WORD_STENCIL_CTRL)
                         | (write_address == WORD_STENCIL_MASK);
 
-  // Apply only after two cycles of held admission
-  // pipeline_empty is registered in the core, so the value seen in the first cycle after
-  // hold_admission rises can miss a quad admitted in the cycle before.
-  assign apply = (write_state_q == WRITE_DRAIN) & write_request & drain_settled_q & pipeline_empty;
+  // Apply only after three cycles of held acceptance
+  // quad_ready is a register, so a quad can still be accepted in the first cycle of the hold, and
+  // pipeline_empty reaches that quad two cycles later.
+  assign apply = (write_state_q == WRITE_DRAIN) & write_request & drain_settled_q[1] & pipeline_empty;
 
   assign clear_counters = clear_requested_q
                         & ((apply & ~flush_requested_q) | ((write_state_q == WRITE_FLUSH) & flush_done));
@@ -171,7 +175,7 @@ module zrop_csr (
     if (!core_rst_n) begin
       write_state_q <= WRITE_IDLE;
       hold_admission <= 1'b0;
-      drain_settled_q <= 1'b0;
+      drain_settled_q <= '0;
       select_depth_q <= 1'b0;
       select_stencil_ctrl_q <= 1'b0;
       select_stencil_mask_q <= 1'b0;
@@ -190,7 +194,7 @@ module zrop_csr (
             if (write_writable) begin
               write_state_q <= WRITE_DRAIN;
               hold_admission <= 1'b1;
-              drain_settled_q <= 1'b0;
+              drain_settled_q <= '0;
               select_depth_q <= write_address == WORD_DEPTH_CTRL;
               select_stencil_ctrl_q <= write_address == WORD_STENCIL_CTRL;
               select_stencil_mask_q <= write_address == WORD_STENCIL_MASK;
@@ -205,7 +209,7 @@ module zrop_csr (
         end
 
         WRITE_DRAIN: begin
-          drain_settled_q <= 1'b1;
+          drain_settled_q <= {drain_settled_q[0], 1'b1};
           if (!write_request) begin
             write_state_q <= WRITE_IDLE;
             hold_admission <= 1'b0;

@@ -3,7 +3,9 @@
 module zrop_csr_axi (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        axi_port_rst_n,
   input  logic        core_rst_n,
+  input  logic        core_port_rst_n,
   input  logic        scan_en,
 
   input  logic        axi_awvalid,
@@ -75,18 +77,18 @@ module zrop_csr_axi (
   logic        r_clk;
 
   // Sample the core reset on axi_clk edges
-  // The ready outputs take this copy as well as core_rst_n itself, so that they fall with the
-  // core reset at once but rise again only on an axi_clk edge.
+  // The ready outputs take this copy as well as the core's port reset, so that they fall with the
+  // core reset input at once but rise again only on an axi_clk edge.
   always_ff @(posedge axi_clk) begin
     core_ready_q <= core_rst_n;
   end
 
   // Handshake outputs
-  assign axi_awready = awready_q & core_ready_q & core_rst_n & axi_rst_n;
-  assign axi_wready = wready_q & core_ready_q & core_rst_n & axi_rst_n;
-  assign axi_arready = arready_q & core_ready_q & core_rst_n & axi_rst_n;
-  assign axi_bvalid = bvalid_q & axi_rst_n;
-  assign axi_rvalid = rvalid_q & axi_rst_n;
+  assign axi_awready = awready_q & core_ready_q & core_port_rst_n & axi_port_rst_n;
+  assign axi_wready = wready_q & core_ready_q & core_port_rst_n & axi_port_rst_n;
+  assign axi_arready = arready_q & core_ready_q & core_port_rst_n & axi_port_rst_n;
+  assign axi_bvalid = bvalid_q & axi_port_rst_n;
+  assign axi_rvalid = rvalid_q & axi_port_rst_n;
   assign axi_bresp = {bresp_error_q, 1'b0};
   assign axi_rresp = {rresp_error_q, 1'b0};
   assign axi_rdata = rdata_q;
@@ -98,8 +100,8 @@ module zrop_csr_axi (
   assign w_have = w_held_q | w_fire;
 
   // Requests to the core
-  // The requests fall with axi_rst_n at once, so that a state write still waiting for the
-  // drain is dropped before the core can apply it.
+  // The requests fall with the engine's synchronized reset, at the same edge as its data registers
+  // clear, so that the core either applies a waiting state write whole or never sees it.
   assign write_request = write_request_q & axi_rst_n;
   assign write_address = awaddr_q;
   assign write_data = wdata_q;

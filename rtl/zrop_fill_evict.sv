@@ -5,6 +5,7 @@ module zrop_fill_evict
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   // L2 read channel
@@ -196,7 +197,7 @@ module zrop_fill_evict
 
   // Unit gate
   assign active = writeback_window | fill_start | writeback_active | capture | fill_requesting | fill_waiting
-                | beat_valid | l2_wr_valid;
+                | beat_valid | write_valid_q;
 
   zrop_clock_gate u_unit_gate (
     .clk         (clk),
@@ -289,7 +290,7 @@ module zrop_fill_evict
     end
   end
 
-  assign l2_wr_valid = write_valid_q & rst_n;
+  assign l2_wr_valid = write_valid_q & port_rst_n;
 
   // Fill: request once the tile has no write outstanding, then take every beat
   assign request_now = fill_requesting & ~fill_blocked & (read_credits != 0);
@@ -338,7 +339,7 @@ module zrop_fill_evict
     end
   end
 
-  assign l2_rd_req_valid = request_q & rst_n;
+  assign l2_rd_req_valid = request_q & port_rst_n;
 
   // SRAM ports: a fill beat is written, else a write-back beat is read
   logic fill_write;

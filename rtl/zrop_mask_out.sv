@@ -5,6 +5,7 @@ module zrop_mask_out
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        push,
@@ -107,7 +108,7 @@ module zrop_mask_out
     end
   end
 
-  assign mask_valid = head_valid & rst_n;
+  assign mask_valid = head_valid & port_rst_n;
   assign count = body_count + 4'(head_valid);
   assign empty = ~head_valid;
 

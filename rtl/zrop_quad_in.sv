@@ -7,6 +7,7 @@ module zrop_quad_in
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   // Rasterizer port
@@ -115,7 +116,7 @@ module zrop_quad_in
   assign mask_room = ({1'b0, mask_count} + {1'b0, admitted}) < 5'(MASK_DEPTH);
 
   assign issue_valid = candidate_valid & ~issue_block & ~discard & spacing_ok & same_tile_ok & write_slot_ok
-                     & (~candidate_new | (~hold_admission & mask_room));
+                     & (~candidate_new | mask_room);
   assign issue_ptr = next_ptr;
   assign issue_quad = candidate;
 
@@ -198,13 +199,13 @@ module zrop_quad_in
       next_ptr <= next_next;
       new_ptr <= new_next;
       tail_ptr <= accept ? tail_plus_one : tail_ptr;
-      ready_q <= ~accept & ready_if_idle;
+      ready_q <= ~accept & ready_if_idle & ~hold_admission;
       event_quad <= accept;
       admitted_empty <= (new_next == retire_next);
       buffer_empty <= accept ? empty_if_accepted : empty_if_idle;
     end
   end
 
-  assign quad_ready = ready_q & rst_n;
+  assign quad_ready = ready_q & port_rst_n;
 
 endmodule

@@ -4,13 +4,37 @@ module zrop_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_n_out
+  output logic reset_n_logic,
+  output logic reset_n_port
 );
 
+  logic test_mode_n;
+  logic sample1_qn;
+  logic sample2_qn;
   logic stage1_qn;
   logic stage2_qn;
+  logic port_stage_n;
 
-  // Clear stage 1 and set stage 2 at once, release through two edges
+  // Sample the input through two edges for the logic reset
+  // Assertion is synchronized as well as release, so every register of the domain enters reset at the
+  // same edge and the other domain never reads a partly reset state.
+  DFFASRHQNx1_ASAP7_75t_R u_sample1 (
+    .CLK    (clk),
+    .D      (reset_n_in),
+    .RESETN (1'b1),
+    .SETN   (1'b1),
+    .QN     (sample1_qn)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_sample2 (
+    .CLK    (clk),
+    .D      (sample1_qn),
+    .RESETN (1'b1),
+    .SETN   (1'b1),
+    .QN     (sample2_qn)
+  );
+
+  // Clear stage 1 and set stage 2 at once for the port handshakes
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK    (clk),
     .D      (1'b1),
@@ -27,7 +51,33 @@ module zrop_reset_sync (
     .QN     (stage2_qn)
   );
 
-  // Bypass the stages in test mode so scan controls the reset
-  assign reset_n_out = test_mode ? reset_n_in : stage2_qn;
+  // Bypass both chains in test mode so scan controls the reset
+  // The select is built from cells, since a synthesized mux can keep a consensus term through which
+  // the raw input reaches the logic in functional mode.
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_logic_select (
+    .A1 (test_mode),
+    .A2 (reset_n_in),
+    .B1 (test_mode_n),
+    .B2 (sample2_qn),
+    .Y  (reset_n_logic)
+  );
+
+  // Open the ports only when both chains have released
+  OR2x2_ASAP7_75t_R u_port_bypass (
+    .A (test_mode),
+    .B (stage2_qn),
+    .Y (port_stage_n)
+  );
+
+  AND2x2_ASAP7_75t_R u_port_enable (
+    .A (reset_n_logic),
+    .B (port_stage_n),
+    .Y (reset_n_port)
+  );
 
 endmodule

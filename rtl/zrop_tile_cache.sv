@@ -1149,7 +1149,7 @@ module zrop_tile_cache
       pipeline_empty <= 1'b1;
       block_idle <= 1'b1;
     end else begin
-      pipeline_empty <= admitted_empty & ~issue_valid & ~(|valid_next) & ~maintenance & ~pipe_busy & ~miss_request
+      pipeline_empty <= admitted_empty & buffer_empty & ~issue_valid & ~(|valid_next) & ~maintenance & ~pipe_busy & ~miss_request
                       & ~expand_request;
       block_idle <= buffer_empty & ~maintenance & ~pipe_busy & ~miss_request & ~expand_request & writes_idle
                   & mask_empty;

@@ -3,6 +3,7 @@
 module zrop_xbus (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -56,7 +57,7 @@ module zrop_xbus (
     stage2_data_q <= ~stage1_data_q;
   end
 
-  assign out_valid = stage2_valid_q & core_rst_n;
+  assign out_valid = stage2_valid_q & port_rst_n;
   assign out_data = ~stage2_data_q;
 
 endmodule
