@@ -81,12 +81,21 @@ set_input_delay {*}$axi_edge -max 727.2 [get_ports {scan_in[15]}]
 set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$axi_edge -max 727.2 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[15]}]
+if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+  # Leave scan_en's feedthrough to the scan outputs to shift timing. Each scan output is the last
+  # flop ANDed with scan_en, which is 0 in functional operation, so at the functional clock that
+  # path through the scan_en tree exists only in the flow's free view.
+  set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+}
 
 # Resets
 # rst_n reaches the first register of each synchronizer chain (a data pin and an asynchronous clear)
 # and the reset gates of the handshake outputs, so bound it to one clk period instead of timing it
 # to a clock.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# Give the input a clock reference as well, so that the first sampling register counts as a
+# constrained endpoint. The bound above replaces that clock's requirement.
+set_input_delay 0 -clock clk [get_ports rst_n]
 # Release passes two synchronizer stages, so hold from the port has no meaning
 set_false_path -hold -from [get_ports rst_n]
 # The AXI ready outputs also fall with rst_n, through the core port reset. Their external delay is
@@ -98,5 +107,6 @@ set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports 
 set_false_path -from [get_pins {u_core_reset.u_stage2/CLK u_core_reset.u_sample2/CLK}] -to [get_ports {axi_awready axi_wready axi_arready}]
 # axi_rst_n is asserted asynchronously like rst_n, so bound it to one axi_clk period
 set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 # Release passes the two synchronizer stages, so hold from the port has no meaning
 set_false_path -hold -from [get_ports axi_rst_n]

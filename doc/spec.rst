@@ -375,23 +375,39 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, wider than tall, fixed at RTL freeze from the measured cell area.
-Until then the floorplan script derives it in every run from the synthesized netlist, and the outline joins the locked limits at the freeze.
-The figures below are those of the placement run ``place_03`` at 8 lanes, the last placement recorded.
+The RTL was frozen at the commit that follows, and the figures below are those of its synthesis at six lanes.
 
 #. The macros take 9,091 um\ :sup:`2` by their LEF views.
    Each stripe is 16.72 x 84 um (1,404.5 um\ :sup:`2`), each raw buffer 33.25 x 46.8 um (1,556.1 um\ :sup:`2`) and the tag SRAM 16.72 x 21.6 um (361.2 um\ :sup:`2`).
-#. Synthesis gave 8,016 um\ :sup:`2` of standard cells, which the scan swap makes 8,836 um\ :sup:`2`.
-   Tap cells, at one every 25 um of each row, add about 176 um\ :sup:`2`.
-#. At the starting utilization of 54% (cells, taps and macros over the core), the core needs 18,103 / 0.54 = 33,524 um\ :sup:`2`.
-#. At 1.6:1 the height is 144.75 um, which rounds up to an even 538 rows of 0.27 um, or 145.26 um.
-   The width is then 4,305 sites of 0.054 um, or 232.47 um.
-#. A margin of 1.08 um on each side makes a die of 234.63 x 147.42 um.
+#. Synthesis gave 7,706 um\ :sup:`2` of standard cells, which the scan swap of 11,272 flops makes 8,528 um\ :sup:`2`.
+   Tap cells, at one every 25 um of each row, add about 174 um\ :sup:`2`.
+#. At the starting utilization of 54% (cells, taps and macros over the core), the core needs 17,793 / 0.54 = 32,950 um\ :sup:`2`.
+#. At 1.6:1 the height is 143.50 um, which rounds up to an even 532 rows of 0.27 um, or 143.64 um.
+   The width is then 4,257 sites of 0.054 um, or 229.878 um.
+#. A margin of 1.08 um on each side makes a die of 232.038 x 145.800 um.
 
-The core of ``place_03`` is therefore 232.470 x 145.260 um, and the floorplan check read 53.49% utilization from its DEF.
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 229.878 um
+     - 143.640 um
+     - 33,019.7 um\ :sup:`2`
+   * - Die
+     - 232.038 um
+     - 145.800 um
+     - 33,831.1 um\ :sup:`2`
+
+``flow/config.mk`` sets this outline as ``CORE_AREA`` and ``DIE_AREA``, and the floorplan script then keeps it and only reports the fitted figures of the netlist it reads.
+The core is 0.2% larger than the fitted 54% asks, because of the rounding to whole rows and sites.
 
 The macros stand in two columns at the west and east edges, and all logic lies between them.
 Each column holds two stripes side by side at the north, above one raw buffer at the south.
-The stripes and raw buffer take 84 + 46.8 = 130.8 um of the 145.26 um height, which leaves 14.46 um of rows between them.
+The stripes and raw buffer take 84 + 46.8 = 130.8 um of the 143.64 um height, which leaves 12.84 um of rows between them.
 All SRAM pins lie on one edge (M4).
 The west macros are mirrored, and all pin edges face the centre.
 
@@ -399,10 +415,10 @@ The inner stripe's pins face the logic directly.
 The outer stripe's pins face a 15 um channel behind the inner stripe, and its data crosses the inner stripe on M5 to M7.
 Rows stop 1 um short of every macro, to keep cells out of the macro halo, so each channel holds 13 um of rows.
 Tap cells still fit there, and the tap check of the early sign-off passes.
-Each stripe column is 16.72 + 15 + 16.72 = 48.44 um wide, which leaves a centre of 232.47 - 2 x 48.44 = 135.59 um beside the stripes and 165.97 um beside the raw buffers.
+Each stripe column is 16.72 + 15 + 16.72 = 48.44 um wide, which leaves a centre of 229.88 - 2 x 48.44 = 133.0 um beside the stripes and 163.38 um beside the raw buffers.
 
-The centre holds 135.59 x 145.26 um less the tag SRAM, or 19,335 um\ :sup:`2`.
-In ``place_03`` the floorplan script reported 9,281 um\ :sup:`2` of placed cells there, a density of 47.1%, and less than 2% in each channel.
+The centre holds 133.0 x 143.64 um less the tag SRAM, or 18,743 um\ :sup:`2`.
+In ``route_06`` the floorplan script reported 8,951 um\ :sup:`2` of placed cells there, a density of 46.9%, and at most 5% in each channel and pocket.
 
 The tag SRAM is placed in the north part of the centre next to the input stage.
 Below it lie the line register, the lanes and the merge unit, and the raw store and fill and evict lie at the south next to the L2 pins.
@@ -415,10 +431,10 @@ Horizontal routes across a stripe column therefore use M6, which has 1,312 track
 The 267 signal pins of the outer stripe and the 129 bits of the crossing bus need about 30% of them before the power straps.
 
 =====  ===================================================================  ====  ==================================================
-Side   Ports                                                                Pins  Span in ``place_03``
+Side   Ports                                                                Pins  Span in ``route_06``
 =====  ===================================================================  ====  ==================================================
-North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets  280   Over the centre between the stripe columns, 135.6 um
-South  ``l2_*``                                                             562   Between the raw buffers, 166.0 um
+North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets  280   Over the centre between the stripe columns, 133.0 um
+South  ``l2_*``                                                             562   Between the raw buffers, 163.4 um
 West   ``xbus_in_*``                                                        129   44 um at mid-height, on M6
 East   ``xbus_out_*``, ``mask_*``                                           147   Crossing bus at mid-height, masks just below, M6
 =====  ===================================================================  ====  ==================================================

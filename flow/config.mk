@@ -27,6 +27,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # Floorplan
+# The outline was fixed at RTL freeze from 54% starting utilization, and the outline script only
+# reports the fitted figures of the netlist against it
+export DIE_AREA = 0 0 232.038 145.800
+export CORE_AREA = 1.080 1.080 230.958 144.720
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

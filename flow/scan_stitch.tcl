@@ -1,7 +1,9 @@
 # Scan chains stitched by location
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set core_chains 15
 
 # Trace a clock pin back through buffers, inverters and clock gates to its port
@@ -104,7 +106,14 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $previous
+  # Gate scan_out with scan_en, because a chain can end on a register without reset, whose
+  # unknown power-up value would otherwise show at the port in functional mode
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
 
   set clock [expr {$chain < $core_chains ? "clk" : "axi_clk"}]
   puts $report "chain $chain $clock [llength $flops]"
