@@ -164,6 +164,9 @@ module zrop_tb;
   localparam int SAME_TILE_BOUND = 4;
   localparam int MASK_LATENCY_BOUND = 16;
 
+  // A state write stops acceptance within HOLD_CYCLES of its last handshake
+  localparam int HOLD_CYCLES = 4;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -276,6 +279,21 @@ module zrop_tb;
   int unsigned  r_cycle;
   int unsigned  axi_resets;
 
+  // State write in flight: its last handshake, the quad count that it follows, and its response
+  bit           write_handshakes;
+  int unsigned  write_last_edge;
+  bit           hold_check;
+  bit           position_pending;
+  int unsigned  position_edge;
+  int           position_event;
+  zrop_flush_check position_flush;
+  int           write_position;
+  int unsigned  hold_violations;
+  int unsigned  held_accepts[$];
+  int unsigned  core_fall_edges;
+  bit           write_either;
+  bit           read_either;
+
   // Clocks: axi_clk rises with every other rising edge of clk
   initial begin
     real half_low;
@@ -335,6 +353,22 @@ module zrop_tb;
     cycle++;
     quads_before_edge = scoreboard.quad_count;
 
+    // The core logic enters reset at the second edge after rst_n falls, and a response that the AXI engine
+    // offers at one of those edges completes as in any other cycle
+    if (core_fall_edges < 3) begin
+      core_fall_edges++;
+      if (core_fall_edges >= 2) begin
+        if (write_must_fail && !write_responded && axi_bvalid === 1'b1) begin
+          write_must_fail = 1'b0;
+          write_either = 1'b1;
+        end
+        if (read_must_fail && !read_responded && axi_rvalid === 1'b1) begin
+          read_must_fail = 1'b0;
+          read_either = 1'b1;
+        end
+      end
+    end
+
     // Count the edges since the core reset input rose
     if (!rst_n || core_reset_fell) begin
       core_high_edges = 0;
@@ -358,11 +392,32 @@ module zrop_tb;
       end
     end
 
+    // A state write's response is offered. It was registered at the previous edge, and a quad accepted at that
+    // edge counts as accepted with the response.
+    if (hold_check && axi_rst_n && axi_bvalid === 1'b1) begin
+      hold_check = 1'b0;
+      foreach (held_accepts[h]) begin
+        if (held_accepts[h] + 1 < cycle) begin
+          report_held(held_accepts[h]);
+        end
+      end
+      held_accepts.delete();
+      if (position_pending) begin
+        settle_position();
+      end
+      if (write_flush != null) begin
+        scoreboard.snapshot_flush(write_flush);
+      end
+    end
+
     // Quad acceptance
     if (quad_valid && quad_ready === 1'b1) begin
       if (core_in_reset) begin
         fail($sformatf("cycle %0d: quad accepted before the core reset ended", cycle));
       end else begin
+        if (hold_check && cycle > write_last_edge + HOLD_CYCLES) begin
+          held_accepts.push_back(cycle);
+        end
         scoreboard.quad_accepted(current_quad, cycle, accept_eligible);
         if (trace_quads) begin
           $display("cycle %0d accept tile %05h pos %0d offered at %0d", cycle, current_quad.tile, current_quad.pos, offer_cycle);
@@ -376,6 +431,11 @@ module zrop_tb;
         last_accept_cycle = cycle;
       end
       offering = 1'b0;
+    end
+
+    // Quads accepted up to HOLD_CYCLES after the write's last handshake still precede it
+    if (position_pending && cycle >= position_edge) begin
+      settle_position();
     end
 
     // Next quad after its gap, or at once in the first cycle after a core reset
@@ -463,9 +523,14 @@ module zrop_tb;
     if (read_accepted && !axi_rvalid) begin
       read_must_fail = 1'b1;
     end
+    core_fall_edges = 0;
+    write_either = 1'b0;
+    read_either = 1'b0;
     write_event = -1;
     write_flush = null;
     write_clear = 1'b0;
+    end_hold();
+    position_pending = 1'b0;
     reset_shadow();
 
     // Handshake outputs fall at once
@@ -558,6 +623,17 @@ module zrop_tb;
       write_data_accepted = 1'b1;
       w_count++;
     end
+    if (write_busy && write_accepted && write_data_accepted && !write_handshakes) begin
+      write_handshakes = 1'b1;
+      write_last_edge = cycle;
+      if (is_writable(write_address) && !write_must_fail) begin
+        hold_check = 1'b1;
+        position_pending = 1'b1;
+        position_edge = cycle + HOLD_CYCLES;
+        position_event = write_event;
+        position_flush = write_flush;
+      end
+    end
     if (axi_bvalid && axi_bready) begin
       if (trace_axi) begin
         $display("cycle %0d write %03h = %08h strobe %h resp %0d", cycle, write_address, write_data, write_strobe, axi_bresp);
@@ -645,12 +721,42 @@ module zrop_tb;
     end
   endfunction
 
+  function automatic void report_held(int unsigned accept_cycle);
+    hold_violations++;
+    fail($sformatf("cycle %0d: quad accepted %0d cycles after the last handshake of the state write to %03h, before its response",
+                   accept_cycle, accept_cycle - write_last_edge, write_address));
+  endfunction
+
+  // A write cut by a reset: quads accepted while it held acceptance break the rule
+  function automatic void end_hold();
+    if (hold_check) begin
+      foreach (held_accepts[h]) begin
+        report_held(held_accepts[h]);
+      end
+    end
+    held_accepts.delete();
+    hold_check = 1'b0;
+  endfunction
+
+  // The write follows every quad accepted so far
+  function automatic void settle_position();
+    position_pending = 1'b0;
+    write_position = int'(scoreboard.accepted);
+    scoreboard.position_state_write(position_event, write_position);
+    if (position_flush != null) begin
+      scoreboard.position_flush(position_flush, write_position);
+    end
+  endfunction
+
   function automatic void write_response_effects(bit [1:0] response);
     bit [1:0] expected;
     write_responded = 1'b1;
     expected = (is_writable(write_address) && !write_must_fail) ? RESP_OKAY : RESP_SLVERR;
     if (!write_accepted) begin
       fail($sformatf("cycle %0d: write response before the address was accepted", cycle));
+    end
+    if (write_either && response == RESP_SLVERR) begin
+      expected = RESP_SLVERR;
     end
     if (response != expected) begin
       fail($sformatf("cycle %0d: write of %03h answered %0d, expected %0d", cycle, write_address, response, expected));
@@ -707,6 +813,8 @@ module zrop_tb;
     write_data_accepted = 1'b0;
     write_responded = 1'b0;
     write_must_fail = 1'b0;
+    write_handshakes = 1'b0;
+    write_either = 1'b0;
     aw_delay = axi_rng.below(3);
     w_delay = axi_rng.below(3);
     b_delay = axi_rng.below(3);
@@ -759,6 +867,7 @@ module zrop_tb;
     read_accepted = 1'b0;
     read_responded = 1'b0;
     read_must_fail = 1'b0;
+    read_either = 1'b0;
     ar_start = ar_count;
     r_start = r_count;
     r_delay = axi_rng.below(3);
@@ -855,6 +964,9 @@ module zrop_tb;
                ar_cycle, ar_write_pending);
     end
     expected_response = (is_mapped(address) && !read_must_fail) ? RESP_OKAY : RESP_SLVERR;
+    if (read_either && response == RESP_SLVERR) begin
+      return;
+    end
     if (response != expected_response) begin
       fail($sformatf("read of %03h answered %0d, expected %0d", address, response, expected_response));
       return;
@@ -987,6 +1099,8 @@ module zrop_tb;
     #(period_ns * 0.7);
     axi_rst_n = 1'b0;
     axi_resets++;
+    end_hold();
+    position_flush = null;
     unresolved_event = write_event;
     unresolved_address = write_address;
     unresolved_value = shadow.exists(write_address) ? apply_strobe(shadow[write_address], write_data, write_strobe, write_address) : 0;
@@ -1018,6 +1132,9 @@ module zrop_tb;
     end
     csr_read(unresolved_address, data, 1'b1);
     if (data == unresolved_value) begin
+      if (scoreboard.state_write_position(unresolved_event) < 0) begin
+        fail($sformatf("state write of %03h applied, though the AXI reset came before its last handshake", unresolved_address));
+      end
       scoreboard.close_state_write(unresolved_event, 1'b1);
       shadow[unresolved_address] = data;
       $display("state write of %03h was applied before the AXI reset", unresolved_address);
@@ -1647,6 +1764,7 @@ module zrop_tb;
     plan(plane_quad(full[3], 2'd2, 16'hFFFF, 8'd0, flat_plane(24'h0F_0003)));
     wait_quiet();
     flush();
+
     configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
 
     // Mix raw and compressed tiles behind mask backpressure and gaps in read data
@@ -2173,6 +2291,16 @@ module zrop_tb;
     write_event = -1;
     write_flush = null;
     write_clear = 1'b0;
+    write_handshakes = 1'b0;
+    hold_check = 1'b0;
+    position_pending = 1'b0;
+    position_event = -1;
+    position_flush = null;
+    write_position = -1;
+    hold_violations = 0;
+    core_fall_edges = 3;
+    write_either = 1'b0;
+    read_either = 1'b0;
     unresolved_event = -1;
     core_resets = 0;
     axi_resets = 0;

@@ -101,19 +101,20 @@ package zrop_tb_pkg;
   localparam int EVENT_CLOSED  = 1;
   localparam int EVENT_DROPPED = 2;
 
+  // A state write applies after exactly the first position quads, a count that the bench learns from the ports
   class zrop_state_event;
     bit [11:0] address;
     bit [31:0] data;
     bit [3:0]  strobe;
-    int lo;
-    int hi;
+    int position;
     int state;
   endclass
 
   class zrop_flush_check;
     int lo;
-    int hi;
+    int position;
     bit closed;
+    bit snapshot_taken;
     tile_t snapshot[bit [19:0]];
   endclass
 
@@ -174,7 +175,8 @@ package zrop_tb_pkg;
       quad_count++;
     endfunction
 
-    // Let a candidate take every state write that may fall before quad index
+    // Let a candidate take every state write that falls before quad index. Only a write whose outcome is still
+    // open (cut by an AXI reset) splits the candidate, and only at its own position.
     function void branch(zrop_candidate candidate, int index, ref zrop_candidate out[$]);
       zrop_state_event event_item;
       zrop_candidate applied;
@@ -187,18 +189,20 @@ package zrop_tb_pkg;
           candidate.next_event++;
           continue;
         end
-        if (event_item.lo > index) begin
+        if (event_item.position < 0 || index < event_item.position) begin
           break;
         end
-        if (event_item.state == EVENT_CLOSED && index >= event_item.hi) begin
+        if (event_item.state == EVENT_CLOSED) begin
           candidate.model.write_register(event_item.address, event_item.data, event_item.strobe);
           candidate.next_event++;
           continue;
         end
-        applied = candidate.clone();
-        applied.model.write_register(event_item.address, event_item.data, event_item.strobe);
-        applied.next_event++;
-        branch(applied, index, out);
+        if (index == event_item.position) begin
+          applied = candidate.clone();
+          applied.model.write_register(event_item.address, event_item.data, event_item.strobe);
+          applied.next_event++;
+          branch(applied, index, out);
+        end
         break;
       end
       out.push_back(candidate);
@@ -327,11 +331,26 @@ package zrop_tb_pkg;
       event_item.address = address;
       event_item.data = data;
       event_item.strobe = strobe;
-      event_item.lo = checked;
-      event_item.hi = -1;
+      event_item.position = -1;
       event_item.state = EVENT_OPEN;
       events.push_back(event_item);
       return events.size() - 1;
+    endfunction
+
+    function void position_state_write(int index, int position);
+      if (index < 0 || index >= events.size()) begin
+        return;
+      end
+      if (events[index].position < 0) begin
+        events[index].position = position;
+      end
+    endfunction
+
+    function int state_write_position(int index);
+      if (index < 0 || index >= events.size()) begin
+        return -1;
+      end
+      return events[index].position;
     endfunction
 
     function void close_state_write(int index, bit applied);
@@ -341,7 +360,9 @@ package zrop_tb_pkg;
       end
       if (applied) begin
         events[index].state = EVENT_CLOSED;
-        events[index].hi = accepted;
+        if (events[index].position < 0) begin
+          events[index].position = accepted;
+        end
         return;
       end
       events[index].state = EVENT_DROPPED;
@@ -362,16 +383,33 @@ package zrop_tb_pkg;
       zrop_flush_check check;
       check = new();
       check.lo = checked;
-      check.hi = -1;
+      check.position = -1;
       check.closed = 1'b0;
+      check.snapshot_taken = 1'b0;
       flushes.push_back(check);
       return check;
     endfunction
 
+    function void position_flush(zrop_flush_check check, int position);
+      if (check.position < 0) begin
+        check.position = position;
+      end
+    endfunction
+
+    // Take the L2 contents when the response is offered
+    function void snapshot_flush(zrop_flush_check check);
+      if (!check.snapshot_taken) begin
+        check.snapshot = l2.tiles;
+        check.snapshot_taken = 1'b1;
+      end
+    endfunction
+
     function void close_flush(zrop_flush_check check);
       check.closed = 1'b1;
-      check.hi = accepted;
-      check.snapshot = l2.tiles;
+      if (check.position < 0) begin
+        check.position = accepted;
+      end
+      snapshot_flush(check);
       process_flushes();
     endfunction
 
@@ -416,28 +454,24 @@ package zrop_tb_pkg;
       return 1'b1;
     endfunction
 
-    // Accept a candidate when some point of the flush window gives the L2 contents
+    // The L2 contents must be the model's after exactly the quads before the flush position
     function bit flush_matches(zrop_candidate candidate, zrop_flush_check check, output string detail);
       tile_t overlay[bit [19:0]];
-      string attempt;
       undo_t entry;
       detail = "";
-      for (int k = checked; k >= check.lo; k--) begin
-        if (k < checked) begin
-          if (k < undo_from) begin
-            break;
-          end
-          entry = candidate.undo[k - undo_from];
-          overlay[entry.tile] = entry.old;
-        end
-        if (snapshot_matches(candidate, overlay, check.snapshot, attempt)) begin
-          return 1'b1;
-        end
-        if (k == checked) begin
-          detail = attempt;
-        end
+      if (check.position < undo_from) begin
+        detail = $sformatf("flush position %0d is older than the kept history (%0d)", check.position, undo_from);
+        return 1'b0;
       end
-      return 1'b0;
+      for (int k = checked - 1; k >= check.position; k--) begin
+        entry = candidate.undo[k - undo_from];
+        overlay[entry.tile] = entry.old;
+      end
+      if (!snapshot_matches(candidate, overlay, check.snapshot, detail)) begin
+        detail = $sformatf("after quad %0d, %s", check.position, detail);
+        return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     function void process_flushes();
@@ -445,7 +479,7 @@ package zrop_tb_pkg;
       zrop_candidate kept[$];
       string detail;
       string first_detail;
-      while (flushes.size() > 0 && flushes[0].closed && checked >= flushes[0].hi) begin
+      while (flushes.size() > 0 && flushes[0].closed && checked >= flushes[0].position) begin
         check = flushes.pop_front();
         kept.delete();
         first_detail = "";
