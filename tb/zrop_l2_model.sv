@@ -222,10 +222,13 @@ module zrop_l2_model #(
         read_credits++;
         l2_rd_req_credit <= #(DRIVE_DELAY) 1'b1;
       end
-      if (write_credit_due.size() > 0 && write_credit_due[0] <= cycle && !knobs.wr_starve) begin
+      if (write_credit_due.size() > 0 && write_credit_due[0] <= cycle && (!knobs.wr_starve || knobs.wr_starve_allow > 0)) begin
         void'(write_credit_due.pop_front());
         write_credits++;
         l2_wr_credit <= #(DRIVE_DELAY) 1'b1;
+        if (knobs.wr_starve) begin
+          knobs.wr_starve_allow--;
+        end
       end
 
       // Make the oldest write visible and acknowledge it

@@ -167,6 +167,9 @@ module zrop_tb;
   // A state write stops acceptance within HOLD_CYCLES of its last handshake
   localparam int HOLD_CYCLES = 4;
 
+  // Stage cycles from issue: write-back at 8 + I, so an issue WRITE_BACK - 1 after another would read in its write slot
+  localparam int WRITE_BACK = 8 + ISSUE_INTERVAL;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -1216,6 +1219,17 @@ module zrop_tb;
     return plane;
   endfunction
 
+  // A plane through depth at the quad's centre that rises by 16 per x16 step, so the left pixels of the quad lie
+  // below depth and the right ones above it
+  function automatic entry_t crossing_plane(bit [23:0] depth, bit [1:0] pos);
+    entry_t plane;
+    plane.z0 = {depth - 24'h100 - 24'(pos[0] ? 24'h200 : 24'h0), 8'h00};
+    plane.dzdx = 28'h001_0000;
+    plane.dzdy = 28'd0;
+    plane.stencil = 8'd0;
+    return plane;
+  endfunction
+
   function automatic bit [15:0] random_coverage();
     case (rng.below(10))
       0, 1, 2, 3, 4: return 16'hFFFF;
@@ -1307,6 +1321,30 @@ module zrop_tb;
     bit [7:0] masks[6];
     masks = '{8'hFF, 8'hFF, 8'h0F, 8'hF0, 8'h01, 8'h00};
     return {16'd0, rng.chance(70) ? masks[rng.below(6)] : 8'(rng.next()), rng.chance(70) ? masks[rng.below(6)] : 8'(rng.next())};
+  endfunction
+
+  // Check each acceptance gap of a window against its bounds (a lower bound of 0 skips the quad)
+  function automatic int gap_misses(string name, int low[$], int high[$]);
+    int misses;
+    int gap;
+    misses = 0;
+    if (low.size() != window_cycle.size()) begin
+      fail($sformatf("%s: %0d quads accepted in the window, %0d planned", name, window_cycle.size(), low.size()));
+      return low.size();
+    end
+    for (int i = 1; i < low.size(); i++) begin
+      if (low[i] > 0) begin
+        gap = window_cycle[i] - window_cycle[i-1];
+        if (gap < low[i] || gap > high[i]) begin
+          misses++;
+          if (misses <= 5) begin
+            $display("%s: quad %0d accepted at cycle %0d, %0d cycles after the previous one, planned %0d to %0d", name, i,
+                     window_cycle[i], gap, low[i], high[i]);
+          end
+        end
+      end
+    end
+    return misses;
   endfunction
 
   // Measurement window over accepted quads
@@ -1523,11 +1561,23 @@ module zrop_tb;
     bit [19:0] raw_tiles[$];
     bit [19:0] expand_tiles[$];
     bit [19:0] cleared[$];
+    bit [19:0] pair_tiles[$];
     bit [19:0] tile;
     entry_t pool[$];
     bit [1:0] pos;
     int index;
     int other;
+    int planned[$];
+    int latest[$];
+    int scripts[6][4];
+    int misses;
+    int gap;
+    int intended;
+    int conflicts;
+    int delayed;
+    int at_interval;
+    int after_bubble;
+    int tile_count;
     same_tile_max = 0;
     alternate_max = 0;
     start_run();
@@ -1660,6 +1710,128 @@ module zrop_tb;
     end
     wait_quiet();
 
+    // B merges against A's line after A's write-back: at the next position after the shortest gap, and at A's own
+    // position one cycle later
+    phase("case2_tags_kept_past_writeback");
+    flush();
+    pick_tiles(KIND_CLEARED, 16, 0, pair_tiles);
+    foreach (pair_tiles[t]) begin
+      touch(pair_tiles[t]);
+    end
+    wait_quiet();
+    // B offered at once waits in the block for its first issue slot, so it must be accepted within I cycles of A
+    planned.delete();
+    latest.delete();
+    window_begin();
+    for (int k = 0; k < 16; k++) begin
+      pos = 2'(k / 4);
+      plan(plane_quad(pair_tiles[k], pos, 16'hFFFF, 8'd0, flat_plane(24'h40_0000 + 24'(16 * k))), 16);
+      planned.push_back(0);
+      latest.push_back(0);
+      if (k % 2 == 0) begin
+        plan(plane_quad(pair_tiles[k], pos ^ 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h30_0000 + 24'(16 * k))));
+        planned.push_back(1);
+        latest.push_back(ISSUE_INTERVAL);
+      end else begin
+        plan(plane_quad(pair_tiles[k], pos, 16'hFFFF, 8'd0, crossing_plane(24'h40_0000 + 24'(16 * k), pos)), ISSUE_INTERVAL);
+        planned.push_back(ISSUE_INTERVAL + 1);
+        latest.push_back(ISSUE_INTERVAL + 1);
+      end
+    end
+    wait_quiet();
+    window_end();
+    misses = gap_misses("case2", planned, latest);
+    $display("case2: 16 pairs, B within %0d cycles of A at the next position and %0d after it at A's position, %0d gaps missed",
+             ISSUE_INTERVAL, ISSUE_INTERVAL + 1, misses);
+    if (misses > 0) begin
+      fail($sformatf("case2: %0d pairs were not accepted at their planned gap", misses));
+    end
+    flush();
+
+    // Gaps of I, I + 1 and more, which can put an issue on the write-back slot of an earlier quad. Each script
+    // offers U, T, T, U and T, the first T after a one-cycle bubble or at the interval.
+    phase("case6_odd_gap_read_write");
+    foreach (tiles[t]) begin
+      touch(tiles[t]);
+    end
+    wait_quiet();
+    scripts = '{'{4, 3, 3, 3}, '{3, 4, 3, 3}, '{3, 3, 4, 3}, '{4, 6, 3, 3}, '{5, 5, 3, 3}, '{6, 4, 3, 3}};
+    planned.delete();
+    latest.delete();
+    window_begin();
+    for (int r = 0; r < 12; r++) begin
+      index = r % 4;
+      other = (r + 1 + r / 4) % 4;
+      pos = 2'(rng.below(4));
+      plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)), 16);
+      planned.push_back(0);
+      latest.push_back(0);
+      for (int j = 0; j < 4; j++) begin
+        tile = (j == 0 || j == 1 || j == 3) ? tiles[other] : tiles[index];
+        if (r % 2 == 1) begin
+          pos = 2'(rng.below(4));
+        end
+        plan(plane_quad(tile, pos, 16'hFFFF, 8'd0, pool_plane(pool, tile == tiles[index] ? index : other)),
+             scripts[r % 6][j] - 1);
+        planned.push_back(scripts[r % 6][j]);
+        latest.push_back(scripts[r % 6][j] + 1);
+      end
+    end
+
+    // Seeded mix of gaps from I to I + 3 on two to four tiles
+    for (int b = 0; b < 6; b++) begin
+      tile_count = 2 + int'(rng.below(3));
+      for (int q = 0; q < 50; q++) begin
+        gap = rng.range(ISSUE_INTERVAL, ISSUE_INTERVAL + 3);
+        index = int'(rng.below(tile_count));
+        if (rng.chance(50)) begin
+          pos = 2'(rng.below(4));
+        end
+        plan(plane_quad(tiles[index], pos, rng.chance(70) ? 16'hFFFF : random_coverage(), 8'd0, pool_plane(pool, index)),
+             gap - 1);
+        planned.push_back(gap);
+        latest.push_back(gap + 1);
+      end
+    end
+    wait_quiet();
+    window_end();
+
+    // The blocked write slot may delay a quad by one cycle, and the phase must have offered quads into it
+    misses = gap_misses("case6", planned, latest);
+    conflicts = 0;
+    delayed = 0;
+    at_interval = 0;
+    after_bubble = 0;
+    for (int i = 1; i < planned.size() && i < window_cycle.size(); i++) begin
+      if (planned[i] > 0) begin
+        intended = window_cycle[i-1] + planned[i];
+        for (int j = i - 1; j >= 0 && intended - int'(window_cycle[j]) <= WRITE_BACK - 1; j--) begin
+          if (intended - int'(window_cycle[j]) == WRITE_BACK - 1) begin
+            conflicts++;
+            break;
+          end
+        end
+        gap = window_cycle[i] - window_cycle[i-1];
+        if (gap == planned[i] + 1) begin
+          delayed++;
+        end
+        if (gap == ISSUE_INTERVAL) begin
+          at_interval++;
+        end else if (gap == ISSUE_INTERVAL + 1) begin
+          after_bubble++;
+        end
+      end
+    end
+    $display("case6: %0d quads, %0d offered into an earlier quad's write slot, %0d delayed by one cycle, gaps of %0d: %0d, of %0d: %0d, %0d gaps missed",
+             window_cycle.size(), conflicts, delayed, ISSUE_INTERVAL, at_interval, ISSUE_INTERVAL + 1, after_bubble, misses);
+    if (misses > 0) begin
+      fail($sformatf("case6: %0d quads accepted outside their planned gap and one cycle more", misses));
+    end
+    if (conflicts < 20 || at_interval < 20 || after_bubble < 20) begin
+      fail("case6: the gap pattern did not happen often enough for the phase to test the write slot");
+    end
+    flush();
+
     $display("FIGURE same_tile_interval %0d", same_tile_max);
     $display("FIGURE alternate_tile_interval %0d", alternate_max);
     if (same_tile_max == 0 || same_tile_max > SAME_TILE_BOUND) begin
@@ -1682,6 +1854,9 @@ module zrop_tb;
     int unsigned raw_writes;
     int unsigned expansions;
     int base;
+    int planned[$];
+    int latest[$];
+    int misses;
     start_run();
 
     phase("r5_raw_slots");
@@ -1765,6 +1940,55 @@ module zrop_tb;
     wait_quiet();
     flush();
 
+    // A on T expands while B on U, issued right behind it, is discarded and replayed. A replayed B that met its own
+    // first result would fail LESS against its own depth and raise the stencil from 6 to 7.
+    phase("case3_replay_after_expansion");
+    base = int'(rng.below(128));
+    full.delete();
+    others.delete();
+    pick_tiles_at(KIND_CLEARED, base, 4, 0, full);
+    pick_tiles_at(KIND_CLEARED, base + 4, 4, 0, others);
+    configure({28'd0, 1'b1, FUNC_ALWAYS}, {20'd0, OP_REPLACE, OP_REPLACE, OP_REPLACE, FUNC_ALWAYS}, STENCIL_MASK_RESET);
+    foreach (others[t]) begin
+      plan(plane_quad(others[t], 2'(t), 16'hFFFF, 8'd5, flat_plane(24'h80_0000)));
+    end
+    foreach (full[t]) begin
+      fill_entries(full[t], 24'hA0_0000 + 24'(16 * t));
+    end
+    wait_quiet();
+    configure({28'd0, 1'b1, FUNC_LESS}, {20'd0, OP_INCR_SAT, OP_INCR_SAT, OP_KEEP, FUNC_ALWAYS}, STENCIL_MASK_RESET);
+    // A waits out the previous expansion, and B, offered at once, takes the first issue slot after A
+    planned.delete();
+    latest.delete();
+    scoreboard.mask_log.delete();
+    scoreboard.log_masks = 1'b1;
+    window_begin();
+    for (int k = 0; k < 4; k++) begin
+      plan(plane_quad(full[k], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0000 + 24'(k))), 80);
+      plan(plane_quad(others[k], 2'(k), 16'hFFFF, 8'd0, flat_plane(24'h40_0000)));
+      planned.push_back(0);
+      latest.push_back(0);
+      planned.push_back(1);
+      latest.push_back(ISSUE_INTERVAL);
+    end
+    wait_quiet();
+    window_end();
+    scoreboard.log_masks = 1'b0;
+    misses = gap_misses("case3", planned, latest);
+    if (misses > 0) begin
+      fail($sformatf("case3: %0d quads B were not accepted within %0d cycles of A", misses, ISSUE_INTERVAL));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!scoreboard.model().peek_tile(full[k]).raw) begin
+        fail($sformatf("case3: tile %05h did not expand, so B was not discarded", full[k]));
+      end
+      if (scoreboard.mask_log.size() == 8 && scoreboard.mask_log[2*k + 1] != 16'hFFFF) begin
+        fail($sformatf("case3: replayed quad on %05h passed %04h, expected ffff", others[k], scoreboard.mask_log[2*k + 1]));
+      end
+    end
+    $display("case3: %0d masks of 4 pairs, %0d gaps missed, %0d expansions so far", scoreboard.mask_log.size(), misses,
+             scoreboard.expansions_total);
+    flush();
     configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
 
     // Mix raw and compressed tiles behind mask backpressure and gaps in read data
@@ -1939,8 +2163,17 @@ module zrop_tb;
   task automatic test_backpressure();
     bit [19:0] pool_tiles[$];
     bit [19:0] set_tiles[$];
+    bit [19:0] raw_pair[$];
+    bit [19:0] fillers[$];
+    bit [19:0] victim;
     bit [19:0] tile;
+    tile_t stored;
+    string detail;
+    string outcome;
     int unsigned reads;
+    int unsigned writes;
+    int unsigned request_cycle;
+    int waited;
     int base;
     int read_start;
     int read_length;
@@ -2033,6 +2266,93 @@ module zrop_tb;
     $display("cycle %0d: %0d fill requests while the victim waited for write credits", cycle, l2_store.total_read_requests - reads);
     knobs.wr_starve = 1'b0;
     wait_quiet();
+    flush();
+
+    // A compressed fill lands in the line of a dirty victim that waits for write credits, answered at once. In
+    // the last two rounds one credit comes back during the wait, so half of the victim can leave first.
+    phase("case1_fill_over_dirty_victim");
+    knobs.rd_latency_min = 0;
+    knobs.rd_latency_max = 0;
+    knobs.rd_gap_percent = 0;
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_ALWAYS});
+    for (int v = 0; v < 4; v++) begin
+      base = int'(rng.below(128));
+      set_tiles.delete();
+      raw_pair.delete();
+      fillers.delete();
+      pick_tiles_at(KIND_CLEARED, base, 3, 1, set_tiles);
+      pick_tiles_at(KIND_RAW, base + 1, 2, 0, raw_pair);
+      pick_tiles_at(KIND_CLEARED, base + 1, 4, 2, fillers);
+      victim = set_tiles[0];
+      flush();
+      wait_for_write_credits(16);
+      knobs.wr_starve = 1'b1;
+
+      // Fill both ways of the set, dirty the victim and leave it least recently used
+      if (v % 2 == 0) begin
+        plan(plane_quad(victim, 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h40_0000)));
+        touch(set_tiles[1]);
+      end else begin
+        touch(set_tiles[1]);
+        plan(plane_quad(victim, 2'd3, 16'hFFFF, 8'd0, flat_plane(24'h40_0000)));
+        touch(set_tiles[1]);
+      end
+
+      // Spend all 16 write credits on two dirty raw victims
+      writes = l2_store.total_raw_writes;
+      for (int r = 0; r < 2; r++) begin
+        plan(plane_quad(raw_pair[r], 2'(r), 16'hFFFF, 8'd0, flat_plane(24'h00_0040)));
+        touch(fillers[r]);
+        touch(fillers[r + 2]);
+      end
+      wait_quiet();
+      if (l2.write_credits != 0 || l2_store.total_raw_writes != writes + 2) begin
+        fail($sformatf("case1: %0d raw write-backs left the design %0d write credits, so the victim need not wait",
+                       l2_store.total_raw_writes - writes, l2.write_credits));
+      end
+      if (tiles_identical(scoreboard.model().peek_tile(victim), initial_tile(seed, victim))) begin
+        fail("case1: the victim is not dirty");
+      end
+
+      // Miss on N in the victim's set while no write credit is left
+      reads = l2_store.total_read_requests;
+      writes = l2_store.total_tile_writes;
+      knobs.wr_starve_allow = v / 2;
+      plan(plane_quad(set_tiles[2], 2'(v % 4), 16'hFFFF, 8'd0, flat_plane(24'h20_0000 + 24'(v))));
+      request_cycle = 0;
+      for (int c = 0; c < 300; c++) begin
+        @(posedge clk);
+        if (request_cycle == 0 && l2_store.total_read_requests != reads) begin
+          request_cycle = cycle;
+        end
+      end
+      if (request_cycle == 0) begin
+        outcome = "not requested while credits were held";
+      end else begin
+        outcome = $sformatf("requested at cycle %0d and answered at once", request_cycle);
+      end
+      $display("case1: victim %05h in set %02h, %0d credit returned during the wait and %0d left unused, fill of %05h %s, %0d tile writes since the miss",
+               victim, base % 128, v / 2, l2.write_credits, set_tiles[2], outcome, l2_store.total_tile_writes - writes);
+      knobs.wr_starve = 1'b0;
+      knobs.wr_starve_allow = 0;
+      wait_quiet();
+
+      // The victim's write-back must carry the victim's data
+      waited = 0;
+      while ((l2.unacked.size() != 0 || l2.writing) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      stored = l2_store.get(victim);
+      if (tiles_identical(stored, initial_tile(seed, victim))) begin
+        fail($sformatf("case1: victim %05h was never written back", victim));
+      end else if (!tiles_match(scoreboard.model().peek_tile(victim), stored, detail)) begin
+        fail($sformatf("case1: L2 holds victim %05h wrongly after the fill of %05h: %s", victim, set_tiles[2], detail));
+      end
+    end
+    knobs.rd_latency_min = 2;
+    knobs.rd_latency_max = 30;
+    knobs.rd_gap_percent = 30;
     flush();
 
     // Request an expanded victim again

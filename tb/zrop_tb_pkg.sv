@@ -32,6 +32,7 @@ package zrop_tb_pkg;
     int ack_delay_max = 8;
     bit rd_starve = 1'b0;
     bit wr_starve = 1'b0;
+    int wr_starve_allow = 0;
     bit junk_data = 1'b1;
   endclass
 
@@ -153,6 +154,10 @@ package zrop_tb_pkg;
     int unsigned hit_latency_count;
     int unsigned latency_max;
 
+    // Masks of a phase in order
+    bit log_masks;
+    bit [15:0] mask_log[$];
+
     function new(int unsigned seed_value, zrop_l2_store store, zrop_knobs bench_knobs);
       zrop_candidate first;
       seed = seed_value;
@@ -270,6 +275,9 @@ package zrop_tb_pkg;
 
       candidates = survivors;
       checked++;
+      if (log_masks) begin
+        mask_log.push_back(bits);
+      end
       deduplicate();
       process_flushes();
       trim_undo();
