@@ -66,7 +66,8 @@
       "+test=random_state +seed=2",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -291,11 +291,15 @@ module zrop_tb;
   int           position_event;
   zrop_flush_check position_flush;
   int           write_position;
+  int unsigned  write_offer_edge;
+  tile_t        response_snapshot[bit [19:0]];
   int unsigned  hold_violations;
   int unsigned  held_accepts[$];
+  bit           reset_cut_write;
   int unsigned  core_fall_edges;
   bit           write_either;
   bit           read_either;
+  int           last_resolution;
 
   // Clocks: axi_clk rises with every other rising edge of clk
   initial begin
@@ -399,6 +403,7 @@ module zrop_tb;
     // edge counts as accepted with the response.
     if (hold_check && axi_rst_n && axi_bvalid === 1'b1) begin
       hold_check = 1'b0;
+      write_offer_edge = cycle;
       foreach (held_accepts[h]) begin
         if (held_accepts[h] + 1 < cycle) begin
           report_held(held_accepts[h]);
@@ -411,6 +416,7 @@ module zrop_tb;
       if (write_flush != null) begin
         scoreboard.snapshot_flush(write_flush);
       end
+      response_snapshot = l2_store.tiles;
     end
 
     // Quad acceptance
@@ -526,6 +532,7 @@ module zrop_tb;
     if (read_accepted && !axi_rvalid) begin
       read_must_fail = 1'b1;
     end
+    reset_cut_write = write_busy && (write_accepted != write_data_accepted);
     core_fall_edges = 0;
     write_either = 1'b0;
     read_either = 1'b0;
@@ -794,7 +801,7 @@ module zrop_tb;
   // AXI4-Lite master. Handshakes are counted by the monitor, which samples before the edge, and the master
   // waits on those counts because a task resumed by the clock can see outputs that the edge has already changed.
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
-                           output bit [1:0] response, output bit completed);
+                           input int aw_wait, input int w_wait, output bit [1:0] response, output bit completed);
     int aw_delay;
     int w_delay;
     int b_delay;
@@ -821,6 +828,12 @@ module zrop_tb;
     aw_delay = axi_rng.below(3);
     w_delay = axi_rng.below(3);
     b_delay = axi_rng.below(3);
+    if (aw_wait >= 0) begin
+      aw_delay = aw_wait;
+    end
+    if (w_wait >= 0) begin
+      w_delay = w_wait;
+    end
     b_start = b_count;
     fork
       begin
@@ -894,6 +907,8 @@ module zrop_tb;
     bit [31:0] data;
     bit [3:0]  strobe;
     bit        unchecked;
+    int        aw_wait;
+    int        w_wait;
   } access_t;
 
   access_t     write_requests[$];
@@ -913,7 +928,7 @@ module zrop_tb;
     forever begin
       wait (writes_issued > writes_done);
       request = write_requests.pop_front();
-      axi_write(request.address, request.data, request.strobe, response, completed);
+      axi_write(request.address, request.data, request.strobe, request.aw_wait, request.w_wait, response, completed);
       if (!completed && !request.unchecked) begin
         fail($sformatf("write of %03h lost", request.address));
       end
@@ -940,9 +955,11 @@ module zrop_tb;
     end
   end
 
-  task automatic csr_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, bit unchecked = 1'b0);
+  task automatic csr_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, bit unchecked = 1'b0,
+                           int aw_wait = -1, int w_wait = -1);
     int unsigned ticket;
-    write_requests.push_back('{address: address, data: data, strobe: strobe, unchecked: unchecked});
+    write_requests.push_back('{address: address, data: data, strobe: strobe, unchecked: unchecked, aw_wait: aw_wait,
+                               w_wait: w_wait});
     writes_issued++;
     ticket = writes_issued;
     wait (writes_done >= ticket);
@@ -950,7 +967,7 @@ module zrop_tb;
 
   task automatic csr_read(bit [11:0] address, output bit [31:0] data, input bit unchecked = 1'b0);
     int unsigned ticket;
-    read_requests.push_back('{address: address, data: 32'd0, strobe: 4'd0, unchecked: unchecked});
+    read_requests.push_back('{address: address, data: 32'd0, strobe: 4'd0, unchecked: unchecked, aw_wait: -1, w_wait: -1});
     reads_issued++;
     ticket = reads_issued;
     wait (reads_done >= ticket);
@@ -1098,8 +1115,13 @@ module zrop_tb;
   endtask
 
   task automatic axi_reset(int length);
+    axi_reset_at(period_ns * 0.7, length);
+  endtask
+
+  // Assert axi_rst_n offset_ns after a rising edge of axi_clk
+  task automatic axi_reset_at(real offset_ns, int length);
     @(posedge axi_clk);
-    #(period_ns * 0.7);
+    #(offset_ns);
     axi_rst_n = 1'b0;
     axi_resets++;
     end_hold();
@@ -1130,11 +1152,13 @@ module zrop_tb;
   // Resolve a state write cut by an AXI reset from the register's value
   task automatic resolve_after_axi_reset();
     bit [31:0] data;
+    last_resolution = -1;
     if (unresolved_event < 0) begin
       return;
     end
     csr_read(unresolved_address, data, 1'b1);
     if (data == unresolved_value) begin
+      last_resolution = 1;
       if (scoreboard.state_write_position(unresolved_event) < 0) begin
         fail($sformatf("state write of %03h applied, though the AXI reset came before its last handshake", unresolved_address));
       end
@@ -1142,6 +1166,7 @@ module zrop_tb;
       shadow[unresolved_address] = data;
       $display("state write of %03h was applied before the AXI reset", unresolved_address);
     end else if (data == shadow[unresolved_address]) begin
+      last_resolution = 0;
       scoreboard.close_state_write(unresolved_event, 1'b0);
       $display("state write of %03h was dropped by the AXI reset", unresolved_address);
     end else begin
@@ -1322,6 +1347,37 @@ module zrop_tb;
     masks = '{8'hFF, 8'hFF, 8'h0F, 8'hF0, 8'h01, 8'h00};
     return {16'd0, rng.chance(70) ? masks[rng.below(6)] : 8'(rng.next()), rng.chance(70) ? masks[rng.below(6)] : 8'(rng.next())};
   endfunction
+
+  // Hold mask_ready low and offer quads until acceptance stops, so that accepted quads wait behind a full mask queue
+  task automatic stall_masks();
+    int idle;
+    int waited;
+    int unsigned seen;
+    knobs.mask_ready_percent = 0;
+    knobs.mask_stall_percent = 0;
+    idle = 0;
+    waited = 0;
+    seen = accepted_total;
+    while (idle < 200) begin
+      @(posedge clk);
+      waited++;
+      if (accepted_total != seen) begin
+        idle = 0;
+        seen = accepted_total;
+      end else if (offering) begin
+        idle++;
+      end else if (quad_plan.size() == 0) begin
+        fail($sformatf("cycle %0d: every planned quad was accepted with mask_ready low, so no quad waits", cycle));
+        return;
+      end
+      if (waited > 4000) begin
+        fail($sformatf("cycle %0d: acceptance still going after %0d cycles with mask_ready low", cycle, waited));
+        return;
+      end
+    end
+    $display("cycle %0d: acceptance stopped with mask_ready low and %0d quads waiting for their masks", cycle,
+             scoreboard.pending.size());
+  endtask
 
   // Check each acceptance gap of a window against its bounds (a lower bound of 0 skips the quad)
   function automatic int gap_misses(string name, int low[$], int high[$]);
@@ -2526,6 +2582,16 @@ module zrop_tb;
     bit [19:0] pool_tiles[$];
     bit [31:0] data;
     bit [31:0] value;
+    bit [31:0] values[4];
+    real offsets[6];
+    real offset;
+    bit draining;
+    bit address_first;
+    string handshake;
+    string outcome;
+    string masks;
+    int lead;
+    int late;
     int reset_length;
     knobs.mask_ready_percent = 80;
     start_run();
@@ -2555,6 +2621,201 @@ module zrop_tb;
       csr_read(ADDR_ID, data);
       wait_quiet();
     end
+
+    // A DEPTH_CTRL write waits for a drain while axi_rst_n falls at points of the axi_clk cycle: just after its
+    // edge, around the clk edge in the middle, mid-cycle and just before the next edge. While masks are held the
+    // write cannot apply before the AXI logic enters reset, so it must be dropped; with masks released a few cycles
+    // ahead the drain ends near the reset edges, and the block must keep either the old or the new value.
+    phase("case4_reset_assertion_edges");
+    offsets = '{0.01, period_ns * 0.5, period_ns - 0.01, period_ns + 0.01, period_ns * 1.5, 2.0 * period_ns - 0.01};
+    values = '{{28'd0, 1'b1, FUNC_ALWAYS}, {28'd0, 1'b1, FUNC_LESS}, {28'd0, 1'b0, FUNC_GREATER}, {28'd0, 1'b1, FUNC_LEQUAL}};
+    for (int k = 0; k < 12; k++) begin
+      offset = offsets[k % 6];
+      draining = k >= 6;
+      lead = 4 * (k % 6);
+      value = values[k % 4] == shadow[ADDR_DEPTH_CTRL] ? values[(k + 1) % 4] : values[k % 4];
+      wait_quiet();
+      for (int q = 0; q < 64; q++) begin
+        plan(random_quad(any_tile(pool_tiles)));
+      end
+      stall_masks();
+      fork
+        csr_write(ADDR_DEPTH_CTRL, value, 4'hF, 1'b1);
+        begin
+          wait (write_busy && write_handshakes);
+          wait_cycles(6);
+          if (draining) begin
+            knobs.mask_ready_percent = 100;
+            wait_cycles(lead);
+          end
+          axi_reset_at(offset, 4 + k % 3);
+          csr_read(ADDR_ID, data);
+        end
+      join
+      knobs.mask_ready_percent = 100;
+      resolve_after_axi_reset();
+      if (last_resolution == 1) begin
+        outcome = "applied";
+      end else if (last_resolution == 0) begin
+        outcome = "dropped";
+      end else begin
+        outcome = "answered before the reset";
+      end
+      masks = draining ? $sformatf("released %0d cycles ahead", lead) : "held";
+      $display("case4: axi_rst_n fell %0.3f ns after an axi_clk edge, masks %s, DEPTH_CTRL write of %h %s", offset, masks,
+               value, outcome);
+      if (!draining && last_resolution != 0) begin
+        fail($sformatf("case4: a DEPTH_CTRL write held by quads waiting for the mask queue was not dropped by an AXI reset %0.3f ns after the edge",
+                       offset));
+      end
+    end
+    wait_quiet();
+
+    // A core reset between a write's AW and W handshakes, in both orders: SLVERR and no effect
+    for (int k = 0; k < 4; k++) begin
+      address_first = k < 2;
+      late = k % 2 == 0 ? 3 : 12;
+      value = values[k];
+      fork
+        csr_write(ADDR_DEPTH_CTRL, value, 4'hF, 1'b0, address_first ? 0 : late, address_first ? late : 0);
+        begin
+          wait (write_busy && (address_first ? write_accepted : write_data_accepted));
+          core_reset(6, any_tile(pool_tiles));
+          csr_read(ADDR_ID, data);
+        end
+      join
+      handshake = address_first ? "AW" : "W";
+      $display("case4: core reset after the %s handshake of a DEPTH_CTRL write, response %0d", handshake, b_response);
+      if (!reset_cut_write) begin
+        fail("case4: rst_n did not fall between the write's handshakes");
+      end
+      if (b_response != RESP_SLVERR) begin
+        fail($sformatf("case4: a write cut by a core reset between its handshakes answered %0d, expected SLVERR", b_response));
+      end
+      csr_check(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
+      wait_quiet();
+    end
+    end_run();
+  endtask
+
+  // FLUSH and DEPTH_CTRL writes behind quads that were accepted but wait for room in the mask queue
+  task automatic test_drain();
+    bit [19:0] pool_tiles[$];
+    quad_t round_quads[$];
+    bit [19:0] tile;
+    bit [15:0] expected;
+    tile_t stored;
+    tile_t held[bit [19:0]];
+    string detail;
+    string command;
+    bit is_flush;
+    int first;
+    int older_count;
+    int release_cycle;
+    int pending_at_write;
+    int misses;
+    int tiles_checked;
+    int waited;
+    int unsigned violations;
+    knobs.mask_ready_percent = 100;
+    start_run();
+
+    phase("case5_flush_after_accepted_quads");
+    pick_mixed_tiles(16, 4, pool_tiles);
+    for (int round = 0; round < 4; round++) begin
+      is_flush = round % 2 == 0;
+      wait_quiet();
+      csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_ALWAYS});
+
+      // Quads with covered samples, so that each changes its tile and each mask tells the state apart
+      round_quads.delete();
+      for (int q = 0; q < 64; q++) begin
+        round_quads.push_back(plane_quad(any_tile(pool_tiles), 2'(rng.below(4)), rng.chance(70) ? 16'hFFFF : 16'(rng.next()) | 16'h1,
+                                         random_stencil(rng), random_plane(rng, seed)));
+        plan(round_quads[q]);
+      end
+      first = int'(scoreboard.accepted);
+      scoreboard.mask_log.delete();
+      scoreboard.log_masks = 1'b1;
+      stall_masks();
+      pending_at_write = scoreboard.pending.size();
+      release_cycle = 0;
+      violations = hold_violations;
+
+      // Write with mask_ready still low, and raise it some hundreds of cycles later
+      write_position = -1;
+      fork
+        csr_write(is_flush ? ADDR_COMMAND : ADDR_DEPTH_CTRL, is_flush ? 32'h1 : {28'd0, 1'b1, FUNC_NEVER});
+        begin
+          wait (write_position >= 0);
+          if (!scoreboard.watch(write_position)) begin
+            fail("case5: masks after the write's position transferred before mask_ready rose");
+          end
+          wait_cycles(300);
+          release_cycle = cycle;
+          knobs.mask_ready_percent = 100;
+        end
+      join
+      older_count = write_position - first;
+      command = is_flush ? "FLUSH" : "DEPTH_CTRL write";
+      $display("case5: %s after %0d quads of the round, %0d waiting for their masks, last handshake at cycle %0d, masks released at %0d, response offered at %0d, %0d quads accepted in between",
+               command, older_count, pending_at_write, write_last_edge, release_cycle, write_offer_edge,
+               hold_violations - violations);
+      if (write_last_edge >= release_cycle || pending_at_write < 2 || !offering) begin
+        fail("case5: the write did not meet accepted quads held by the mask queue with another quad offered");
+      end
+      if (release_cycle == 0 || write_offer_edge < release_cycle) begin
+        fail($sformatf("case5: write response offered at cycle %0d, while a quad accepted before the write still had no room in the mask queue (mask_ready rose at cycle %0d)",
+                       write_offer_edge, release_cycle));
+      end
+
+      if (is_flush) begin
+        // L2 at the response must hold every update of the quads accepted before the write
+        held = response_snapshot;
+        waited = 0;
+        while (scoreboard.watch_model == null && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        misses = 0;
+        tiles_checked = 0;
+        if (scoreboard.watch_model == null) begin
+          fail("case5: masks of the quads before the flush never all transferred");
+        end else begin
+          for (int q = 0; q < older_count; q++) begin
+            tile = round_quads[q].tile;
+            stored = held.exists(tile) ? held[tile] : initial_tile(seed, tile);
+            tiles_checked++;
+            if (!tiles_match(scoreboard.watch_model.peek_tile(tile), stored, detail)) begin
+              misses++;
+              if (misses <= 3) begin
+                fail($sformatf("case5: at the flush response L2 tile %05h lacks what quad %0d of the round wrote: %s", tile, q,
+                               detail));
+              end
+            end
+          end
+        end
+        $display("case5: %0d tiles of quads before the flush compared with L2 at its response, %0d differ", tiles_checked, misses);
+      end else begin
+        // Masks before the write under ALWAYS, after it under NEVER
+        wait_quiet();
+        misses = 0;
+        for (int q = 0; q < scoreboard.mask_log.size() && q < round_quads.size(); q++) begin
+          expected = q < older_count ? round_quads[q].coverage : 16'h0000;
+          if (scoreboard.mask_log[q] != expected) begin
+            misses++;
+          end
+        end
+        $display("case5: %0d masks logged, %0d quads before the write, %0d masks not of the state the rule gives",
+                 scoreboard.mask_log.size(), older_count, misses);
+        if (misses > 0) begin
+          fail($sformatf("case5: %0d quads were tested with the wrong side of the DEPTH_CTRL write", misses));
+        end
+      end
+      scoreboard.log_masks = 1'b0;
+    end
+    wait_quiet();
+    csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
     end_run();
   endtask
 
@@ -2618,9 +2879,11 @@ module zrop_tb;
     position_flush = null;
     write_position = -1;
     hold_violations = 0;
+    reset_cut_write = 1'b0;
     core_fall_edges = 3;
     write_either = 1'b0;
     read_either = 1'b0;
+    last_resolution = -1;
     unresolved_event = -1;
     core_resets = 0;
     axi_resets = 0;
@@ -2683,6 +2946,7 @@ module zrop_tb;
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
       "axi_reset":    test_axi_reset();
+      "drain":        test_drain();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

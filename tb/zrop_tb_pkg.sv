@@ -154,7 +154,9 @@ package zrop_tb_pkg;
     int unsigned hit_latency_count;
     int unsigned latency_max;
 
-    // Masks of a phase in order
+    // A copy of the model after a chosen number of quads, and the masks of a phase in order
+    int watch_index = -1;
+    zrop_ref_model watch_model;
     bit log_masks;
     bit [15:0] mask_log[$];
 
@@ -277,6 +279,10 @@ package zrop_tb_pkg;
       checked++;
       if (log_masks) begin
         mask_log.push_back(bits);
+      end
+      if (checked == watch_index) begin
+        watch_model = candidates[0].model.clone();
+        watch_index = -1;
       end
       deduplicate();
       process_flushes();
@@ -507,6 +513,20 @@ package zrop_tb_pkg;
       end
     endfunction
 
+    // Keep a copy of the model once the first index quads are checked
+    function bit watch(int index);
+      watch_model = null;
+      watch_index = -1;
+      if (checked == index) begin
+        watch_model = candidates[0].model.clone();
+      end else if (checked < index) begin
+        watch_index = index;
+      end else begin
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     function bit flushes_pending();
       return flushes.size() > 0;
     endfunction
@@ -557,6 +577,7 @@ package zrop_tb_pkg;
       accepted = 0;
       checked = 0;
       undo_from = 0;
+      watch_index = -1;
       quad_count = 0;
       pass_count = 0;
     endfunction
