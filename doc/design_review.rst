@@ -97,3 +97,44 @@ Minor findings
      - At 8 lanes, hold buffers at the SRAM inputs and on shift paths could add 5,000 to 8,000 cells.
      - The SRAM clock pins hang on the register tree, and ``LANES`` is set from the first synthesis.
      - Run record ``size_01`` and the placed cell counts in the run table
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements raised six cases, without running anything.
+Each now has a named bench phase, and the table gives what the phase showed on the design as it stands.
+Cases 4 and 5 failed on the RTL before their fix.
+For the four cases that the design already handled, the rule behind each was removed once in a copy of the RTL, to see whether the bench catches its loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 1. Fill over an unread victim
+     - Both ways hold compressed tiles and the dirty LRU victim waits for write credits, which earlier raw evictions have used up. The fill returns at once into the victim's line, and the late eviction writes the new tile's data to the victim's address.
+     - Already handled. A fill is requested only after the victim's last beat has been read from the SRAMs, a rule that the channel model's ``l2_channels_early_fill`` counterexample led to.
+     - Phase ``case1_fill_over_dirty_victim`` of run ``backpressure``. With the wait for the victim removed, the run failed at its earlier phase ``l2_channels_early_fill``, on the L2 contents after a flush.
+   * - 2. Tags cleared at write-back
+     - A same-tile quad reads the stripes before the older quad's merged line exists and reaches MG1 after that line's tag was cleared at write-back, so it merges into a stale line.
+     - Already handled. A merged line keeps its tag until two younger merges displace it (pipeline model, ``pipeline_clear_at_wb``).
+     - Phase ``case2_tags_kept_past_writeback`` of run ``same_tile``. With merged-line tags cleared at write-back, the run failed at its first phase, ``r1_forwarding``.
+   * - 3. Replay against its own results
+     - A quad on another tile is discarded by an expansion, and its lane results stay tagged, so its replay takes its own first result as the stored value.
+     - Already handled. Every tag is cleared when the pipeline has drained for an expansion, a miss or a flush (pipeline model, ``pipeline_discard_keeps_results``).
+     - Phase ``case3_replay_after_expansion`` of run ``raw_evict``. With the clear removed, every run still passed, because the expansion's three sequencer quads shift every older lane result out of the two-quad history. The clear is therefore a second guard, and the phase is not seen to fail on a bad design.
+   * - 4. Reset assertion seen at different edges
+     - The asynchronous fall of a domain reset reaches the synchronous resets of that domain's registers at different edges, so the other domain can take a request without its data.
+     - Fixed. Each domain's logic reset is now asserted as well as released on a clock edge, through two sampling registers, and only the port handshakes take the asynchronously asserted reset.
+     - Phase ``case4_reset_assertion_edges`` of run ``axi_reset``. Before the fix, every state write held by the mask queue was answered before the AXI reset instead of being dropped.
+   * - 5. Quads accepted before a state write
+     - A quad accepted while the mask queue is full waits unadmitted. A FLUSH completes without it, and the quad dirties its tile afterwards, or a state write changes the state under it.
+     - Fixed. A state write now stops quad acceptance and waits until every quad already accepted has passed the pipeline, so those quads use the old state and the flush includes them.
+     - Phase ``case5_flush_after_accepted_quads`` of run ``drain``. Before the fix, the FLUSH response came 107 cycles before the held masks were released, and the L2 tile lacked two accepted quads' updates.
+   * - 6. Read and write-back on one SRAM port
+     - After a gap of more than ``I`` cycles between issues, a quad's read of the single-port stripes falls in the cycle of an older quad's write-back.
+     - Already handled. No quad issues exactly ``WB - 1`` cycles after another, which the pipeline model's ``pipeline_issue_any_cycle`` run led to, and at six lanes that slot is never wanted at the steady rate.
+     - Phase ``case6_odd_gap_read_write`` of run ``same_tile``. With the write-slot check removed, the phase failed on a pass mask.

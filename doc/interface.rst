@@ -437,12 +437,12 @@ State writes and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to DEPTH_CTRL, STENCIL_CTRL, STENCIL_MASK or COMMAND is a state write.
-It stops quad acceptance (``quad_ready`` falls within 4 ``clk`` cycles of the later of its AW and W handshakes), waits until every quad already accepted has passed the pipeline and its mask has entered the mask queue, applies the write, and only then sends the write response.
+It stops quad acceptance, waits until every quad already accepted has passed the pipeline and its mask has entered the mask queue, applies the write, and only then sends the write response.
+``quad_ready`` is low from at most 4 ``clk`` cycles after the later of the write's AW and W handshakes until the ``axi_clk`` edge at which ``axi_bvalid`` rises.
 Every quad is tested with one state for all its samples.
-A quad accepted before the later of the write's AW and W handshakes is tested with the old state, and a flush writes back what it changed.
-A quad accepted after the write response is tested with the new state.
-No quad is accepted between those points.
-A quad that is accepted but waits for room in the mask queue therefore holds the write until ``mask_ready`` lets its mask in.
+A quad accepted before ``quad_ready`` falls is tested with the old state, and a flush writes back what it changed.
+A quad accepted at or after the edge at which ``axi_bvalid`` rises is tested with the new state.
+The mask queue holds 8 masks, so a quad accepted while the queue is full waits for room, and it holds the write until ``mask_ready`` lets its mask in.
 
 FLUSH (COMMAND bit 0) then writes back every dirty tile, compressed or raw, invalidates the cache, and waits for every write acknowledgement before the response is sent.
 Quads are not admitted until the response is sent.
@@ -476,7 +476,7 @@ A core reset (``rst_n``) alone:
 * clears the cache state, the configuration registers and the counters; dirty tiles in the cache are lost, so software flushes first;
 * discards every quad in the block and every mask not yet transferred;
 * takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and ignores the crossing-bus inputs;
-* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset whose response was not yet offered completes with SLVERR and no effect once the reset ends, while a response already offered stays offered until it is taken, because AXI forbids withdrawing it;
+* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset whose response was not yet offered when the core logic enters reset completes with SLVERR and no effect once the reset ends, while a response already offered stays offered until it is taken, because AXI forbids withdrawing it;
 * restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.

@@ -508,6 +508,7 @@ The runs, at most twelve and under 40 s together, cover these purposes:
 * same-tile streams (T, T and T, U, T, U at full rate, same and other positions), and quads after random idle gaps
 * expansions, more than 15 raw tiles, raw evictions, and same-tile quads right after an expansion
 * random depth and stencil state, all functions and operations, state writes and FLUSH in mid-traffic
+* FLUSH and a state write behind quads that wait for room in the mask queue (run ``drain``)
 * backpressure on ``mask_ready``, credit starvation, and gaps in L2 read data
 * a miss on a tile whose write-back is still unacknowledged, with three tiles in one set
 * each reset alone in mid-traffic with an access in the first cycle after it ends, and a core reset while idle with write credits outstanding
@@ -548,3 +549,13 @@ Floorplan and scan rules     Utilization, keep-outs, pin sides, macro orientatio
 SLVT share                   At most 35% of cells
 Power ratios                 Idle at most 15% and quarter load at most 40% of full load
 ===========================  ===============================================================================
+
+The block is hardened flat, as one level with no partitions, so the flat timing across a hierarchy that a partitioned design needs does not apply, and the IR-drop limit of 3% is not shared out between levels.
+Sign-off's own timing of the whole flat netlist with its extracted parasitics is the block's timing.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``631d231``, with six lanes, after the first full pass to GDS.
+Its synthesis sets the outline given in the section Floorplan, which ``flow/config.mk`` now keeps.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
