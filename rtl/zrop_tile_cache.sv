@@ -936,8 +936,13 @@ module zrop_tile_cache
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_address = job_set;
-      tag_write_data[32 * victim_way +: 32] = 32'(miss_tile[TILE_W-1:SET_W]);
-      tag_write_data[32 * (1 - victim_way) +: 32] = 32'(other_tag);
+      // Place the two tags by a select, not a variable part-select, which a translation to shifts
+      // gives a negative base that one simulator wraps instead of reading as out of range.
+      if (victim_way) begin
+        tag_write_data = {32'(miss_tile[TILE_W-1:SET_W]), 32'(other_tag)};
+      end else begin
+        tag_write_data = {32'(other_tag), 32'(miss_tile[TILE_W-1:SET_W])};
+      end
     end
   end
 
