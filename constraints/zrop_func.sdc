@@ -89,18 +89,15 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 }
 
 # Resets
-# rst_n reaches the first register of each synchronizer chain (a data pin and an asynchronous clear)
-# and the reset gates of the handshake outputs, so bound it to one clk period instead of timing it
-# to a clock.
+# rst_n reaches the first register of each synchronizer chain (a data pin and an asynchronous clear),
+# so bound it to one clk period instead of timing it to a clock. It reaches the handshake gates only
+# through the asynchronous set of the port chain's second register, which is not timed.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # Give the input a clock reference as well, so that the first sampling register counts as a
 # constrained endpoint. The bound above replaces that clock's requirement.
 set_input_delay 0 -clock clk [get_ports rst_n]
 # Release passes two synchronizer stages, so hold from the port has no meaning
 set_false_path -hold -from [get_ports rst_n]
-# The AXI ready outputs also fall with rst_n, through the core port reset. Their external delay is
-# counted against axi_clk, so give that assertion one axi_clk period from port to port.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
 # No clocked change of the core synchronizers' last stages reaches the AXI ready outputs. The
 # asynchronous stage falls with the pin, before the sampled stage can, and both rise while
 # core_ready_q still holds the outputs low until it samples the release on an axi_clk edge.

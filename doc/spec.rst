@@ -559,3 +559,13 @@ RTL freeze
 The RTL was frozen at commit ``631d231``, with six lanes, after the first full pass to GDS.
 Its synthesis sets the outline given in the section Floorplan, which ``flow/config.mk`` now keeps.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``584134a``
+     - The fill's two tags are placed in the tag word by a select instead of a variable part-select, with the same function.
+     - Failing test: the mutant check's run with no mutant on hung in ``backpressure``. The check's Yosys reading turns the part-select into a shift with a negative base, which Verilator wraps instead of reading as out of range, so the way-1 tag was written as 0 and the tile was filled again without end.
