@@ -167,6 +167,9 @@ module zrop_tb;
   // A state write stops acceptance within HOLD_CYCLES of its last handshake
   localparam int HOLD_CYCLES = 4;
 
+  // A read cut by a core reset must answer within CUT_READ_LIMIT cycles of the end of the reset
+  localparam int CUT_READ_LIMIT = 64;
+
   // Stage cycles from issue: write-back at 8 + I, so an issue WRITE_BACK - 1 after another would read in its write slot
   localparam int WRITE_BACK = 8 + ISSUE_INTERVAL;
 
@@ -376,9 +379,12 @@ module zrop_tb;
       end
     end
 
-    // Count the edges since the core reset input rose
+    // Count the edges since the core reset input rose. With test_mode the synchronizer is bypassed, so the reset
+    // ends at the first edge with rst_n high.
     if (!rst_n || core_reset_fell) begin
       core_high_edges = 0;
+    end else if (test_mode && core_high_edges < 2) begin
+      core_high_edges = 2;
     end else if (core_high_edges < 3) begin
       core_high_edges++;
     end
@@ -529,11 +535,11 @@ module zrop_tb;
     if ((write_accepted || write_data_accepted) && !write_responded && !axi_bvalid) begin
       write_must_fail = 1'b1;
     end
-    if (read_accepted && !axi_rvalid) begin
+    if (read_accepted && !read_responded && !axi_rvalid) begin
       read_must_fail = 1'b1;
     end
     reset_cut_write = write_busy && (write_accepted != write_data_accepted);
-    core_fall_edges = 0;
+    core_fall_edges = test_mode ? 3 : 0;
     write_either = 1'b0;
     read_either = 1'b0;
     write_event = -1;
@@ -1096,8 +1102,10 @@ module zrop_tb;
 
   // Reset sequences. A core reset returns at the edge where it ends, so that the caller's next AXI request and the
   // quad planned here are offered in the first cycle after it.
-  task automatic core_reset(int length, bit [19:0] tile);
-    @(posedge clk);
+  task automatic core_reset(int length, bit [19:0] tile, bit at_edge = 1'b0);
+    if (!at_edge) begin
+      @(posedge clk);
+    end
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_resets++;
@@ -2473,6 +2481,89 @@ module zrop_tb;
     end_run();
   endtask
 
+  // Lower rst_n offset cycles after the address handshake of a read, from the same edge, and check the response.
+  // A read whose response the engine had not offered when the core logic entered reset must answer SLVERR with 0.
+  task automatic read_cut_at(bit [11:0] address, int offset, bit [19:0] tile, output bit [1:0] response);
+    bit [31:0] expected;
+    bit [31:0] data;
+    int unsigned ar_start;
+    int unsigned r_start;
+    int polls;
+    int waited;
+    string kind;
+    string mode;
+
+    // Wait until the block is idle, so that the register holds still
+    wait_quiet();
+    polls = 0;
+    do begin
+      csr_read(ADDR_STATUS, data);
+      polls++;
+    end while (data != STATUS_IDLE && polls < 20);
+    if (data != STATUS_IDLE) begin
+      fail($sformatf("STATUS read %08h, not idle, %0d reads after the last mask", data, polls));
+    end
+    case (address)
+      ADDR_ID:         expected = ID_VALUE;
+      ADDR_STATUS:     expected = STATUS_IDLE;
+      ADDR_QUAD_COUNT: expected = scoreboard.quad_count;
+      default: begin
+        fail($sformatf("no expected value for a cut read of %03h", address));
+        finish_run();
+      end
+    endcase
+
+    // Cut the read, then wait a bounded time for its response
+    ar_start = ar_count;
+    r_start = r_count;
+    fork
+      csr_read(address, data, 1'b1);
+      begin
+        wait (ar_count != ar_start);
+        repeat (offset) @(posedge clk);
+        core_reset(6, tile, 1'b1);
+        waited = 0;
+        while (r_count == r_start && waited < CUT_READ_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (r_count == r_start) begin
+          fail($sformatf("cycle %0d: read of %03h cut %0d cycles after its address handshake has no response %0d cycles after the core reset",
+                         cycle, address, offset, CUT_READ_LIMIT));
+          finish_run();
+        end
+      end
+    join
+
+    // Classify by what the port showed when rst_n fell and in the two edges after it
+    response = r_response;
+    if (read_either) begin
+      kind = "offered while the core entered reset";
+    end else if (read_must_fail) begin
+      kind = "not offered";
+    end else begin
+      kind = "offered before rst_n fell";
+    end
+    mode = test_mode ? " in test mode" : "";
+    $display("read of %03h, rst_n low %0d cycles after the address%s: response %0d data %08h, %s", address, offset, mode,
+             response, data, kind);
+    if (response == RESP_OKAY) begin
+      if (read_must_fail) begin
+        fail($sformatf("read of %03h answered OKAY, though the core logic entered reset before its response was offered", address));
+      end else if (data != expected) begin
+        fail($sformatf("read of %03h cut by a core reset returned %08h, expected %08h", address, data, expected));
+      end
+    end else if (response == RESP_SLVERR) begin
+      if (!read_must_fail && !read_either) begin
+        fail($sformatf("read of %03h answered SLVERR, though its response was offered before rst_n fell", address));
+      end else if (data != 0) begin
+        fail($sformatf("read of %03h answered SLVERR with data %08h", address, data));
+      end
+    end else begin
+      fail($sformatf("read of %03h cut by a core reset answered %0d", address, response));
+    end
+  endtask
+
   // Core reset alone in mid-traffic, and R3 with write credits outstanding
   task automatic test_core_reset();
     bit [19:0] pool_tiles[$];
@@ -2485,6 +2576,10 @@ module zrop_tb;
     int reset_delay;
     int reset_length;
     bit [31:0] data;
+    bit [11:0] cut_addresses[3] = '{ADDR_STATUS, ADDR_ID, ADDR_QUAD_COUNT};
+    bit [1:0] response;
+    int okay_reads;
+    int slverr_reads;
     knobs.mask_ready_percent = 90;
     knobs.ack_delay_max = 30;
     start_run();
@@ -2573,6 +2668,61 @@ module zrop_tb;
       join
       wait_quiet();
     end
+
+    // Sweep rst_n over the cycles after a read's address handshake. The core answers a read at the first axi_clk
+    // edge after the handshake, which is no later than the edge at which its logic enters reset, so every read of
+    // this sweep may answer OKAY.
+    phase("read_cut_by_core_reset");
+    flush();
+    okay_reads = 0;
+    slverr_reads = 0;
+    foreach (cut_addresses[a]) begin
+      for (int offset = 0; offset <= 10; offset++) begin
+        read_cut_at(cut_addresses[a], offset, any_tile(pool_tiles), response);
+        if (response == RESP_OKAY) begin
+          okay_reads++;
+        end else begin
+          slverr_reads++;
+        end
+      end
+    end
+    $display("reads cut by a core reset: %0d OKAY, %0d SLVERR", okay_reads, slverr_reads);
+    if (okay_reads == 0) begin
+      fail("no read of the core reset sweep answered OKAY");
+    end
+
+    // Repeat the first offsets with test_mode high. The bypassed synchronizer puts the core logic into reset as
+    // rst_n falls, before the core has answered, so these reads must take the SLVERR path. The crossing-bus and
+    // reset-output checks assume the synchronizer and stay off here.
+    wait_quiet();
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    okay_reads = 0;
+    slverr_reads = 0;
+    foreach (cut_addresses[a]) begin
+      for (int offset = 0; offset <= 3; offset++) begin
+        read_cut_at(cut_addresses[a], offset, any_tile(pool_tiles), response);
+        if (response == RESP_OKAY) begin
+          okay_reads++;
+        end else begin
+          slverr_reads++;
+        end
+      end
+    end
+    $display("reads cut by a core reset in test mode: %0d OKAY, %0d SLVERR", okay_reads, slverr_reads);
+    if (okay_reads == 0 || slverr_reads == 0) begin
+      fail("the test-mode sweep of core resets after a read did not give both OKAY and SLVERR responses");
+    end
+
+    // Leave test mode through a core reset with every check on. The first-cycle check of the last test-mode reset
+    // is past, so it is marked done before the checks return.
+    wait_quiet();
+    test_mode = 1'b0;
+    wait_cycles(4);
+    core_reset_checked = 1'b1;
+    checks_on = 1'b1;
+    core_reset(6, any_tile(pool_tiles));
+    wait_quiet();
     plan(random_quad(pool_tiles[0]));
     end_run();
   endtask
