@@ -476,7 +476,7 @@ A core reset (``rst_n``) alone:
 * clears the cache state, the configuration registers and the counters; dirty tiles in the cache are lost, so software flushes first;
 * discards every quad in the block and every mask not yet transferred;
 * takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and ignores the crossing-bus inputs;
-* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset whose response was not yet offered when the core logic enters reset completes with SLVERR and no effect once the reset ends, while a response already offered stays offered until it is taken, because AXI forbids withdrawing it;
+* stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset whose response was not yet offered when the core logic enters reset completes with SLVERR, zero read data and no effect once the reset ends, while a response already offered stays offered until it is taken, because AXI forbids withdrawing it;
 * restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
@@ -490,3 +490,7 @@ Test mode
 In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 ``test_mode`` bypasses both reset synchronizers, and ``scan_en`` opens every clock gate.
 Shift is followed by a core and an AXI reset.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, as in scan capture, the block works as in functional operation except that each reset input drives its domain's logic reset directly.
+The logic then enters reset as the input falls and leaves it at the first rising edge with the input high, with no two-edge delay.
+In functional operation the core answers an AXI read at the first ``axi_clk`` edge after its address handshake, inside the two edges before a core reset reaches the logic, so only a write between its AW and W handshakes, or a read in this mode, is cut by a core reset and answered with SLVERR.
