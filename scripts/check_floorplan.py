@@ -256,6 +256,19 @@ def check_chains(design):
                 found.extend(next_scan_inputs(net_of.get((instance, "Y"))))
         return found
 
+    def driven_by_scan_enable(net):
+        for _ in range(64):
+            source = driver_of.get(net) if net is not None else None
+            if source is None:
+                return False
+            if source == ("PIN", "scan_en"):
+                return True
+            if source[0] == "PIN" or not re.match(REPEATER, components[source[0]][0]):
+                return False
+            net = net_of.get((source[0], "A"))
+        return False
+
+    # Follow repeaters, and the output gate that ANDs the chain end with scan_en
     def reaches(net, target):
         pending, seen = [net], set()
         while pending:
@@ -264,10 +277,15 @@ def check_chains(design):
                 continue
             seen.add(net)
             for instance, pin in loads_of.get(net, []):
+                master = components.get(instance, ("",))[0]
                 if (instance, pin) == target:
                     return True
-                if pin == "A" and re.match(REPEATER, components.get(instance, ("",))[0]):
+                if pin == "A" and re.match(REPEATER, master):
                     pending.append(net_of.get((instance, "Y")))
+                elif pin in ("A", "B") and master.startswith("AND2"):
+                    other = net_of.get((instance, "B" if pin == "A" else "A"))
+                    if driven_by_scan_enable(other):
+                        pending.append(net_of.get((instance, "Y")))
         return False
 
     def clock_of(instance):
