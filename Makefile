@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/zrop.toml
 SIGNOFF_JOBS ?= 12
 
 # Project scripts that the whole sign-off runs after the sign-off command
-SIGNOFF_SCRIPTS := check-skew own-checks-routed
+SIGNOFF_SCRIPTS := check-skew check-floorplan own-checks-routed
 
 include tools/tools.mk
 include tools/scripts.mk
