@@ -1,3 +1,94 @@
-# Detailed route record
+# Detailed route record and clock branch fix
+
+write_db $::env(RESULTS_DIR)/5_2_route_unfixed.odb
+
+# Extract the routed wires for both corners
+set project [file normalize [file join [file dirname [info script]] ..]]
+source $project/scripts/clock_latency.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Return the late rising arrival in ps of a clock at a register's clock pin
+proc late_latency {pin clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "Clock branch: no rising arrival of $clock at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Return the cell that drives a pin's net, or an empty string at a port
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+  }
+  return ""
+}
+
+# Count, for each buffer and clock gate above a register, its registers and the late ones among them.
+# Port skew is judged on late arrivals with derates, so a register more than 30 ps after the mean is
+# taken as late, against the limit of 45 ps.
+set block [ord::get_db_block]
+set latencies {}
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(fakeram|ICG)} [get_property $cell ref_name]]} continue
+  dict set latencies [get_full_name $pin] [late_latency $pin clk]
+}
+lassign [latency_summary [dict values $latencies]] count mean least greatest
+puts [format "Clock branch: %d clk registers, late arrival mean %.1f ps, greatest %.1f ps" $count $mean $greatest]
+set limit [expr {$mean + 30.0}]
+array set total {}
+array set late {}
+dict for {name latency} $latencies {
+  lassign [split $name /] instance pin
+  set iterm [[$block findInst $instance] findITerm $pin]
+  for {set level 0} {$level < 32} {incr level} {
+    set driver [clock_driver $iterm]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$driver getMaster] getName]]} break
+    set key [$driver getName]
+    incr total($key)
+    if {$latency > $limit} { incr late($key) }
+    set iterm [$driver findITerm [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+}
+
+# Swap each cell whose registers are all late to its SLVT twin, which has the same footprint and pins,
+# so the routed wires stay as they are
+set swapped 0
+foreach key [array names total] {
+  if {![info exists late($key)] || $late($key) != $total($key)} continue
+  set instance [$block findInst $key]
+  set name [[$instance getMaster] getName]
+  if {![regsub {_R$|_L$} $name _SL twin_name]} continue
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "Clock branch: no master $twin_name"
+  }
+  $instance swapMaster $twin
+  puts "Clock branch: $key from $name to $twin_name above $total($key) late registers"
+  incr swapped
+}
+
+# Time the result again
+set latencies {}
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(fakeram|ICG)} [get_property $cell ref_name]]} continue
+  dict set latencies [get_full_name $pin] [late_latency $pin clk]
+}
+lassign [latency_summary [dict values $latencies]] count mean least greatest
+puts [format "Clock branch: %d cells swapped, late arrival mean %.1f ps, greatest %.1f ps" $swapped $mean $greatest]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 write_def $::env(RESULTS_DIR)/5_2_route.def
