@@ -2,8 +2,7 @@ Columba-ZROP integration notes
 ==============================
 
 Columba-ZROP is delivered as one flat hard macro on ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C) with hold also closed at FF (0.77 V, 0 C).
-The outline is derived from the measured cell area in every run and fixed at RTL freeze.
-In the last recorded placement (``place_03``, at 8 lanes) the core was 232.470 x 145.260 um in a die of 234.630 x 147.420 um, and the derivation is in the Columba-ZROP specification, section Floorplan.
+The outline was fixed at RTL freeze: the die is 232.038 x 145.800 um and the core 229.878 x 143.640 um, inset by 1.08 um on every side, and the derivation is in the Columba-ZROP specification, section Floorplan.
 What the block does at its ports and registers is defined in the Columba-ZROP interface, and how it is built in the Columba-ZROP specification.
 These notes give what you need to place it in the chip.
 
@@ -94,7 +93,7 @@ West   ``xbus_in_*``                                                            
 East   ``xbus_out_*`` and ``mask_*``                                            147   Crossing bus at mid-height, masks just below it
 =====  =======================================================================  ====  ==============================================================
 
-In ``place_03`` the north span was 135.6 um and the south span 166.0 um.
+In ``route_07`` the north span was 133.0 um and the south span 163.4 um.
 Signals route on M1 to M7 inside the block, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
 Do not route top-level signals across the block.

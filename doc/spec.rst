@@ -456,7 +456,7 @@ The current is derived as follows:
 
 #. The macros take 32 mW (5 mW for each stripe and raw buffer, 2 mW for the tag SRAM).
 #. The standard cells take 15 to 25 mW in the sustained run (estimate).
-#. The 47 to 57 mW at 0.7 V is 67 to 81 mA on each rail, or 1.4 to 1.7 W/mm\ :sup:`2` over the ``place_03`` core.
+#. The 47 to 57 mW at 0.7 V is 67 to 81 mA on each rail, or 1.4 to 1.7 W/mm\ :sup:`2` over the 8-lane core of the placement run ``place_03``.
    Over the macro columns the density is about 2.2 W/mm\ :sup:`2`.
 #. The core spans 4.6 x 2.9 bump pitches.
    Between 8 and 15 bumps of each rail land on it, depending on where the bump grid falls, and each carries up to 10 mA.
@@ -488,7 +488,7 @@ Each ratio divides that run's standard-cell power by the full-load standard-cell
 With the two-level gating, idle power is leakage, the clock tree down to the unit gates, the AXI domain and the control registers that stay awake.
 The cache-state registers are gated by their write enables, to avoid their clock load counting at idle.
 Synthesis chooses among LVT, RVT and SLVT cells and stops when SLVT exceeds 35% of them.
-In ``place_03`` SLVT took 8.6% of the placed cells, LVT 22.7% and RVT 68.7%.
+In ``route_07`` SLVT took 7.2% of the placed cells, LVT 14.5% and RVT 78.3%.
 
 Verification plan
 -----------------

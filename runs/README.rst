@@ -99,3 +99,43 @@ The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
      - not read
      - 0 router, DRC clean
      - 19,121 um2, 58%
+   * - `route_06 <route_06.rst>`_
+     - GDS
+     - +44.6
+     - 0
+     - +13.1 ps
+     - 337 tracks
+     - 0 router
+     - 19,058 um2, 58%
+   * - `signoff_02 <signoff_02.rst>`_
+     - Whole sign-off of route_06, rebuilt
+     - +44.6
+     - 0
+     - +13.1 ps
+     - 337 tracks
+     - 0 router, DRC clean
+     - 19,058 um2, 58%
+   * - `signoff_03 <signoff_03.rst>`_
+     - Whole sign-off after the tag-write change
+     - +36.3
+     - 0
+     - +11.5 ps
+     - 1,497 tracks
+     - 0 router, DRC clean
+     - 19,014 um2, 58%
+   * - `route_07 <route_07.rst>`_
+     - GDS, with the clock-branch swap after routing
+     - +35.4
+     - 0
+     - +5.7 ps
+     - 1,497 tracks
+     - 0 router
+     - 19,014 um2, 58%
+   * - `signoff_04 <signoff_04.rst>`_
+     - Whole sign-off of route_07, rebuilt; SIGNOFF OPEN
+     - +35.4
+     - 0
+     - +5.7 ps
+     - 1,497 tracks
+     - 0 router, DRC clean
+     - 19,014 um2, 58%

@@ -1,0 +1,20 @@
+name,figure,value
+zrop,bench_alternate_tile_interval,3
+zrop,bench_cycles_per_hit_quad,2.999
+zrop,bench_hit_mask_latency,13
+zrop,bench_same_tile_interval,3
+zrop,bench_window_end_ns,5029
+zrop,bench_window_start_ns,1746.6
+zrop,cell_area_um2,9923.18
+zrop,core_area_um2,33019.7
+zrop,die_area_um2,33831.1
+zrop,excepted_endpoints,19
+zrop,exceptions,9
+zrop,hold_slack_ns,0.005661
+zrop,max_delays_ns,2.727
+zrop,period_ns,0.909
+zrop,power_mw,70.3601
+zrop,setup_slack_ns,0.035366
+zrop,synth_cells,52042
+zrop,timed_endpoints,48476
+zrop,wire_length_um,740899
