@@ -93,10 +93,10 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# A hitting quad every 2 cycles at 8 lanes
+# A hitting quad every 3 cycles at the six lanes set by trial synthesis
 [[goal]]
 figure = "bench_cycles_per_hit_quad"
-max = 2.0
+max = 3.0
 
 # Pass mask within 16 cycles of acceptance
 [[goal]]
@@ -107,3 +107,9 @@ max = 16
 [[goal]]
 figure = "bench_same_tile_interval"
 max = 4
+
+# Outline fixed at RTL freeze: 232.038 x 145.800 um die, 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33831.0
+max = 33831.3
