@@ -11,3 +11,6 @@ SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start
 
 # Power analysis runs OpenROAD's Tcl
 POWER_TOOL = laypnr -no_splash -exit
+
+# Timing sessions of the view check run OpenROAD's Tcl
+TIMING_TOOL = laypnr -no_splash -exit -threads 4
