@@ -7,12 +7,14 @@ SIGNOFF_CONFIG := signoff/zrop.toml
 SIGNOFF_JOBS ?= 12
 
 # Project scripts that the whole sign-off runs after the sign-off command
-SIGNOFF_SCRIPTS := check-skew check-floorplan own-checks-routed
+SIGNOFF_SCRIPTS := check-skew check-floorplan own-checks-routed views-check
 
 include tools/tools.mk
 include tools/scripts.mk
+include tools/views.mk
 include mk/flow.mk
 include mk/scripts.mk
+include mk/views.mk
 include mk/model.mk
 
 .PHONY: help bench function ci own-checks-routed
@@ -23,6 +25,8 @@ help:
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make final      clock trees, routing, fill and GDS"
+	@echo "make views      hand-off views of the routed block in build/views"
+	@echo "make views-check views read back in a larger floorplan and timed against the flat netlist"
 	@echo "make check-skew clock skew and insertion delay of both domains"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"

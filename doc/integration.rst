@@ -9,24 +9,65 @@ These notes give what you need to place it in the chip.
 Views
 -----
 
-The repository's Makefile builds the hand-off views from a clean checkout.
+``make views`` builds the hand-off views from the routed layout into ``build/views``, and runs the layout first if it is out of date.
 
-============  =============================================================================
-View          Contents
-============  =============================================================================
-GDS           Routed layout, with the SRAMs as empty cells under their macro names
-LEF           Abstract with signal pins, obstructions on M1 to M7, and VDD and VSS on M9
-Liberty, SS   Timing model at 0.63 V and 100 C
-Liberty, FF   Timing model at 0.77 V and 0 C
-Netlist       Final Verilog netlist with scan stitched
-SPEF          Extracted parasitics, one set, because the kit has one RC corner
-SDC           Constraints for ``func`` and ``shift``
-============  =============================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``zrop.gds``
+     - Routed layout, with the SRAMs as empty cells under their macro names
+   * - LEF
+     - ``zrop.lef``
+     - Abstract of macro ``zrop``, 232.038 x 145.800 um, with the signal pins on M5 (north and south) and M6 (west and east), obstructions over the whole block on M1 to M8, and VDD and VSS as pins on M9
+   * - Liberty, SS
+     - ``zrop_ss.lib``
+     - Timing model of cell ``zrop`` in library ``zrop_ss``, functional mode at 0.63 V and 100 C
+   * - Liberty, FF
+     - ``zrop_ff.lib``
+     - Timing model of cell ``zrop`` in library ``zrop_ff``, functional mode at 0.77 V and 0 C
+   * - Netlist
+     - ``zrop.v``
+     - Final Verilog netlist with scan stitched
+   * - SPEF
+     - ``zrop.spef``
+     - Extracted parasitics, one set, because the kit has one RC corner
+   * - SDC
+     - ``zrop_func_ss.sdc``, ``zrop_func_ff.sdc``, ``zrop_shift_ss.sdc``, ``zrop_shift_ff.sdc``
+     - Stand-alone constraints of each mode at each corner, with the port budgets as delays against the clock pins
 
 The SRAMs are the kit's ``fakeram`` macros, which have LEF and Liberty views but no layout.
 Your GDS merge must supply or accept those cells.
-Each Liberty view is written in a session with only its own corner loaded, and without a driving cell on the clock ports.
-Your top-level analysis adds the real drivers.
+
+Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without their driving cells.
+Its arcs count from the block's clock pins, so they hold the insertion delay of the trees, and your top-level analysis adds the real drivers.
+The views hold the block's on-chip variation of 5%, so if your analysis derates every cell, set a derate of 1.0 on the ``zrop`` library cell.
+The models describe functional operation only, and shift is timed from the netlist and SPEF with the shift constraints.
+
+The LEF and both Liberty views are also kept in the repository under ``views/``.
+Sign-off's rebuilt check compares them with the files in ``build/views``, the LEF word for word and the Liberty views within 1% or 0.5 ps.
+The check reads what ``make views`` last built and builds nothing itself, so run ``make views`` after every layout change, and copy the three files into ``views/`` when they change.
+Every build writes the views alike, with no date or path in them.
+
+Reading the views
+-----------------
+
+``make views-check`` reads each view as a chip would.
+The abstract and one model are placed as a macro in a 400 x 300 um floorplan, and every top-level net is routed to the block's pins.
+Every data port is then timed through the model with the stand-alone constraints, and through the flat netlist with its SPEF at the same corner and with the same constraints.
+A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
+The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
+Run ``views_01`` gives the figures.
+
+Two kinds of path read differently through the views:
+
+* The AXI ready outputs have no arc from ``clk``.
+  The constraints declare the paths from the core reset synchronizer to them false, and the models leave those paths out.
+* ``rst_n`` and ``axi_rst_n`` are bounded with ``set_max_delay -ignore_clock_latency``, which a model cannot carry, because its arcs for these pins hold the insertion delay.
+  Through the views such a bound reads about 300 ps too loose at SS, so time the reset inputs against the clocks or from the netlist.
 
 Clocks
 ------
@@ -34,7 +75,8 @@ Clocks
 ``clk`` (1.1 GHz) and ``axi_clk`` (550 MHz) must come from one source, with ``axi_clk`` made by division.
 At the block's pins each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``.
 Inside, the two clocks have separate trees, and the ``axi_clk`` tree is padded until its mean insertion delay is within 30 ps of the ``clk`` tree's.
-Both insertion delays are given in the Liberty views and are about 300 ps (estimate).
+The Liberty views give the shortest and longest path from each clock pin to the clock pins inside (``min_clock_tree_path`` and ``max_clock_tree_path``).
+In this layout the registers' mean arrival is 354 ps for ``clk`` and 343 ps for ``axi_clk`` at SS, and 185 ps and 192 ps at FF.
 
 Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
@@ -94,7 +136,7 @@ East   ``xbus_out_*`` and ``mask_*``                                            
 =====  =======================================================================  ====  ==============================================================
 
 In ``route_07`` the north span was 133.0 um and the south span 163.4 um.
-Signals route on M1 to M7 inside the block, and the west and east pins are on M6.
+Signals route on M1 to M7 inside the block, the north and south pins are on M5, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
 Do not route top-level signals across the block.
 The exact pin layers and positions are in the LEF.
@@ -132,6 +174,11 @@ Scan               ``scan_*``, ``test_mode``  40% of the period
 =================  =========================  =====================
 
 All ports take 40% of the period in ``shift``.
+
+The stand-alone SDC files give each budget as a plain delay against the block's clock pins, for one mode at one corner.
+Each delay adds the insertion delay of the register nearest the clock's mean arrival, late for an input ``-max`` and an output ``-min`` and early otherwise, which is how sign-off applies the budgets, and a comment in the file names that register.
+Their output delays are stricter than the repository's own constraints by 9 ps at SS for most outputs and by up to 51 ps, because a plain output delay earns no credit for the part of the tree that the launching register shares with the reference register.
+To use them with the views at the chip level, leave out the SRAM derates and the false path from the core reset synchronizer, which name objects inside the block and which the views already hold.
 Outputs come straight from registers, and the handshake outputs pass one AND gate with their domain reset.
 The AXI ready outputs are also gated by the core reset.
 Inputs go into a register after at most a few gates.

@@ -63,15 +63,15 @@ signoff-timing:
 signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only placement,macros,grid,routing --out build/flow/signoff-layout
 
-# Whole sign-off from a clean build, then the project's own scripts. Every script runs even when an
-# earlier step fails, so that one run lists every miss. The run records its figures in
-# runs/signoff.csv, which later runs are compared with.
+# Whole sign-off from a clean build with its hand-off views, then the project's own scripts.
+# Every script runs even when an earlier step fails, so that one run lists every miss. The run
+# records its figures in runs/signoff.csv, which later runs are compared with.
 SIGNOFF_SCRIPTS ?= check-skew
 
 .PHONY: signoff
 signoff:
-	rm -rf $(FLOW_BUILD)/synth $(LAYOUT_WORK)
-	$(MAKE) final
+	rm -rf $(FLOW_BUILD)/synth $(LAYOUT_WORK) $(VIEWS_DIR)
+	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \

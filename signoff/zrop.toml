@@ -72,3 +72,16 @@ reason = "scan flops are swapped in and stitched after placement; scan_out is ti
 
 [power]
 workload = "test=workload"
+
+# Committed hand-off views, each equal to the one that make views builds from the layout
+[[rebuilt]]
+committed = "views/zrop.lef"
+built = "build/views/zrop.lef"
+
+[[rebuilt]]
+committed = "views/zrop_ss.lib"
+built = "build/views/zrop_ss.lib"
+
+[[rebuilt]]
+committed = "views/zrop_ff.lib"
+built = "build/views/zrop_ff.lib"
