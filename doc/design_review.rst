@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan alone.
 Each finding below was shown with a concrete failing case, and the plan was changed before any RTL was written.
 The last column names the test or run that covers the fix, so that a regression shows up in the named place.
+Where the fix is a rule of the RTL that the bench can see, the column also names the sign-off fault that removes the rule from a copy of the RTL and must fail that run.
+Otherwise it says why the fix has no such fault.
 
 Serious findings
 ----------------
@@ -21,42 +23,42 @@ Serious findings
      - Quads A (tile T, position 0), X (tile U) and B (T, 0) issue two cycles apart. B reads the stripes before A's write-back, and X has displaced A's results and merged line, so B (0.50, LESS) passes against the stale 0.80 instead of failing against A's 0.30, and B's write-back undoes A's selectors.
      - Serious
      - The two youngest merged lines and each lane's results of the last two quads are kept, tagged by tile and position, and the youngest match is forwarded. A quad issues no earlier than 4 cycles after the previous quad on its tile.
-     - Bench run ``same_tile``, phases ``r1_forwarding`` and ``same_tile_compressed`` (T,T and T,U,T,U at full rate); phase ``pipeline_clear_at_wb``; the pipeline model of ``make model``
+     - Bench run ``same_tile``, phases ``r1_forwarding`` and ``same_tile_compressed`` (T,T and T,U,T,U at full rate); phase ``pipeline_clear_at_wb``; the pipeline model of ``make model``. Fault ``review_r1_one_quad_of_results`` forwards lane results from the youngest quad alone and fails ``same_tile`` at ``r1_forwarding``. At six lanes the same-tile gap equals the issue interval, so the RTL holds no gap check to remove.
    * - R2
      - A (raw tile T, position 0) and B (T, position 1) four cycles apart. Forwarding matched the tile alone, so B merged A's position-0 row into row 1. After an expansion a stale compressed line of T could be forwarded as a raw row.
      - Serious
      - Forwarding tags hold tile, format and, for a raw tile, the quad position. A tag is cleared when its tile expands. The merge works against the newest line of the tile at every position.
-     - Bench run ``same_tile``, phases ``r2_raw_positions`` and ``r2_after_expansion``; phase ``pipeline_discard_keeps_results``; the pipeline model
+     - Bench run ``same_tile``, phases ``r2_raw_positions`` and ``r2_after_expansion``; phase ``pipeline_discard_keeps_results``; the pipeline model. Fault ``review_r2_raw_position_ignored`` drops the position from the tag compare and fails ``same_tile`` at ``r2_raw_positions``. Dropping the format compare instead passes every run and has no fault, because the drain before an expansion clears every tag and the three sequencer quads shift older lines out.
    * - R3
      - Fill and evict is idle with its clock gate closed and 16 write beats outstanding. A 20-cycle core reset leaves its credit count at 0, and the next dirty eviction hangs. Credit pulses that arrive while the unit is gated are lost.
      - Serious
      - Every clock gate of a domain is open while its reset is asserted, a reset lasts at least 4 cycles with the clock running, and the credit and acknowledge inputs are counted by registers that are never gated.
-     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``)
+     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``). Fault ``review_r3_gated_credit_count`` clocks the credit counts from the gated clock of fill and evict, and ``core_reset`` hangs at ``r3_reset_idle_credits``.
    * - R4
      - With a plain two-register synchronizer, ``quad_ready`` stays high for two edges after ``rst_n`` falls, so two quads are accepted and lost, and ``axi_bvalid`` stays high into the AXI reset.
      - Serious
      - The synchronizers clear asynchronously, stay out of the scan chains and are bypassed by ``test_mode``. Every handshake output is ANDed with its domain's reset.
-     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run
+     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. Taking it off ``axi_bvalid`` passes every run, because no run resets the AXI domain while a write response is offered.
    * - R5
      - All 16 raw slots are in use when a miss returns ``l2_rd_raw`` on beat 0. Beats 1 to 7 follow with no ready, and there is no slot or buffer for them.
      - Serious
      - One raw slot is always kept free, so 15 raw tiles can be resident. When a fill or an expansion takes the free slot, the least recently filled raw tile is evicted.
-     - Bench run ``raw_evict``, phases ``r5_raw_slots`` and ``r5_raw_fill_then_expand``
+     - Bench run ``raw_evict``, phases ``r5_raw_slots`` and ``r5_raw_fill_then_expand``. Fault ``review_r5_no_free_raw_slot`` stops the eviction when the last free slot is taken and fails ``raw_evict`` at ``r5_raw_slots``.
    * - R6
      - At 6 lanes a quad needs 3 lane cycles, but reads were allowed only on even cycles, so every size below 8 lanes gave one quad every 4 cycles, and the fixed same-tile gap gave 6 at 4 lanes.
      - Serious
      - The issue interval is ``I = ceil(16/LANES)``, write-back sits at an offset from the read that is not a multiple of ``I``, and the same-tile gap applies only when ``I`` is below 4. The throughput limit is ``I``.
-     - Run record ``size_01`` (syntheses at 8, 6 and 4 lanes) and the bench figures at six lanes (``workload``, ``same_tile``); phase ``pipeline_issue_any_cycle``
+     - Run record ``size_01`` (syntheses at 8, 6 and 4 lanes) and the bench figures at six lanes (``workload``, ``same_tile``); phase ``pipeline_issue_any_cycle``. Fault ``review_r6_even_issue_spacing`` rounds the issue spacing up to an even count and fails ``workload`` at 3.998 cycles a hitting quad.
    * - R7
      - With the raw buffers above the south band, the centre left the lanes 35 x 116 um, 115% full before the clock tree, while the rest of the core was 12% full.
      - Serious
      - Two macro columns at the west and east edges, each with two stripes above a raw buffer and every pin edge facing the centre, and all logic in the centre at about 40%.
-     - Placement runs ``place_01`` to ``place_04`` and the floorplan check (``make check-floorplan``), which reports the centre and channel densities
+     - Placement runs ``place_01`` to ``place_04`` and the floorplan check (``make check-floorplan``), which reports the centre and channel densities. No fault, because the fix is in the floorplan, which the bench does not see.
    * - R8
      - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.7 to 2.0 W/mm2 (about 2.5 over the macro columns).
      - Serious
      - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
-     - Sign-off's ir check in run ``signoff_01``: 1.07% on VDD and 0.96% on VSS
+     - Sign-off's ir check in run ``signoff_01``: 1.07% on VDD and 0.96% on VSS. No fault, because the fix is in the power grid.
 
 Minor findings
 --------------
@@ -72,31 +74,31 @@ Minor findings
    * - Two clock trees
      - Separate ports give trees of about 300 and 100 ps of insertion, which costs hold buffers on every bit between the domains.
      - The ``axi_clk`` root is padded to within 30 ps of the ``clk`` tree's mean insertion.
-     - The skew script (``make check-skew``, and ``make check-skew-bad`` on the unpadded tree), run record ``route_02``
+     - The skew script (``make check-skew``, and ``make check-skew-bad`` on the unpadded tree), run record ``route_02``. No fault, because the fix is in the clock tree.
    * - Idle power of the cache state
      - About 1,000 to 1,900 ungated state registers would use 6 to 12% of full-load power at idle.
      - The state registers are gated in groups by their write enables.
-     - The power check (``make check-power``), idle against full load
+     - The power check (``make check-power``), idle against full load. No fault, because the gating changes no function and the bench cannot see its loss.
    * - Crossing-bus stage 1 gate
      - Its enable comes straight from ``xbus_in_valid`` at 500 ps, which leaves about 60 ps with two gate levels.
      - Each crossing-bus stage has a single gate level.
-     - RTL of the crossing bus (one gate a stage) and the functional constraints, timed by sign-off's slack check
+     - RTL of the crossing bus (one gate a stage) and the functional constraints, timed by sign-off's slack check. No fault, because a second gate level changes only timing.
    * - Scan chains
      - A chain of about 200 AXI registers cannot be balanced with the rest.
      - 15 balanced ``clk`` chains and one ``axi_clk`` chain.
-     - The floorplan check, which counts the chains, their lengths and clocks
+     - The floorplan check, which counts the chains, their lengths and clocks. No fault, because the chains are stitched in the layout.
    * - FLUSH and state writes
      - A flush that does not drain could write back a line that a quad in flight is still changing.
      - FLUSH stops admission and drains like a state write, and the drain includes the replay queue.
-     - Bench runs ``random_state`` (state writes and flushes against quads in flight) and ``backpressure``, phase ``status_during_flush``
+     - Bench runs ``random_state`` (state writes and flushes against quads in flight) and ``backpressure``, phase ``status_during_flush``. Fault ``review_flush_without_drain`` starts a FLUSH without the drain, and ``random_state`` (seed 1) hangs in its ``random_state`` phase.
    * - Mask latency and same-position merges
      - Latency had no stated start, and a same-position quad merged against its own stale line.
      - Latency counts from acceptance (about 11 cycles at full rate), and every merge uses the newest line of the tile.
-     - Bench run ``workload`` (figure ``hit_mask_latency``) and run ``same_tile``
+     - Bench run ``workload`` (figure ``hit_mask_latency``) and run ``same_tile``. Fault ``review_same_position_stale_merge`` merges a quad against its own line when the newest line of the tile came from the same position, and fails ``same_tile`` at ``r1_forwarding``. The latency rule is a definition, with nothing in the RTL to remove.
    * - Placed cell count
      - At 8 lanes, hold buffers at the SRAM inputs and on shift paths could add 5,000 to 8,000 cells.
      - The SRAM clock pins hang on the register tree, and ``LANES`` is set from the first synthesis.
-     - Run record ``size_01`` and the placed cell counts in the run table
+     - Run record ``size_01`` and the placed cell counts in the run table. No fault, because the count comes from synthesis and placement.
 
 Second review of the plan
 -------------------------
@@ -105,6 +107,7 @@ A second reading of the plan and the requirements raised six cases, without runn
 Each now has a named bench phase, and the table gives what the phase showed on the design as it stands.
 Cases 4 and 5 failed on the RTL before their fix.
 For the four cases that the design already handled, the rule behind each was removed once in a copy of the RTL, to see whether the bench catches its loss.
+Where the bench catches it, the removal is now a sign-off fault, so that every sign-off run repeats it.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +120,11 @@ For the four cases that the design already handled, the rule behind each was rem
    * - 1. Fill over an unread victim
      - Both ways hold compressed tiles and the dirty LRU victim waits for write credits, which earlier raw evictions have used up. The fill returns at once into the victim's line, and the late eviction writes the new tile's data to the victim's address.
      - Already handled. A fill is requested only after the victim's last beat has been read from the SRAMs, a rule that the channel model's ``l2_channels_early_fill`` counterexample led to.
-     - Phase ``case1_fill_over_dirty_victim`` of run ``backpressure``. With the wait for the victim removed, the run failed at its earlier phase ``l2_channels_early_fill``, on the L2 contents after a flush.
+     - Phase ``case1_fill_over_dirty_victim`` of run ``backpressure``. Fault ``review_case1_fill_over_victim`` removes the wait for the victim, and the run fails at its earlier phase ``l2_channels_early_fill``, on the L2 contents after a flush.
    * - 2. Tags cleared at write-back
      - A same-tile quad reads the stripes before the older quad's merged line exists and reaches MG1 after that line's tag was cleared at write-back, so it merges into a stale line.
      - Already handled. A merged line keeps its tag until two younger merges displace it (pipeline model, ``pipeline_clear_at_wb``).
-     - Phase ``case2_tags_kept_past_writeback`` of run ``same_tile``. With merged-line tags cleared at write-back, the run failed at its first phase, ``r1_forwarding``.
+     - Phase ``case2_tags_kept_past_writeback`` of run ``same_tile``. Fault ``review_case2_tags_cleared_at_writeback`` clears the youngest merged-line tag at write-back, and the run fails at its first phase, ``r1_forwarding``.
    * - 3. Replay against its own results
      - A quad on another tile is discarded by an expansion, and its lane results stay tagged, so its replay takes its own first result as the stored value.
      - Already handled. Every tag is cleared when the pipeline has drained for an expansion, a miss or a flush (pipeline model, ``pipeline_discard_keeps_results``).
@@ -129,12 +132,12 @@ For the four cases that the design already handled, the rule behind each was rem
    * - 4. Reset assertion seen at different edges
      - The asynchronous fall of a domain reset reaches the synchronous resets of that domain's registers at different edges, so the other domain can take a request without its data.
      - Fixed. Each domain's logic reset is now asserted as well as released on a clock edge, through two sampling registers, and only the port handshakes take the asynchronously asserted reset.
-     - Phase ``case4_reset_assertion_edges`` of run ``axi_reset``. Before the fix, every state write held by the mask queue was answered before the AXI reset instead of being dropped.
+     - Phase ``case4_reset_assertion_edges`` of run ``axi_reset``. Before the fix, every state write held by the mask queue was answered before the AXI reset instead of being dropped. That came from the drain of case 5, and fault ``review_case4_phase_without_drain`` (the patch of case 5) fails run ``axi_reset`` in this phase in the same way. The rule of case 4 itself has no fault. With the logic reset taken from the asynchronous chain again, every run passes, because in zero-delay simulation a reset reaches every register of its domain at the same edge.
    * - 5. Quads accepted before a state write
      - A quad accepted while the mask queue is full waits unadmitted. A FLUSH completes without it, and the quad dirties its tile afterwards, or a state write changes the state under it.
      - Fixed. A state write now stops quad acceptance and waits until every quad already accepted has passed the pipeline, so those quads use the old state and the flush includes them.
-     - Phase ``case5_flush_after_accepted_quads`` of run ``drain``. Before the fix, the FLUSH response came 107 cycles before the held masks were released, and the L2 tile lacked two accepted quads' updates.
+     - Phase ``case5_flush_after_accepted_quads`` of run ``drain``. Before the fix, the FLUSH response came 107 cycles before the held masks were released, and the L2 tile lacked two accepted quads' updates. Fault ``review_case5_write_before_accepted_quads`` leaves the quad buffer out of the drain, and the phase fails again on an early response and on the L2 tile.
    * - 6. Read and write-back on one SRAM port
      - After a gap of more than ``I`` cycles between issues, a quad's read of the single-port stripes falls in the cycle of an older quad's write-back.
      - Already handled. No quad issues exactly ``WB - 1`` cycles after another, which the pipeline model's ``pipeline_issue_any_cycle`` run led to, and at six lanes that slot is never wanted at the steady rate.
-     - Phase ``case6_odd_gap_read_write`` of run ``same_tile``. With the write-slot check removed, the phase failed on a pass mask.
+     - Phase ``case6_odd_gap_read_write`` of run ``same_tile``. Fault ``review_case6_read_in_write_slot`` removes the write-slot check, and the phase fails on a pass mask.
