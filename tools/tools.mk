@@ -20,7 +20,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/zrop_func.sdc $(RTL_FILES)
 # Layout on the flow scripts, with the synthesized netlist in place of their own synthesis
 LAYOUT_WORK := $(abspath $(FLOW_BUILD)/orfs)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/zrop/base
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) HOLD_REPAIR_ARGS=-hold_missed_only \
   WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -44,7 +44,7 @@ $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 	$(LAYOUT_MAKE) place
 	test -s $@
 
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl scripts/clock_latency.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl scripts/clock_latency.tcl
 ROUTE_INPUTS := flow/route_detail.tcl flow/fill.tcl
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.def $(CTS_INPUTS)
