@@ -295,6 +295,8 @@ Scan
 Full scan uses ``SDFH*`` cells, which have no reset.
 Each functional register therefore has a synchronous reset or none.
 The 16 chains are stitched by location into 15 balanced chains of ``clk`` registers and one chain of ``axi_clk`` registers, and no chain mixes clocks.
+Once the clock trees are built, each chain keeps its registers and ports but is ordered again so that the registers of one clock leaf follow each other.
+Most scan links then launch and capture on the same leaf and need no hold buffer.
 Clock gates take ``scan_en`` on their test enable.
 In ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and each mode's SDC sets both by case analysis.
 The scan ports are declared in the RTL, where ``scan_out`` is tied low until the chains are stitched.
@@ -370,6 +372,19 @@ All outputs                              ``shift``  10,000       4,000         5
 =======================================  =========  ===========  ============  ================
 
 Shift paths are short, and their hold at FF, not their setup, decides the buffers on them.
+
+Hold margin
+~~~~~~~~~~~
+
+The block keeps at least 6 ps of hold slack at FF in ``func`` and in ``shift``, over the 8 ps hold uncertainty.
+The margin is for the chip's own timing of the block.
+Flat timing of a top on this kit read hold inside a block 4 to 6 ps worse than the block's own run (closing notes of the sign-off command help), because the chip's clock tree drives the clock pins with another slew and the top's wires lie beside the block's.
+
+Hold is repaired once, after detailed routing, on the extracted wires that sign-off also reads.
+The repair aims at 8 ps, which leaves 2 ps for the change that routing the new buffers brings, and it buffers only the ends that miss that aim.
+It repeats, up to three rounds, until the worst hold after a fresh extraction is 6 ps or more.
+Earlier stages repair no hold, because the estimates before routing misjudged hold by up to 10 ps both ways, and buffers put in there cost setup on paths that turned out not to need them.
+The flow times the scan links and the functional paths together, with ``scan_en`` left free, and hold does not depend on the period, so one repair serves both modes.
 
 Floorplan
 ---------
@@ -447,6 +462,8 @@ Power grid and static IR drop
 -----------------------------
 
 The grid has M1 and M2 rails, vertical straps on M5 and M7, horizontal M6 straps that run unbroken across the macros, and M8 and M9 straps that carry power only.
+Each layer's straps come in VDD and VSS pairs every 10.8 um.
+Every crossing of an M2 rail with an M5 strap holds a via stack that takes horizontal tracks on M2 to M4, and with the M5 and M6 pairs every 5.4 um these stacks made global routing overflow in the south centre.
 The SRAM supply pins are M4 rails, which the M5 straps over each macro pick up.
 The chip feeds VDD and VSS through bumps on a staggered 50 um pitch for each rail, each with a pad about 16 um wide.
 

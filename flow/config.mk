@@ -47,7 +47,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.60
+# At 0.60 the logic packed the south centre, where global routing overflowed at every column of
+# via stacks under the M5 straps
+export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/check_place.tcl
 
 # Clock trees, with the SRAMs on the register tree and the repair after the tree
@@ -57,12 +59,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 
-# Sign-off reads hold 4 to 10 ps below the flow's global-route figure, and 10 ps here left 0.2 ps
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired once, on the extracted wires after detailed routing, where the flow reads the
+# parasitics that sign-off reads. The repair aims 2 ps above the block's own margin of 6 ps, for the
+# change that routing the new buffers brings, and only ends that miss it get buffers.
+export ROUTED_HOLD_MARGIN = 8
+export BLOCK_HOLD_MARGIN = 6
+export HOLD_REPAIR_ARGS ?=
 
 # Signal routing up to M7, below the M8 and M9 supply straps
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The global-route hook repairs limits and setup itself, and leaves hold to the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_global.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_detail.tcl
 

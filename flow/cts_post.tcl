@@ -147,14 +147,25 @@ foreach {synchronizer} {u_core_reset u_axi_reset} {
     error "Clock tree: $synchronizer has no reset input pins to delay"
   }
   lassign [[$block findInst $synchronizer.u_stage1] getLocation] x y
-  for {set stage 0} {$stage < 6} {incr stage} {
-    set buffer [insert_buffer -load_pins $pins -buffer_cell $delay_cell \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${synchronizer}_delay -net_name ${synchronizer}_delay]
-    set_dont_touch $buffer
+
+  # Delay the pins of each net apart, since placement repair can put them behind separate buffers
+  set by_net [dict create]
+  foreach pin $pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net loads} $by_net {
+    for {set stage 0} {$stage < 6} {incr stage} {
+      set buffer [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${synchronizer}_delay -net_name ${synchronizer}_delay]
+      set_dont_touch $buffer
+    }
   }
 }
 detailed_placement
+
+# Order the scan chains by clock leaf now that the leaves exist
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
@@ -164,8 +175,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup, then legalize. Hold is repaired on the global routes and again on the extracted
+# wires after detailed routing, where the flow reads the parasitics that sign-off reads.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

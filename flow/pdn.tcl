@@ -6,12 +6,14 @@ add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# Standard-cell rails and the mesh, M9 straps as the block pins
+# Standard-cell rails and the mesh, M9 straps as the block pins. The M5 and M6 straps stand every
+# 10.8 um, because at 5.4 um the rail via stacks under the M5 straps took enough horizontal tracks to
+# overflow global routing in the south centre.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {10.8} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.480} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0}

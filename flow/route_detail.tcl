@@ -91,4 +91,73 @@ puts [format "Clock branch: %d cells swapped, late arrival mean %.1f ps, greates
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Repair hold on the extracted wires, where the flow reads what sign-off reads, until the block's
+# own margin holds. Every placed cell is locked first, so that only the new buffers move, and the nets
+# that they touch are routed again.
+proc worst_hold {} {
+  with_output_to_variable text {report_worst_slack -min -digits 3}
+  if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} {
+    error "Routed hold: no worst hold slack in '$text'"
+  }
+  return $slack
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set worst [worst_hold]
+  puts [format "Routed hold: round %d, worst hold %.1f ps against a margin of %s ps" $round $worst $::env(BLOCK_HOLD_MARGIN)]
+  if {$worst >= $::env(BLOCK_HOLD_MARGIN)} break
+
+  set masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net of a new or resized cell
+  set changed 0
+  set rewired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "Routed hold: $changed cells new or resized, $rewired more nets to route again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer M7 -verbose 1
+
+  # Extract the new wires
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+if {[worst_hold] < $::env(BLOCK_HOLD_MARGIN)} {
+  puts "Routed hold: worst hold still under the block's margin after three rounds"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -scenes fast -path_delay min -group_path_count 5 -format end -digits 1
+
 write_def $::env(RESULTS_DIR)/5_2_route.def

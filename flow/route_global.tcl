@@ -26,6 +26,22 @@ detailed_placement
 global_route -end_incremental
 puts "Ports: $added input buffers added"
 
+# Repair slew and load limits on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+global_route -end_incremental
+
+# Repair setup. Hold waits for the extracted wires after detailed routing, because the global
+# routes misjudge it both ways by up to 10 ps and buffers put in here cost setup where none are needed.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+write_guides $::env(RESULTS_DIR)/route_repaired.guide
+
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -2,7 +2,7 @@
 
 LAYOUT_RESULTS ?= $(abspath build/flow/orfs)/results/asap7/zrop/base
 
-.PHONY: check-floorplan check-floorplan-bad early place-picture route-picture
+.PHONY: check-floorplan check-floorplan-bad early place-picture route-picture congestion-map
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_RESULTS)/2_floorplan.def \
@@ -25,6 +25,16 @@ place-picture:
 	  PICTURE_PNG=$(realpath build)/flow/place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 	magick build/flow/place_full.png -resize 50% -colors 64 build/flow/place.png
+
+# Congestion map of the global route after its repairs, by layer
+LAYOUT_REPORTS ?= $(abspath build/flow/orfs)/reports/asap7/zrop/base
+CONGESTION_TITLE ?= Global route after repair
+
+congestion-map:
+	python3 scripts/congestion_map.py --def $(LAYOUT_RESULTS)/5_1_grt.def \
+	  --guides $(LAYOUT_RESULTS)/route_repaired.guide --congestion $(LAYOUT_REPORTS)/congestion_repaired.rpt \
+	  --title "$(CONGESTION_TITLE)" --png build/flow/congestion_full.png
+	magick build/flow/congestion_full.png -resize 45% -colors 16 build/flow/congestion.png
 
 route-picture:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def \
