@@ -127,8 +127,8 @@ Where the bench catches it, the removal is now a sign-off fault, so that every s
      - Phase ``case2_tags_kept_past_writeback`` of run ``same_tile``. Fault ``review_case2_tags_cleared_at_writeback`` clears the youngest merged-line tag at write-back, and the run fails at its first phase, ``r1_forwarding``.
    * - 3. Replay against its own results
      - A quad on another tile is discarded by an expansion, and its lane results stay tagged, so its replay takes its own first result as the stored value.
-     - Already handled. Every tag is cleared when the pipeline has drained for an expansion, a miss or a flush (pipeline model, ``pipeline_discard_keeps_results``).
-     - Phase ``case3_replay_after_expansion`` of run ``raw_evict``. With the clear removed, every run still passed, because the expansion's three sequencer quads shift every older lane result out of the two-quad history. The clear is therefore a second guard, and the phase is not seen to fail on a bad design.
+     - Already handled, by two guards. Every tag is cleared when the pipeline has drained for an expansion, a miss or a flush (pipeline model, ``pipeline_discard_keeps_results``), and the expansion's three sequencer quads also shift every older lane result out of the two-quad history.
+     - Phase ``case3_replay_after_expansion`` of run ``raw_evict``. With the clear alone removed, every run still passes. With the clear removed and the history made three quads deeper, so that the sequencer quads no longer shift the results out, the phase fails: each of its four replayed quads meets its own first result and passes 0000 instead of ffff. Sign-off's faults check keeps this copy as the fault ``case3_both_guards``, which must fail run ``raw_evict``.
    * - 4. Reset assertion seen at different edges
      - The asynchronous fall of a domain reset reaches the synchronous resets of that domain's registers at different edges, so the other domain can take a request without its data.
      - Fixed. Each domain's logic reset is now asserted as well as released on a clock edge, through two sampling registers, and only the port handshakes take the asynchronously asserted reset.

@@ -351,6 +351,24 @@ Beats of one tile may have gaps, but no other tile's beats come between them.
 A tile is written back only when it is dirty and is evicted or flushed.
 The block has at most 8 tile writes unacknowledged, and never requests a tile while a write of that tile is unacknowledged.
 
+Fills and write-backs
+~~~~~~~~~~~~~~~~~~~~~
+
+The block caches tiles in 128 sets of two ways, and the set of a tile is ``quad_tile[6:0]``.
+Which tiles are read and written follows from the quads in acceptance order, whatever their timing:
+
+* A quad whose tile is not in the cache causes one fill of that tile.
+  The tile takes an empty way of its set, or else the way that was used least recently.
+  Each quad on a tile, and its fill, make that tile's way the most recently used.
+* At most 15 raw tiles stay in the cache.
+  When a raw fill or an expansion would make a sixteenth, the raw tile that was filled or expanded least recently leaves the cache.
+* A tile that leaves the cache is written back if a quad has changed a sample of it, or expanded it, since its fill.
+* FLUSH writes back every such tile and empties the cache.
+
+Fills are requested, and tile writes sent, in the order of the quads that cause them.
+For one quad, the tile that its fill replaces is written before a raw tile that leaves to free a slot.
+The writes of one flush may come in any order.
+
 Crossing bus
 ------------
 

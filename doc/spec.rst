@@ -512,10 +512,14 @@ Verification plan
 
 The reference model (``model/zrop_ref_pkg.sv``) is untimed SystemVerilog.
 It gives each quad's pass mask and, after a flush, the decoded samples and format of each tile.
+It also keeps the tags, LRU order, dirty bits and raw-slot order of the cache, and so gives every fill and tile write in order, as the Columba-ZROP interface states them in section Fills and write-backs.
 The self-checking testbench (``tb/zrop_tb.sv``) is written from this specification and the Columba-ZROP interface, independently of the RTL.
 It contains an L2 slice model with credits and write acknowledgements and a color-unit model with ``mask_ready`` control.
 The L2 slice model makes every tile write whose last beat was sent visible before a core reset ends, without an acknowledgement, as the interface requires of the real endpoint.
 Each run compares all masks with the model, and ends with a flush that compares all tiles.
+Each run also compares every fill request and tile write on the L2 channels with the model's, in order.
+At each flush response the counts must match exactly, so an extra or a missing fill or write fails the run even when every result is right.
+A copy of the RTL that loses the tag of a clean way at each fill passes on results alone and fails six runs on this comparison (sign-off fault ``lost_tag``).
 Assertions check that no port transfers while its domain is in reset.
 
 The runs, at most twelve and under 40 s together, cover these purposes:
@@ -524,7 +528,8 @@ The runs, at most twelve and under 40 s together, cover these purposes:
 * quarter load and idle, for the power ratios
 * same-tile streams (T, T and T, U, T, U at full rate, same and other positions), and quads after random idle gaps
 * expansions, more than 15 raw tiles, raw evictions, and same-tile quads right after an expansion
-* random depth and stencil state, all functions and operations, state writes and FLUSH in mid-traffic
+* two new values against one free entry, first met at sample pairs that reach every partial count of the allocation, and the LRU order of a set across an expansion
+* random depth and stencil state, all functions and operations, state writes and FLUSH in mid-traffic, and entry allocation when a stencil-only change precedes written samples
 * FLUSH and a state write behind quads that wait for room in the mask queue (run ``drain``)
 * backpressure on ``mask_ready``, credit starvation, and gaps in L2 read data
 * a miss on a tile whose write-back is still unacknowledged, with three tiles in one set
@@ -569,6 +574,30 @@ Power ratios                 Idle at most 15% and quarter load at most 40% of fu
 
 The block is hardened flat, as one level with no partitions, so the flat timing across a hierarchy that a partitioned design needs does not apply, and the IR-drop limit of 3% is not shared out between levels.
 Sign-off's own timing of the whole flat netlist with its extracted parasitics is the block's timing.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutants below survive sign-off's mutant check because they change nothing at the ports, so no bench can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no port shows it
+   * - ``zrop_clock_gate.sv`` line 10
+     - Clock inverted at the gate of cache-state group 14
+     - The group's valid and dirty bits change at the falling edge of the cycle in which they are written, half a cycle early. No register reads them in such a cycle. The sequencer writes them only in states that read no cache state, and a write-back sets only dirty bits, which the sequencer reads after the pipeline has drained.
+   * - ``zrop_fill_evict.sv`` line 360
+     - A compressed fill beat also enables a raw buffer
+     - The buffer is read, not written, and nothing takes the data, because the pipeline is empty and the victim's SRAM reads have ended before the fill is requested.
+   * - ``zrop_fill_evict.sv`` line 347
+     - A fill also writes the SRAMs in cycles without a beat
+     - Each extra write goes to the place of a beat that has not arrived yet, which that beat then overwrites, or to a place without live data (the stripes of a line that is filled raw, or the free raw slot, which is written in full before it is read).
+   * - ``zrop_tile_cache.sv`` lines 1092 and 1095
+     - Gate enables of the cache-state groups held high
+     - The groups are clocked in more cycles, with next values equal to their current ones. Only their clock power changes, which a power measurement shows and a bench does not.
 
 RTL freeze
 ----------

@@ -387,6 +387,156 @@ package zrop_ref_pkg;
     return tile;
   endfunction
 
+  // Tag sets of the cache and raw tiles that may stay resident
+  int cache_sets = 128;
+  int raw_resident = 15;
+
+  // A tile write on the L2 channel. Writes of one flush share a group number above 0, and the design may send
+  // them in any order.
+  typedef struct {
+    bit [19:0] tile;
+    bit        raw;
+    int        group;
+  } l2_write_t;
+
+  function automatic bit write_is(l2_write_t write, bit [19:0] tile, bit raw, int group);
+    return write.tile == tile && write.raw == raw && write.group == group;
+  endfunction
+
+  // Fills and write-backs of the two-way cache. The model predicts them in the order of the quads, and the bench
+  // matches the predictions against the L2 channels.
+  class zrop_cache_model;
+    bit [19:0] resident[128][$];
+    bit dirty[bit [19:0]];
+    bit raw[bit [19:0]];
+    bit [19:0] raw_order[$];
+    bit [19:0] expected_fills[$];
+    l2_write_t expected_writes[$];
+    int fills_matched;
+    int writes_matched;
+    int flushes;
+
+    function zrop_cache_model clone();
+      zrop_cache_model copy;
+      copy = new();
+      copy.resident = resident;
+      copy.dirty = dirty;
+      copy.raw = raw;
+      copy.raw_order = raw_order;
+      copy.expected_fills = expected_fills;
+      copy.expected_writes = expected_writes;
+      copy.fills_matched = fills_matched;
+      copy.writes_matched = writes_matched;
+      copy.flushes = flushes;
+      return copy;
+    endfunction
+
+    function bit same(zrop_cache_model other);
+      if (dirty != other.dirty || raw != other.raw || raw_order != other.raw_order ||
+          expected_fills != other.expected_fills || fills_matched != other.fills_matched ||
+          writes_matched != other.writes_matched || expected_writes.size() != other.expected_writes.size()) begin
+        return 1'b0;
+      end
+      foreach (expected_writes[w]) begin
+        if (expected_writes[w] != other.expected_writes[w]) begin
+          return 1'b0;
+        end
+      end
+      for (int s = 0; s < cache_sets; s++) begin
+        if (resident[s] != other.resident[s]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function bit holds(bit [19:0] tile);
+      return dirty.exists(tile);
+    endfunction
+
+    // Drop a tile from the cache, writing it back when dirty
+    function void evict(bit [19:0] tile, int group);
+      int set;
+      set = int'(tile[6:0]);
+      foreach (resident[set][w]) begin
+        if (resident[set][w] == tile) begin
+          resident[set].delete(w);
+          break;
+        end
+      end
+      foreach (raw_order[r]) begin
+        if (raw_order[r] == tile) begin
+          raw_order.delete(r);
+          break;
+        end
+      end
+      if (dirty[tile]) begin
+        expected_writes.push_back('{tile: tile, raw: raw[tile], group: group});
+      end
+      dirty.delete(tile);
+      raw.delete(tile);
+    endfunction
+
+    // A raw fill or an expansion takes the free slot, and the least recently filled raw tile leaves to free another
+    function void take_slot(bit [19:0] tile);
+      raw_order.push_back(tile);
+      if (raw_order.size() > raw_resident) begin
+        evict(raw_order[0], 0);
+      end
+    endfunction
+
+    // Tag lookup of one quad: a hit makes the tile the most recently used of its set, and a miss replaces an
+    // empty way or else the least recently used one
+    function void access(bit [19:0] tile, bit tile_raw);
+      int set;
+      set = int'(tile[6:0]);
+      foreach (resident[set][w]) begin
+        if (resident[set][w] == tile) begin
+          resident[set].delete(w);
+          resident[set].push_front(tile);
+          return;
+        end
+      end
+      if (resident[set].size() >= 2) begin
+        evict(resident[set][$], 0);
+      end
+      expected_fills.push_back(tile);
+      resident[set].push_front(tile);
+      dirty[tile] = 1'b0;
+      raw[tile] = tile_raw;
+      if (tile_raw) begin
+        take_slot(tile);
+      end
+    endfunction
+
+    // A quad that changes a sample dirties its tile, and an expansion also makes it raw
+    function void update(bit [19:0] tile, bit changed, bit expanded);
+      if (changed || expanded) begin
+        dirty[tile] = 1'b1;
+      end
+      if (expanded) begin
+        raw[tile] = 1'b1;
+        take_slot(tile);
+      end
+    endfunction
+
+    // FLUSH writes back every dirty tile and empties the cache
+    function void flush();
+      flushes++;
+      for (int s = 0; s < cache_sets; s++) begin
+        foreach (resident[s][w]) begin
+          if (dirty[resident[s][w]]) begin
+            expected_writes.push_back('{tile: resident[s][w], raw: raw[resident[s][w]], group: flushes});
+          end
+        end
+        resident[s].delete();
+      end
+      dirty.delete();
+      raw.delete();
+      raw_order.delete();
+    endfunction
+  endclass
+
   class zrop_ref_model;
     int unsigned seed;
     tile_t tiles[bit [19:0]];
@@ -395,9 +545,11 @@ package zrop_ref_pkg;
     bit [31:0] stencil_mask;
     int unsigned expand_count;
     bit last_expanded;
+    zrop_cache_model cache;
 
     function new(int unsigned seed_value);
       seed = seed_value;
+      cache = new();
       reset_registers();
     endfunction
 
@@ -418,6 +570,7 @@ package zrop_ref_pkg;
       copy.stencil_mask = stencil_mask;
       copy.expand_count = expand_count;
       copy.last_expanded = last_expanded;
+      copy.cache = cache.clone();
       return copy;
     endfunction
 
@@ -431,7 +584,7 @@ package zrop_ref_pkg;
     function bit same_state(zrop_ref_model other);
       bit [19:0] address;
       if (depth_ctrl != other.depth_ctrl || stencil_ctrl != other.stencil_ctrl ||
-          stencil_mask != other.stencil_mask || expand_count != other.expand_count) begin
+          stencil_mask != other.stencil_mask || expand_count != other.expand_count || !cache.same(other.cache)) begin
         return 1'b0;
       end
       if (tiles.size() != other.tiles.size()) begin
@@ -472,6 +625,7 @@ package zrop_ref_pkg;
       bit [7:0]  new_stencil[16];
       bit        written[16];
       bit        changed[16];
+      bit        any_changed;
       bit [23:0] incoming;
       bit        stencil_pass;
       bit        depth_pass;
@@ -487,8 +641,10 @@ package zrop_ref_pkg;
       int        n;
 
       tile = peek_tile(quad.tile);
+      cache.access(quad.tile, tile.raw);
       result = tile;
       mask = '0;
+      any_changed = 1'b0;
       read_mask = stencil_mask[7:0];
       write_mask = stencil_mask[15:8];
 
@@ -519,6 +675,7 @@ package zrop_ref_pkg;
             new_depth[m] = incoming;
           end
           changed[m] = written[m] || (new_stencil[m] != old_stencil[m]);
+          any_changed = any_changed || changed[m];
         end
       end
 
@@ -529,6 +686,7 @@ package zrop_ref_pkg;
           result.word[n] = {new_stencil[m], new_depth[m]};
         end
         tiles[quad.tile] = result;
+        cache.update(quad.tile, any_changed, 1'b0);
         return mask;
       end
 
@@ -594,6 +752,7 @@ package zrop_ref_pkg;
       end
 
       tiles[quad.tile] = result;
+      cache.update(quad.tile, any_changed, expand);
       return mask;
     endfunction
   endclass
@@ -615,6 +774,8 @@ package zrop_ref_pkg;
     bit [2:0] func;
     int a_values[3];
     bit pass_table[8][3];
+    zrop_cache_model cache;
+    bit [19:0] expected_fills[$];
 
     errors = 0;
 
@@ -759,6 +920,38 @@ package zrop_ref_pkg;
     tile = model.tiles[20'h00002];
     if (mask != 16'h0000 || tile.word[63] != {8'hF0, 24'h00_0008}) begin
       $display("ERROR: model self-test: depth fail operation");
+      errors++;
+    end
+
+    // Cache: the least recently used way is replaced, a flush writes back only dirty tiles, and the sixteenth raw
+    // tile pushes out the least recently filled one
+    cache = new();
+    cache.access(20'h00085, 1'b0);
+    cache.access(20'h00105, 1'b0);
+    cache.access(20'h00085, 1'b0);
+    cache.update(20'h00105, 1'b1, 1'b0);
+    cache.access(20'h00185, 1'b0);
+    cache.access(20'h00105, 1'b0);
+    cache.update(20'h00185, 1'b1, 1'b1);
+    cache.flush();
+    expected_fills = '{20'h00085, 20'h00105, 20'h00185, 20'h00105};
+    if (cache.expected_fills != expected_fills || cache.expected_writes.size() != 2 ||
+        !write_is(cache.expected_writes[0], 20'h00105, 1'b0, 0) ||
+        !write_is(cache.expected_writes[1], 20'h00185, 1'b1, 1)) begin
+      $display("ERROR: model self-test: cache replacement and flush");
+      errors++;
+    end
+    cache = new();
+    for (int t = 0; t < 16; t++) begin
+      cache.access(20'h00200 + 20'(t), 1'b1);
+      cache.update(20'h00200 + 20'(t), t < 2, 1'b0);
+    end
+    cache.access(20'h00100, 1'b0);
+    cache.update(20'h00100, 1'b1, 1'b1);
+    if (cache.expected_fills.size() != 17 || cache.expected_writes.size() != 2 || cache.raw_order.size() != 15 ||
+        !write_is(cache.expected_writes[0], 20'h00200, 1'b1, 0) ||
+        !write_is(cache.expected_writes[1], 20'h00201, 1'b1, 0)) begin
+      $display("ERROR: model self-test: raw slots");
       errors++;
     end
 

@@ -156,3 +156,14 @@ fails = "bench:run/test=random_state,seed=1"
 name = "review_same_position_stale_merge"
 patch = "tests/cases/review_same_position_stale_merge.patch"
 fails = "bench:run/test=same_tile"
+
+# Faults the bench must catch
+[[fault]]
+name = "lost_tag"
+patch = "tests/cases/lost_tag.patch"
+fails = "bench"
+
+[[fault]]
+name = "case3_both_guards"
+patch = "tests/cases/case3_both_guards.patch"
+fails = "bench:run/test=raw_evict"

@@ -161,6 +161,7 @@ module zrop_l2_model #(
         l2_store.read_requests++;
         l2_store.total_read_requests++;
         l2_store.last_request_cycle = cycle;
+        scoreboard.fill_requested(l2_rd_req_tile);
       end
 
       // Write beats
@@ -213,6 +214,7 @@ module zrop_l2_model #(
           if (write_raw) begin
             l2_store.total_raw_writes++;
           end
+          scoreboard.tile_written(write_tile, write_raw);
         end
       end
 

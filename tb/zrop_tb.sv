@@ -1475,6 +1475,8 @@ module zrop_tb;
     if (!scoreboard.expand_count_matches(data)) begin
       fail($sformatf("EXPAND_COUNT read %0d, expected %0d", data, scoreboard.expected_expand_count()));
     end
+    $display("final: %0d fills and %0d tile writes compared with the model, exactly at each of %0d flushes",
+             scoreboard.fills_seen(), scoreboard.writes_seen(), scoreboard.traffic_checks);
     $display("final: %0d tiles compared, QUAD_COUNT %0d PASS_COUNT %0d MISS_COUNT %0d WRITEBACK_COUNT %0d EXPAND_COUNT %0d",
              l2_store.tiles.size(), scoreboard.quad_count, scoreboard.pass_count, l2_store.read_requests,
              l2_store.tile_writes, data);
@@ -1907,6 +1909,17 @@ module zrop_tb;
     end_run();
   endtask
 
+  // Keep a pair of samples once
+  function automatic void add_pair(int first, int second, ref int firsts[$], ref int seconds[$]);
+    foreach (firsts[p]) begin
+      if (firsts[p] == first && seconds[p] == second) begin
+        return;
+      end
+    end
+    firsts.push_back(first);
+    seconds.push_back(second);
+  endfunction
+
   // R5: 15 and more raw tiles, then a raw fill and another expansion
   task automatic test_raw_evict();
     bit [19:0] raw_tiles[$];
@@ -1915,8 +1928,12 @@ module zrop_tb;
     bit [19:0] full[$];
     bit [19:0] others[$];
     bit [19:0] recent[$];
+    bit [19:0] set_tiles[$];
     int unsigned raw_writes;
     int unsigned expansions;
+    int unsigned reads;
+    int first_sample[$];
+    int second_sample[$];
     int base;
     int planned[$];
     int latest[$];
@@ -2055,6 +2072,75 @@ module zrop_tb;
     flush();
     configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
 
+    // Two new values against one free entry must expand the tile wherever the two values are first met. The
+    // pairs take the two samples on either side of the middle of each aligned block of 2 to 16 samples and the
+    // first two samples of each half, so that both values fall into every partial count of the allocation, and a
+    // few pairs more at random.
+    phase("merge_expand_count");
+    flush();
+    configure({28'd0, 1'b1, FUNC_ALWAYS}, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+    for (int size = 2; size <= 16; size *= 2) begin
+      for (int start = 0; start < 16; start += size) begin
+        add_pair(start + size / 2 - 1, start + size / 2, first_sample, second_sample);
+        if (size >= 4) begin
+          add_pair(start, start + 1, first_sample, second_sample);
+          add_pair(start + size / 2, start + size / 2 + 1, first_sample, second_sample);
+        end
+      end
+    end
+    while (first_sample.size() < 24) begin
+      base = int'(rng.below(15));
+      add_pair(base, base + 1 + int'(rng.below(15 - base)), first_sample, second_sample);
+    end
+    full.delete();
+    pick_tiles(KIND_CLEARED, first_sample.size(), 0, full);
+    foreach (full[t]) begin
+      plan(plane_quad(full[t], 2'(t), 16'(1 << first_sample[t]), 8'd0, flat_plane(24'h30_0000 + 24'(t))));
+      plan(plane_quad(full[t], 2'(t), 16'(1 << second_sample[t]), 8'd0, flat_plane(24'h38_0000 + 24'(t))));
+    end
+    wait_quiet();
+    configure({28'd0, 1'b0, FUNC_ALWAYS}, {20'd0, OP_INCR_WRAP, OP_KEEP, OP_KEEP, FUNC_ALWAYS}, STENCIL_MASK_RESET);
+    expansions = scoreboard.expansions_total;
+    foreach (full[t]) begin
+      plan(plane_quad(full[t], 2'(t), 16'(1 << first_sample[t]) | 16'(1 << second_sample[t]), 8'd0, flat_plane(24'd0)));
+    end
+    wait_quiet();
+    $display("merge_expand_count: %0d pairs of samples, %0d expansions", full.size(), scoreboard.expansions_total - expansions);
+    if (scoreboard.expansions_total - expansions != full.size()) begin
+      fail($sformatf("merge_expand_count: %0d of %0d tiles expanded", scoreboard.expansions_total - expansions, full.size()));
+    end
+    flush();
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+
+    // T expands while Z, the tile of tag 0 in T's set, is its least recently used way. The sequencer quads of
+    // the expansion carry only the set number, so they look like quads on Z and must not make Z recently used. W
+    // then replaces Z, and Z must be filled again.
+    phase("expansion_keeps_lru");
+    flush();
+    base = int'(rng.below(128));
+    set_tiles.delete();
+    pick_tiles_at(KIND_CLEARED, base, 1, 0, set_tiles);
+    pick_tiles_at(KIND_COMPRESSED, base, 1, 0, set_tiles);
+    set_tiles.push_back({13'd0, 7'(base)});
+    touch(set_tiles[2]);
+    fill_entries(set_tiles[0], 24'hA0_0000);
+    wait_quiet();
+    reads = l2_store.total_read_requests;
+    plan(plane_quad(set_tiles[0], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0000)));
+    touch(set_tiles[1]);
+    touch(set_tiles[2]);
+    wait_quiet();
+    $display("expansion_keeps_lru: T %05h, W %05h and Z %05h in set %02h, %0d fills after the expansion", set_tiles[0],
+             set_tiles[1], set_tiles[2], base, l2_store.total_read_requests - reads);
+    if (!scoreboard.model().peek_tile(set_tiles[0]).raw) begin
+      fail($sformatf("expansion_keeps_lru: tile %05h did not expand", set_tiles[0]));
+    end
+    if (l2_store.total_read_requests - reads != 2) begin
+      fail($sformatf("expansion_keeps_lru: %0d fills for W and Z after the expansion of T, expected 2, as Z was least recently used",
+                     l2_store.total_read_requests - reads));
+    end
+    flush();
+
     // Mix raw and compressed tiles behind mask backpressure and gaps in read data
     phase("raw_mix");
     knobs.mask_ready_percent = 60;
@@ -2152,6 +2238,7 @@ module zrop_tb;
     int action_delay;
     int flush_delay;
     bit [19:0] alloc_tiles[$];
+    bit [19:0] stencil_tiles[$];
     bit [15:0] coverage;
     knobs.mask_ready_percent = 85;
     rounds = 20;
@@ -2210,6 +2297,24 @@ module zrop_tb;
       end
     end
     wait_quiet();
+    configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+
+    // Sample j names entry 1 and fails the depth test, so only its stencil changes. Every later sample is written
+    // with the quad's plane and the same new stencil, so none of them may share j's new entry.
+    phase("merge_stencil_then_plane");
+    flush();
+    configure({28'd0, 1'b1, FUNC_ALWAYS}, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
+    pick_tiles(KIND_CLEARED, 15, 0, stencil_tiles);
+    foreach (stencil_tiles[t]) begin
+      plan(plane_quad(stencil_tiles[t], 2'(t), 16'(1 << t), 8'd0, flat_plane(24'h40_0000 + 24'(t))));
+    end
+    wait_quiet();
+    configure({28'd0, 1'b1, FUNC_LESS}, {20'd0, OP_REPLACE, OP_REPLACE, OP_KEEP, FUNC_ALWAYS}, STENCIL_MASK_RESET);
+    foreach (stencil_tiles[t]) begin
+      plan(plane_quad(stencil_tiles[t], 2'(t), 16'hFFFF << t, 8'h5A, flat_plane(24'h50_0000)));
+    end
+    wait_quiet();
+    flush();
     configure(DEPTH_CTRL_RESET, STENCIL_CTRL_RESET, STENCIL_MASK_RESET);
 
     phase("counter_read");

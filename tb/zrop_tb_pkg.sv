@@ -117,6 +117,8 @@ package zrop_tb_pkg;
     bit closed;
     bit snapshot_taken;
     tile_t snapshot[bit [19:0]];
+    int fills_at_response;
+    int writes_at_response;
   endclass
 
   typedef struct {
@@ -153,6 +155,13 @@ package zrop_tb_pkg;
     int unsigned hit_latency_max;
     int unsigned hit_latency_count;
     int unsigned latency_max;
+
+    // Fills and tile writes seen on the L2 channels since the last core reset
+    bit [19:0] seen_fills[$];
+    l2_write_t seen_writes[$];
+    int unsigned fills_before_reset;
+    int unsigned writes_before_reset;
+    int unsigned traffic_checks;
 
     // A copy of the model after a chosen number of quads, and the masks of a phase in order
     int watch_index = -1;
@@ -276,6 +285,7 @@ package zrop_tb_pkg;
       end
 
       candidates = survivors;
+      check_traffic();
       checked++;
       if (log_masks) begin
         mask_log.push_back(bits);
@@ -414,6 +424,8 @@ package zrop_tb_pkg;
     function void snapshot_flush(zrop_flush_check check);
       if (!check.snapshot_taken) begin
         check.snapshot = l2.tiles;
+        check.fills_at_response = seen_fills.size();
+        check.writes_at_response = seen_writes.size();
         check.snapshot_taken = 1'b1;
       end
     endfunction
@@ -495,6 +507,7 @@ package zrop_tb_pkg;
       string first_detail;
       while (flushes.size() > 0 && flushes[0].closed && checked >= flushes[0].position) begin
         check = flushes.pop_front();
+        flush_traffic(check);
         kept.delete();
         first_detail = "";
         foreach (candidates[c]) begin
@@ -511,6 +524,152 @@ package zrop_tb_pkg;
         end
         candidates = kept;
       end
+    endfunction
+
+    // L2 traffic. Each order keeps the fills and writes that its model predicted and has not yet met on the
+    // channels, and how far it has matched the seen ones.
+    function void fill_requested(bit [19:0] tile);
+      seen_fills.push_back(tile);
+      check_traffic();
+    endfunction
+
+    function void tile_written(bit [19:0] tile, bit raw);
+      seen_writes.push_back('{tile: tile, raw: raw, group: 0});
+      check_traffic();
+    endfunction
+
+    // Match a model's predictions against the seen traffic as far as both go. The writes of one flush are matched
+    // as a set once all of them have been seen.
+    function bit traffic_matches(zrop_cache_model cache, output string detail);
+      l2_write_t group[$];
+      l2_write_t seen;
+      int size;
+      int found;
+      detail = "";
+      while (cache.expected_fills.size() > 0 && cache.fills_matched < seen_fills.size()) begin
+        if (seen_fills[cache.fills_matched] != cache.expected_fills[0]) begin
+          detail = $sformatf("fill %0d requested tile %05h%s, where the model expects %05h", cache.fills_matched,
+                             seen_fills[cache.fills_matched],
+                             cache.holds(seen_fills[cache.fills_matched]) ? " while the model still holds it" : "",
+                             cache.expected_fills[0]);
+          return 1'b0;
+        end
+        void'(cache.expected_fills.pop_front());
+        cache.fills_matched++;
+      end
+      while (cache.expected_writes.size() > 0) begin
+        size = 1;
+        if (cache.expected_writes[0].group > 0) begin
+          while (size < cache.expected_writes.size() && cache.expected_writes[size].group == cache.expected_writes[0].group) begin
+            size++;
+          end
+        end
+        if (seen_writes.size() - cache.writes_matched < size) begin
+          break;
+        end
+        group.delete();
+        for (int w = 0; w < size; w++) begin
+          group.push_back(cache.expected_writes[w]);
+        end
+        for (int w = 0; w < size; w++) begin
+          seen = seen_writes[cache.writes_matched + w];
+          found = -1;
+          foreach (group[g]) begin
+            if (found < 0 && group[g].tile == seen.tile && group[g].raw == seen.raw) begin
+              found = g;
+            end
+          end
+          if (found < 0) begin
+            detail = $sformatf("tile write %0d of %05h (raw %0d), the model expects %05h (raw %0d)%s",
+                               cache.writes_matched + w, seen.tile, seen.raw, group[0].tile, group[0].raw,
+                               size > 1 ? $sformatf(" or another of %0d flushed tiles", size) : "");
+            return 1'b0;
+          end
+          group.delete(found);
+        end
+        repeat (size) begin
+          void'(cache.expected_writes.pop_front());
+        end
+        cache.writes_matched += size;
+      end
+      return 1'b1;
+    endfunction
+
+    // Keep the orders whose predictions agree with the channels
+    function void check_traffic();
+      zrop_candidate kept[$];
+      string detail;
+      string first_detail;
+      first_detail = "";
+      foreach (candidates[c]) begin
+        if (traffic_matches(candidates[c].model.cache, detail)) begin
+          kept.push_back(candidates[c]);
+        end else if (first_detail == "") begin
+          first_detail = detail;
+        end
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("L2 traffic differs from the model after quad %0d: %s", checked, first_detail));
+        resynchronize(candidates[0].model.cache);
+        kept.push_back(candidates[0]);
+      end
+      candidates = kept;
+    endfunction
+
+    // After a reported difference, start matching again from the current end of the channels
+    function void resynchronize(zrop_cache_model cache);
+      cache.expected_fills.delete();
+      cache.expected_writes.delete();
+      cache.fills_matched = seen_fills.size();
+      cache.writes_matched = seen_writes.size();
+    endfunction
+
+    // At a flush every prediction up to the flush must have been met, and nothing more may have been seen by its
+    // response, because the response waits for every write acknowledgement
+    function void flush_traffic(zrop_flush_check check);
+      zrop_candidate kept[$];
+      zrop_cache_model cache;
+      string detail;
+      string first_detail;
+      first_detail = "";
+      foreach (candidates[c]) begin
+        cache = candidates[c].model.cache;
+        cache.flush();
+        if (!traffic_matches(cache, detail)) begin
+          if (first_detail == "") begin
+            first_detail = detail;
+          end
+        end else if (cache.expected_fills.size() > 0 || cache.expected_writes.size() > 0) begin
+          if (first_detail == "") begin
+            first_detail = $sformatf("%0d fills and %0d tile writes that the model expects were not sent by the response (next %s)",
+                                     cache.expected_fills.size(), cache.expected_writes.size(),
+                                     cache.expected_fills.size() > 0 ? $sformatf("fill of %05h", cache.expected_fills[0])
+                                                                      : $sformatf("write of %05h", cache.expected_writes[0].tile));
+          end
+        end else if (cache.fills_matched != check.fills_at_response || cache.writes_matched != check.writes_at_response) begin
+          if (first_detail == "") begin
+            first_detail = $sformatf("%0d fills and %0d tile writes were sent by the response, the model expects %0d and %0d",
+                                     check.fills_at_response, check.writes_at_response, cache.fills_matched, cache.writes_matched);
+          end
+        end else begin
+          kept.push_back(candidates[c]);
+        end
+      end
+      traffic_checks++;
+      if (kept.size() == 0) begin
+        fail($sformatf("L2 traffic at the flush after quad %0d differs from the model: %s", check.position, first_detail));
+        resynchronize(candidates[0].model.cache);
+        kept.push_back(candidates[0]);
+      end
+      candidates = kept;
+    endfunction
+
+    function int unsigned fills_seen();
+      return fills_before_reset + seen_fills.size();
+    endfunction
+
+    function int unsigned writes_seen();
+      return writes_before_reset + seen_writes.size();
     endfunction
 
     // Keep a copy of the model once the first index quads are checked
@@ -569,6 +728,10 @@ package zrop_tb_pkg;
       pending.delete();
       events.delete();
       flushes.delete();
+      fills_before_reset += seen_fills.size();
+      writes_before_reset += seen_writes.size();
+      seen_fills.delete();
+      seen_writes.delete();
       fresh = new();
       fresh.model = new(seed);
       fresh.model.tiles = l2.tiles;
