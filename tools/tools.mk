@@ -45,7 +45,7 @@ $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 	test -s $@
 
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl scripts/clock_latency.tcl
-ROUTE_INPUTS := flow/route_detail.tcl flow/fill.tcl
+ROUTE_INPUTS := flow/route_detail.tcl flow/extract.tcl flow/via_rc.tcl flow/fill.tcl flow/final_report.tcl
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.def $(CTS_INPUTS)
 	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
