@@ -380,7 +380,7 @@ The block keeps at least 6 ps of hold slack at FF in ``func`` and in ``shift``, 
 The margin is for the chip's own timing of the block.
 Flat timing of a top on this kit read hold inside a block 4 to 6 ps worse than the block's own run (closing notes of the sign-off command help), because the chip's clock tree drives the clock pins with another slew and the top's wires lie beside the block's.
 
-Hold is repaired once, after detailed routing, on the extracted wires that sign-off also reads.
+Hold is repaired once, after detailed routing, on wires extracted as sign-off extracts them, by the same open extractor with the platform's via resistance.
 The repair aims at 8 ps, which leaves 2 ps for the change that routing the new buffers brings, and it buffers only the ends that miss that aim.
 It repeats, up to three rounds, until the worst hold after a fresh extraction is 6 ps or more.
 Earlier stages repair no hold, because the estimates before routing misjudged hold by up to 10 ps both ways, and buffers put in there cost setup on paths that turned out not to need them.

@@ -1,7 +1,12 @@
 # Final timing at both corners
 
-# Read the extracted parasitics for each corner, since one read serves the first corner alone
+# Extract the final layout again with the open extractor that sign-off uses, in place of the layout
+# tool's own SPEF, and read it for each corner, since one read serves the first corner alone
 set spef $::env(RESULTS_DIR)/6_final.spef
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/extract.tcl \
+  >& $::env(LOG_DIR)/6_report_extract.log
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

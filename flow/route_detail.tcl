@@ -2,16 +2,23 @@
 
 write_db $::env(RESULTS_DIR)/5_2_route_unfixed.odb
 
-# Extract the routed wires for both corners
+# Extract the routed wires for both corners with the open extractor that sign-off uses. The layout
+# tool's own extraction read up to 6 ps more hold than sign-off on the SRAM clock branches.
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/scripts/clock_latency.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+proc extract_routed {project spef} {
+  set def $::env(RESULTS_DIR)/5_2_route_extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -threads $::env(NUM_CORES) -exit $project/flow/extract.tcl \
+    >& $::env(LOG_DIR)/5_2_route_extract.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
+extract_routed $project $spef
 
 # Return the late rising arrival in ps of a clock at a register's clock pin
 proc late_latency {pin clock} {
@@ -145,11 +152,7 @@ for {set round 1} {$round <= 3} {incr round} {
     -top_routing_layer M7 -verbose 1
 
   # Extract the new wires
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  extract_routed $project $spef
 }
 if {[worst_hold] < $::env(BLOCK_HOLD_MARGIN)} {
   puts "Routed hold: worst hold still under the block's margin after three rounds"
