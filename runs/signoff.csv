@@ -5,16 +5,16 @@ zrop,bench_hit_mask_latency,13
 zrop,bench_same_tile_interval,3
 zrop,bench_window_end_ns,5029
 zrop,bench_window_start_ns,1746.6
-zrop,cell_area_um2,9923.18
+zrop,cell_area_um2,9370.42
 zrop,core_area_um2,33019.7
 zrop,die_area_um2,33831.1
 zrop,excepted_endpoints,19
 zrop,exceptions,9
-zrop,hold_slack_ns,0.005661
+zrop,hold_slack_ns,0.007976
 zrop,max_delays_ns,2.727
 zrop,period_ns,0.909
-zrop,power_mw,70.3601
-zrop,setup_slack_ns,0.035366
+zrop,power_mw,70.3512
+zrop,setup_slack_ns,0.025618
 zrop,synth_cells,52042
 zrop,timed_endpoints,48476
-zrop,wire_length_um,740899
+zrop,wire_length_um,817316
