@@ -60,7 +60,7 @@ The abstract and one model are placed as a macro in a 400 x 300 um floorplan, an
 Every data port is then timed through the model with the stand-alone constraints, and through the flat netlist with its SPEF at the same corner and with the same constraints.
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
-Run ``views_01`` gives the figures.
+Run ``views_01`` gives the figures, and every whole sign-off run repeats the check, as ``signoff_06`` did on the release layout with all 1,072 ports within 10 ps.
 
 Two kinds of path read differently through the views:
 
@@ -76,10 +76,13 @@ Clocks
 At the block's pins each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``.
 Inside, the two clocks have separate trees, and the ``axi_clk`` tree is padded until its mean insertion delay is within 30 ps of the ``clk`` tree's.
 The Liberty views give the shortest and longest path from each clock pin to the clock pins inside (``min_clock_tree_path`` and ``max_clock_tree_path``).
-In this layout the registers' mean arrival is 354 ps for ``clk`` and 343 ps for ``axi_clk`` at SS, and 185 ps and 192 ps at FF.
+In the layout of run ``route_08`` the registers' mean arrival is 361 ps for ``clk`` and 369 ps for ``axi_clk`` at SS, and 192 ps and 205 ps at FF.
 
 Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
+
+Every hold check inside the block keeps at least 6 ps at FF beyond the 8 ps hold uncertainty, in both modes, for the difference that flat timing at the top can read (Columba-ZROP specification, section Hold margin).
+The worst is 8.0 ps in the whole sign-off run ``signoff_06``.
 In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
 
 Resets

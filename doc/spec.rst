@@ -505,7 +505,7 @@ Each ratio divides that run's standard-cell power by the full-load standard-cell
 With the two-level gating, idle power is leakage, the clock tree down to the unit gates, the AXI domain and the control registers that stay awake.
 The cache-state registers are gated by their write enables, to avoid their clock load counting at idle.
 Synthesis chooses among LVT, RVT and SLVT cells and stops when SLVT exceeds 35% of them.
-In ``route_07`` SLVT took 7.2% of the placed cells, LVT 14.5% and RVT 78.3%.
+In ``route_08``, as ``signoff_06`` rebuilt it, SLVT took 10.31% of the cells.
 
 Verification plan
 -----------------

@@ -7,7 +7,7 @@ Overflow is from a trial global route of the placed design with the flow's layer
 Routed runs give sign-off's setup at SS and hold at FF in the functional mode, with the worst shift-mode miss beside the hold, and the router's own violation count as DRC.
 Area is the placed standard-cell and macro area, with its share of the core.
 The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
-The hand-off views are read back against flat timing in `views_01 <views_01.rst>`_.
+The hand-off views are read back against flat timing in `views_01 <views_01.rst>`_ and in each whole sign-off run from `signoff_06 <signoff_06.rst>`_ on.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,35 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 1,497 tracks
      - 0 router, DRC clean
      - 19,014 um2, 58%
+   * - `route_08 <route_08.rst>`_
+     - GDS, with hold repaired on the routed wires, straps every 10.8 um and density 0.50
+     - +25.0 (flow)
+     - 0
+     - +8.1 ps (flow, with sign-off's extractor)
+     - 46 tracks
+     - 0 router
+     - 18,462 um2, 56%
+   * - `signoff_05 <signoff_05.rst>`_
+     - Whole sign-off of route_08 with the layout tool's extraction; SIGNOFF PASS, hold under the block's margin
+     - +25.9
+     - 0
+     - +2.8 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,457 um2, 56%
+   * - `signoff_06 <signoff_06.rst>`_
+     - Whole sign-off of release 1.0 (``f4ddc75``), route_08 with sign-off's extraction; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%
+   * - `release_01 <release_01.rst>`_
+     - Release run of ``f4ddc75``; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%

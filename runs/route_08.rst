@@ -101,3 +101,9 @@ Results
    * - Router violations
      - 0
      - 0
+   * - Standard-cell power of the sustained run, typical
+     - 25.16 mW
+     - 24.71 mW
+   * - Sign-off hold at FF, func and shift
+     - +5.7 and +5.7 ps (`signoff_04 <signoff_04.rst>`_, and a slack-only sign-off run of that layout for shift)
+     - +8.0 and +8.0 ps (`signoff_06 <signoff_06.rst>`_)

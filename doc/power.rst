@@ -1,0 +1,53 @@
+Columba-ZROP power note
+=======================
+
+Columba-ZROP gates its clocks in two levels, a gate for each unit and a gate for each group of state registers, so that an idle block spends little more than its clock trunks and leakage.
+This note gives the standard-cell power of the final routed netlist in three testbench runs and the two ratios that the requirements bound.
+All figures come from the layout of run ``route_08`` as the whole sign-off run ``signoff_06`` rebuilt it at commit ``f4ddc75``, through ``make own-checks ROUTED=1`` in the same call.
+
+Results
+-------
+
+Power is computed at the typical corner (0.7 V, 25 C, ``TT`` libraries of all three threshold flavours) from the final netlist, its DEF and its extracted parasitics.
+It includes every standard cell: registers, logic, the clock trees with their buffers and clock gates, the hold buffers and the switching of the nets that drive SRAM pins.
+It excludes the SRAMs' own internal and leakage power, which is given separately below.
+
+============  ========  ========  =========  ========  ===============  ==========================
+Run           Window    Clock     Registers  Logic     Standard cells   Against the sustained run
+============  ========  ========  =========  ========  ===============  ==========================
+Sustained     3,282 ns  5.56 mW   9.46 mW    9.04 mW   24.71 mW         100%
+Quarter load  4,375 ns  2.45 mW   2.76 mW    2.57 mW   7.87 mW          31.9% (limit 40%)
+Idle          3,636 ns  0.97 mW   0.22 mW    0.09 mW   1.28 mW          5.2% (limit 15%)
+============  ========  ========  =========  ========  ===============  ==========================
+
+The standard-cell column also holds the switching power of the nets into the SRAMs (0.65 mW sustained, 0.10 mW at quarter load, none idle).
+Leakage of the standard cells is about 0.09 mW at this corner, so the idle figure is almost all clock.
+At idle the clock trees run down to the unit gates, and the AXI domain and the control registers that stay awake are clocked.
+
+Activity
+--------
+
+Each run is a test of the block's own testbench, simulated on the final netlist with the kit's cell models, no cell delays and a 10 ps delay on each flop output:
+
+* ``workload``, the sustained run, offers a hitting quad every issue interval on alternating tiles with the crossing bus valid in every cycle;
+* ``quarter`` offers a quad every four issue intervals and the crossing bus in a quarter of the cycles;
+* ``idle`` offers nothing, with both clocks running.
+
+Each run prints the start and end of its measured window, after the cache has warmed up and before the final flush.
+The simulator records the switching activity of every net twice, once from the window's start and once from its end, and the difference of the two gives the activity of the window alone.
+The power tool reads that activity onto the routed netlist, and every one of its 259,523 cell pins was annotated.
+Glitches are not counted, because the simulation has no cell delays.
+
+SRAMs
+-----
+
+The SRAMs' Liberty views are typical only, so their power is an estimate.
+Their internal and leakage power adds 21.7 mW in the sustained run and 21.6 mW at idle, almost all of it the internal power that the views state for a clock edge whether or not the macro is enabled.
+Sign-off's power check counts 70.35 mW for the sustained run, of which 54.07 mW is in the SRAMs, because it adds the per-macro figures that the locked limits give for the IR analysis.
+Neither SRAM figure takes part in the two ratios.
+
+Threshold voltages
+------------------
+
+Synthesis and repair choose among LVT, RVT and SLVT cells.
+SLVT takes 10.31% of the cells of the final netlist, against a limit of 35%.
