@@ -1,9 +1,13 @@
 // Columba-ZROP top level
 
+`ifndef ZROP_LANES
+`define ZROP_LANES 6
+`endif
+
 module zrop
   import zrop_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = `ZROP_LANES
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -79,6 +83,13 @@ module zrop
   localparam int HALVES = issue_interval(LANES);
   localparam int HALF_W = half_width(LANES);
   localparam int HISTORY = history_depth(LANES);
+
+  // Stop at lane counts without a schedule
+  // At 8 lanes the issue interval is 2, which needs two merge base copies, a lane history of three quads and
+  // no issue exactly 7 cycles after the last issue on a tile. This RTL has none of them.
+  if (LANES < 4 || LANES > 7) begin : g_lanes_not_implemented
+    $fatal(1, "zrop: LANES = %0d is not implemented, this RTL builds 4 to 7 lanes", LANES);
+  end
 
   // Chains are stitched in the layout
   assign scan_out = '0;
