@@ -379,12 +379,12 @@ module zrop_tb;
       end
     end
 
-    // Count the edges since the core reset input rose. With test_mode the synchronizer is bypassed, so the reset
-    // ends at the first edge with rst_n high.
+    // Count the edges since the core reset input rose. With test_mode the synchronizer is bypassed, so the logic
+    // leaves reset at the first edge with rst_n high, and a transfer may already be taken there.
     if (!rst_n || core_reset_fell) begin
       core_high_edges = 0;
-    end else if (test_mode && core_high_edges < 2) begin
-      core_high_edges = 2;
+    end else if (test_mode) begin
+      core_high_edges = 3;
     end else if (core_high_edges < 3) begin
       core_high_edges++;
     end
@@ -580,7 +580,10 @@ module zrop_tb;
     hist_valid[0] = xbus_in_valid;
     hist_data[0] = xbus_in_data;
     hist_reset[0] = reset_now;
+
+    // Forget the last word while the checks are off, since its transfers are not followed then
     if (!checks_on) begin
+      xbus_have_last = 1'b0;
       return;
     end
     if (reset_now) begin
@@ -1109,15 +1112,22 @@ module zrop_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_resets++;
-    repeat (length) @(posedge clk);
+    repeat (length - 1) @(posedge clk);
+
+    // Plan the first quad half a cycle before the last reset edge. Planned at that edge, it raced the quad driver,
+    // and the simulators offered it one cycle apart.
+    #(period_ns * 0.5);
+    if (!offering && quad_plan.size() == 0) begin
+      plan(random_quad(tile));
+    end
+    @(posedge clk);
     rst_n <= #(DRIVE_DELAY) 1'b1;
     scoreboard.core_reset();
     l2_store.read_requests = 0;
     l2_store.tile_writes = 0;
-    if (!offering && quad_plan.size() == 0) begin
-      plan(random_quad(tile));
+    if (!test_mode) begin
+      wait (core_high_edges == 2);
     end
-    wait (core_high_edges == 2);
     $display("core reset of %0d cycles ends at cycle %0d (axi_clk %0b), %0d masks skipped so far", length, cycle, axi_clk,
              scoreboard.skipped_masks);
   endtask
