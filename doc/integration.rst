@@ -6,6 +6,10 @@ The outline was fixed at RTL freeze: the die is 232.038 x 145.800 um and the cor
 What the block does at its ports and registers is defined in the Columba-ZROP interface, and how it is built in the Columba-ZROP specification.
 These notes give what you need to place it in the chip.
 
+The notes describe the six-lane build (``LANES`` = 6), which is the released block.
+Every figure below, the outline, abstract, timing views and throughput among them, belongs to that build.
+A build with another lane count has its own, and its throughput follows the table of figures by build in the Columba-ZROP interface, section Performance.
+
 Views
 -----
 
@@ -226,7 +230,7 @@ Known limits
 * The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
 * The block has 6 sample lanes, so it accepts one hitting quad every 3 cycles, against the 2 cycles that 8 lanes would give.
   Quads on one tile and quads that alternate between two tiles keep the same rate.
-  A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 13).
-* The RTL supports 4 to 7 lanes.
-  Eight lanes, which the requirements also accept, would need a second copy register for the merge base (Columba-ZROP specification, section Names and parameters).
+  A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 13 in sign-off run ``signoff_06``).
+* The RTL builds 4 to 7 lanes and stops at elaboration for any other count.
+  Eight lanes, which the requirements also accept, need two copy registers for the merge base, a lane history of three quads and an issue rule that this RTL does not have (Columba-ZROP specification, section Pipeline timing).
 * The sign-off state of the views you receive is given in the README's table of targets and results.

@@ -315,12 +315,45 @@ Pass masks leave in acceptance order.
 Performance
 -----------
 
-With ``LANES`` sample lanes (6 in this design) the issue interval is ``I = ceil(16/LANES)`` cycles.
+The block's rate is set by its number of sample lanes, ``LANES``, which each build fixes.
+The issue interval is ``I = ceil(16/LANES)`` cycles.
 With quads offered every cycle, every quad hitting in the cache and ``mask_ready`` high:
 
-* quads on different tiles are accepted every ``I`` cycles (3 at 6 lanes);
-* a quad on the same tile as the previous quad is accepted at most 4 cycles after it, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
+* quads on different tiles are accepted every ``I`` cycles;
+* a quad on the same tile as the previous quad is accepted ``max(I, 4)`` cycles after it at most, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
 * a hitting quad's mask transfers within 16 cycles of its acceptance.
+
+.. list-table:: Figures by build
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``I`` (cycles a hitting quad)
+     - Same tile
+     - Alternating tiles
+     - Built from this RTL
+   * - 4 and 5
+     - 4
+     - 4
+     - 4
+     - yes
+   * - 6 (the released block)
+     - 3
+     - 3
+     - 3
+     - yes, by default
+   * - 7
+     - 3
+     - 3
+     - 3
+     - yes
+   * - 8
+     - 2
+     - 4
+     - 2
+     - no, the RTL stops at elaboration
+
+The 8-lane row gives the planned schedule, in which a quad also does not issue exactly 7 cycles after the last issue on its tile.
+Each build has its own outline, abstract, timing views and throughput, which the integration notes give.
 
 A miss stops quad admission until the fill has arrived, so these figures hold only for hits.
 
