@@ -8,7 +8,7 @@ These notes give what you need to place it in the chip.
 
 The notes describe the six-lane build (``LANES`` = 6), which is the released block.
 Every figure below, the outline, abstract, timing views and throughput among them, belongs to that build.
-A build with another lane count has its own, and its throughput follows the table of figures by build in the Columba-ZROP interface, section Performance.
+Other lane counts have no layout or views, and their throughput follows the table of figures by build in the Columba-ZROP interface, section Performance.
 
 Views
 -----

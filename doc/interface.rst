@@ -320,7 +320,7 @@ The issue interval is ``I = ceil(16/LANES)`` cycles.
 With quads offered every cycle, every quad hitting in the cache and ``mask_ready`` high:
 
 * quads on different tiles are accepted every ``I`` cycles;
-* a quad on the same tile as the previous quad is accepted ``max(I, 4)`` cycles after it at most, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
+* a quad on the same tile as the previous quad is accepted ``I`` cycles after it, or 4 when ``I`` is 2, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
 * a hitting quad's mask transfers within 16 cycles of its acceptance.
 
 .. list-table:: Figures by build
@@ -353,7 +353,7 @@ With quads offered every cycle, every quad hitting in the cache and ``mask_ready
      - no, the RTL stops at elaboration
 
 The 8-lane row gives the planned schedule, in which a quad also does not issue exactly 7 cycles after the last issue on its tile.
-Each build has its own outline, abstract, timing views and throughput, which the integration notes give.
+Only the six-lane build has a layout, hand-off views and a sign-off, and the integration notes describe it.
 
 A miss stops quad admission until the fill has arrived, so these figures hold only for hits.
 

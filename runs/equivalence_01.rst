@@ -3,19 +3,13 @@ Equivalence of the placed netlist
 
 The placed netlist is compared with the RTL in functional mode, with ``scan_en`` at 0 and the scan outputs left out, registers free and the synthesis stages as hints.
 
-The first run on the full design ended without an answer after 774 s::
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 774 s
+The first run on the full design ended without an answer after 774 s, when the search for a relation between the two designs used up its time budget.
 
 The reference lists 31 findings of kind x, among them the merge unit's current entries and the lanes' raw sample and selector, where the RTL reads past the end of an array.
-Under ``golden_x: free`` the netlist must agree with every value of such an x, which no synthesis can promise.
-With ``golden_x: dont_care`` the same job proved the placed netlist equal in 37 s.
+With the checker set to make the netlist agree with every value of such an x, which no synthesis can promise, no answer came.
+With each such x taken as a don't-care, the same job proved the placed netlist equal in 37 s.
 
-A later run found the two designs different::
-
-   Found difference for PO: l2_wr_data[102] (index 0)
-   diagnosis: suspect: u_csr.u_axi.arready_q$_DFFE_PP_ (SDFHx1_ASAP7_75t_R) net _011119_, may have to be the complement of the golden's u_csr.u_axi.arready_q
-   Verdict: NOT-EQUIVALENT (exit 1)
+A later run found the two designs different at output ``l2_wr_data[102]``, and named the AXI read-ready register ``u_csr.u_axi.arready_q`` as the suspect, as if the netlist held its complement.
 
 The synthesized netlist failed against the same reference too, so the layout was not the cause.
 The RTL had been changed in the working tree between synthesis and the check, which built its reference from the files as they then stood.
@@ -28,10 +22,10 @@ The next full run proved the placed netlist equal in 24 s.
    * - Job
      - Result
      - Time
-   * - ``golden_x: free``
+   * - Every x must be matched
      - inconclusive (exit 2)
      - 774 s
-   * - ``golden_x: dont_care``
+   * - An x is a don't-care
      - equivalent
      - 37 s
    * - Reference from the RTL of a later edit
@@ -41,4 +35,4 @@ The next full run proved the placed netlist equal in 24 s.
      - equivalent
      - 24 s
 
-Not checked: the shift mode, glitches on clocks and resets (``control_rule: off``), and a one-to-one pairing of registers, which the reference's unnamed word-level registers do not allow.
+Not checked: the shift mode, glitches on clocks and resets (the check runs without its control rule, since the block has two clocks), and a one-to-one pairing of registers, which the reference's unnamed word-level registers do not allow.

@@ -16,5 +16,5 @@ A release run runs every check and allows nothing open, and it compares the main
    SIGNOFF PASS zrop: 31 passed; not applicable: frozen, antenna, levels
 
 Its figures equal those of `signoff_06 <signoff_06.rst>`_: setup +25.6 ps at SS, hold +8.0 ps at FF, 70.35 mW and 52,042 synthesized cells.
-The layout was built on a different clone in parallel with that run, so the equal figures also show that the flow repeats exactly at 6 threads.
+The layout was built on a different clone in parallel with that run, and it gave the same recorded figures at 6 threads.
 No fault is marked for releases only, so the faults check planted the same 16 faults as the whole run.

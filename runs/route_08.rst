@@ -56,7 +56,7 @@ The north pins, the west and east pins on M6 and the 15 um channels behind the i
 Three changes, in the order of their effect:
 
 * The hold rework removed 7,391 buffers, 2,328 of which had stood in the south centre.
-* The M5 and M6 straps stand every 10.8 um, which halves the columns of via stacks. The static drop stays well within its budget (see the sign-off run of this layout).
+* The M5 and M6 straps stand every 10.8 um, which halves the columns of via stacks. The static drop is 2.38% against the budget of 3% (`signoff_06 <signoff_06.rst>`_).
 * The placement density is 0.50 instead of 0.60. At 0.60 the logic packed the south centre next to the L2 pins and raw buffers and left room in the north.
 
 .. image:: route_08_congestion.png

@@ -66,4 +66,4 @@ Both items stay open until the scheme or the structure is settled.
 The record check needs ``runs/signoff.csv``, which only a whole run with ``--record`` writes; the next whole run records it.
 The mutant and throughput items are the open rows already listed.
 
-Not checked here: the project's own scripts ran after the sign-off in the same make call, and their figures are those of ``make own-checks ROUTED=1`` on `route_05 <route_05.rst>`_ given in the README.
+The project's own scripts ran after the sign-off in the same make call, but their figures were not kept in this record.

@@ -1,7 +1,7 @@
 Trial synthesis and the lane count
 ==================================
 
-The first synthesis of the complete RTL at ``LANES`` = 8 gave 57,740 cells with 10,473 registers (run `place_01 <place_01.rst>`_).
+The first synthesis of the complete RTL at ``LANES`` = 8 gave 59,665 cells (run `place_01 <place_01.rst>`_).
 The RTL then moved on, with the lanes and the merge unit pipelined further for the 909 ps clock and the cache-state registers gated.
 The same RTL was then synthesized at three lane counts, with the flow's synthesis script and settings unchanged (SS corner, medium effort, LVT, RVT and SLVT allowed).
 
@@ -41,10 +41,12 @@ The cell area includes the seven SRAMs.
 The slack is the synthesis estimate with ideal clocks and fan-out wires, before any repair, and it is set by the reset AND in front of ``l2_wr_valid`` at every size.
 
 Six lanes come nearest 50,000 cells, so ``LANES`` is set to 6.
-Two lanes fewer save only 3,000 cells, because each lane then takes three samples of a quad and keeps a deeper result history, and the tile cache and the merge unit do not depend on the lane count.
+Two lanes fewer save only 3,000 cells, because each lane then keeps a result for each of its three sample groups, and the tile cache and the merge unit do not depend on the lane count.
 About a fifth of the cells are the inverters that every register needs under same-polarity mapping, since the kit's scan flop has only an inverted output.
 
-At six lanes the issue interval is 3 cycles, so a hitting quad takes 3 cycles, while the same-tile interval of 4 cycles and the mask latency of 16 stay as they are.
-The locked throughput limit of 2.0 cycles states the 8-lane interval, so it is listed as open with this reason until it is restated for six lanes.
+At six lanes the issue interval is 3 cycles, so a hitting quad takes 3 cycles, and the mask latency limit of 16 stays as it is.
+The locked throughput limit of 2.0 cycles stated the 8-lane interval, so it was listed as open with this reason until it was restated for six lanes.
+It now reads 3.0, and sign-off met it from run `signoff_05 <signoff_05.rst>`_ on.
+The same-tile interval also follows the issue interval at six lanes (3 cycles), because the 4-cycle gap applies only at 8 lanes.
 
 Not checked here: placement and timing at six lanes, which the next placement run records.
