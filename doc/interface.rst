@@ -499,6 +499,10 @@ A core reset (``rst_n``) alone:
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
 A state write that the core has not applied by the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls is dropped, and the core goes on processing quads with its current state.
+If ``axi_rst_n`` falls while a write response is offered with ``axi_bready`` low, ``axi_bvalid`` falls at once and the response is never offered again.
+The core finished the write before the response was offered, so a write that was to be answered OKAY stays in effect, and a read after the reset returns the new value.
+A read response offered with ``axi_rready`` low is withdrawn in the same way, with ``axi_rvalid``, and its data is lost, since a read has no effect in the core.
+After the reset you get no response for either access, and you read the register back to learn the outcome of a write.
 
 A transfer may be offered on any port of the domain in the first cycle after the reset ends, and is taken as in any other cycle (a handshake port may still hold its ready low for a few cycles).
 
