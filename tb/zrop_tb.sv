@@ -235,6 +235,10 @@ module zrop_tb;
 
   // AXI master and monitor state
   bit           axi_abort;
+  bit           hold_bready;
+  bit           hold_rready;
+  bit           bvalid_at_reset;
+  bit           rvalid_at_reset;
   bit           write_busy;
   bit           read_busy;
   bit [11:0]    write_address;
@@ -401,6 +405,10 @@ module zrop_tb;
         $display("cycle %0d: first AXI cycle after the AXI reset, axi_arvalid %0b", cycle, axi_arvalid);
         if (!axi_arvalid) begin
           fail("the bench offered no AXI read in the first cycle after the AXI reset");
+        end
+        if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1) begin
+          fail($sformatf("cycle %0d: response offered in the first cycle after the AXI reset (bvalid %b rvalid %b)", cycle,
+                         axi_bvalid, axi_rvalid));
         end
       end
     end
@@ -623,10 +631,15 @@ module zrop_tb;
                axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready);
     end
     if (axi_in_reset) begin
-      if (axi_checks_on && axi_rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 ||
-                                         axi_arready !== 1'b0 || axi_rvalid !== 1'b0)) begin
-        fail($sformatf("cycle %0d: AXI handshake output high %0d edges after axi_rst_n rose, before the reset ended", cycle,
-                       axi_high_edges));
+      if (axi_checks_on && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0 ||
+                            axi_rvalid !== 1'b0)) begin
+        if (!axi_rst_n) begin
+          fail($sformatf("cycle %0d: AXI handshake output high with axi_rst_n low (bvalid %b bready %b, rvalid %b rready %b)",
+                         cycle, axi_bvalid, axi_bready, axi_rvalid, axi_rready));
+        end else begin
+          fail($sformatf("cycle %0d: AXI handshake output high %0d edges after axi_rst_n rose, before the reset ended", cycle,
+                         axi_high_edges));
+        end
       end
       return;
     end
@@ -866,9 +879,14 @@ module zrop_tb;
       end
     join
     repeat (b_delay) @(posedge axi_clk);
-    axi_bready <= #(DRIVE_DELAY) 1'b1;
-    wait (b_count != b_start || axi_abort);
-    axi_bready <= #(DRIVE_DELAY) 1'b0;
+    while (hold_bready && !axi_abort) begin
+      @(posedge axi_clk);
+    end
+    if (!axi_abort) begin
+      axi_bready <= #(DRIVE_DELAY) 1'b1;
+      wait (b_count != b_start || axi_abort);
+      axi_bready <= #(DRIVE_DELAY) 1'b0;
+    end
     completed = !axi_abort;
     response = b_response;
     write_busy = 1'b0;
@@ -901,9 +919,14 @@ module zrop_tb;
     wait (ar_count != ar_start || axi_abort);
     axi_arvalid <= #(DRIVE_DELAY) 1'b0;
     repeat (r_delay) @(posedge axi_clk);
-    axi_rready <= #(DRIVE_DELAY) 1'b1;
-    wait (r_count != r_start || axi_abort);
-    axi_rready <= #(DRIVE_DELAY) 1'b0;
+    while (hold_rready && !axi_abort) begin
+      @(posedge axi_clk);
+    end
+    if (!axi_abort) begin
+      axi_rready <= #(DRIVE_DELAY) 1'b1;
+      wait (r_count != r_start || axi_abort);
+      axi_rready <= #(DRIVE_DELAY) 1'b0;
+    end
     completed = !axi_abort;
     data = r_data;
     response = r_response;
@@ -1136,12 +1159,25 @@ module zrop_tb;
     axi_reset_at(period_ns * 0.7, length);
   endtask
 
-  // Assert axi_rst_n offset_ns after a rising edge of axi_clk
-  task automatic axi_reset_at(real offset_ns, int length);
-    @(posedge axi_clk);
+  // Assert axi_rst_n offset_ns after a rising edge of axi_clk, the caller's own edge with at_edge
+  task automatic axi_reset_at(real offset_ns, int length, bit at_edge = 1'b0);
+    if (!at_edge) begin
+      @(posedge axi_clk);
+    end
     #(offset_ns);
+    bvalid_at_reset = axi_bvalid === 1'b1;
+    rvalid_at_reset = axi_rvalid === 1'b1;
     axi_rst_n = 1'b0;
     axi_resets++;
+
+    // A response that rose at the last edge has not reached the hold check yet, and a quad accepted at that edge
+    // was accepted with the response
+    if (hold_check && bvalid_at_reset) begin
+      held_accepts = held_accepts.find(accept_cycle) with (accept_cycle < cycle);
+      if (position_pending) begin
+        settle_position();
+      end
+    end
     end_hold();
     position_flush = null;
     unresolved_event = write_event;
@@ -2848,8 +2884,13 @@ module zrop_tb;
     bit [31:0] data;
     bit [31:0] value;
     bit [31:0] values[4];
+    bit [31:0] mask;
+    bit [31:0] lost_data;
     real offsets[6];
     real offset;
+    int holds[3];
+    int held;
+    bit ready_in_reset;
     bit draining;
     bit address_first;
     string handshake;
@@ -2958,6 +2999,92 @@ module zrop_tb;
         fail($sformatf("case4: a write cut by a core reset between its handshakes answered %0d, expected SLVERR", b_response));
       end
       csr_check(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
+      wait_quiet();
+    end
+
+    // A DEPTH_CTRL write's response is offered with bready low, and axi_rst_n falls at the six points above, 0, 1 and
+    // 3 cycles after the response rose. The write was applied before its response, so it must stay applied although
+    // the master never sees the response. On odd rounds the master raises bready during the reset, which must not
+    // take the response. An AR and an AW and W follow in the first cycle after the reset.
+    phase("axi_reset_write_response_offered");
+    holds = '{0, 1, 3};
+    for (int k = 0; k < 18; k++) begin
+      offset = offsets[k % 6];
+      held = holds[k / 6];
+      ready_in_reset = k % 2 == 1;
+      value = values[k % 4] == shadow[ADDR_DEPTH_CTRL] ? values[(k + 1) % 4] : values[k % 4];
+      mask = random_stencil_mask();
+      for (int q = 0; q < 8; q++) begin
+        plan(random_quad(any_tile(pool_tiles)));
+      end
+      hold_bready = 1'b1;
+      fork
+        csr_write(ADDR_DEPTH_CTRL, value, 4'hF, 1'b1);
+        begin
+          wait (axi_bvalid === 1'b1);
+          repeat (held) @(posedge axi_clk);
+          axi_reset_at(offset, 4 + k % 3, 1'b1);
+          hold_bready = 1'b0;
+
+          // Count the write as applied, then read it back beside a new write
+          if (!bvalid_at_reset || unresolved_event < 0) begin
+            fail($sformatf("axi_rst_n fell %0.3f ns after an edge without a DEPTH_CTRL write response offered", offset));
+          end
+          scoreboard.close_state_write(unresolved_event, 1'b1);
+          shadow[ADDR_DEPTH_CTRL] = unresolved_value;
+          unresolved_event = -1;
+          fork
+            csr_read(ADDR_DEPTH_CTRL, data);
+            csr_write(ADDR_STENCIL_MASK, mask, 4'hF, 1'b0, 0, 0);
+          join
+        end
+        begin
+          wait (!axi_rst_n);
+          if (ready_in_reset) begin
+            @(posedge axi_clk);
+            axi_bready <= #(DRIVE_DELAY) 1'b1;
+          end
+        end
+      join
+      $display("axi_reset: write response offered %0d cycles, axi_rst_n fell %0.3f ns after an edge, bready in reset %0b, DEPTH_CTRL reads %h",
+               held, offset, ready_in_reset, data);
+      csr_check(ADDR_STENCIL_MASK, shadow[ADDR_STENCIL_MASK]);
+      wait_quiet();
+    end
+
+    // The same for a read of ID with rready low. A read has no effect in the core, and the read that follows the
+    // reset must return its own register, not the lost ID.
+    phase("axi_reset_read_response_offered");
+    for (int k = 0; k < 18; k++) begin
+      offset = offsets[k % 6];
+      held = holds[k / 6];
+      ready_in_reset = k % 2 == 1;
+      for (int q = 0; q < 8; q++) begin
+        plan(random_quad(any_tile(pool_tiles)));
+      end
+      hold_rready = 1'b1;
+      fork
+        csr_read(ADDR_ID, lost_data, 1'b1);
+        begin
+          wait (axi_rvalid === 1'b1);
+          repeat (held) @(posedge axi_clk);
+          axi_reset_at(offset, 4 + k % 3, 1'b1);
+          hold_rready = 1'b0;
+          if (!rvalid_at_reset) begin
+            fail($sformatf("axi_rst_n fell %0.3f ns after an edge without an ID read response offered", offset));
+          end
+          csr_read(ADDR_DEPTH_CTRL, data);
+        end
+        begin
+          wait (!axi_rst_n);
+          if (ready_in_reset) begin
+            @(posedge axi_clk);
+            axi_rready <= #(DRIVE_DELAY) 1'b1;
+          end
+        end
+      join
+      $display("axi_reset: read response offered %0d cycles, axi_rst_n fell %0.3f ns after an edge, rready in reset %0b, DEPTH_CTRL reads %h",
+               held, offset, ready_in_reset, data);
       wait_quiet();
     end
     end_run();
@@ -3125,6 +3252,10 @@ module zrop_tb;
     xbus_transfers = 0;
     core_reset_fell = 1'b0;
     axi_abort = 1'b1;
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+    bvalid_at_reset = 1'b0;
+    rvalid_at_reset = 1'b0;
     write_busy = 1'b0;
     read_busy = 1'b0;
     write_accepted = 1'b0;
