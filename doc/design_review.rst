@@ -38,7 +38,7 @@ Serious findings
      - With a plain two-register synchronizer, ``quad_ready`` stays high for two edges after ``rst_n`` falls, so two quads are accepted and lost, and ``axi_bvalid`` stays high into the AXI reset.
      - Serious
      - The synchronizers clear asynchronously, stay out of the scan chains and are bypassed by ``test_mode``. Every handshake output is ANDed with its domain's reset.
-     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. Taking it off ``axi_bvalid`` passes every run, because no run resets the AXI domain while a write response is offered.
+     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. Phases ``axi_reset_write_response_offered`` and ``axi_reset_read_response_offered`` of ``axi_reset`` assert ``axi_rst_n`` while a write or read response is offered with its ready low. Faults ``review_r4_bvalid_in_reset`` and ``review_r4_rvalid_in_reset`` take the reset off ``axi_bvalid`` and ``axi_rvalid`` and fail ``axi_reset`` from the first round of the matching phase. Both also fail earlier in that run, where a response rises in the two edges before the AXI logic enters reset.
    * - R5
      - All 16 raw slots are in use when a miss returns ``l2_rd_raw`` on beat 0. Beats 1 to 7 follow with no ready, and there is no slot or buffer for them.
      - Serious

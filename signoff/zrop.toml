@@ -138,6 +138,16 @@ patch = "tests/cases/review_r4_awready_in_reset.patch"
 fails = "bench:run/test=axi_reset"
 
 [[fault]]
+name = "review_r4_bvalid_in_reset"
+patch = "tests/cases/review_r4_bvalid_in_reset.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+name = "review_r4_rvalid_in_reset"
+patch = "tests/cases/review_r4_rvalid_in_reset.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
 name = "review_r5_no_free_raw_slot"
 patch = "tests/cases/review_r5_no_free_raw_slot.patch"
 fails = "bench:run/test=raw_evict"
