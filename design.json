@@ -54,6 +54,9 @@
       "tb/zrop_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "ZROP_LANES": "6"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -77,6 +77,46 @@ package zrop_ref_pkg;
   localparam int KIND_RAW        = 1;
   localparam int KIND_CLEARED    = 2;
 
+  // Pipeline schedule for 4 to 8 lanes, in cycles after issue
+  function automatic int schedule_interval(int lanes);
+    return (16 + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int schedule_merge2(int lanes);
+    return 7 + schedule_interval(lanes);
+  endfunction
+
+  // The write must not fall on the read slot of a quad issued at the steady rate
+  function automatic int schedule_write_back(int lanes);
+    int interval;
+    interval = schedule_interval(lanes);
+    return (7 % interval == 0) ? 9 + interval : 8 + interval;
+  endfunction
+
+  function automatic int schedule_same_tile_gap(int lanes);
+    return (schedule_interval(lanes) < 3) ? 4 : schedule_interval(lanes);
+  endfunction
+
+  function automatic int schedule_history(int lanes);
+    return (4 + schedule_interval(lanes)) / schedule_interval(lanes);
+  endfunction
+
+  // Distance from the last issue on a tile at which a quad must not issue, or 0 where no such rule holds. Below
+  // an interval of 3, two younger merges can push the older quad's line out of the forwarding registers between
+  // this quad's line register and its merge base.
+  function automatic int schedule_line_distance(int lanes);
+    return (schedule_interval(lanes) < 3) ? 5 + schedule_interval(lanes) : 0;
+  endfunction
+
+  // Hit mask latency at the full rate: up to I - 1 cycles of waiting for the issue slot, one more where the
+  // blocked write slot delays the issue, and the mask transfer 8 + I cycles after issue, within the 16 cycles
+  // that the requirements allow
+  function automatic int schedule_mask_bound(int lanes);
+    int bound;
+    bound = 2 * schedule_interval(lanes) + 8;
+    return (bound < 16) ? bound : 16;
+  endfunction
+
   function automatic bit compare(bit [2:0] func, int unsigned a, int unsigned b);
     case (func)
       FUNC_NEVER:    return 1'b0;
@@ -952,6 +992,17 @@ package zrop_ref_pkg;
         !write_is(cache.expected_writes[0], 20'h00200, 1'b1, 0) ||
         !write_is(cache.expected_writes[1], 20'h00201, 1'b1, 0)) begin
       $display("ERROR: model self-test: raw slots");
+      errors++;
+    end
+
+    // Schedule at 4, 6 and 8 lanes
+    if (schedule_interval(4) != 4 || schedule_write_back(4) != 12 || schedule_same_tile_gap(4) != 4 ||
+        schedule_history(4) != 2 || schedule_line_distance(4) != 0 || schedule_mask_bound(4) != 16 ||
+        schedule_interval(6) != 3 || schedule_write_back(6) != 11 || schedule_same_tile_gap(6) != 3 ||
+        schedule_history(6) != 2 || schedule_line_distance(6) != 0 || schedule_mask_bound(6) != 14 ||
+        schedule_interval(8) != 2 || schedule_write_back(8) != 10 || schedule_same_tile_gap(8) != 4 ||
+        schedule_history(8) != 3 || schedule_line_distance(8) != 7 || schedule_mask_bound(8) != 12) begin
+      $display("ERROR: model self-test: pipeline schedule");
       errors++;
     end
 

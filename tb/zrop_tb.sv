@@ -2,6 +2,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef ZROP_LANES
+`define ZROP_LANES 6
+`endif
+
 module zrop_tb;
   import zrop_ref_pkg::*;
   import zrop_tb_pkg::*;
@@ -156,22 +160,21 @@ module zrop_tb;
   // Inputs change just after the clock edge, because gated clocks inside the design see their edge a delta later
   localparam realtime DRIVE_DELAY = 0.05;
 
-  // The specification sets LANES = 6, so a quad holds the lanes for ISSUE_INTERVAL cycles
-  localparam int LANES = 6;
-  localparam int ISSUE_INTERVAL = (16 + LANES - 1) / LANES;
-
-  // Performance bounds
-  localparam int SAME_TILE_BOUND = 4;
-  localparam int MASK_LATENCY_BOUND = 16;
+  // Lane count of the build and the schedule that follows from it
+  localparam int LANES = `ZROP_LANES;
+  localparam int ISSUE_INTERVAL = schedule_interval(LANES);
+  localparam int MERGE2 = schedule_merge2(LANES);
+  localparam int WRITE_BACK = schedule_write_back(LANES);
+  localparam int SAME_TILE_GAP = schedule_same_tile_gap(LANES);
+  localparam int HISTORY = schedule_history(LANES);
+  localparam int LINE_DISTANCE = schedule_line_distance(LANES);
+  localparam int MASK_LATENCY_BOUND = schedule_mask_bound(LANES);
 
   // A state write stops acceptance within HOLD_CYCLES of its last handshake
   localparam int HOLD_CYCLES = 4;
 
   // A read cut by a core reset must answer within CUT_READ_LIMIT cycles of the end of the reset
   localparam int CUT_READ_LIMIT = 64;
-
-  // Stage cycles from issue: write-back at 8 + I, so an issue WRITE_BACK - 1 after another would read in its write slot
-  localparam int WRITE_BACK = 8 + ISSUE_INTERVAL;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -195,6 +198,7 @@ module zrop_tb;
   // Quad driver state
   planned_quad_t quad_plan[$];
   quad_t         current_quad;
+  int            current_gap;
   bit            offering;
   bit            wait_started;
   int            wait_left;
@@ -209,6 +213,7 @@ module zrop_tb;
   int unsigned window_cycle[$];
   bit [19:0]   window_tile[$];
   bit          window_back_to_back[$];
+  int          window_gap[$];
   int unsigned window_reads;
   real         window_start_ns;
   real         window_end_ns;
@@ -442,6 +447,7 @@ module zrop_tb;
           window_cycle.push_back(cycle);
           window_tile.push_back(current_quad.tile);
           window_back_to_back.push_back(offer_cycle == last_accept_cycle && accepted_total > 1);
+          window_gap.push_back(current_gap);
         end
         last_accept_cycle = cycle;
       end
@@ -465,6 +471,7 @@ module zrop_tb;
       if (wait_left > 0) begin
         wait_left--;
       end else begin
+        current_gap = quad_plan[0].gap;
         current_quad = quad_plan.pop_front().quad;
         offering = 1'b1;
         wait_started = 1'b0;
@@ -1283,6 +1290,18 @@ module zrop_tb;
     endcase
   endfunction
 
+  // Samples of one sample group, since lane i takes sample i + LANES*h in group h
+  function automatic bit [15:0] group_coverage(int group);
+    bit [15:0] coverage;
+    coverage = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane + LANES * group < 16) begin
+        coverage[lane + LANES * group] = 1'b1;
+      end
+    end
+    return coverage;
+  endfunction
+
   // A quad near what the tile holds, or anywhere
   function automatic quad_t random_quad(bit [19:0] tile);
     tile_t stored;
@@ -1421,11 +1440,85 @@ module zrop_tb;
     return misses;
   endfunction
 
+  // Acceptance and issue cycles that the issue rules give for the quads of a window. A quad is accepted after its
+  // gap and once every older quad has issued, and issues from the cycle after its acceptance on the first cycle
+  // that the rules allow. The first quad of the window is taken as accepted where it was.
+  int unsigned predicted_accept[$];
+  int unsigned predicted_issue[$];
+  bit          predicted_slot[$];
+
+  function automatic int unsigned rule_issue(int unsigned earliest, bit [19:0] tile, output bit slot);
+    int unsigned candidate;
+    int distance;
+    int last_same;
+    bit blocked;
+    slot = 1'b0;
+    candidate = earliest;
+    do begin
+      blocked = 1'b0;
+      last_same = -1;
+      for (int m = predicted_issue.size() - 1; m >= 0; m--) begin
+        distance = int'(candidate) - int'(predicted_issue[m]);
+        if (distance > WRITE_BACK) begin
+          break;
+        end
+        if (distance < ISSUE_INTERVAL || (window_tile[m] == tile && distance < SAME_TILE_GAP)) begin
+          blocked = 1'b1;
+        end
+        if (distance == WRITE_BACK - 1) begin
+          blocked = 1'b1;
+          slot = slot | (candidate == earliest);
+        end
+        if (window_tile[m] == tile && last_same < 0) begin
+          last_same = m;
+        end
+      end
+      if (LINE_DISTANCE > 0 && last_same >= 0 && int'(candidate) - int'(predicted_issue[last_same]) == LINE_DISTANCE) begin
+        blocked = 1'b1;
+      end
+      if (blocked) begin
+        candidate++;
+      end
+    end while (blocked);
+    return candidate;
+  endfunction
+
+  function automatic int window_timing_misses(string name);
+    int unsigned accept;
+    bit slot;
+    int misses;
+    predicted_accept.delete();
+    predicted_issue.delete();
+    predicted_slot.delete();
+    misses = 0;
+    foreach (window_cycle[i]) begin
+      accept = window_cycle[i];
+      if (i > 0) begin
+        accept = predicted_accept[i-1] + window_gap[i] + 1;
+        if (accept < predicted_issue[i-1] + 1) begin
+          accept = predicted_issue[i-1] + 1;
+        end
+      end
+      predicted_accept.push_back(accept);
+      predicted_issue.push_back(rule_issue(accept + 1, window_tile[i], slot));
+      predicted_slot.push_back(slot);
+      if (window_cycle[i] != accept) begin
+        misses++;
+        if (misses <= 5) begin
+          $display("%s: quad %0d on %05h accepted at cycle %0d, the issue rules give %0d", name, i, window_tile[i],
+                   window_cycle[i], accept);
+        end
+      end
+    end
+    return misses;
+  endfunction
+
   // Measurement window over accepted quads
   task automatic window_begin();
     window_cycle.delete();
     window_tile.delete();
     window_back_to_back.delete();
+    window_gap.delete();
     window_reads = l2_store.total_read_requests;
     window_start_ns = $realtime;
     window_on = 1'b1;
@@ -1563,11 +1656,12 @@ module zrop_tb;
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
     $display("%0d hits measured, %0d quads in the window", scoreboard.hit_latency_count, window_cycle.size());
     if (per_quad > real'(ISSUE_INTERVAL)) begin
-      fail($sformatf("%0.3f cycles per hitting quad, the specification allows %0d", per_quad, ISSUE_INTERVAL));
+      fail($sformatf("%0.3f cycles per hitting quad, the specification allows %0d at %0d lanes", per_quad, ISSUE_INTERVAL,
+                     LANES));
     end
     if (scoreboard.hit_latency_max > MASK_LATENCY_BOUND || scoreboard.hit_latency_count == 0) begin
-      fail($sformatf("hit mask latency %0d over %0d hits, the specification allows %0d", scoreboard.hit_latency_max,
-                     scoreboard.hit_latency_count, MASK_LATENCY_BOUND));
+      fail($sformatf("hit mask latency %0d over %0d hits, the specification allows %0d at %0d lanes",
+                     scoreboard.hit_latency_max, scoreboard.hit_latency_count, MASK_LATENCY_BOUND, LANES));
     end
     end_run();
   endtask
@@ -1643,12 +1737,13 @@ module zrop_tb;
     bit [1:0] pos;
     int index;
     int other;
-    int planned[$];
-    int latest[$];
-    int scripts[6][4];
+    int script_gaps[$];
+    int bubbles;
+    int script_length;
+    int slot_quad;
+    int script_count;
     int misses;
     int gap;
-    int intended;
     int conflicts;
     int delayed;
     int at_interval;
@@ -1658,19 +1753,25 @@ module zrop_tb;
     alternate_max = 0;
     start_run();
 
-    // R1: A on T, X on U, B on T, where B must see A's update
+    // R1: A on T, quads on other tiles, B on T, where B must see A's update. With one quad on each of HISTORY - 1
+    // other tiles between them, B takes A's result from the oldest quad that the lanes keep. From round 4 on, A
+    // covers one sample group only.
     phase("r1_forwarding");
-    pick_tiles(KIND_CLEARED, 2, 0, pair);
+    pick_tiles(KIND_CLEARED, HISTORY, 0, pair);
     for (int p = 0; p < 4; p++) begin
-      plan(plane_quad(pair[0], 2'(p), 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
-      plan(plane_quad(pair[1], 2'(p), 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
+      foreach (pair[t]) begin
+        plan(plane_quad(pair[t], 2'(p), 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
+      end
     end
     wait_quiet();
     for (int r = 0; r < 8; r++) begin
       pos = 2'(rng.below(4));
-      plan(plane_quad(pair[0], pos, 16'hFFFF, 8'd0, flat_plane(24'h4C_CCCD - 24'(r))));
+      plan(plane_quad(pair[0], pos, r < 4 ? 16'hFFFF : group_coverage(r % ISSUE_INTERVAL), 8'd0,
+                      flat_plane(24'h4C_CCCD - 24'(r))));
       if (r % 4 != 3) begin
-        plan(plane_quad(pair[1], 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'(rng.range(24'h10_0000, 24'hF0_0000)))));
+        for (int t = 1; t < HISTORY; t++) begin
+          plan(plane_quad(pair[t], 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'(rng.range(24'h10_0000, 24'hF0_0000)))));
+        end
       end
       plan(plane_quad(pair[0], r % 2 == 0 ? pos : 2'(rng.below(4)), 16'hFFFF, 8'd0, flat_plane(24'h80_0000)));
     end
@@ -1750,15 +1851,15 @@ module zrop_tb;
     wait_quiet();
     csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
 
-    // Merge B against A's line after A's write-back
+    // Merge B against A's line after A's write-back, with B read at every distance up to that write
     phase("pipeline_clear_at_wb");
     flush();
-    pick_tiles(KIND_CLEARED, 18, 0, cleared);
+    pick_tiles(KIND_CLEARED, 2 * (WRITE_BACK - 2), 0, cleared);
     foreach (cleared[t]) begin
       touch(cleared[t]);
     end
     wait_quiet();
-    for (int g = 0; g < 9; g++) begin
+    for (int g = 0; g < WRITE_BACK - 2; g++) begin
       for (int p = 0; p < 2; p++) begin
         tile = cleared[2*g + p];
         plan(plane_quad(tile, 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h80_0000 + 24'(g))), 16);
@@ -1795,62 +1896,66 @@ module zrop_tb;
       touch(pair_tiles[t]);
     end
     wait_quiet();
-    // B offered at once waits in the block for its first issue slot, so it must be accepted within I cycles of A
-    planned.delete();
-    latest.delete();
+    // B offered at once waits in the block for its first issue slot
     window_begin();
     for (int k = 0; k < 16; k++) begin
       pos = 2'(k / 4);
       plan(plane_quad(pair_tiles[k], pos, 16'hFFFF, 8'd0, flat_plane(24'h40_0000 + 24'(16 * k))), 16);
-      planned.push_back(0);
-      latest.push_back(0);
       if (k % 2 == 0) begin
         plan(plane_quad(pair_tiles[k], pos ^ 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h30_0000 + 24'(16 * k))));
-        planned.push_back(1);
-        latest.push_back(ISSUE_INTERVAL);
       end else begin
         plan(plane_quad(pair_tiles[k], pos, 16'hFFFF, 8'd0, crossing_plane(24'h40_0000 + 24'(16 * k), pos)), ISSUE_INTERVAL);
-        planned.push_back(ISSUE_INTERVAL + 1);
-        latest.push_back(ISSUE_INTERVAL + 1);
       end
     end
     wait_quiet();
     window_end();
-    misses = gap_misses("case2", planned, latest);
-    $display("case2: 16 pairs, B within %0d cycles of A at the next position and %0d after it at A's position, %0d gaps missed",
-             ISSUE_INTERVAL, ISSUE_INTERVAL + 1, misses);
+    misses = window_timing_misses("case2");
+    $display("case2: 16 pairs, B offered at once at the next position and %0d cycles after A at A's position, %0d acceptances off the issue rules",
+             ISSUE_INTERVAL, misses);
     if (misses > 0) begin
-      fail($sformatf("case2: %0d pairs were not accepted at their planned gap", misses));
+      fail($sformatf("case2: %0d quads were not accepted where the issue rules put them", misses));
     end
     flush();
 
-    // Gaps of I, I + 1 and more, which can put an issue on the write-back slot of an earlier quad. Each script
-    // offers U, T, T, U and T, the first T after a one-cycle bubble or at the interval.
+    // Gaps of I, I + 1 and more, which can put an issue on the write-back slot of an earlier quad. Each script's
+    // first gaps add up to WRITE_BACK - 1 after a first T: gaps of I with one bubble, where the slot lies a whole
+    // number of intervals and one cycle away, or two gaps from I + 1 to 2I. The other quads are on U.
     phase("case6_odd_gap_read_write");
     foreach (tiles[t]) begin
       touch(tiles[t]);
     end
     wait_quiet();
-    scripts = '{'{4, 3, 3, 3}, '{3, 4, 3, 3}, '{3, 3, 4, 3}, '{4, 6, 3, 3}, '{5, 5, 3, 3}, '{6, 4, 3, 3}};
-    planned.delete();
-    latest.delete();
+    script_gaps.delete();
+    bubbles = ((WRITE_BACK - 2) % ISSUE_INTERVAL == 0) ? (WRITE_BACK - 2) / ISSUE_INTERVAL : 0;
+    script_length = (bubbles > 2 ? bubbles : 2) + 1;
+    slot_quad = bubbles > 0 ? bubbles - 1 : 1;
+    for (int b = 0; b < bubbles; b++) begin
+      for (int j = 0; j < script_length; j++) begin
+        script_gaps.push_back(j == b ? ISSUE_INTERVAL + 1 : ISSUE_INTERVAL);
+      end
+    end
+    for (int first = ISSUE_INTERVAL + 1; first <= 2 * ISSUE_INTERVAL; first++) begin
+      gap = WRITE_BACK - 1 - first;
+      if (gap >= ISSUE_INTERVAL && gap <= 2 * ISSUE_INTERVAL) begin
+        for (int j = 0; j < script_length; j++) begin
+          script_gaps.push_back(j == 0 ? first : j == 1 ? gap : ISSUE_INTERVAL);
+        end
+      end
+    end
+    script_count = script_gaps.size() / script_length;
     window_begin();
     for (int r = 0; r < 12; r++) begin
       index = r % 4;
       other = (r + 1 + r / 4) % 4;
       pos = 2'(rng.below(4));
       plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)), 16);
-      planned.push_back(0);
-      latest.push_back(0);
-      for (int j = 0; j < 4; j++) begin
-        tile = (j == 0 || j == 1 || j == 3) ? tiles[other] : tiles[index];
+      for (int j = 0; j < script_length; j++) begin
+        tile = (j == slot_quad) ? tiles[index] : tiles[other];
         if (r % 2 == 1) begin
           pos = 2'(rng.below(4));
         end
         plan(plane_quad(tile, pos, 16'hFFFF, 8'd0, pool_plane(pool, tile == tiles[index] ? index : other)),
-             scripts[r % 6][j] - 1);
-        planned.push_back(scripts[r % 6][j]);
-        latest.push_back(scripts[r % 6][j] + 1);
+             script_gaps[(r % script_count) * script_length + j] - 1);
       end
     end
 
@@ -1865,43 +1970,33 @@ module zrop_tb;
         end
         plan(plane_quad(tiles[index], pos, rng.chance(70) ? 16'hFFFF : random_coverage(), 8'd0, pool_plane(pool, index)),
              gap - 1);
-        planned.push_back(gap);
-        latest.push_back(gap + 1);
       end
     end
     wait_quiet();
     window_end();
 
-    // The blocked write slot may delay a quad by one cycle, and the phase must have offered quads into it
-    misses = gap_misses("case6", planned, latest);
+    // The blocked write slot may delay a quad, and the phase must have offered quads into it
+    misses = window_timing_misses("case6");
     conflicts = 0;
     delayed = 0;
     at_interval = 0;
     after_bubble = 0;
-    for (int i = 1; i < planned.size() && i < window_cycle.size(); i++) begin
-      if (planned[i] > 0) begin
-        intended = window_cycle[i-1] + planned[i];
-        for (int j = i - 1; j >= 0 && intended - int'(window_cycle[j]) <= WRITE_BACK - 1; j--) begin
-          if (intended - int'(window_cycle[j]) == WRITE_BACK - 1) begin
-            conflicts++;
-            break;
-          end
-        end
-        gap = window_cycle[i] - window_cycle[i-1];
-        if (gap == planned[i] + 1) begin
-          delayed++;
-        end
-        if (gap == ISSUE_INTERVAL) begin
-          at_interval++;
-        end else if (gap == ISSUE_INTERVAL + 1) begin
-          after_bubble++;
-        end
+    for (int i = 1; i < window_cycle.size(); i++) begin
+      conflicts += int'(predicted_slot[i]);
+      gap = window_cycle[i] - window_cycle[i-1];
+      if (gap > window_gap[i] + 1) begin
+        delayed++;
+      end
+      if (gap == ISSUE_INTERVAL) begin
+        at_interval++;
+      end else if (gap == ISSUE_INTERVAL + 1) begin
+        after_bubble++;
       end
     end
-    $display("case6: %0d quads, %0d offered into an earlier quad's write slot, %0d delayed by one cycle, gaps of %0d: %0d, of %0d: %0d, %0d gaps missed",
+    $display("case6: %0d quads, %0d offered into an earlier quad's write slot, %0d accepted later than offered, gaps of %0d: %0d, of %0d: %0d, %0d acceptances off the issue rules",
              window_cycle.size(), conflicts, delayed, ISSUE_INTERVAL, at_interval, ISSUE_INTERVAL + 1, after_bubble, misses);
     if (misses > 0) begin
-      fail($sformatf("case6: %0d quads accepted outside their planned gap and one cycle more", misses));
+      fail($sformatf("case6: %0d quads were not accepted where the issue rules put them", misses));
     end
     if (conflicts < 20 || at_interval < 20 || after_bubble < 20) begin
       fail("case6: the gap pattern did not happen often enough for the phase to test the write slot");
@@ -1910,8 +2005,8 @@ module zrop_tb;
 
     $display("FIGURE same_tile_interval %0d", same_tile_max);
     $display("FIGURE alternate_tile_interval %0d", alternate_max);
-    if (same_tile_max == 0 || same_tile_max > SAME_TILE_BOUND) begin
-      fail($sformatf("same-tile interval %0d, the specification allows %0d", same_tile_max, SAME_TILE_BOUND));
+    if (same_tile_max == 0 || same_tile_max > SAME_TILE_GAP) begin
+      fail($sformatf("same-tile interval %0d, the specification allows %0d", same_tile_max, SAME_TILE_GAP));
     end
     if (alternate_max == 0 || alternate_max > ISSUE_INTERVAL) begin
       fail($sformatf("alternating-tile interval %0d, the specification allows %0d", alternate_max, ISSUE_INTERVAL));
@@ -1945,6 +2040,7 @@ module zrop_tb;
     int first_sample[$];
     int second_sample[$];
     int base;
+    int rounds;
     int planned[$];
     int latest[$];
     int misses;
@@ -1987,20 +2083,23 @@ module zrop_tb;
     flush();
     csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LESS});
     csr_write(ADDR_STENCIL_CTRL, {20'd0, OP_INCR_WRAP, OP_KEEP, OP_KEEP, FUNC_ALWAYS});
+    // D follows Q after gaps of 0 to 2I - 1 cycles, and then behind one or more quads at the interval until D
+    // issues after Q's MG2
     base = int'(rng.below(128));
-    pick_tiles_at(KIND_CLEARED, base, 9, 0, full);
-    pick_tiles_at(KIND_CLEARED, base + 9, 9, 0, others);
+    rounds = 2 * ISSUE_INTERVAL + MERGE2 / ISSUE_INTERVAL;
+    pick_tiles_at(KIND_CLEARED, base, rounds, 0, full);
+    pick_tiles_at(KIND_CLEARED, base + rounds, rounds, 0, others);
     foreach (full[t]) begin
       fill_entries(full[t], 24'hA0_0000 + 24'(16 * t));
       plan(plane_quad(others[t], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'hCC_CCCC)));
     end
     wait_quiet();
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < rounds; k++) begin
       plan(plane_quad(full[k], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h10_0000 + 24'(k))), 16);
-      for (int x = 5; x < k; x++) begin
-        touch(others[x - 5]);
+      for (int x = 2 * ISSUE_INTERVAL - 1; x < k; x++) begin
+        touch(others[x - (2 * ISSUE_INTERVAL - 1)]);
       end
-      plan(plane_quad(others[k], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h4C_CCCD)), k < 6 ? k : 0);
+      plan(plane_quad(others[k], 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h4C_CCCD)), k < 2 * ISSUE_INTERVAL ? k : 0);
     end
     wait_quiet();
     flush();
@@ -3200,6 +3299,12 @@ module zrop_tb;
       fail($sformatf("reference model self-test: %0d errors", errors));
     end
     $display("test %s seed %0d period %0.3f ns, model self-test %s", test_name, seed, period_ns, errors == 0 ? "passed" : "FAILED");
+    $display("schedule: %0d lanes, issue interval %0d, MG2 at %0d, write-back at %0d, same-tile gap %0d, lane history %0d quads, mask latency bound %0d, line distance rule %0d",
+             LANES, ISSUE_INTERVAL, MERGE2, WRITE_BACK, SAME_TILE_GAP, HISTORY, MASK_LATENCY_BOUND, LINE_DISTANCE);
+    if (LANES < 4 || LANES > 8) begin
+      fail($sformatf("%0d lanes, the specification accepts 4 to 8", LANES));
+      finish_run();
+    end
 
     case (test_name)
       "workload":     test_workload();
