@@ -1742,6 +1742,10 @@ module zrop_tb;
     int script_length;
     int slot_quad;
     int script_count;
+    bit [19:0] line_tiles[$];
+    int first;
+    int spacing;
+    int shortest;
     int misses;
     int gap;
     int conflicts;
@@ -2002,6 +2006,59 @@ module zrop_tb;
       fail("case6: the gap pattern did not happen often enough for the phase to test the write slot");
     end
     flush();
+
+    // Finding D1 of the eight-lane derivative's review: X on T at position 0, Y on U and Z on V at the interval,
+    // one idle issue slot, then B on T at position 1 as soon as the issue rules let it follow, W on U at once to
+    // show when B issued, and C on T at position 0 later. B must merge against X's line, so C tests against X's
+    // depth. At 8 lanes without the rule that keeps B from issuing 7 cycles after X, B issues at 7, reads the
+    // stripes before X's write, and Z's merged line pushes X's out of the two forwarding registers before B
+    // loads its base. B then writes back its own stale line over X's update, and C passes against the old depth.
+    phase("d1_third_merge_displaces_line");
+    csr_write(ADDR_DEPTH_CTRL, {28'd0, 1'b1, FUNC_LESS});
+    pick_tiles(KIND_CLEARED, 18, 0, line_tiles);
+    foreach (line_tiles[t]) begin
+      touch(line_tiles[t]);
+    end
+    wait_quiet();
+    scoreboard.mask_log.delete();
+    scoreboard.log_masks = 1'b1;
+    window_begin();
+    for (int k = 0; k < 6; k++) begin
+      tile = line_tiles[3*k];
+      plan(plane_quad(tile, 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h40_0000 + 24'(k))), 16);
+      plan(plane_quad(line_tiles[3*k + 1], 2'(k), 16'hFFFF, 8'd0, flat_plane(24'h30_0000)), ISSUE_INTERVAL - 1);
+      plan(plane_quad(line_tiles[3*k + 2], 2'(k), 16'hFFFF, 8'd0, flat_plane(24'h30_0000)), ISSUE_INTERVAL - 1);
+      plan(plane_quad(tile, 2'd1, 16'hFFFF, 8'd0, flat_plane(24'h50_0000)), ISSUE_INTERVAL);
+      plan(plane_quad(line_tiles[3*k + 1], 2'(k + 1), 16'hFFFF, 8'd0, flat_plane(24'h28_0000)));
+      plan(plane_quad(tile, 2'd0, 16'hFFFF, 8'd0, flat_plane(24'h60_0000)), 16);
+    end
+    wait_quiet();
+    window_end();
+    scoreboard.log_masks = 1'b0;
+    misses = window_timing_misses("d1");
+
+    // X issues in the cycle after its acceptance, and B one cycle before W is accepted
+    for (int k = 0; k < 6 && 6 * k + 5 < window_cycle.size(); k++) begin
+      first = 6 * k;
+      spacing = int'(window_cycle[first + 4]) - int'(window_cycle[first]) - 2;
+      shortest = int'(predicted_issue[first + 3]) - int'(predicted_issue[first]);
+      $display("d1: X, Y, Z, B, W accepted at cycles %0d, %0d, %0d, %0d, %0d, so B issued %0d cycles after X, %0d by the issue rules at %0d lanes",
+               window_cycle[first], window_cycle[first + 1], window_cycle[first + 2], window_cycle[first + 3],
+               window_cycle[first + 4], spacing, shortest, LANES);
+      if (spacing != shortest) begin
+        fail($sformatf("d1: B issued %0d cycles after X, the issue rules give %0d", spacing, shortest));
+      end
+      if (scoreboard.mask_log.size() == window_cycle.size() && scoreboard.mask_log[first + 5] != 16'h0000) begin
+        fail($sformatf("d1: C on %05h passed %04h against X's depth, so X's update was lost", line_tiles[3*k],
+                       scoreboard.mask_log[first + 5]));
+      end
+    end
+    if (misses > 0 || window_cycle.size() != 36 || scoreboard.mask_log.size() != 36) begin
+      fail($sformatf("d1: %0d of 36 quads accepted, %0d masks logged, %0d acceptances off the issue rules",
+                     window_cycle.size(), scoreboard.mask_log.size(), misses));
+    end
+    flush();
+    csr_write(ADDR_DEPTH_CTRL, DEPTH_CTRL_RESET);
 
     $display("FIGURE same_tile_interval %0d", same_tile_max);
     $display("FIGURE alternate_tile_interval %0d", alternate_max);
