@@ -3,6 +3,9 @@
 # RTL runs: {files} is a file list, {top} the bench module and {plusargs} its run-time arguments
 SIM_RTL = poppy sim --timescale 1ns/1ps --seed 1 -f {files} --top {top} {plusargs}
 
+# One define of a bench run, {define} as NAME=VALUE, written into the run's file list
+SIM_DEFINE = -D{define}
+
 # Netlists run from x with the kit's cell models and their specify blocks off
 SIM_NETLIST = poppy sim --timescale 1ns/1ps --seed 1 -nospecify -f {files} --top {top} {plusargs}
 
