@@ -21,6 +21,7 @@ include mk/model.mk
 
 help:
 	@echo "make function   testbench, coverage and mutants on the RTL"
+	@echo "make bench-lanes LANES=N testbench in the four-state simulator at N lanes"
 	@echo "make place      synthesis, floorplan, scan and global placement"
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early      constraints and taps on the placed design"
@@ -45,4 +46,4 @@ own-checks-routed:
 	$(MAKE) own-checks ROUTED=1
 
 # Run the checks of every landing in order
-ci: check-tools function place equivalence early check-floorplan check-floorplan-bad own-checks-bad
+ci: check-tools function check-bench-4state place equivalence early check-floorplan check-floorplan-bad own-checks-bad

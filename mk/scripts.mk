@@ -123,7 +123,34 @@ check-power-bad:
 	grep -q "FAIL idle/full 19.4% (limit 15%)" $(SCRIPTS_BUILD)/power_bad.log
 	echo "check-power-bad: the high idle power and the missing report were caught"
 
-# Every project check in turn, and every bad case
-own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-power check-vt-utilization
+# Testbench runs of design.json in the four-state simulator, at the bench's own lane count or at LANES
+BENCH_MODELS := $(wildcard tb/models/*.sv)
+RUN_BENCH := python3 scripts/run_bench.py --simulator "$(SIM_RTL)" --define-option="$(SIM_DEFINE)" --models $(BENCH_MODELS)
 
-own-checks-bad: check-scan-shift-bad check-reset-x-bad check-power-bad check-vt-utilization-bad
+.PHONY: check-bench-4state check-bench-4state-bad bench-lanes
+
+check-bench-4state:
+	$(RUN_BENCH) --out $(SCRIPTS_BUILD)/bench_4state/default
+
+bench-lanes:
+	@test -n "$(LANES)" || { echo "bench-lanes: give the lane count, as in make bench-lanes LANES=8"; exit 1; }
+	$(RUN_BENCH) --define ZROP_LANES=$(LANES) --out $(SCRIPTS_BUILD)/bench_lanes/$(LANES)
+
+# Expect a copy of the RTL whose lanes forward results from the youngest quad only to fail the same-tile run
+BENCH_4STATE_BAD := $(SCRIPTS_BUILD)/bench_4state/bad
+
+check-bench-4state-bad:
+	rm -rf $(BENCH_4STATE_BAD)
+	mkdir -p $(BENCH_4STATE_BAD)/source
+	cp --parents $(CHECK_RTL_FILES) $(BENCH_4STATE_BAD)/source
+	patch -p1 -d $(BENCH_4STATE_BAD)/source < tests/cases/review_r1_one_quad_of_results.patch
+	if $(RUN_BENCH) --rtl-root $(BENCH_4STATE_BAD)/source --out $(BENCH_4STATE_BAD) > $(BENCH_4STATE_BAD)/check.log 2>&1; then \
+	  echo "check-bench-4state-bad: the check passed the bad case"; exit 1; fi
+	grep -q "test=same_tile FAIL" $(BENCH_4STATE_BAD)/check.log
+	grep -q "run_bench: FAIL" $(BENCH_4STATE_BAD)/check.log
+	echo "check-bench-4state-bad: the lanes that forward one quad of results were caught"
+
+# Every project check in turn, and every bad case
+own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-power check-vt-utilization check-bench-4state
+
+own-checks-bad: check-scan-shift-bad check-reset-x-bad check-power-bad check-vt-utilization-bad check-bench-4state-bad
