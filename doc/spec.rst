@@ -23,7 +23,7 @@ Core clock              ``clk``, 1.1 GHz (909 ps)
 AXI4-Lite clock         ``axi_clk``, 550 MHz (1818 ps), divided from the ``clk`` source and synchronous to it
 Resets                  ``rst_n`` for the core domain and ``axi_rst_n`` for the AXI domain, both active low
 Modes                   ``func``, and ``shift`` for scan shift with both clocks at 100 MHz
-Sample lanes            ``LANES`` = 6, a parameter of ``zrop``
+Sample lanes            ``LANES``, a parameter of ``zrop`` from the build define ``ZROP_LANES``, 6 by default
 Issue interval          ``I = ceil(16/LANES)`` cycles, 3 at 6 lanes
 Sign-off configuration  ``signoff/zrop.toml``, which includes the locked ``signoff/zrop.limits.toml``
 ======================  =====================================================================================
@@ -33,11 +33,10 @@ The same RTL gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the b
 A hitting quad then occupies the lanes for 3 cycles, and hitting quads are accepted every 3 cycles, on one tile or on different tiles.
 A hitting quad every two cycles, which meets the chip's depth-fill rate, needs 8 lanes, and that rate is given up for size, as the sizing rule asks.
 
-The RTL as it stands supports ``LANES`` from 4 to 7, which is an issue interval of 3 or more.
-This is narrower than the 4 to 8 lanes that the requirements accept.
+The RTL builds ``LANES`` from 4 to 7, which is an issue interval of 3 or more, and stops at elaboration with a message for any other value.
 The tile cache holds the quad's own line for the merge base in one copy register, loaded at cycle ``2 + I`` after issue and read at ``5 + I``.
 The next quad loads it ``I`` cycles later, which is too early when ``I`` is 2.
-Eight lanes would need a second copy register for the merge base, and the RTL has no check that stops an 8-lane build.
+Eight lanes, which the requirements also accept, therefore need a second copy register for the merge base and the other changes of the planned eight-lane schedule (section Pipeline timing), which this RTL does not have.
 
 Memories
 --------
@@ -98,10 +97,13 @@ The buffer also serves as the replay queue, because a discard moves the issue po
 ``quad_ready`` comes from a register and is high only while no accepted quad is waiting to issue, the ring has room and no state write holds acceptance.
 A quad therefore issues no earlier than the cycle after its acceptance.
 
+With quads offered back to back, a quad is therefore accepted in the cycle after the previous quad issues, and the gaps between acceptances follow the gaps between issues.
+
 A quad issues from the buffer when all of these hold:
 
 * no quad issued in the last ``I - 1`` cycles
 * no quad issued exactly ``WB - 1`` cycles earlier (see below)
+* at 8 lanes only, no quad on the same tile issued in the last 3 cycles, and the last issue on the same tile not exactly 7 cycles earlier (section Same-tile hazards and forwarding)
 * no miss, expansion or flush is being handled
 * the mask queue has room for it and for every quad admitted before it
 
@@ -150,7 +152,7 @@ Two forwarding paths cover the remaining cases, and each takes the youngest matc
 * The two youngest merged lines are held in registers, tagged by tile and format, and for a raw tile also by quad position.
   Each MG2 pushes a new line and displaces the older one.
   The line register at RD takes a matching line in place of the SRAM data, and the merge base is the newest matching compressed line, at all positions.
-* Each lane keeps its results (24-bit depth and stencil) for each sample group of the last ``(4 + I)/I`` quads, rounded down, which is 2 at every supported size.
+* Each lane keeps its results (24-bit depth and stencil) for each sample group of the last ``(4 + I)/I`` quads, rounded down, which is 2 from 4 to 7 lanes and 3 at 8 lanes.
   Their tags (tile and position) are kept beside them and shift only when the results they name shift.
   At S2 a younger quad at the same position of the same tile takes the youngest matching result in place of the stored value.
 
@@ -162,8 +164,16 @@ This also clears the results that discarded quads left behind, whatever their ti
 
 A quad picks its merge base ``5 + I`` cycles after its issue, and the previous quad on the same tile registers its merged line at its MG2, ``7 + I`` cycles after its own issue.
 A gap of 3 cycles or more between the two issues lets the base take that line, and at ``I`` of 3 or more the issue interval already gives that gap.
-Quads on one tile and quads that alternate between two tiles therefore both issue every ``I`` cycles.
-The same-tile gap of 4 cycles in ``zrop_pkg`` now applies only at ``I`` = 2, which the merge base copy does not support.
+Quads on one tile and quads that alternate between two tiles therefore both issue every ``I`` cycles from 4 to 7 lanes.
+At 8 lanes quads on one tile must issue at least 4 cycles apart, which is the same-tile interval of the requirements, while quads that alternate between two tiles still issue every 2 cycles.
+
+At 8 lanes two younger merges fit between two quads on one tile, and one spacing loses an update.
+Take X on tile T at position 0, issued at cycle 0, quads on two other tiles at 2 and 4, and B on T at position 1 at 7.
+B reads the stripes at 8, before X's write-back at 10, and fills its line register at 9, before X's merged line is registered.
+The merges of the quads at 2 and 4 reach MG2 at 11 and 13 and push X's line out of the two forwarding registers before B loads its base at 14.
+B then merges against its own stale line, its write-back at 17 overwrites X's update, and a later quad at position 0 tests against the old depth.
+The eight-lane schedule therefore keeps a quad from issuing exactly 7 cycles (``5 + I``) after the last issue on its tile, which costs one cycle only after an odd gap.
+From 4 to 7 lanes only one younger merge fits between the two, and the case cannot occur.
 
 Misses
 ~~~~~~
@@ -228,11 +238,38 @@ MG2    ``7 + I``                       10           Allocation, merged line, mas
 WB     ``8 + I`` or ``9 + I``          11           Stripes or raw buffers written from the newest merged line
 =====  ==============================  ===========  ================================================================================
 
-WB is ``9 + I`` when ``I`` divides 7, and ``8 + I`` otherwise, so it is ``8 + I`` at every supported size.
-At 6 lanes WB falls 10 cycles after the SRAM read, so issue is blocked 10 cycles after an earlier issue.
+WB is ``9 + I`` when ``I`` divides 7, and ``8 + I`` otherwise, so it is ``8 + I`` from 4 to 8 lanes.
+WB falls ``WB - 1`` cycles after the SRAM read of its quad, so issue is blocked ``WB - 1`` cycles after an earlier issue.
 The newest merged line at WB is always the quad's own, because no younger quad can reach MG2 by then.
-A mask is ready to leave 12 cycles after its quad's acceptance at the earliest.
-The testbench measures a largest hit mask latency of 13 cycles in its sustained run at 6 lanes, against the limit of 16.
+
+A hitting quad issues in the cycle after its acceptance at the earliest, and its mask is queued at MG2 and transfers in the next cycle, so the mask can leave ``I + 9`` cycles after acceptance.
+At the full rate a quad is accepted in the cycle after the previous quad issues and waits ``I - 1`` cycles for its own issue, which gives ``2I + 7``.
+The blocked write slot can add one cycle more, so the testbench fails a hit mask latency above ``2I + 8``, or above the 16 cycles of the requirements where that is less.
+
+Figures at each size
+~~~~~~~~~~~~~~~~~~~~
+
+Every figure that the testbench checks follows from ``LANES`` by the rules above.
+Sample group ``h`` of lane ``i`` is quad sample ``i + LANES*h``, so at 5 and 7 lanes some lanes idle in the last group.
+
+=====  ===  ===  ==  =============  =========  =================  ============  ============  =======================
+Lanes  I    MG2  WB  Blocked issue  Same tile  Alternating tiles  Lane history  Mask latency  Cycles per hitting quad
+=====  ===  ===  ==  =============  =========  =================  ============  ============  =======================
+4      4    11   12  11             4          4                  2             16            4.0
+5      4    11   12  11             4          4                  2             16            4.0
+6      3    10   11  10             3          3                  2             14            3.0
+7      3    10   11  10             3          3                  2             14            3.0
+8      2    9    10  9              4          2                  3             12            2.0
+=====  ===  ===  ==  =============  =========  =================  ============  ============  =======================
+
+The columns give, in cycles, the stage cycles of MG2 and WB after issue, the distance after an earlier issue at which no quad issues, the largest interval between back-to-back quads on one tile and between quads that alternate between two tiles, the quads of results that each lane keeps, the bound of the hit mask latency, and the largest cycles per hitting quad of the sustained run.
+The last is the issue interval, and the testbench fails the sustained run above it.
+The locked sign-off limit holds it to 3.0 for the six-lane block, and the planned eight-lane block has a goal of 2.0.
+The run ``lanes_01`` measured these figures at 4 to 7 lanes.
+
+At 8 lanes, which this RTL does not build, the planned schedule keeps the stage cycles above, with WB at 10, so a steady read every 2 cycles never meets a write, and every stripe and raw buffer is then read and written in alternate cycles.
+It holds the merge base in two copy registers, used by alternate issues, because the next quad loads its base at cycle 6 of the first, before the first reads its own at 7.
+Each lane keeps the results of the last three quads, and the issue rules add the 4-cycle same-tile gap and the rule against an issue exactly 7 cycles after the last issue on the same tile.
 
 Clocks, gating, reset and scan
 ------------------------------
@@ -514,6 +551,9 @@ The reference model (``model/zrop_ref_pkg.sv``) is untimed SystemVerilog.
 It gives each quad's pass mask and, after a flush, the decoded samples and format of each tile.
 It also keeps the tags, LRU order, dirty bits and raw-slot order of the cache, and so gives every fill and tile write in order, as the Columba-ZROP interface states them in section Fills and write-backs.
 The self-checking testbench (``tb/zrop_tb.sv``) is written from this specification and the Columba-ZROP interface, independently of the RTL.
+It takes the lane count from the build define ``ZROP_LANES``, which the bench entry of ``design.json`` sets to 6 and which is 6 when it is not given.
+The reference model holds the schedule of section Pipeline timing as functions of the lane count, and the testbench derives every stage cycle, issue rule, interval, bound and timed stimulus from them.
+It predicts the acceptance cycle of every quad in its timed phases from the gaps at which it offers them and the issue rules, and fails on any difference.
 It contains an L2 slice model with credits and write acknowledgements and a color-unit model with ``mask_ready`` control.
 The L2 slice model makes every tile write whose last beat was sent visible before a core reset ends, without an acknowledgement, as the interface requires of the real endpoint.
 Each run compares all masks with the model, and ends with a flush that compares all tiles.
@@ -527,6 +567,7 @@ The runs, at most twelve and under 40 s together, cover these purposes:
 * the sustained workload at full load, which measures the throughput figures and gives the activity for power
 * quarter load and idle, for the power ratios
 * same-tile streams (T, T and T, U, T, U at full rate, same and other positions), and quads after random idle gaps
+* the case of finding D1 of the eight-lane derivative's review: X on T at position 0, quads on U and V at the interval, one idle issue slot, B on T at position 1 at the shortest spacing that the issue rules allow, and a later quad at position 0, with the spacing printed
 * expansions, more than 15 raw tiles, raw evictions, and same-tile quads right after an expansion
 * two new values against one free entry, first met at sample pairs that reach every partial count of the allocation, and the LRU order of a set across an expansion
 * random depth and stencil state, all functions and operations, state writes and FLUSH in mid-traffic, and entry allocation when a stencil-only change precedes written samples
@@ -538,17 +579,18 @@ The runs, at most twelve and under 40 s together, cover these purposes:
 
 Runs print figures as ``FIGURE name value`` lines:
 
-===========================  ===============================================================================================================================================================================  ===========  ========
-Figure                       Definition                                                                                                                                                                       Limit        Measured
-===========================  ===============================================================================================================================================================================  ===========  ========
-``cycles_per_hit_quad``      In the sustained run, with all quads hitting and ``mask_ready`` high, the cycles from the first to the last accepted quad of the measured window over the number of quads in it  ``I`` (3.0)  2.999
-``hit_mask_latency``         The largest number of cycles from a hitting quad's acceptance to its mask's transfer, over the sustained run                                                                     16           13
-``same_tile_interval``       In the same-tile run, with ``quad_valid`` always high, the largest gap between the acceptances of consecutive quads on one tile                                                  4            3
-``alternate_tile_interval``  In the same-tile run, the largest gap between the acceptances of back-to-back quads that alternate between two tiles                                                             ``I`` (3)    3
-===========================  ===============================================================================================================================================================================  ===========  ========
+===========================  ===============================================================================================================================================================================  ====================================  ========
+Figure                       Definition                                                                                                                                                                       Limit                                 Measured
+===========================  ===============================================================================================================================================================================  ====================================  ========
+``cycles_per_hit_quad``      In the sustained run, with all quads hitting and ``mask_ready`` high, the cycles from the first to the last accepted quad of the measured window over the number of quads in it  ``I`` (3.0)                           2.999
+``hit_mask_latency``         The largest number of cycles from a hitting quad's acceptance to its mask's transfer, over the sustained run                                                                     ``2I + 8``, at most 16 (14)           13
+``same_tile_interval``       In the same-tile run, with ``quad_valid`` always high, the largest gap between the acceptances of consecutive quads on one tile                                                  ``I``, and 4 at 8 lanes (3)           3
+``alternate_tile_interval``  In the same-tile run, the largest gap between the acceptances of back-to-back quads that alternate between two tiles                                                             ``I`` (3)                             3
+===========================  ===============================================================================================================================================================================  ====================================  ========
 
-The Measured column gives the figures of the testbench at 6 lanes on the current RTL.
-The locked limit of ``cycles_per_hit_quad`` still reads 2.0, the 8-lane interval, and stays an open miss until it is restated for 6 lanes.
+The testbench fails a run whose figure exceeds the limit at its lane count, given in brackets for 6 lanes, and the section Figures at each size gives the limits at every size.
+The Measured column gives the figures at 6 lanes of run ``lanes_01``, which are those of ``signoff_06``.
+The locked limits hold ``cycles_per_hit_quad`` to 3.0, ``hit_mask_latency`` to 16 and ``same_tile_interval`` to 4 at 6 lanes, and the released block meets them.
 
 Two Murphi models were checked before the tile cache and pipeline control were written, and the Columba-ZROP protocol models describe them with their findings and the sequences that the testbench replays.
 The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and the second steps the pipeline from TAG to WB cycle by cycle.
@@ -558,7 +600,7 @@ Each of the other seven turns one design rule off and must reproduce its counter
 The pipeline model keeps the planned 8-lane stage cycles (WB at 9), an issue grid in place of the blocked write slot and lane results cleared at WB, so the schedule as built rests on the testbench alone.
 
 Sign-off runs ``signoff run signoff/zrop.toml`` over the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
-CI runs the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check and each project script on its bad input.
+CI runs the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check, the testbench in the four-state simulator and each project script on its bad input.
 The project's own scripts cover the rest:
 
 ===========================  ===============================================================================
@@ -566,6 +608,7 @@ Script                       Holds
 ===========================  ===============================================================================
 Scan shift simulation        Data shifts through all 16 chains in ``shift``
 Four-state reset simulation  No control output is unknown after reset
+Four-state testbench         Every run of the testbench ends with BENCH PASS in the four-state simulator
 Clock skew                   ``axi_clk`` mean insertion within 30 ps of ``clk``
 Floorplan and scan rules     Utilization, keep-outs, pin sides, macro orientation, chains and routing layers
 SLVT share                   At most 35% of cells
