@@ -1742,6 +1742,8 @@ module zrop_tb;
     int script_length;
     int slot_quad;
     int script_count;
+    int spare;
+    int which;
     bit [19:0] line_tiles[$];
     int first;
     int spacing;
@@ -1923,7 +1925,8 @@ module zrop_tb;
 
     // Gaps of I, I + 1 and more, which can put an issue on the write-back slot of an earlier quad. Each script's
     // first gaps add up to WRITE_BACK - 1 after a first T: gaps of I with one bubble, where the slot lies a whole
-    // number of intervals and one cycle away, or two gaps from I + 1 to 2I. The other quads are on U.
+    // number of intervals and one cycle away, or two gaps from I + 1 to 2I. The other quads are on U, and take
+    // turns with a third tile where the same-tile gap is longer than I, so that they are not held back.
     phase("case6_odd_gap_read_write");
     foreach (tiles[t]) begin
       touch(tiles[t]);
@@ -1951,14 +1954,18 @@ module zrop_tb;
     for (int r = 0; r < 12; r++) begin
       index = r % 4;
       other = (r + 1 + r / 4) % 4;
+      spare = other;
+      if (SAME_TILE_GAP > ISSUE_INTERVAL) begin
+        spare = (other + 1) % 4 == index ? (other + 2) % 4 : (other + 1) % 4;
+      end
       pos = 2'(rng.below(4));
       plan(plane_quad(tiles[index], pos, 16'hFFFF, 8'd0, pool_plane(pool, index)), 16);
       for (int j = 0; j < script_length; j++) begin
-        tile = (j == slot_quad) ? tiles[index] : tiles[other];
+        which = (j == slot_quad) ? index : (j % 2 == 1) ? spare : other;
         if (r % 2 == 1) begin
           pos = 2'(rng.below(4));
         end
-        plan(plane_quad(tile, pos, 16'hFFFF, 8'd0, pool_plane(pool, tile == tiles[index] ? index : other)),
+        plan(plane_quad(tiles[which], pos, 16'hFFFF, 8'd0, pool_plane(pool, which)),
              script_gaps[(r % script_count) * script_length + j] - 1);
       end
     end
