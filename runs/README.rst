@@ -7,6 +7,7 @@ Overflow is from a trial global route of the placed design with the flow's layer
 Routed runs give sign-off's setup at SS and hold at FF in the functional mode, with the worst shift-mode miss beside the hold, and the router's own violation count as DRC.
 Area is the placed standard-cell and macro area, with its share of the core.
 The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
+The testbench runs at 4 to 8 lanes, with the figures that change with the lane count, are in `lanes_01 <lanes_01.rst>`_.
 The hand-off views are read back against flat timing in `views_01 <views_01.rst>`_ and in each whole sign-off run from `signoff_06 <signoff_06.rst>`_ on.
 
 .. list-table::
