@@ -245,6 +245,8 @@ The newest merged line at WB is always the quad's own, because no younger quad c
 A hitting quad issues in the cycle after its acceptance at the earliest, and its mask is queued at MG2 and transfers in the next cycle, so the mask can leave ``I + 9`` cycles after acceptance.
 At the full rate a quad is accepted in the cycle after the previous quad issues and waits ``I - 1`` cycles for its own issue, which gives ``2I + 7``.
 The blocked write slot can add one cycle more, so the testbench fails a hit mask latency above ``2I + 8``, or above the 16 cycles of the requirements where that is less.
+At 8 lanes the rule against an issue 7 cycles after the last issue on the same tile can delay the same quad by one further cycle, and the bound is ``2I + 9``.
+A third delay cannot follow, because it would need two issues one cycle apart.
 
 Figures at each size
 ~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +261,7 @@ Lanes  I    MG2  WB  Blocked issue  Same tile  Alternating tiles  Lane history  
 5      4    11   12  11             4          4                  2             16            4.0
 6      3    10   11  10             3          3                  2             14            3.0
 7      3    10   11  10             3          3                  2             14            3.0
-8      2    9    10  9              4          2                  3             12            2.0
+8      2    9    10  9              4          2                  3             13            2.0
 =====  ===  ===  ==  =============  =========  =================  ============  ============  =======================
 
 The columns give, in cycles, the stage cycles of MG2 and WB after issue, the distance after an earlier issue at which no quad issues, the largest interval between back-to-back quads on one tile and between quads that alternate between two tiles, the quads of results that each lane keeps, the bound of the hit mask latency, and the largest cycles per hitting quad of the sustained run.

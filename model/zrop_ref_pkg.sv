@@ -110,10 +110,13 @@ package zrop_ref_pkg;
 
   // Hit mask latency at the full rate: up to I - 1 cycles of waiting for the issue slot, one more where the
   // blocked write slot delays the issue, and the mask transfer 8 + I cycles after issue, within the 16 cycles
-  // that the requirements allow
+  // that the requirements allow. Where the line-distance rule holds, it can delay the same quad by one more cycle.
   function automatic int schedule_mask_bound(int lanes);
     int bound;
     bound = 2 * schedule_interval(lanes) + 8;
+    if (schedule_line_distance(lanes) != 0) begin
+      bound++;
+    end
     return (bound < 16) ? bound : 16;
   endfunction
 
@@ -1001,7 +1004,7 @@ package zrop_ref_pkg;
         schedule_interval(6) != 3 || schedule_write_back(6) != 11 || schedule_same_tile_gap(6) != 3 ||
         schedule_history(6) != 2 || schedule_line_distance(6) != 0 || schedule_mask_bound(6) != 14 ||
         schedule_interval(8) != 2 || schedule_write_back(8) != 10 || schedule_same_tile_gap(8) != 4 ||
-        schedule_history(8) != 3 || schedule_line_distance(8) != 7 || schedule_mask_bound(8) != 12) begin
+        schedule_history(8) != 3 || schedule_line_distance(8) != 7 || schedule_mask_bound(8) != 13) begin
       $display("ERROR: model self-test: pipeline schedule");
       errors++;
     end
