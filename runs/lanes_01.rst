@@ -12,7 +12,7 @@ At 6 lanes the eleven runs took 24.6 s of simulation, 6 s on 4 jobs.
 The bad case of the same check, a copy of the RTL whose lanes forward results from the youngest quad only, failed six runs (workload, same_tile, backpressure, core_reset, axi_reset and drain).
 At 8 lanes every run stopped at elaboration with the RTL's message, and the target failed, as it must::
 
-   rtl/zrop.sv:91: error: $fatal: zrop: LANES = 8 is not implemented, this RTL builds 4 to 7 lanes
+   rtl/zrop.sv:91: zrop: LANES = 8 is not implemented, this RTL builds 4 to 7 lanes
    run_bench: FAIL, 11 of 11 runs failed: test=axi_reset, test=backpressure, test=core_reset, test=drain, ...
 
 The figures below come from those runs (workload run for the throughput, the mask latency and the window, same-tile run for the intervals and the D1 spacing).
@@ -97,3 +97,4 @@ Mutants caught, control logic          16 of 20     16 of 20
 
 Not checked: the eight-lane rules of the bench (the 4-cycle same-tile gap, the 7-cycle rule and a lane history of three quads), which no RTL can run yet, so the D1 phase has not been seen to fail on a design without the rule.
 The gate-level runs at 4, 5 and 7 lanes were not made, and the six-lane netlists were not run again.
+After these runs the hit mask latency bound at 8 lanes was raised from 12 to 13 cycles (commit ``8aff28f``), since the planned 7-cycle rule can delay a quad by one more cycle, and no run covers that figure yet.
