@@ -29,7 +29,7 @@ Sign-off configuration  ``signoff/zrop.toml``, which includes the locked ``signo
 ======================  =====================================================================================
 
 ``LANES`` was set after trial synthesis to the size that comes nearest 50,000 cells.
-The same RTL gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the block has 6 lanes.
+Trial synthesis in run ``size_01`` gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the block has 6 lanes.
 A hitting quad then occupies the lanes for 3 cycles, and hitting quads are accepted every 3 cycles, on one tile or on different tiles.
 A hitting quad every two cycles, which meets the chip's depth-fill rate, needs 8 lanes, and that rate is given up for size, as the sizing rule asks.
 
@@ -84,10 +84,9 @@ Wrappers for SRAMs, clock gates and reset synchronizers          ``zrop_sram_*``
 Total                                                                                                                                48,500
 ===============================================================  ==================================================================  ================
 
-These are the planned counts at 8 lanes, kept for comparison.
-Trial synthesis measured 56,419 cells at 8 lanes and 53,405 at the chosen 6, with the SRAMs counted.
+These are the planned counts at 8 lanes, kept for comparison with the trial synthesis above, which counts the SRAMs.
 Two lanes fewer save only about 3,000 cells, because each lane then takes three samples of a quad and keeps results for each of its sample groups, while the tile cache and the merge unit do not depend on the lane count.
-Placement adds hold buffers at the SRAM inputs and on shift paths, and the clock tree adds its buffers.
+The release synthesizes 52,042 cells, and the routed block holds 62,249 (run ``signoff_06``), of which the clock trees and the hold repair after routing add most of the difference (1,196 hold buffers, run ``route_08``).
 
 Quad pipeline
 -------------
@@ -419,9 +418,9 @@ The block keeps at least 6 ps of hold slack at FF in ``func`` and in ``shift``, 
 The margin is for the chip's own timing of the block.
 Flat timing of a top on this kit read hold inside a block 4 to 6 ps worse than the block's own run (closing notes of the sign-off command help), because the chip's clock tree drives the clock pins with another slew and the top's wires lie beside the block's.
 
-Hold is repaired once, after detailed routing, on wires extracted as sign-off extracts them, by the same open extractor with the platform's via resistance.
+Hold is repaired only after detailed routing, on wires extracted as sign-off extracts them, by the same open extractor with the platform's via resistance.
 The repair aims at 8 ps, which leaves 2 ps for the change that routing the new buffers brings, and it buffers only the ends that miss that aim.
-It repeats, up to three rounds, until the worst hold after a fresh extraction is 6 ps or more.
+Repair and extraction repeat, up to three rounds, until the worst hold after a fresh extraction is 6 ps or more.
 Earlier stages repair no hold, because the estimates before routing misjudged hold by up to 10 ps both ways, and buffers put in there cost setup on paths that turned out not to need them.
 The flow times the scan links and the functional paths together, with ``scan_en`` left free, and hold does not depend on the period, so one repair serves both modes.
 
@@ -429,7 +428,7 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, wider than tall, fixed at RTL freeze from the measured cell area.
-The RTL was frozen at the commit that follows, and the figures below are those of its synthesis at six lanes.
+The RTL was frozen at commit ``631d231``, and the figures below are those of its synthesis at six lanes.
 
 #. The macros take 9,091 um\ :sup:`2` by their LEF views.
    Each stripe is 16.72 x 84 um (1,404.5 um\ :sup:`2`), each raw buffer 33.25 x 46.8 um (1,556.1 um\ :sup:`2`) and the tag SRAM 16.72 x 21.6 um (361.2 um\ :sup:`2`).
@@ -472,7 +471,7 @@ Tap cells still fit there, and the tap check of the early sign-off passes.
 Each stripe column is 16.72 + 15 + 16.72 = 48.44 um wide, which leaves a centre of 229.88 - 2 x 48.44 = 133.0 um beside the stripes and 163.38 um beside the raw buffers.
 
 The centre holds 133.0 x 143.64 um less the tag SRAM, or 18,743 um\ :sup:`2`.
-In ``route_06`` the floorplan script reported 8,951 um\ :sup:`2` of placed cells there, a density of 46.9%, and at most 5% in each channel and pocket.
+In ``route_06``, before ``route_08`` lowered the placement density from 0.60 to 0.50, the placement check reported 8,951 um\ :sup:`2` of placed cells there, a density of 46.9%, and at most 5% in each channel and pocket.
 
 The tag SRAM is placed in the north part of the centre next to the input stage.
 Below it lie the line register, the lanes and the merge unit, and the raw store and fill and evict lie at the south next to the L2 pins.
@@ -485,7 +484,7 @@ Horizontal routes across a stripe column therefore use M6, which has 1,312 track
 The 267 signal pins of the outer stripe and the 129 bits of the crossing bus need about 30% of them before the power straps.
 
 =====  ===================================================================  ====  ==================================================
-Side   Ports                                                                Pins  Span in ``route_06``
+Side   Ports                                                                Pins  Span in ``signoff_06``
 =====  ===================================================================  ====  ==================================================
 North  ``quad_*``, ``axi_*``, ``scan_*``, ``test_mode``, clocks and resets  280   Over the centre between the stripe columns, 133.0 um
 South  ``l2_*``                                                             562   Between the raw buffers, 163.4 um
@@ -514,6 +513,7 @@ The current is derived as follows:
 #. The standard cells take 15 to 25 mW in the sustained run (estimate).
 #. The 47 to 57 mW at 0.7 V is 67 to 81 mA on each rail, or 1.4 to 1.7 W/mm\ :sup:`2` over the 8-lane core of the placement run ``place_03``.
    Over the macro columns the density is about 2.2 W/mm\ :sup:`2`.
+   The release layout measured 24.71 mW of standard cells in the sustained run (Columba-ZROP power note), and sign-off's power check counted 70.35 mW in all (run ``signoff_06``).
 #. The core spans 4.6 x 2.9 bump pitches.
    Between 8 and 15 bumps of each rail land on it, depending on where the bump grid falls, and each carries up to 10 mA.
 
@@ -602,7 +602,7 @@ Each of the other seven turns one design rule off and must reproduce its counter
 The pipeline model keeps the planned 8-lane stage cycles (WB at 9), an issue grid in place of the blocked write slot and lane results cleared at WB, so the schedule as built rests on the testbench alone.
 
 Sign-off runs ``signoff run signoff/zrop.toml`` over the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
-CI runs the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check, the testbench in the four-state simulator and each project script on its bad input.
+CI runs the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check, the testbench in the four-state simulator and the bad input of every project script that runs on the placed design.
 The project's own scripts cover the rest:
 
 ===========================  ===============================================================================
@@ -623,7 +623,8 @@ Sign-off's own timing of the whole flat netlist with its extracted parasitics is
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The mutants below survive sign-off's mutant check because they change nothing at the ports, so no bench can catch them.
+The mutants below survive sign-off's mutant check.
+By the reasoning below none of them changes what the ports show, so no bench can catch them, but the reasoning is not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -660,3 +661,6 @@ A later change to ``rtl/`` needs a reason from a report, a review finding or a f
    * - ``584134a``
      - The fill's two tags are placed in the tag word by a select instead of a variable part-select, with the same function.
      - Failing test: the mutant check's run with no mutant on hung in ``backpressure``. The check's Yosys reading turns the part-select into a shift with a negative base, which Verilator wraps instead of reading as out of range, so the way-1 tag was written as 0 and the tile was filled again without end.
+   * - ``04559bc``
+     - ``LANES`` comes from the build define ``ZROP_LANES``, 6 by default, and elaboration stops with a message for a lane count other than 4 to 7. The six-lane synthesized netlist is byte-identical to that of release 1.0.
+     - Report: release 1.0's specification found that an 8-lane build elaborated without the merge base copies, lane history and issue rule that it needs, and that nothing stopped it.
