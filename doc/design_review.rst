@@ -22,7 +22,7 @@ Serious findings
    * - R1
      - Quads A (tile T, position 0), X (tile U) and B (T, 0) issue two cycles apart. B reads the stripes before A's write-back, and X has displaced A's results and merged line, so B (0.50, LESS) passes against the stale 0.80 instead of failing against A's 0.30, and B's write-back undoes A's selectors.
      - Serious
-     - The two youngest merged lines and each lane's results of the last two quads are kept, tagged by tile and position, and the youngest match is forwarded. A quad issues no earlier than 4 cycles after the previous quad on its tile.
+     - The two youngest merged lines and each lane's results of the last ``(4 + I)/I`` quads (two at 4 to 7 lanes) are kept, tagged by tile and position, and the youngest match is forwarded. A same-tile gap of 4 cycles applies only when ``I`` is 2.
      - Bench run ``same_tile``, phases ``r1_forwarding`` and ``same_tile_compressed`` (T,T and T,U,T,U at full rate); phase ``pipeline_clear_at_wb``; the pipeline model of ``make model``. Fault ``review_r1_one_quad_of_results`` forwards lane results from the youngest quad alone and fails ``same_tile`` at ``r1_forwarding``. At six lanes the same-tile gap equals the issue interval, so the RTL holds no gap check to remove.
    * - R2
      - A (raw tile T, position 0) and B (T, position 1) four cycles apart. Forwarding matched the tile alone, so B merged A's position-0 row into row 1. After an expansion a stale compressed line of T could be forwarded as a raw row.
@@ -47,18 +47,18 @@ Serious findings
    * - R6
      - At 6 lanes a quad needs 3 lane cycles, but reads were allowed only on even cycles, so every size below 8 lanes gave one quad every 4 cycles, and the fixed same-tile gap gave 6 at 4 lanes.
      - Serious
-     - The issue interval is ``I = ceil(16/LANES)``, write-back sits at an offset from the read that is not a multiple of ``I``, and the same-tile gap applies only when ``I`` is below 4. The throughput limit is ``I``.
+     - The issue interval is ``I = ceil(16/LANES)``, write-back sits at an offset from the read that is not a multiple of ``I``, and the same-tile gap applies only when ``I`` is 2. The throughput limit is ``I``.
      - Run record ``size_01`` (syntheses at 8, 6 and 4 lanes) and the bench figures at six lanes (``workload``, ``same_tile``); phase ``pipeline_issue_any_cycle``. Fault ``review_r6_even_issue_spacing`` rounds the issue spacing up to an even count and fails ``workload`` at 3.998 cycles a hitting quad.
    * - R7
      - With the raw buffers above the south band, the centre left the lanes 35 x 116 um, 115% full before the clock tree, while the rest of the core was 12% full.
      - Serious
      - Two macro columns at the west and east edges, each with two stripes above a raw buffer and every pin edge facing the centre, and all logic in the centre at about 40%.
-     - Placement runs ``place_01`` to ``place_04`` and the floorplan check (``make check-floorplan``), which reports the centre and channel densities. No fault, because the fix is in the floorplan, which the bench does not see.
+     - Placement runs ``place_01`` to ``place_04``, the placement check's report of the centre and channel densities in each layout run, and the floorplan check (``make check-floorplan``). No fault, because the fix is in the floorplan, which the bench does not see.
    * - R8
-     - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.7 to 2.0 W/mm2 (about 2.5 over the macro columns).
+     - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.4 to 1.7 W/mm2 (about 2.2 over the macro columns, Columba-ZROP specification, section Power grid and static IR drop).
      - Serious
      - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
-     - Sign-off's ir check in run ``signoff_01``: 1.07% on VDD and 0.96% on VSS. No fault, because the fix is in the power grid.
+     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. No fault, because the fix is in the power grid.
 
 Minor findings
 --------------
@@ -93,7 +93,7 @@ Minor findings
      - Bench runs ``random_state`` (state writes and flushes against quads in flight) and ``backpressure``, phase ``status_during_flush``. Fault ``review_flush_without_drain`` starts a FLUSH without the drain, and ``random_state`` (seed 1) hangs in its ``random_state`` phase.
    * - Mask latency and same-position merges
      - Latency had no stated start, and a same-position quad merged against its own stale line.
-     - Latency counts from acceptance (about 11 cycles at full rate), and every merge uses the newest line of the tile.
+     - Latency counts from acceptance (``9 + I`` cycles at the earliest, 13 measured at six lanes), and every merge uses the newest line of the tile.
      - Bench run ``workload`` (figure ``hit_mask_latency``) and run ``same_tile``. Fault ``review_same_position_stale_merge`` merges a quad against its own line when the newest line of the tile came from the same position, and fails ``same_tile`` at ``r1_forwarding``. The latency rule is a definition, with nothing in the RTL to remove.
    * - Placed cell count
      - At 8 lanes, hold buffers at the SRAM inputs and on shift paths could add 5,000 to 8,000 cells.
