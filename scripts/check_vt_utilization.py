@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share and starting utilization"""
+"""SLVT share and utilization at the first placement"""
 
 import argparse
 import os
