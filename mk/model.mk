@@ -21,17 +21,23 @@ MODEL_RUNS := \
   pipeline_three_tiles:pipeline:pass \
   pipeline_clear_at_wb:pipeline:merge_base_is_not_the_newest_line \
   pipeline_discard_keeps_results:pipeline:lanes_test_against_stale_data \
-  pipeline_replay_at_tail:pipeline:quads_finish_out_of_order \
-  pipeline_issue_any_cycle:pipeline:read_meets_write_on_a_single-port_memory
+  pipeline_replay_at_tail:pipeline:pass \
+  pipeline_issue_any_cycle:pipeline:read_meets_write_on_a_single-port_memory \
+  pipeline_one_merged_line:pipeline:merge_base_is_not_the_newest_line \
+  pipeline_one_quad_of_results:pipeline:lanes_test_against_stale_data
 
 MODEL_SETTINGS_l2_channels_early_request := REQUEST_WAITS_FOR_ACK=false
 MODEL_SETTINGS_l2_channels_early_fill := FILL_WAITS_FOR_VICTIM=false
 MODEL_SETTINGS_l2_channels_lazy_reset := RESET_COMPLETES_WRITES=false
-MODEL_SETTINGS_pipeline_three_tiles := TILES=3
+
+# Six lanes, the schedule of the RTL
+MODEL_SETTINGS_pipeline_three_tiles := TILES=3 POSITIONS=1
 MODEL_SETTINGS_pipeline_clear_at_wb := MERGED_CLEAR_AT_WB=true
 MODEL_SETTINGS_pipeline_discard_keeps_results := DISCARD_KEEPS_RESULTS=true
 MODEL_SETTINGS_pipeline_replay_at_tail := REPLAY_AT_HEAD=false
-MODEL_SETTINGS_pipeline_issue_any_cycle := ISSUE_ON_GRID=false
+MODEL_SETTINGS_pipeline_issue_any_cycle := WRITE_SLOT_BLOCKED=false
+MODEL_SETTINGS_pipeline_one_merged_line := MERGED_LINES=1
+MODEL_SETTINGS_pipeline_one_quad_of_results := HISTORY=1
 
 model_field = $(word $(2),$(subst :, ,$(1)))
 model_name = $(call model_field,$(1),1)

@@ -1,50 +1,67 @@
--- Tile pipeline, TAG to WB
+-- Tile pipeline, issue to write-back
 
 const
   -- sizes
   TILES : 2;
   POSITIONS : 2;
   ENTRIES : 2;
-  ISSUE_INTERVAL : 2;
-  SAME_TILE_GAP : 4;
   EXPAND_CYCLES : 2;
   FILL_CYCLES : 2;
   REPLAY_DEPTH : 4;
   SEQ_LIMIT : 10;
 
-  -- stage cycles after IN
+  -- schedule for issue interval I, as in zrop_pkg
+  ISSUE_INTERVAL : 3;
+  SAME_TILE_GAP : (ISSUE_INTERVAL < 3) ? 4 : ISSUE_INTERVAL;
+  HISTORY : (4 + ISSUE_INTERVAL) / ISSUE_INTERVAL;
+  MERGED_LINES : 2;
+  BASE_COPIES : 1;
+
+  -- No issue exactly this many cycles after the last issue on the same tile, 0 for no such rule
+  BLOCKED_TILE_GAP : 0;
+
+  -- stage cycles after issue
   TAG_AT : 1;
   RD_AT : 2;
-  L2_AT : 4;
-  MG1_AT : 6;
-  MG2_AT : 7;
-  WB_AT : 9;
+  COPY_AT : 2 + ISSUE_INTERVAL;
+  S2_AT : 5;
+  S3_AT : 6;
+  BASE_AT : 5 + ISSUE_INTERVAL;
+  MG1_AT : 6 + ISSUE_INTERVAL;
+  MG2_AT : 7 + ISSUE_INTERVAL;
+  WB_AT : (7 % ISSUE_INTERVAL = 0) ? 9 + ISSUE_INTERVAL : 8 + ISSUE_INTERVAL;
 
   -- variants
+  WRITE_SLOT_BLOCKED : true;
   MERGED_CLEAR_AT_WB : false;
   DISCARD_KEEPS_RESULTS : false;
   REPLAY_AT_HEAD : true;
-  ISSUE_ON_GRID : true;
 
-  L2_LAST : L2_AT + ISSUE_INTERVAL - 1;
+  -- Issued tiles are kept only as long as a rule reads them
+  LOG_DEPTH : WB_AT - 1;
+  GAP_LOG : (SAME_TILE_GAP > ISSUE_INTERVAL) ? SAME_TILE_GAP - 1 : 0;
+  TILE_LOG : (BLOCKED_TILE_GAP > GAP_LOG) ? BLOCKED_TILE_GAP : GAP_LOG;
 
 type
   Tile : scalarset(TILES);
   Pos : scalarset(POSITIONS);
   Entry : 0..ENTRIES-1;
-  Age : 0..WB_AT;
+  Age : 1..WB_AT;
+  LogAge : 1..LOG_DEPTH;
   Seq : 0..SEQ_LIMIT-1;
-  Phase : 0..ISSUE_INTERVAL-1;
+  CopyIndex : 0..BASE_COPIES-1;
+  MergedIndex : 0..MERGED_LINES-1;
+  ResultIndex : 0..HISTORY-1;
   Format : enum { COMPRESSED, RAW };
   Memory : enum { NO_MEMORY, STRIPES, RAW_BUFFERS };
   Kind : enum { REUSE, ALLOC };
-  MissState : enum { NO_MISS, DRAIN, FILL };
+  Job : enum { NO_JOB, DRAIN, FILL, EXPAND };
   EntrySet : array [Entry] of boolean;
 
   -- Data of one quad position, against the reference: CURRENT is what every quad
-  -- that has passed MG2 left, AHEAD is a lane result one quad beyond that, and
-  -- WRONG is a value computed from anything but CURRENT.
-  Freshness : enum { WRONG, STALE, CURRENT, AHEAD };
+  -- that has passed MG2 left, AHEAD and AHEAD_TWO are lane results one or two quads
+  -- beyond that, and WRONG is a value that no order of the quads gives.
+  Freshness : enum { WRONG, STALE, CURRENT, AHEAD, AHEAD_TWO };
 
   -- A raw line holds one row, so only data[pos] is defined.
   Line : record
@@ -57,10 +74,10 @@ type
     tile : Tile;
     pos : Pos;
     seq : Seq;
+    copy : CopyIndex;
     fmt : Format;
     line : Line;
     seen : Freshness;
-    split : boolean;
   end;
 
   MergedEntry : record
@@ -75,20 +92,30 @@ type
     full : boolean;
     tile : Tile;
     pos : Pos;
-    owner : Seq;
     data : Freshness;
   end;
 
+  CopyEntry : record
+    full : boolean;
+    tile : Tile;
+    line : Line;
+  end;
+
 var
-  -- pipeline, indexed by cycles since IN
+  -- pipeline, indexed by cycles since issue
   busy : array [Age] of boolean;
   stage : array [Age] of Quad;
-  phase : Phase;
   next_seq : 0..SEQ_LIMIT;
 
-  -- forwarding, youngest first
-  merged : array [0..1] of MergedEntry;
-  results : array [0..1] of ResultEntry;
+  -- issue history, indexed by cycles since the issue
+  issued : array [LogAge] of boolean;
+  issued_tile : array [LogAge] of Tile;
+  next_copy : CopyIndex;
+
+  -- forwarding and base copies, youngest first
+  merged : array [MergedIndex] of MergedEntry;
+  results : array [ResultIndex] of ResultEntry;
+  copies : array [CopyIndex] of CopyEntry;
 
   -- cache state and memories
   resident : array [Tile] of boolean;
@@ -96,14 +123,13 @@ var
   stripes : array [Tile] of Line;
   rows : array [Tile] of array [Pos] of Freshness;
 
-  -- miss, expansion and replay
-  miss : MissState;
-  fill_left : 0..FILL_CYCLES;
-  expanding : boolean;
-  expand_tile : Tile;
+  -- miss and expansion sequencer, replay queue
+  job : Job;
+  job_left : 0..FILL_CYCLES + EXPAND_CYCLES;
+  job_expand : boolean;
+  job_tile : Tile;
   expand_pos : Pos;
-  expand_left : 0..EXPAND_CYCLES;
-  expand_line : Line;
+  discard_pending : boolean;
   replay : array [0..REPLAY_DEPTH-1] of Quad;
   replay_count : 0..REPLAY_DEPTH;
 
@@ -113,11 +139,6 @@ var
 function pipeline_empty() : boolean;
 begin
   return forall a : Age do !busy[a] end;
-end;
-
-function later_stages_empty(first : Age) : boolean;
-begin
-  return forall a : Age do a < first | !busy[a] end;
 end;
 
 function memory_of(fmt : Format) : Memory;
@@ -131,6 +152,8 @@ end;
 function older(v : Freshness) : Freshness;
 begin
   switch v
+  case AHEAD_TWO:
+    return AHEAD;
   case AHEAD:
     return CURRENT;
   case CURRENT:
@@ -140,18 +163,23 @@ begin
   end;
 end;
 
-function computed_from(v : Freshness; result : Freshness) : Freshness;
+-- A lane result is one quad beyond the value that the lanes used.
+function newer(v : Freshness) : Freshness;
 begin
-  if v = CURRENT then
-    return result;
+  switch v
+  case CURRENT:
+    return AHEAD;
+  case AHEAD:
+    return AHEAD_TWO;
+  else
+    return WRONG;
   end;
-  return WRONG;
 end;
 
--- Index of the youngest merged line that may stand in for the quad's line, or -1.
-function merged_match(tile : Tile; fmt : Format; pos : Pos) : -1..1;
+-- Youngest merged line that may stand in for the line register, or -1
+function read_match(tile : Tile; fmt : Format; pos : Pos) : -1..MERGED_LINES-1;
 begin
-  for i : 0..1 do
+  for i : MergedIndex do
     if merged[i].full then
       if merged[i].tile = tile & merged[i].line.fmt = fmt
          & (fmt = COMPRESSED | merged[i].pos = pos) then
@@ -162,10 +190,23 @@ begin
   return -1;
 end;
 
--- Data that the lanes use for the quad's own samples.
+-- Youngest compressed merged line of the tile, or -1
+function base_match(tile : Tile) : -1..MERGED_LINES-1;
+begin
+  for i : MergedIndex do
+    if merged[i].full then
+      if merged[i].tile = tile & merged[i].line.fmt = COMPRESSED then
+        return i;
+      end;
+    end;
+  end;
+  return -1;
+end;
+
+-- Every half of a quad sees the same older results at its S2, so one view stands for all of them.
 function lane_view(q : Quad) : Freshness;
 begin
-  for i : 0..1 do
+  for i : ResultIndex do
     if results[i].full then
       if results[i].tile = q.tile & results[i].pos = q.pos then
         return results[i].data;
@@ -175,11 +216,50 @@ begin
   return q.line.data[q.pos];
 end;
 
+-- A correct view at S2 is as far beyond the reference as there are older quads of the
+-- same tile and position that have not passed MG2.
+function expected_view(q : Quad) : Freshness;
+var
+  count : 0..WB_AT;
+begin
+  count := 0;
+  for a : Age do
+    if busy[a] & a > S2_AT & a <= MG2_AT then
+      if stage[a].tile = q.tile & stage[a].pos = q.pos then
+        count := count + 1;
+      end;
+    end;
+  end;
+  switch count
+  case 0:
+    return CURRENT;
+  case 1:
+    return AHEAD;
+  else
+    return AHEAD_TWO;
+  end;
+end;
+
 function same_entries(a : Line; b : Line) : boolean;
 begin
   return forall p : Pos do
            forall e : Entry do a.use[p][e] = b.use[p][e] end
          end;
+end;
+
+function wrong_line() : Line;
+var
+  l : Line;
+begin
+  undefine l;
+  l.fmt := COMPRESSED;
+  for p : Pos do
+    l.data[p] := WRONG;
+    for e : Entry do
+      l.use[p][e] := false;
+    end;
+  end;
+  return l;
 end;
 
 -- Entries in use after a changed quad. A reuse takes the lowest entry in use, and
@@ -221,7 +301,7 @@ end;
 procedure age_line(var l : Line; tile : Tile; line_pos : Pos; t : Tile; p : Pos);
 begin
   if !isundefined(l.fmt) & tile = t then
-    if l.fmt = COMPRESSED | line_pos = p then
+    if (l.fmt = COMPRESSED | line_pos = p) & !isundefined(l.data[p]) then
       l.data[p] := older(l.data[p]);
     end;
   end;
@@ -244,7 +324,7 @@ begin
       end;
     end;
   end;
-  for i : 0..1 do
+  for i : MergedIndex do
     if merged[i].full then
       if merged[i].line.fmt = RAW then
         age_line(merged[i].line, merged[i].tile, merged[i].pos, t, p);
@@ -252,10 +332,17 @@ begin
         age_line(merged[i].line, merged[i].tile, p, t, p);
       end;
     end;
+  end;
+  for i : ResultIndex do
     if results[i].full then
       if results[i].tile = t & results[i].pos = p then
         results[i].data := older(results[i].data);
       end;
+    end;
+  end;
+  for c : CopyIndex do
+    if copies[c].full then
+      age_line(copies[c].line, copies[c].tile, p, t, p);
     end;
   end;
 end;
@@ -270,40 +357,71 @@ begin
   undefine l.use;
 end;
 
-procedure push_merged(q : Quad);
+-- An expanding quad shifts the list like any other, but its own entry is not valid.
+procedure push_merged(q : Quad; valid : boolean);
 begin
-  merged[1] := merged[0];
-  merged[0].full := true;
-  merged[0].tile := q.tile;
-  merged[0].owner := q.seq;
-  merged[0].line := q.line;
-  if q.line.fmt = RAW then
-    merged[0].pos := q.pos;
-  else
-    undefine merged[0].pos;
+  for j : MergedIndex do
+    if MERGED_LINES - 1 - j > 0 then
+      merged[MERGED_LINES - 1 - j] := merged[MERGED_LINES - 2 - j];
+    end;
+  end;
+  undefine merged[0];
+  merged[0].full := valid;
+  if valid then
+    merged[0].tile := q.tile;
+    merged[0].line := q.line;
+    if q.line.fmt = RAW then
+      merged[0].pos := q.pos;
+    end;
+    if MERGED_CLEAR_AT_WB then
+      merged[0].owner := q.seq;
+    end;
   end;
 end;
 
 procedure push_result(q : Quad);
 begin
-  results[1] := results[0];
+  for j : ResultIndex do
+    if HISTORY - 1 - j > 0 then
+      results[HISTORY - 1 - j] := results[HISTORY - 2 - j];
+    end;
+  end;
   results[0].full := true;
   results[0].tile := q.tile;
   results[0].pos := q.pos;
-  results[0].owner := q.seq;
-  results[0].data := computed_from(q.seen, AHEAD);
+  results[0].data := newer(q.seen);
 end;
 
-procedure clear_merged(i : 0..1);
+procedure clear_merged(i : MergedIndex);
 begin
   undefine merged[i];
   merged[i].full := false;
 end;
 
-procedure clear_result(i : 0..1);
+procedure clear_result(i : ResultIndex);
 begin
   undefine results[i];
   results[i].full := false;
+end;
+
+-- Clear the forwarding tags once the pipeline has drained. The variant clears only the
+-- expanding tile's, and nothing for a miss.
+procedure clear_history();
+begin
+  for i : MergedIndex do
+    if merged[i].full then
+      if !DISCARD_KEEPS_RESULTS | (job_expand & merged[i].tile = job_tile) then
+        clear_merged(i);
+      end;
+    end;
+  end;
+  for i : ResultIndex do
+    if results[i].full then
+      if !DISCARD_KEEPS_RESULTS | (job_expand & results[i].tile = job_tile) then
+        clear_result(i);
+      end;
+    end;
+  end;
 end;
 
 -- Sequence numbers count from the oldest quad not yet written back.
@@ -319,7 +437,7 @@ begin
       replay[i].seq := replay[i].seq - 1;
     end;
   end;
-  for i : 0..1 do
+  for i : MergedIndex do
     if merged[i].full & !isundefined(merged[i].owner) then
       if merged[i].owner = 0 then
         undefine merged[i].owner;
@@ -327,104 +445,73 @@ begin
         merged[i].owner := merged[i].owner - 1;
       end;
     end;
-    if results[i].full then
-      results[i].owner := results[i].owner - 1;
-    end;
   end;
   next_seq := next_seq - 1;
 end;
 
--- Move every quad younger than the expanding one to the replay queue, oldest first.
--- They are older than any quad still waiting there from an earlier expansion, so
--- they go in at the head.
-procedure discard_younger(oldest_kept : Seq);
+-- Put a quad back for replay. A discarded quad is older than every quad that still
+-- waits, so it goes in at the head, in order of acceptance.
+procedure requeue(q : Quad);
 var
-  count : 0..REPLAY_DEPTH;
   slot : 0..REPLAY_DEPTH;
+  r : Quad;
 begin
-  count := 0;
-  for a : Age do
-    if busy[a] & a < MG2_AT then
-      count := count + 1;
-    end;
-  end;
-  assert replay_count + count <= REPLAY_DEPTH "replay queue overflow";
+  assert replay_count < REPLAY_DEPTH "replay queue overflow";
+  undefine r;
+  r.tile := q.tile;
+  r.pos := q.pos;
+  r.seq := q.seq;
 
+  slot := replay_count;
   if REPLAY_AT_HEAD then
-    for j := REPLAY_DEPTH - 1 to 0 by -1 do
-      if j < replay_count then
-        replay[j + count] := replay[j];
-      end;
-    end;
-    slot := 0;
-  else
-    slot := replay_count;
-  end;
-
-  for a := MG2_AT - 1 to 0 by -1 do
-    if busy[a] then
-      undefine replay[slot];
-      replay[slot].tile := stage[a].tile;
-      replay[slot].pos := stage[a].pos;
-      replay[slot].seq := stage[a].seq;
-      slot := slot + 1;
-      busy[a] := false;
-      undefine stage[a];
-    end;
-  end;
-  replay_count := replay_count + count;
-
-  for i : 0..1 do
-    if merged[i].full then
-      if merged[i].tile = expand_tile then
-        clear_merged(i);
-      end;
-    end;
-    if results[i].full then
-      if results[i].tile = expand_tile
-         | (!DISCARD_KEEPS_RESULTS & results[i].owner > oldest_kept) then
-        clear_result(i);
+    for j := REPLAY_DEPTH - 1 to 1 by -1 do
+      if j <= replay_count & replay[j - 1].seq > r.seq then
+        replay[j] := replay[j - 1];
+        slot := j - 1;
       end;
     end;
   end;
-
-  if miss != NO_MISS then
-    miss := NO_MISS;
-    undefine fill_left;
-  end;
-end;
-
--- A quad released from a stall waits for its slot, so that its RD keeps the issue grid.
-function tag_holds() : boolean;
-begin
-  if !busy[TAG_AT] then
-    return false;
-  end;
-  if miss != NO_MISS | !resident[stage[TAG_AT].tile] then
-    return true;
-  end;
-  return ISSUE_ON_GRID
-    & (phase + 1 + ISSUE_INTERVAL - RD_AT % ISSUE_INTERVAL) % ISSUE_INTERVAL != 0;
+  replay[slot] := r;
+  replay_count := replay_count + 1;
 end;
 
 function may_issue(t : Tile) : boolean;
+var
+  last : 0..LOG_DEPTH;
 begin
-  if expanding | miss != NO_MISS | tag_holds() then
+  if job != NO_JOB then
     return false;
   end;
-  if ISSUE_ON_GRID & phase != ISSUE_INTERVAL - 1 then
-    return false;
-  end;
-  for a : Age do
-    if busy[a] & a + 1 < ISSUE_INTERVAL then
+
+  for a : LogAge do
+    if issued[a] & a < ISSUE_INTERVAL then
       return false;
     end;
-    if busy[a] & a + 1 < SAME_TILE_GAP then
-      if stage[a].tile = t then
+    if issued[a] & a < SAME_TILE_GAP then
+      if issued_tile[a] = t then
         return false;
       end;
     end;
   end;
+
+  if WRITE_SLOT_BLOCKED & issued[WB_AT - 1] then
+    return false;
+  end;
+
+  if BLOCKED_TILE_GAP > 0 then
+    last := 0;
+    for a := LOG_DEPTH to 1 by -1 do
+      if a <= TILE_LOG & issued[a] then
+        if issued_tile[a] = t then
+          last := a;
+        end;
+      end;
+    end;
+    if last = BLOCKED_TILE_GAP then
+      return false;
+    end;
+  end;
+
   return true;
 end;
 
@@ -432,99 +519,155 @@ procedure cycle(issue : boolean; t : Tile; p : Pos; k : Kind);
 var
   read_memory : Memory;
   write_memory : Memory;
-  expansion_writes : boolean;
-  hold_tag : boolean;
-  i : -1..1;
+  discarding : boolean;
+  i : -1..MERGED_LINES-1;
   q : Quad;
   base : Line;
   reference : Line;
   result : Freshness;
+  copy_write : boolean;
+  copy_value : CopyEntry;
+  copy_index : CopyIndex;
 begin
+  -- An expansion found at MG2 in the last cycle discards every younger quad at the end of this one.
+  discarding := discard_pending;
+  discard_pending := false;
+
+  -- sequencer: drain, then fill or expand
+  switch job
+  case DRAIN:
+    if pipeline_empty() then
+      clear_history();
+      if job_expand then
+        job := EXPAND;
+        job_left := EXPAND_CYCLES;
+      else
+        job := FILL;
+        job_left := FILL_CYCLES;
+      end;
+    end;
+  case FILL:
+    if job_left > 1 then
+      job_left := job_left - 1;
+    else
+      resident[job_tile] := true;
+      job := NO_JOB;
+      undefine job_left;
+      undefine job_tile;
+    end;
+  case EXPAND:
+    if job_left > 1 then
+      job_left := job_left - 1;
+    else
+      -- The sequencer's quads read the other positions from the stripes, which every
+      -- older quad has written by now.
+      for r : Pos do
+        if r != expand_pos then
+          rows[job_tile][r] := stripes[job_tile].data[r];
+        end;
+      end;
+      tag_fmt[job_tile] := RAW;
+      undefine stripes[job_tile];
+      job := NO_JOB;
+      undefine job_left;
+      undefine job_tile;
+      undefine expand_pos;
+    end;
+  end;
+
   -- memory ports in this cycle
   read_memory := NO_MEMORY;
   write_memory := NO_MEMORY;
-  if busy[RD_AT] then
-    read_memory := memory_of(stage[RD_AT].fmt);
+  if busy[TAG_AT] & !discarding then
+    if resident[stage[TAG_AT].tile] then
+      read_memory := memory_of(tag_fmt[stage[TAG_AT].tile]);
+    end;
   end;
   if busy[WB_AT] then
     write_memory := memory_of(stage[WB_AT].line.fmt);
   end;
-  expansion_writes := expanding & expand_left = 0 & pipeline_empty();
-  if expansion_writes then
-    assert write_memory = NO_MEMORY "expansion write meets a write-back";
-    write_memory := RAW_BUFFERS;
-  end;
   assert read_memory = NO_MEMORY | read_memory != write_memory
     "read meets write on a single-port memory";
 
-  -- TAG: miss stall until older quads have written back, then fill
-  hold_tag := tag_holds();
-  if busy[TAG_AT] then
-    if miss = NO_MISS & !resident[stage[TAG_AT].tile] then
-      miss := DRAIN;
-    end;
-    if miss = DRAIN & later_stages_empty(RD_AT) then
-      miss := FILL;
-      fill_left := FILL_CYCLES;
-    elsif miss = FILL then
-      if fill_left > 1 then
-        fill_left := fill_left - 1;
+  -- TAG: a miss leaves for replay and stops issue until the fill
+  if busy[TAG_AT] & !discarding then
+    q := stage[TAG_AT];
+    if !resident[q.tile] then
+      requeue(q);
+      busy[TAG_AT] := false;
+      undefine stage[TAG_AT];
+      job := DRAIN;
+      job_expand := false;
+      job_tile := q.tile;
+    else
+      stage[TAG_AT].fmt := tag_fmt[q.tile];
+      if tag_fmt[q.tile] = COMPRESSED then
+        stage[TAG_AT].line := stripes[q.tile];
       else
-        resident[stage[TAG_AT].tile] := true;
-        miss := NO_MISS;
-        undefine fill_left;
+        stage[TAG_AT].line.fmt := RAW;
+        stage[TAG_AT].line.data[q.pos] := rows[q.tile][q.pos];
       end;
-    elsif !hold_tag then
-      stage[TAG_AT].fmt := tag_fmt[stage[TAG_AT].tile];
     end;
   end;
 
-  -- RD: line register from a merged line or the memories
+  -- RD: line register from a merged line or the SRAM data
   if busy[RD_AT] then
     q := stage[RD_AT];
-    i := merged_match(q.tile, q.fmt, q.pos);
+    i := read_match(q.tile, q.fmt, q.pos);
     if i >= 0 then
       stage[RD_AT].line := merged[i].line;
-    elsif q.fmt = COMPRESSED then
-      stage[RD_AT].line := stripes[q.tile];
+    end;
+  end;
+
+  -- S2: stored value or forwarded lane result
+  if busy[S2_AT] then
+    if lane_view(stage[S2_AT]) = expected_view(stage[S2_AT]) then
+      stage[S2_AT].seen := lane_view(stage[S2_AT]);
     else
-      undefine stage[RD_AT].line;
-      stage[RD_AT].line.fmt := RAW;
-      stage[RD_AT].line.data[q.pos] := rows[q.tile][q.pos];
+      stage[S2_AT].seen := WRONG;
     end;
   end;
 
-  -- L2: stored value per lane, both halves
-  if busy[L2_AT] then
-    stage[L2_AT].seen := lane_view(stage[L2_AT]);
-    stage[L2_AT].split := false;
-  end;
-  if busy[L2_LAST] then
-    if lane_view(stage[L2_LAST]) != stage[L2_LAST].seen then
-      stage[L2_LAST].split := true;
+  -- Base: newest compressed merged line of the tile, else the quad's own copy
+  if busy[BASE_AT] then
+    q := stage[BASE_AT];
+    if q.fmt = COMPRESSED then
+      i := base_match(q.tile);
+      if i >= 0 then
+        base := merged[i].line;
+      elsif copies[q.copy].full & copies[q.copy].tile = q.tile then
+        base := copies[q.copy].line;
+      else
+        base := wrong_line();
+      end;
+      stage[BASE_AT].line := base;
     end;
   end;
 
-  -- MG1: merge base, checked against the reference
+  -- copy of the line register, written after this cycle's base is taken
+  copy_write := false;
+  if busy[COPY_AT] then
+    q := stage[COPY_AT];
+    if q.fmt = COMPRESSED then
+      copy_write := true;
+      copy_index := q.copy;
+      copy_value.full := true;
+      copy_value.tile := q.tile;
+      copy_value.line := q.line;
+    end;
+  end;
+
+  -- MG1: format, lane view and merge base, checked against the reference
   if busy[MG1_AT] then
     q := stage[MG1_AT];
-    i := merged_match(q.tile, q.fmt, q.pos);
-    if i >= 0 then
-      base := merged[i].line;
-    else
-      base := q.line;
-    end;
     reference := golden[q.tile];
     assert q.fmt = reference.fmt "quad sees the wrong tile format";
-    assert !q.split & q.seen = CURRENT "lanes test against stale data";
+    assert q.seen = CURRENT "lanes test against stale data";
     if q.fmt = COMPRESSED then
-      assert forall r : Pos do base.data[r] = CURRENT end
+      assert forall r : Pos do q.line.data[r] = CURRENT end
         "merge base is not the newest line";
-      assert same_entries(base, reference) "merge base has the wrong entries in use";
-    else
-      assert base.data[q.pos] = CURRENT "merge base is not the newest row";
+      assert same_entries(q.line, reference) "merge base has the wrong entries in use";
     end;
-    stage[MG1_AT].line := base;
   end;
 
   -- WB: write-back in acceptance order
@@ -536,14 +679,9 @@ begin
     else
       rows[q.tile][q.pos] := q.line.data[q.pos];
     end;
-    for j : 0..1 do
-      if results[j].full then
-        if results[j].owner = q.seq then
-          clear_result(j);
-        end;
-      end;
-      if MERGED_CLEAR_AT_WB & merged[j].full then
-        if !isundefined(merged[j].owner) then
+    if MERGED_CLEAR_AT_WB then
+      for j : MergedIndex do
+        if merged[j].full & !isundefined(merged[j].owner) then
           if merged[j].owner = q.seq then
             clear_merged(j);
           end;
@@ -555,90 +693,125 @@ begin
     retire_sequence();
   end;
 
-  -- MG2: merge and move the reference on
+  -- MG2: merge, move the reference on, expand on a fifth entry
   if busy[MG2_AT] then
     q := stage[MG2_AT];
+    if q.seen = CURRENT & (q.fmt = RAW | q.line.data[q.pos] = CURRENT) then
+      result := CURRENT;
+    else
+      result := WRONG;
+    end;
     reference := golden[q.tile];
     apply(reference, q.pos, k);
     golden[q.tile] := reference;
-    result := computed_from(q.line.data[q.pos], CURRENT);
-    apply(stage[MG2_AT].line, q.pos, k);
-    age_copies(q.tile, q.pos);
-    stage[MG2_AT].line.data[q.pos] := result;
-  end;
-
-  -- L2 end: lane results registered
-  if busy[L2_LAST] then
-    push_result(stage[L2_LAST]);
-  end;
-
-  -- MG2: expansion, or the merged line kept for forwarding
-  if busy[MG2_AT] then
-    q := stage[MG2_AT];
-    if q.line.fmt = RAW & stage[MG2_AT].fmt = COMPRESSED then
-      expanding := true;
-      expand_tile := q.tile;
-      expand_pos := q.pos;
-      expand_left := EXPAND_CYCLES;
-      expand_line := q.line;
-      discard_younger(q.seq);
-      keep_row(stage[MG2_AT].line, q.pos);
+    if q.fmt = RAW then
+      undefine stage[MG2_AT].line;
+      stage[MG2_AT].line.fmt := RAW;
+    else
+      apply(stage[MG2_AT].line, q.pos, k);
     end;
-    push_merged(stage[MG2_AT]);
-  elsif expansion_writes then
-    for r : Pos do
-      if r != expand_pos then
-        rows[expand_tile][r] := expand_line.data[r];
+    age_copies(q.tile, q.pos);
+
+    -- The expanding quad writes its own row, and the sequencer the other positions.
+    if q.fmt = COMPRESSED & stage[MG2_AT].line.fmt = RAW then
+      keep_row(stage[MG2_AT].line, q.pos);
+      stage[MG2_AT].line.data[q.pos] := result;
+      push_merged(stage[MG2_AT], false);
+      job := DRAIN;
+      job_expand := true;
+      job_tile := q.tile;
+      expand_pos := q.pos;
+      discard_pending := true;
+    else
+      stage[MG2_AT].line.data[q.pos] := result;
+      push_merged(stage[MG2_AT], true);
+    end;
+  end;
+
+  -- S3: lane results registered
+  if busy[S3_AT] then
+    push_result(stage[S3_AT]);
+  end;
+
+  if copy_write then
+    copies[copy_index] := copy_value;
+  end;
+
+  -- discard the younger quads of an expansion, oldest first
+  if discarding then
+    for a := MG2_AT to 1 by -1 do
+      if busy[a] then
+        requeue(stage[a]);
+        busy[a] := false;
+        undefine stage[a];
       end;
     end;
-    tag_fmt[expand_tile] := RAW;
-    undefine stripes[expand_tile];
-    expanding := false;
-    undefine expand_tile;
-    undefine expand_pos;
-    undefine expand_left;
-    undefine expand_line;
-  elsif expanding & expand_left > 0 then
-    expand_left := expand_left - 1;
   end;
 
   -- advance every stage by one cycle
-  for a := WB_AT to 1 by -1 do
-    if a = RD_AT & hold_tag then
-      busy[a] := false;
-      undefine stage[a];
-    elsif a = TAG_AT & hold_tag then
-      -- stays at TAG
+  for a := WB_AT to 2 by -1 do
+    busy[a] := busy[a - 1];
+    stage[a] := stage[a - 1];
+  end;
+  busy[1] := false;
+  undefine stage[1];
+  for a := LOG_DEPTH to 2 by -1 do
+    issued[a] := issued[a - 1];
+    if a <= TILE_LOG & issued[a] then
+      issued_tile[a] := issued_tile[a - 1];
     else
-      busy[a] := busy[a - 1];
-      stage[a] := stage[a - 1];
+      undefine issued_tile[a];
     end;
   end;
-  busy[0] := false;
-  undefine stage[0];
+  issued[1] := false;
+  undefine issued_tile[1];
 
-  -- IN: replays go ahead of new quads, and an expansion stops admission at once
-  if issue & !expanding then
-    busy[0] := true;
+  -- IN: the replay queue goes ahead of new quads
+  if issue then
+    busy[1] := true;
     if replay_count > 0 then
-      stage[0].tile := replay[0].tile;
-      stage[0].pos := replay[0].pos;
-      stage[0].seq := replay[0].seq;
+      stage[1] := replay[0];
       for j := 1 to REPLAY_DEPTH - 1 do
         replay[j - 1] := replay[j];
       end;
       undefine replay[REPLAY_DEPTH - 1];
       replay_count := replay_count - 1;
     else
-      stage[0].tile := t;
-      stage[0].pos := p;
-      stage[0].seq := next_seq;
+      stage[1].tile := t;
+      stage[1].pos := p;
+      stage[1].seq := next_seq;
       next_seq := next_seq + 1;
+    end;
+    stage[1].copy := next_copy;
+    next_copy := (next_copy + 1) % BASE_COPIES;
+    issued[1] := true;
+    if TILE_LOG > 0 then
+      issued_tile[1] := t;
     end;
   end;
 
-  if ISSUE_ON_GRID then
-    phase := (phase + 1) % ISSUE_INTERVAL;
+  -- drop what no later stage reads, to keep the state space small
+  for a : Age do
+    if busy[a] then
+      if a > S2_AT & a > COPY_AT & a < BASE_AT then
+        undefine stage[a].line;
+      end;
+      if a > BASE_AT then
+        undefine stage[a].copy;
+      end;
+      if a > MG2_AT then
+        undefine stage[a].fmt;
+        undefine stage[a].seen;
+      end;
+    end;
+  end;
+  for c : CopyIndex do
+    if !exists a : Age do
+         busy[a] & a > COPY_AT & a <= BASE_AT & stage[a].fmt = COMPRESSED & stage[a].copy = c
+       end then
+      undefine copies[c];
+      copies[c].full := false;
+    end;
   end;
 end;
 
@@ -646,7 +819,7 @@ end;
 function kind_matters() : boolean;
 begin
   if busy[MG2_AT] then
-    return stage[MG2_AT].line.fmt = COMPRESSED;
+    return stage[MG2_AT].fmt = COMPRESSED;
   end;
   return false;
 end;
@@ -662,9 +835,18 @@ ruleset t : Tile; p : Pos; k : Kind do
   end;
 end;
 
+-- A replay issues in the first cycle that the rules allow, and new quads whenever the input offers one.
+function input_may_idle() : boolean;
+begin
+  if replay_count = 0 then
+    return true;
+  end;
+  return !may_issue(replay[0].tile);
+end;
+
 ruleset k : Kind do
   rule "cycle, nothing issued"
-    kind_matters() | k = REUSE
+    input_may_idle() & (kind_matters() | k = REUSE)
   ==>
   var
     t : Tile;
@@ -680,13 +862,23 @@ begin
     busy[a] := false;
     undefine stage[a];
   end;
-  phase := 0;
   next_seq := 0;
-  for i : 0..1 do
+  for a : LogAge do
+    issued[a] := false;
+    undefine issued_tile[a];
+  end;
+  next_copy := 0;
+  for i : MergedIndex do
     undefine merged[i];
     merged[i].full := false;
+  end;
+  for i : ResultIndex do
     undefine results[i];
     results[i].full := false;
+  end;
+  for c : CopyIndex do
+    undefine copies[c];
+    copies[c].full := false;
   end;
   for t : Tile do
     resident[t] := false;
@@ -703,13 +895,12 @@ begin
     end;
     undefine rows[t];
   end;
-  miss := NO_MISS;
-  undefine fill_left;
-  expanding := false;
-  undefine expand_tile;
+  job := NO_JOB;
+  undefine job_left;
+  job_expand := false;
+  undefine job_tile;
   undefine expand_pos;
-  undefine expand_left;
-  undefine expand_line;
+  discard_pending := false;
   undefine replay;
   replay_count := 0;
 end;
@@ -718,4 +909,4 @@ invariant "sequence numbers stay in range"
   next_seq < SEQ_LIMIT;
 
 liveness "the pipeline drains"
-  pipeline_empty() & replay_count = 0 & !expanding & miss = NO_MISS;
+  pipeline_empty() & replay_count = 0 & job = NO_JOB;
