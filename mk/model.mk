@@ -24,7 +24,13 @@ MODEL_RUNS := \
   pipeline_replay_at_tail:pipeline:pass \
   pipeline_issue_any_cycle:pipeline:read_meets_write_on_a_single-port_memory \
   pipeline_one_merged_line:pipeline:merge_base_is_not_the_newest_line \
-  pipeline_one_quad_of_results:pipeline:lanes_test_against_stale_data
+  pipeline_one_quad_of_results:pipeline:lanes_test_against_stale_data \
+  pipeline8:pipeline:pass \
+  pipeline8_three_tiles:pipeline:pass \
+  pipeline8_no_seven_cycle_rule:pipeline:merge_base_is_not_the_newest_line \
+  pipeline8_one_base_copy:pipeline:merge_base_is_not_the_newest_line \
+  pipeline8_two_quads_of_results:pipeline:lanes_test_against_stale_data \
+  pipeline8_no_same_tile_gap:pipeline:merge_base_is_not_the_newest_line
 
 MODEL_SETTINGS_l2_channels_early_request := REQUEST_WAITS_FOR_ACK=false
 MODEL_SETTINGS_l2_channels_early_fill := FILL_WAITS_FOR_VICTIM=false
@@ -38,6 +44,15 @@ MODEL_SETTINGS_pipeline_replay_at_tail := REPLAY_AT_HEAD=false
 MODEL_SETTINGS_pipeline_issue_any_cycle := WRITE_SLOT_BLOCKED=false
 MODEL_SETTINGS_pipeline_one_merged_line := MERGED_LINES=1
 MODEL_SETTINGS_pipeline_one_quad_of_results := HISTORY=1
+
+# Eight lanes, the derivative's planned schedule
+MODEL_PLAN8 := ISSUE_INTERVAL=2 BASE_COPIES=2 BLOCKED_TILE_GAP=7
+MODEL_SETTINGS_pipeline8 := $(MODEL_PLAN8)
+MODEL_SETTINGS_pipeline8_three_tiles := $(MODEL_PLAN8) TILES=3 POSITIONS=1
+MODEL_SETTINGS_pipeline8_no_seven_cycle_rule := ISSUE_INTERVAL=2 BASE_COPIES=2 TILES=3 POSITIONS=1
+MODEL_SETTINGS_pipeline8_one_base_copy := $(MODEL_PLAN8) BASE_COPIES=1
+MODEL_SETTINGS_pipeline8_two_quads_of_results := $(MODEL_PLAN8) HISTORY=2 TILES=3 POSITIONS=1
+MODEL_SETTINGS_pipeline8_no_same_tile_gap := $(MODEL_PLAN8) SAME_TILE_GAP=2
 
 model_field = $(word $(2),$(subst :, ,$(1)))
 model_name = $(call model_field,$(1),1)
