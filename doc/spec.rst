@@ -551,11 +551,12 @@ The Measured column gives the figures of the testbench at 6 lanes on the current
 The locked limit of ``cycles_per_hit_quad`` still reads 2.0, the 8-lane interval, and stays an open miss until it is restated for 6 lanes.
 
 Two Murphi models were checked before the tile cache and pipeline control were written, and the Columba-ZROP protocol models describe them with their findings and the sequences that the testbench replays.
-The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and the second steps the pipeline from TAG to WB cycle by cycle.
-``make model`` runs them outside CI in ten configurations and needs the ``rumur`` package.
-Each model runs once as designed, and the pipeline model again with three tiles, and each of these must find no error.
-Each of the other seven turns one design rule off and must reproduce its counterexample.
-The pipeline model keeps the planned 8-lane stage cycles (WB at 9), an issue grid in place of the blocked write slot and lane results cleared at WB, so the schedule as built rests on the testbench alone.
+The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and the second steps the pipeline from issue to write-back cycle by cycle, with the stage cycles of the section Pipeline timing.
+The pipeline model checks the six-lane schedule as built, and the planned eight-lane schedule at ``I`` = 2 with two base copy registers, lane results of three quads and no issue exactly 7 cycles after the last issue on a tile.
+``make model`` runs them outside CI in 18 configurations and needs the ``rumur`` package.
+Each model and schedule runs once as designed, and the pipeline model again with three tiles, and each of these must find no error.
+Each of the other runs but one turns one design rule off and must reproduce its counterexample.
+Replays appended at the tail of the replay queue no longer give one, because a replay issues as soon as the rules allow, so that run must find no error.
 
 Sign-off runs ``signoff run signoff/zrop.toml`` over the testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
 CI runs the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check and each project script on its bad input.
