@@ -142,7 +142,7 @@ West   ``xbus_in_*``                                                            
 East   ``xbus_out_*`` and ``mask_*``                                            147   Crossing bus at mid-height, masks just below it
 =====  =======================================================================  ====  ==============================================================
 
-In ``route_07`` the north span was 133.0 um and the south span 163.4 um.
+In the release layout the north span is 133.0 um and the south span 163.4 um (floorplan check of run ``signoff_06``).
 Signals route on M1 to M7 inside the block, the north and south pins are on M5, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
 Do not route top-level signals across the block.
@@ -154,7 +154,7 @@ Power
 VDD and VSS are fed from bumps placed directly over the block, on a staggered 50 um pitch for each rail, with pads about 16 um wide.
 Each pad lands on the M9 straps of its rail, which lie close enough for a pad to cover at least two of them.
 Between 8 and 15 bumps of each rail fall on the core, depending on where your bump grid lies.
-The block draws 67 to 81 mA on each rail at the typical corner in its sustained run (estimate), of which 32 mW is taken by the SRAMs.
+Sign-off's IR analysis takes 70.35 mW at the typical corner in the sustained run, about 100 mA on each rail at 0.7 V, of which 54.07 mW is in the SRAMs (estimate, from typical-only views and the stated macro powers, run ``signoff_06``).
 
 The static IR budget is 3% of the supply on each rail, and all of it is used inside this block, from the bump pads to the cells.
 The chip must therefore feed the block without a chip-level grid in series, and any drop in the bumps, the package or the board comes from a budget outside these 3%.
@@ -184,7 +184,7 @@ All ports take 40% of the period in ``shift``.
 
 The stand-alone SDC files give each budget as a plain delay against the block's clock pins, for one mode at one corner.
 Each delay adds the insertion delay of the register nearest the clock's mean arrival, late for an input ``-max`` and an output ``-min`` and early otherwise, which is how sign-off applies the budgets, and a comment in the file names that register.
-Their output delays are stricter than the repository's own constraints by 9 ps at SS for most outputs and by up to 51 ps, because a plain output delay earns no credit for the part of the tree that the launching register shares with the reference register.
+Their output delays are stricter than the repository's own constraints by a median of 9 ps at SS and by up to 51 ps (run ``views_01``), because a plain output delay earns no credit for the part of the tree that the launching register shares with the reference register.
 To use them with the views at the chip level, leave out the SRAM derates and the false path from the core reset synchronizer, which name objects inside the block and which the views already hold.
 Outputs come straight from registers, and the handshake outputs pass one AND gate with their domain reset.
 The AXI ready outputs are also gated by the core reset.
