@@ -44,6 +44,8 @@ SRAMs
 The SRAMs' Liberty views are typical only, so their power is an estimate.
 Their internal and leakage power adds 21.7 mW in the sustained run and 21.6 mW at idle, almost all of it the internal power that the views state for a clock edge whether or not the macro is enabled.
 Sign-off's power check counts 70.35 mW for the sustained run, of which 54.07 mW is in the SRAMs, because it adds the per-macro figures that the locked limits give for the IR analysis.
+That leaves 16.28 mW for the standard cells, against the 24.71 mW above.
+The two use different windows and activity (sign-off's check records its own run of the workload without cell delays), and the cause of the difference was not traced.
 Neither SRAM figure takes part in the two ratios.
 
 Threshold voltages
