@@ -330,27 +330,27 @@ With quads offered every cycle, every quad hitting in the cache and ``mask_ready
      - ``I`` (cycles a hitting quad)
      - Same tile
      - Alternating tiles
-     - Built from this RTL
+     - Status in this RTL
    * - 4 and 5
      - 4
      - 4
      - 4
-     - yes
+     - elaborates, testbench passes on the RTL (run ``lanes_01``)
    * - 6 (the released block)
      - 3
      - 3
      - 3
-     - yes, by default
+     - default, signed off
    * - 7
      - 3
      - 3
      - 3
-     - yes
+     - elaborates, testbench passes on the RTL (run ``lanes_01``)
    * - 8
      - 2
      - 4
      - 2
-     - no, the RTL stops at elaboration
+     - stops at elaboration
 
 The 8-lane row gives the planned schedule, in which a quad also does not issue exactly 7 cycles after the last issue on its tile.
 Only the six-lane build has a layout, hand-off views and a sign-off, and the integration notes describe it.
