@@ -80,5 +80,7 @@ Every other run passed in both simulators before and after the change.
 What was not checked
 --------------------
 
-The two simulators still reach the last core reset of the run at different cycles (8371 and 8308), so other steps of the testbench still depend on the order of processes at one edge.
-Both orders pass, and the divergence was not traced further.
+The two simulators still reach the last core reset of the run at different cycles (8371 and 8308).
+A later check found why: they evaluate the arguments of a call in opposite orders, and about 20 calls of the testbench draw two random values as arguments of one call, such as a quad and its gap.
+From one seed the two simulators therefore offer different stimulus.
+Every run passes in both, and the calls were left as they are, which the README lists.
