@@ -80,7 +80,7 @@ Clocks
 At the block's pins each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``.
 Inside, the two clocks have separate trees, and the ``axi_clk`` tree is padded until its mean insertion delay is within 30 ps of the ``clk`` tree's.
 The Liberty views give the shortest and longest path from each clock pin to the clock pins inside (``min_clock_tree_path`` and ``max_clock_tree_path``).
-In the layout of run ``route_08`` the registers' mean arrival is 361 ps for ``clk`` and 369 ps for ``axi_clk`` at SS, and 192 ps and 205 ps at FF.
+In the release layout the registers' mean arrival is 360.9 ps for ``clk`` and 368.5 ps for ``axi_clk`` at SS, and 192.3 ps and 204.5 ps at FF (skew script of run ``signoff_07``).
 
 Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.

@@ -175,3 +175,19 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 46 tracks
      - 0 router, DRC clean
      - 18,462 um2, 56%
+   * - `signoff_07 <signoff_07.rst>`_
+     - Whole sign-off of release 1.1 (``71acf09``), the route_08 layout rebuilt; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%
+   * - `release_02 <release_02.rst>`_
+     - Release run of ``71acf09``; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%
