@@ -3,12 +3,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-SIGNOFF_CONFIG := signoff/zrop.toml
 SIGNOFF_JOBS ?= 12
 
 # Project scripts that the whole sign-off runs after the sign-off command
 SIGNOFF_SCRIPTS := check-skew check-floorplan own-checks-routed views-check
 
+include mk/build.mk
 include tools/tools.mk
 include tools/scripts.mk
 include tools/views.mk
@@ -26,7 +26,7 @@ help:
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make final      clock trees, routing, fill and GDS"
-	@echo "make views      hand-off views of the routed block in build/views"
+	@echo "make views      hand-off views of the routed block in build/views, or build/zrop8/views"
 	@echo "make views-check views read back in a larger floorplan and timed against the flat netlist"
 	@echo "make check-skew clock skew and insertion delay of both domains"
 	@echo "make model      protocol models (outside CI)"
@@ -35,11 +35,11 @@ help:
 
 # Run the testbench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 # Add coverage and the mutants to the bench runs
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # Run the project's own checks on the routed layout
 own-checks-routed:

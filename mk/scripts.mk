@@ -1,8 +1,7 @@
 # Project checks beside sign-off
 
-SCRIPTS_BUILD := build/scripts
-LAYOUT_RESULTS ?= $(abspath build/flow/orfs)/results/asap7/zrop/base
-CHECK_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SCRIPTS_BUILD := $(BUILD_DIR)/scripts
+CHECK_RTL_FILES := $(RTL_FILES)
 SRAM_MODELS := $(wildcard tb/models/fakeram*.sv)
 
 # Design under check: the placed one, or the routed one with its parasitics when ROUTED=1.
@@ -15,7 +14,7 @@ POWER_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 endif
 CHECK_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 FIRST_PLACEMENT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
-SCAN_CHAINS ?= $(abspath build/flow/orfs)/reports/asap7/zrop/base/scan_chains.txt
+SCAN_CHAINS ?= $(LAYOUT_WORK)/reports/asap7/zrop/base/scan_chains.txt
 
 .PHONY: own-checks own-checks-bad
 .NOTPARALLEL: own-checks own-checks-bad
@@ -61,6 +60,7 @@ check-vt-utilization-bad:
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulator "$(SIM_RTL)" --out $(SCRIPTS_BUILD)/reset_x/rtl \
+	  --define-option="$(SIM_DEFINE)" $(addprefix --define ,$(RTL_DEFINES)) \
 	  --source $(CHECK_RTL_FILES) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv
 
 check-reset-x-netlist: $(SIM_CELLS)
@@ -77,6 +77,7 @@ check-reset-x-bad:
 	patch -p1 -d $(RESET_X_BAD)/source < tests/cases/reset_x_mask_head.patch
 	if python3 scripts/check_reset_x.py --simulator "$(SIM_RTL)" --out $(RESET_X_BAD) \
 	  --source $(addprefix $(RESET_X_BAD)/source/,$(CHECK_RTL_FILES)) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv \
+	  --define-option="$(SIM_DEFINE)" $(addprefix --define ,$(RTL_DEFINES)) \
 	  > $(RESET_X_BAD)/check.log 2>&1; then \
 	  echo "check-reset-x-bad: the check passed the bad case"; exit 1; fi
 	grep -q "FAIL, 400 unknown values on mask_valid" $(RESET_X_BAD)/check.log
@@ -102,7 +103,9 @@ check-scan-shift-bad: $(SIM_CELLS)
 
 # Power ratios at the typical corner, from the bench's idle, quarter-load and sustained runs on the netlist.
 # Without a SPEF the parasitics are estimated from the placement.
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES := $(call DESIGN_KEY,['bench']['files'])
+BENCH_DEFINES := $(shell python3 -c "import json; d = json.load(open('$(DESIGN_FILE)'))['bench'].get('defines') or {}; \
+  print(' '.join(f'{k}={v}' for k, v in d.items()))")
 POWER_DEF ?= $(FIRST_PLACEMENT_DEF)
 POWER_SPEF ?=
 
@@ -112,7 +115,8 @@ check-power: $(SIM_CELLS)
 	python3 scripts/power_ratios.py --simulator "$(SIM_NETLIST)" --activity "$(SIM_ACTIVITY)" \
 	  --power-tool "$(POWER_TOOL)" --netlist $(CHECK_NETLIST) --models $(SIM_CELLS) $(SRAM_MODELS) \
 	  --bench $(BENCH_FILES) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --sdc constraints/zrop_func.sdc --layer-rc flow/layer_rc.tcl --out $(SCRIPTS_BUILD)/power/$(CHECK_STAGE)
+	  --sdc constraints/zrop_func.sdc --layer-rc flow/layer_rc.tcl --out $(SCRIPTS_BUILD)/power/$(CHECK_STAGE) \
+	  --define-option="$(SIM_DEFINE)" $(addprefix --define ,$(BENCH_DEFINES))
 
 # Expect reports with idle at 19% of full load and no quarter-load report to fail twice
 check-power-bad:
@@ -125,7 +129,8 @@ check-power-bad:
 
 # Testbench runs of design.json in the four-state simulator, at the bench's own lane count or at LANES
 BENCH_MODELS := $(wildcard tb/models/*.sv)
-RUN_BENCH := python3 scripts/run_bench.py --simulator "$(SIM_RTL)" --define-option="$(SIM_DEFINE)" --models $(BENCH_MODELS)
+RUN_BENCH := python3 scripts/run_bench.py --simulator "$(SIM_RTL)" --define-option="$(SIM_DEFINE)" --models $(BENCH_MODELS) \
+  --design $(DESIGN_FILE)
 
 .PHONY: check-bench-4state check-bench-4state-bad bench-lanes
 

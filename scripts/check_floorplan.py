@@ -92,10 +92,21 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
+def read_settings(config):
+    """Exported settings, with those of an included file of the same folder read first"""
+    text = open(config).read()
+    settings = {}
+    for included in re.findall(r"^include \$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", text, re.M):
+        settings.update(read_settings(os.path.join(os.path.dirname(config), included)))
+    settings.update(re.findall(r"^(?:override )?export (\w+)\s*=\s*(.*?)\s*$", text, re.M))
+    for name in re.findall(r"^undefine (\w+)\s*$", text, re.M):
+        settings.pop(name, None)
+    return settings
+
+
 def check_settings(config):
     print("Settings")
-    text = open(config).read()
-    settings = dict(re.findall(r"^export (\w+)\s*=\s*(.*?)\s*$", text, re.M))
+    settings = read_settings(config)
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     if (low, high) == ROUTING_LAYERS:
         passed(f"signals route on {low} to {high}")

@@ -6,7 +6,7 @@ import pathlib
 import re
 import sys
 
-from simulation import SimulationError, run, tail, write_file_list
+from simulation import SimulationError, define_options, run, tail, write_file_list
 
 PATTERNS = {
     "release": re.compile(r"^reset_x: (rst_n|axi_rst_n) released after (\d+) \w+ cycles at [\d.]+ ns$"),
@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {plusargs}")
     parser.add_argument("--source", nargs="+", required=True, type=pathlib.Path, help="design, models and bench")
     parser.add_argument("--out", required=True, type=pathlib.Path, help="folder for the file list and log")
+    parser.add_argument("--define-option", default="", help="simulator option for one define, with {define}")
+    parser.add_argument("--define", action="append", default=[], help="RTL define, as NAME=VALUE")
     parser.add_argument("--top", default="zrop_reset_x_tb")
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
@@ -32,7 +34,7 @@ def main():
     print(f"check_reset_x: {len(arguments.source)} sources, {arguments.cycles} cycles after reset")
 
     try:
-        write_file_list(file_list, arguments.source)
+        write_file_list(file_list, arguments.source, define_options(arguments.define_option, arguments.define))
         lines, seconds, status = run(arguments.simulator, log_path, arguments.timeout, show=("reset_x", "ERROR"),
                                      files=file_list, top=arguments.top, plusargs=f"+cycles={arguments.cycles}")
     except SimulationError as error:

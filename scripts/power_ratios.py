@@ -10,7 +10,7 @@ import shlex
 import subprocess
 import sys
 
-from simulation import SimulationError, run, tail, write_file_list
+from simulation import SimulationError, define_options, run, tail, write_file_list
 
 LIMITS = {"idle": 15.0, "quarter": 40.0}
 FULL = "workload"
@@ -208,7 +208,8 @@ def measure(arguments):
     print(f"power_ratios: reading {arguments.netlist}")
     cell_pins = read_cell_pins(arguments.netlist)
     file_list = arguments.out / "files.f"
-    write_file_list(file_list, [arguments.netlist, *arguments.models, *arguments.bench])
+    write_file_list(file_list, [arguments.netlist, *arguments.models, *arguments.bench],
+                    define_options(arguments.define_option, arguments.define))
 
     for test in TESTS:
         # Find the measured window, then count activity from its start and from its end. The simulator
@@ -283,6 +284,8 @@ def main():
     parser.add_argument("--sdc", type=pathlib.Path)
     parser.add_argument("--layer-rc", type=pathlib.Path, help="layer parasitics for the estimate")
     parser.add_argument("--out", type=pathlib.Path, help="folder for runs and reports")
+    parser.add_argument("--define-option", default="", help="simulator option for one define, with {define}")
+    parser.add_argument("--define", action="append", default=[], help="bench define, as NAME=VALUE")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
     parser.add_argument("--judge", type=pathlib.Path, help="judge the reports of this folder without running")
     arguments = parser.parse_args()

@@ -10,11 +10,19 @@ class SimulationError(Exception):
     pass
 
 
-def write_file_list(path, sources):
+def write_file_list(path, sources, options=()):
     missing = [source for source in sources if not source.exists()]
     if missing:
         raise SimulationError(f"missing source {missing[0]}")
-    path.write_text("".join(f"{source.resolve()}\n" for source in sources))
+    path.write_text("".join(f"{option}\n" for option in options)
+                    + "".join(f"{source.resolve()}\n" for source in sources))
+
+
+def define_options(template, defines):
+    """Simulator options for defines given as NAME=VALUE, from a template with {define}"""
+    if defines and not template:
+        raise SimulationError("defines given without the simulator's define option")
+    return [template.format(define=define) for define in defines]
 
 
 def run(template, log_path, timeout, show=(), **fields):

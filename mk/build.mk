@@ -1,0 +1,25 @@
+# Builds of the block
+
+# zrop is the released six-lane block and zrop8 the eight-lane derivative. Each has its own sign-off
+# configuration, design description, layout settings and build folder, so building one never
+# touches the other's results.
+BUILD ?= zrop
+BUILDS := zrop zrop8
+
+ifeq ($(BUILD),zrop)
+BUILD_DIR := build
+DESIGN_FILE := design.json
+else ifeq ($(BUILD),zrop8)
+BUILD_DIR := build/zrop8
+DESIGN_FILE := design_zrop8.json
+else
+$(error BUILD is one of $(BUILDS), not $(BUILD))
+endif
+
+SIGNOFF_CONFIG := signoff/$(BUILD).toml
+DESIGN_KEY = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))$(1)))")
+FLOW_CONFIG := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['flow']['config'])")
+
+# RTL defines of the build, as NAME=VALUE
+RTL_DEFINES := $(shell python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')).get('defines') or {}; \
+  print(' '.join(f'{k}={v}' for k, v in d.items()))")
