@@ -37,7 +37,14 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design
-read_rtl -top zrop {*}$rtl_files
+# Take the build's defines, such as the lane count
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top zrop {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build

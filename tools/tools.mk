@@ -1,32 +1,32 @@
 # Synthesis, layout through placement and equivalence
 
-FLOW_BUILD := build/flow
+FLOW_BUILD := $(BUILD_DIR)/flow
 FLOW_THREADS ?= 6
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(call DESIGN_KEY,['files'])
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # Synthesis, from a copy of the RTL that the equivalence check reads as well
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/zrop.v
 SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/source/,$(RTL_FILES))
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/zrop_func.sdc $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl constraints/zrop_func.sdc $(RTL_FILES) $(DESIGN_FILE)
 	rm -rf $(FLOW_BUILD)/synth
 	mkdir -p $(FLOW_BUILD)/synth/source
 	cp --parents $(RTL_FILES) $(FLOW_BUILD)/synth/source
-	gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/zrop_func.sdc $(FLOW_THREADS) $(SYNTH_RTL) \
+	SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(FLOW_BUILD)/synth constraints/zrop_func.sdc $(FLOW_THREADS) $(SYNTH_RTL) \
 	  > $(FLOW_BUILD)/synth.log 2>&1; status=$$?; mv $(FLOW_BUILD)/synth.log $(FLOW_BUILD)/synth/; \
 	  tail -20 $(FLOW_BUILD)/synth/synth.log; exit $$status
 
 # Layout on the flow scripts, with the synthesized netlist in place of their own synthesis
 LAYOUT_WORK := $(abspath $(FLOW_BUILD)/orfs)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/zrop/base
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) HOLD_REPAIR_ARGS=-hold_missed_only \
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) HOLD_REPAIR_ARGS=-hold_missed_only \
   WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Restart from the first stage whose inputs changed
-FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG) flow/layer_rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl \
   flow/pdn.tcl flow/check_grid.tcl constraints/zrop_func.sdc
 PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/check_place.tcl
 
@@ -94,7 +94,7 @@ EQUIV_MACROS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram7_64x256,$
 equivalence: $(LAYOUT_RESULTS)/3_place.def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top zrop $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
+	gatesyn ref --top zrop $(addprefix -D,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL)
 	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/in/placed.v
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages

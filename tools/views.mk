@@ -1,6 +1,6 @@
 # Hand-off views of the routed block
 
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 4
 VIEWS_FINAL := $(LAYOUT_RESULTS)/6_final.gds
