@@ -31,7 +31,8 @@ help:
 	@echo "make check-skew clock skew and insertion delay of both domains"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
-	@echo "make ci         what CI runs"
+	@echo "make ci         what CI runs, for both builds"
+	@echo "Layout and check targets take BUILD=zrop (default, six lanes) or BUILD=zrop8 (eight lanes)"
 
 # Run the testbench on the RTL
 bench:
@@ -45,5 +46,15 @@ function:
 own-checks-routed:
 	$(MAKE) own-checks ROUTED=1
 
-# Run the checks of every landing in order
-ci: check-tools function check-bench-4state place equivalence early check-floorplan check-floorplan-bad own-checks-bad
+# Run the checks of every landing: the bad cases of the project's own checks once, then the
+# checks of each build, both builds side by side with their output kept apart
+CI_JOBS ?= 7
+
+.PHONY: ci-build
+ci: check-tools check-floorplan-bad own-checks-bad
+	$(MAKE) -j 2 --output-sync=recurse $(addprefix ci-,$(BUILDS))
+
+ci-%:
+	$(MAKE) ci-build BUILD=$* SIGNOFF_JOBS=$(CI_JOBS) FLOW_THREADS=$(CI_JOBS)
+
+ci-build: function check-bench-4state place equivalence early check-floorplan
