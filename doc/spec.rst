@@ -33,10 +33,11 @@ Trial synthesis in run ``size_01`` gave 56,419 cells at 8 lanes, 53,405 at 6 and
 A hitting quad then occupies the lanes for 3 cycles, and hitting quads are accepted every 3 cycles, on one tile or on different tiles.
 A hitting quad every two cycles, which meets the chip's depth-fill rate, needs 8 lanes, and that rate is given up for size, as the sizing rule asks.
 
-The RTL builds ``LANES`` from 4 to 7, which is an issue interval of 3 or more, and stops at elaboration with a message for any other value.
-The tile cache holds the quad's own line for the merge base in one copy register, loaded at cycle ``2 + I`` after issue and read at ``5 + I``.
-The next quad loads it ``I`` cycles later, which is too early when ``I`` is 2.
-Eight lanes, which the requirements also accept, therefore need a second copy register for the merge base and the other changes of the planned eight-lane schedule (section Pipeline timing), which this RTL does not have.
+The RTL builds ``LANES`` from 4 to 8 and stops at elaboration with a message for any other value.
+The eight-lane build ``zrop8`` accepts a hitting quad every 2 cycles and so meets the chip's depth-fill rate.
+Its sign-off configuration is ``signoff/zrop8.toml``, and its design description sets ``ZROP_LANES`` to 8.
+At an issue interval of 2 the pipeline needs a second copy register for the merge base, lane results of three quads and two more issue rules (section Eight-lane schedule).
+That logic exists only when ``I`` is 2, so the six-lane block synthesizes to the netlist of release 1.1.
 
 Memories
 --------
@@ -102,7 +103,7 @@ A quad issues from the buffer when all of these hold:
 
 * no quad issued in the last ``I - 1`` cycles
 * no quad issued exactly ``WB - 1`` cycles earlier (see below)
-* at 8 lanes only, no quad on the same tile issued in the last 3 cycles, and the last issue on the same tile not exactly 7 cycles earlier (section Same-tile hazards and forwarding)
+* at 8 lanes only, no quad on the same tile issued in the last 3 cycles, and the last issue on the same tile not exactly 7 cycles earlier (section Eight-lane schedule)
 * no miss, expansion or flush is being handled
 * the mask queue has room for it and for every quad admitted before it
 
@@ -121,6 +122,7 @@ S3 applies the depth test, the stencil test and the stencil operation and regist
 Each lane keeps its own registered copy of the rendering state, to keep the load of the state registers inside the lane.
 The copy is safe because a state write is applied only while the pipeline is empty, and the lane clock runs for at least 3 cycles before a quad reaches S3.
 
+The tile cache copies the line register at cycle ``2 + I``, the last cycle in which it still holds the quad's line, and keeps the copy as the quad's own line.
 One cycle before MG1 the merge unit takes its base line, which is the newest matching merged line or else the quad's own line.
 While the base is loaded it also compares the quad's plane with the entries and picks the used entries, the current selectors and the one-hot position, so that MG1 and MG2 start from registers.
 MG1 compares the changed samples' planes and stencils with the base line's entries and with each other, and finds each value's first occurrence.
@@ -265,12 +267,41 @@ Lanes  I    MG2  WB  Blocked issue  Same tile  Alternating tiles  Lane history  
 
 The columns give, in cycles, the stage cycles of MG2 and WB after issue, the distance after an earlier issue at which no quad issues, the largest interval between back-to-back quads on one tile and between quads that alternate between two tiles, the quads of results that each lane keeps, the bound of the hit mask latency, and the largest cycles per hitting quad of the sustained run.
 The last is the issue interval, and the testbench fails the sustained run above it.
-The locked sign-off limit holds it to 3.0 for the six-lane block, and the planned eight-lane block has a goal of 2.0.
+The locked sign-off limit holds it to 3.0 for the six-lane block, and the eight-lane block has a goal of 2.0.
 The run ``lanes_01`` measured these figures at 4 to 7 lanes.
 
-At 8 lanes, which this RTL does not build, the planned schedule keeps the stage cycles above, with WB at 10, so a steady read every 2 cycles never meets a write, and every stripe and raw buffer is then read and written in alternate cycles.
-It holds the merge base in two copy registers, used by alternate issues, because the next quad loads its base at cycle 6 of the first, before the first reads its own at 7.
-Each lane keeps the results of the last three quads, and the issue rules add the 4-cycle same-tile gap and the rule against an issue exactly 7 cycles after the last issue on the same tile.
+Eight-lane schedule
+~~~~~~~~~~~~~~~~~~~
+
+At 8 lanes ``I`` is 2 and the stages keep the cycles of the table above.
+A quad's two sample groups pass SEL at 3 and 4 and register their results at the end of 6 and 7.
+The base is taken at 7, MG1 is at 8, MG2 at 9 and WB at 10.
+A quad issues only when all of these hold, besides the checks on misses, expansions, flushes and the mask queue:
+
+* no quad issued in the cycle before
+* no quad issued exactly 9 cycles earlier, which is the blocked write slot, because that quad writes back at 10 in the cycle of this quad's read
+* no quad on the same tile issued in the last 3 cycles, so quads on one tile issue at least 4 cycles apart
+* no quad on the same tile issued exactly 7 cycles earlier
+
+The gap makes a quad on the same tile issued 4 to 6 cycles earlier impossible, so an issue on the tile 7 cycles earlier is always the last one on that tile.
+The quad input therefore compares the tile of the next quad with the tiles issued 1, 2, 3 and 7 cycles earlier.
+The section Same-tile hazards and forwarding gives the reason for the last rule.
+
+The line register holds a quad's line from RD until the next quad's RD, so the quad copies it at cycle 4 and takes its base from the copy at 7.
+The next quad, issued 2 cycles later, makes its own copy at cycle 6 of the first.
+The tile cache therefore has two copy registers, and every issue from the quad buffer takes the other register from the issue before it, replays included.
+Each quad's choice travels beside its stage record, in a shift register from issue to the base stage that exists only at 8 lanes.
+Two issues that take the same register are at least 4 cycles apart, so the first has read its copy at 7 before the second writes it at 8 or later.
+A quad on a raw tile still takes its turn but makes no copy, and the quads of an expansion's sequencer make none.
+
+Each lane keeps the results of the last ``(4 + I)/I`` = 3 quads.
+A younger quad on the same tile and position takes the older quad's merged line into its line register only when it issues 8 or more cycles later, after the merged line has been registered at the end of cycle 9.
+Up to 7 cycles later it relies on the lane results, and at a spacing of 2 there can be two other quads between the two.
+
+At the steady rate of one quad every 2 cycles, every quad reads its SRAMs at TAG and writes them back at WB, 9 cycles later.
+Reads then fall in every second cycle and writes in the cycles between.
+When every quad changes its tile, each stripe and raw buffer that the quads use is read every second cycle and written every second cycle, and its port has no idle cycle.
+Fills, tile writes to L2, expansions and flushes still use the SRAMs only while admission is stopped and the pipeline is empty.
 
 Clocks, gating, reset and scan
 ------------------------------
@@ -553,7 +584,7 @@ The reference model (``model/zrop_ref_pkg.sv``) is untimed SystemVerilog.
 It gives each quad's pass mask and, after a flush, the decoded samples and format of each tile.
 It also keeps the tags, LRU order, dirty bits and raw-slot order of the cache, and so gives every fill and tile write in order, as the Columba-ZROP interface states them in section Fills and write-backs.
 The self-checking testbench (``tb/zrop_tb.sv``) is written from this specification and the Columba-ZROP interface, independently of the RTL.
-It takes the lane count from the build define ``ZROP_LANES``, which the bench entry of ``design.json`` sets to 6 and which is 6 when it is not given.
+It takes the lane count from the build define ``ZROP_LANES``, which the bench entry of ``design.json`` sets to 6, that of ``design_zrop8.json`` sets to 8, and which is 6 when it is not given.
 The reference model holds the schedule of section Pipeline timing as functions of the lane count, and the testbench derives every stage cycle, issue rule, interval, bound and timed stimulus from them.
 It predicts the acceptance cycle of every quad in its timed phases from the gaps at which it offers them and the issue rules, and fails on any difference.
 It contains an L2 slice model with credits and write acknowledgements and a color-unit model with ``mask_ready`` control.
@@ -596,7 +627,7 @@ The locked limits hold ``cycles_per_hit_quad`` to 3.0, ``hit_mask_latency`` to 1
 
 Two Murphi models were checked before the tile cache and pipeline control were written, and the Columba-ZROP protocol models describe them with their findings and the sequences that the testbench replays.
 The first holds the fill and evict messages against an L2 slice with credits and write acknowledgements, and the second steps the pipeline from issue to write-back cycle by cycle, with the stage cycles of the section Pipeline timing.
-The pipeline model checks the six-lane schedule as built, and the planned eight-lane schedule at ``I`` = 2 with two base copy registers, lane results of three quads and no issue exactly 7 cycles after the last issue on a tile.
+The pipeline model checks the six-lane schedule and the eight-lane schedule at ``I`` = 2, with two base copy registers used by alternate issues, lane results of three quads and no issue exactly 7 cycles after the last issue on a tile, as the RTL builds them.
 ``make model`` runs them outside CI in 18 configurations and needs the ``rumur`` package.
 Each model and schedule runs once as designed, and the pipeline model again with three tiles, and each of these must find no error.
 Each of the other runs but one turns one design rule off and must reproduce its counterexample.
