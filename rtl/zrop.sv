@@ -85,10 +85,8 @@ module zrop
   localparam int HISTORY = history_depth(LANES);
 
   // Stop at lane counts without a schedule
-  // At 8 lanes the issue interval is 2, which needs two merge base copies, a lane history of three quads and
-  // no issue exactly 7 cycles after the last issue on a tile. This RTL has none of them.
-  if (LANES < 4 || LANES > 7) begin : g_lanes_not_implemented
-    $fatal(1, "zrop: LANES = %0d is not implemented, this RTL builds 4 to 7 lanes", LANES);
+  if (LANES < 4 || LANES > 8) begin : g_lanes_not_implemented
+    $fatal(1, "zrop: LANES = %0d is not implemented, this RTL builds 4 to 8 lanes", LANES);
   end
 
   // Chains are stitched in the layout

@@ -52,6 +52,7 @@ module zrop_quad_in
   localparam int WRITE_STAGE = write_stage(LANES);
   localparam int ISSUE_HISTORY = WRITE_STAGE - 1;
   localparam int SAME_TILE_GAP = same_tile_gap(LANES);
+  localparam int BLOCKED_TILE_GAP = blocked_tile_gap(LANES);
 
   // Ring pointers: retired, next to issue, first never issued, tail
   logic [PTR_W-1:0] retire_ptr;
@@ -128,9 +129,13 @@ module zrop_quad_in
     end
   end
 
-  // Same-tile gap, only where the issue interval is shorter
+  // Same-tile rules, only where the issue interval is shorter than the gap: no issue within the gap, and none
+  // at the blocked distance. The gap leaves no issue on the tile between the two, so the issue at the blocked
+  // distance is the last one on the tile.
   if (SAME_TILE_GAP > INTERVAL) begin : g_same_tile
-    logic [TILE_W-1:0] issued_tile [1:SAME_TILE_GAP-1];
+    localparam int TRACKED = (BLOCKED_TILE_GAP > SAME_TILE_GAP - 1) ? BLOCKED_TILE_GAP : SAME_TILE_GAP - 1;
+
+    logic [TILE_W-1:0] issued_tile [1:TRACKED];
     logic tile_clk;
 
     always_comb begin
@@ -140,19 +145,24 @@ module zrop_quad_in
           same_tile_ok = 1'b0;
         end
       end
+      if (BLOCKED_TILE_GAP > 0) begin
+        if (issued[BLOCKED_TILE_GAP] & (issued_tile[BLOCKED_TILE_GAP] == candidate.tile)) begin
+          same_tile_ok = 1'b0;
+        end
+      end
     end
 
     // Issued tiles shift only while a recent issue is tracked
     zrop_clock_gate u_tile_gate (
       .clk         (clk),
-      .enable      (issue_valid | (|issued[SAME_TILE_GAP-2:1]) | gates_open),
+      .enable      (issue_valid | (|issued[TRACKED-1:1]) | gates_open),
       .test_enable (scan_en),
       .gated_clk   (tile_clk)
     );
 
     always_ff @(posedge tile_clk) begin
       issued_tile[1] <= candidate.tile;
-      for (int k = 2; k < SAME_TILE_GAP; k++) begin
+      for (int k = 2; k <= TRACKED; k++) begin
         issued_tile[k] <= issued_tile[k-1];
       end
     end

@@ -112,8 +112,8 @@ module zrop_tile_cache
     gates_open <= ~rst_n;
   end
 
-  // Lane stages of the first half, with S1 between SEL and S2. The own line must last until NEWEST, which needs
-  // an issue interval of 3 or more.
+  // Lane stages of the first half, with S1 between SEL and S2. The own line is copied from the line register at
+  // COPY, its last cycle there, and read at NEWEST.
   localparam int SEL = 3;
   localparam int S2 = 5;
   localparam int S3 = 6;
@@ -482,16 +482,67 @@ module zrop_tile_cache
   // Own line kept for the merge
   logic [LINE_W-1:0] own_line;
   logic copy_clk;
+  logic copy_first;
+  logic [LINE_W-1:0] base_copy;
 
   zrop_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      ((stage[COPY].valid & ~stage[COPY].out_raw) | gates_open),
+    .enable      ((stage[COPY].valid & ~stage[COPY].out_raw & copy_first) | gates_open),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
     own_line <= line;
+  end
+
+  // At an interval of 2 the next quad copies its line before this one reads its copy, so alternate issues keep
+  // their copies in two registers. The choice rides beside the stage records from issue to NEWEST.
+  if (HALVES == 2) begin : g_second_base
+    logic next_second;
+    logic [NEWEST:1] takes_second;
+    logic [LINE_W-1:0] second_line;
+    logic choice_clk;
+    logic second_clk;
+
+    // Alternate the register at every issue from the quad buffer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_second <= 1'b0;
+      end else if (issue_valid) begin
+        next_second <= ~next_second;
+      end
+    end
+
+    // Carry each quad's choice to NEWEST
+    zrop_clock_gate u_choice_gate (
+      .clk         (clk),
+      .enable      (issue_valid | (|stage_valid[NEWEST-1:1]) | gates_open),
+      .test_enable (scan_en),
+      .gated_clk   (choice_clk)
+    );
+
+    always_ff @(posedge choice_clk) begin
+      takes_second <= {takes_second[NEWEST-1:1], next_second};
+    end
+
+    // Copy into the second register
+    zrop_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      ((stage[COPY].valid & ~stage[COPY].out_raw & takes_second[COPY]) | gates_open),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_line <= line;
+    end
+
+    assign copy_first = ~takes_second[COPY];
+    assign base_copy = takes_second[NEWEST] ? second_line : own_line;
+  end else begin : g_one_base
+    assign copy_first = 1'b1;
+    assign base_copy = own_line;
   end
 
   // Newest line of the tile; every older quad on it has merged by now
@@ -507,7 +558,7 @@ module zrop_tile_cache
     end else if (newest_forward[1]) begin
       newest_line = merged[1];
     end else begin
-      newest_line = own_line;
+      newest_line = base_copy;
     end
   end
 
