@@ -145,7 +145,7 @@ Where the bench catches it, the removal is now a sign-off fault, so that every s
 Review of the eight-lane derivative
 -----------------------------------
 
-The planned eight-lane schedule was reviewed from the requirements, the plan and the released block's specification and interface, before any RTL has it.
+The planned eight-lane schedule was reviewed from the requirements, the plan and the released block's specification and interface, before any RTL had it.
 The testbench and the reference model must already hold the checks for it, because they are kept unchanged for the eight-lane build.
 
 .. list-table::
@@ -160,8 +160,8 @@ The testbench and the reference model must already hold the checks for it, becau
    * - D1
      - At ``I`` = 2, X (tile T, position 0) issues at cycle 0, quads on tiles U and V at 2 and 4, nothing at 5 and 6, and B (T, position 1) at 7. Every issue rule passes. B reads the stripes and registers its line before X's write-back and merged line exist, and the merges of U and V push X's line out of the two forwarding registers before B loads its base. B merges onto its own stale line, its write-back undoes X's update, and a later quad at position 0 tests against the old depth.
      - Serious
-     - At ``I`` = 2 a quad does not issue exactly 7 cycles after the last issue on its tile, which costs a cycle only after an odd gap. At ``I`` of 3 or more, only one younger merge fits between the two, so the released block is not affected. The specification states the rule in section Figures at each size, and the testbench's reference model derives it from ``LANES``.
-     - Phase ``d1_third_merge_displaces_line`` of run ``same_tile``, which offers the case with the shortest spacing that the issue rules allow at the built lane count and then tests a quad at X's position (passes at 4 to 7 lanes, run ``lanes_01``). Model runs ``pipeline8`` and ``pipeline8_three_tiles`` find no error with the rule, and ``pipeline8_no_seven_cycle_rule`` finds the case without it. No fault, because no RTL has the eight-lane schedule yet, so the phase has not been seen to fail.
+     - At ``I`` = 2 a quad does not issue exactly 7 cycles after the last issue on its tile, which costs a cycle only after an odd gap. At ``I`` of 3 or more, only one younger merge fits between the two, so the released block is not affected. The specification states the rule in section Eight-lane schedule, and the testbench's reference model derives it from ``LANES``.
+     - Phase ``d1_third_merge_displaces_line`` of run ``same_tile``, which offers the case with the shortest spacing that the issue rules allow at the built lane count and then tests a quad at X's position (passes at 4 to 7 lanes, run ``lanes_01``). Model runs ``pipeline8`` and ``pipeline8_three_tiles`` find no error with the rule, and ``pipeline8_no_seven_cycle_rule`` finds the case without it. Fault patch ``review_d1_no_seven_cycle_rule`` takes the rule out of the eight-lane RTL and fails ``same_tile`` at 8 lanes, where the phase sees B issue 7 cycles after X and the quad at X's position pass against the lost depth. The eight-lane sign-off configuration does not yet list it under its faults.
    * - D2
      - The interface and the integration notes gave the six-lane outline, 3 cycles a quad and support for 4 to 7 lanes as fixed facts, which would misstate an eight-lane build.
      - Minor

@@ -231,6 +231,7 @@ Known limits
 * The block has 6 sample lanes, so it accepts one hitting quad every 3 cycles, against the 2 cycles that 8 lanes would give.
   Quads on one tile and quads that alternate between two tiles keep the same rate.
   A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 13 in sign-off run ``signoff_06``).
-* The RTL builds 4 to 7 lanes and stops at elaboration for any other count.
-  Eight lanes, which the requirements also accept, need two copy registers for the merge base, a lane history of three quads and an issue rule that this RTL does not have (Columba-ZROP specification, section Pipeline timing).
+* The RTL builds 4 to 8 lanes and stops at elaboration for any other count.
+  These notes, the outline and the views are those of the six-lane block.
+  The eight-lane build (Columba-ZROP specification, section Eight-lane schedule) has passed its testbench on the RTL in sign-off's simulator and has no layout yet.
 * The sign-off state of the views you receive is given in the README's table of targets and results.

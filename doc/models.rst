@@ -4,7 +4,7 @@ Protocol models
 Two Murphi models check the tile cache protocol.
 ``model/murphi/l2_channels.m`` holds the fill and evict messages between the block and one L2 slice.
 ``model/murphi/pipeline.m`` holds the pipeline from issue to write-back cycle by cycle, with its forwarding, stalls and replay.
-It checks the six-lane schedule that the RTL builds, and the planned eight-lane schedule of the derivative ``zrop8`` before any RTL has it.
+It checks the six-lane schedule of the released block and the eight-lane schedule of the derivative ``zrop8``, both as the RTL builds them.
 Both work at the smallest size at which requests collide, and both check data, ownership or order, and deadlock.
 Each model has a few variant constants at its top.
 The default setting of each is the fixed design, and the other setting reproduces a counterexample that is described below, except for one pipeline variant that no longer fails.
@@ -28,8 +28,8 @@ The full trace of each run is in ``build/model/<run>.log``.
 A run is repeated only when its model or ``mk/model.mk`` changes, and ``make -B -j2 model`` forces all of them.
 
 The pipeline runs check one of two schedules.
-Six lanes is the RTL as built, with an issue interval ``I`` of 3.
-Eight lanes is the derivative's plan at ``I`` = 2, with two base copy registers used by alternate issues, lane results of three quads, a same-tile gap of 4 cycles, and no issue exactly 7 cycles after the last issue on the same tile (``BLOCKED_TILE_GAP`` = 7).
+Six lanes has an issue interval ``I`` of 3.
+Eight lanes is the derivative's schedule at ``I`` = 2, with two base copy registers used by alternate issues, lane results of three quads, a same-tile gap of 4 cycles, and no issue exactly 7 cycles after the last issue on the same tile (``BLOCKED_TILE_GAP`` = 7).
 The states and times below are from one ``make -B -j2 model`` on the development machine, which took 5 minutes in all.
 
 .. list-table:: Runs
@@ -315,13 +315,13 @@ An expansion found while a miss drains takes over, and the miss is taken again w
      - 4
      - 2
    * - Issue interval ``I``
-     - 3 at six lanes, 2 planned at eight
+     - 3 at six lanes, 2 at eight
      - 3 and 2
    * - Merged lines kept
      - 2
      - 2
    * - Base copy registers
-     - 1 at six lanes, 2 planned at eight
+     - 1 at six lanes, 2 at eight
      - 1 and 2
    * - Quads of lane results kept
      - ``(4 + I)/I``, so 2 and 3
@@ -452,6 +452,7 @@ The model's trace has B at X's own position, because the three-tile runs have on
 With the rule, ``pipeline8`` and ``pipeline8_three_tiles`` find no error.
 The rule costs one cycle, and only after an odd gap.
 The testbench case is quads on tiles T, U and V in cycles 0, 2 and 4, then T again in cycle 7, followed by a quad at X's position of T.
+With the rule taken out of the eight-lane RTL (fault patch ``review_d1_no_seven_cycle_rule``), that phase sees B issue 7 cycles after X and the later quad pass against X's lost depth.
 
 Eight lanes: two base copy registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,7 +464,7 @@ With one copy register, the next quad overwrites a quad's copy before the quad t
 3. A's base in cycle 7 finds no merged line of T and takes the copy, which now holds U's line.
 
 Two copy registers, used by alternate issues, keep each copy until its base.
-The RTL has one, which is one reason why its elaboration stops at eight lanes.
+The RTL has the second one only at eight lanes, and with one register there (fault patch ``pipeline8_one_base_copy``) 9 of the 11 testbench runs fail.
 
 Eight lanes: lane results of three quads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,6 +476,7 @@ With the results of two quads, three tiles break lane forwarding (``pipeline8_tw
 3. The results of X and Y, registered at the end of cycles 8 and 10, have displaced A's, so B's lanes test against A's old depth at S2 in cycle 11.
 
 With two tiles the same-tile gap leaves room for only one other quad between A and B, so this case needs a third tile.
+Lane results of two quads in the eight-lane RTL (fault patch ``pipeline8_two_quads_of_results``) fail the testbench runs ``workload``, ``same_tile`` and ``drain``.
 
 Eight lanes: the same-tile gap of 4 cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
