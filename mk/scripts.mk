@@ -135,13 +135,14 @@ RUN_BENCH := python3 scripts/run_bench.py --simulator "$(SIM_RTL)" --define-opti
 .PHONY: check-bench-4state check-bench-4state-bad bench-lanes
 
 check-bench-4state:
-	$(RUN_BENCH) --out $(SCRIPTS_BUILD)/bench_4state/default
+	$(RUN_BENCH) --pending signoff/pending --pending-key bench_4state/$(BUILD) --out $(SCRIPTS_BUILD)/bench_4state/default
 
 bench-lanes:
 	@test -n "$(LANES)" || { echo "bench-lanes: give the lane count, as in make bench-lanes LANES=8"; exit 1; }
 	$(RUN_BENCH) --define ZROP_LANES=$(LANES) --out $(SCRIPTS_BUILD)/bench_lanes/$(LANES)
 
-# Expect a copy of the RTL whose lanes forward results from the youngest quad only to fail the same-tile run
+# Expect a copy of the RTL whose lanes forward results from the youngest quad only to fail the same-tile run,
+# and a pending row for a run that passes to fail the check
 BENCH_4STATE_BAD := $(SCRIPTS_BUILD)/bench_4state/bad
 
 check-bench-4state-bad:
@@ -154,6 +155,11 @@ check-bench-4state-bad:
 	grep -q "test=same_tile FAIL" $(BENCH_4STATE_BAD)/check.log
 	grep -q "run_bench: FAIL" $(BENCH_4STATE_BAD)/check.log
 	echo "check-bench-4state-bad: the lanes that forward one quad of results were caught"
+	if $(RUN_BENCH) --pending tests/cases/pending_passing_run --pending-key bench_4state/zrop \
+	  --out $(BENCH_4STATE_BAD)/listed > $(BENCH_4STATE_BAD)/listed.log 2>&1; then \
+	  echo "check-bench-4state-bad: the check kept a pending row of a run that passes"; exit 1; fi
+	grep -q "listed runs that passed, whose rows must go: test=idle" $(BENCH_4STATE_BAD)/listed.log
+	echo "check-bench-4state-bad: the pending row of a passing run was caught"
 
 # Every project check in turn, and every bad case
 own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-power check-vt-utilization check-bench-4state

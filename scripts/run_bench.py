@@ -26,6 +26,18 @@ def bench_defines(design, overrides):
     return defines
 
 
+def read_pending(path, key):
+    """Runs listed as open misses: rows of the pending file whose key is KEY/RUN, with their reasons"""
+    listed = {}
+    if path is None:
+        return listed
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and not line.startswith("#") and fields[0].startswith(f"{key}/"):
+            listed[fields[0][len(key) + 1:]] = fields[1].strip() if len(fields) > 1 else ""
+    return listed
+
+
 def run_name(plusargs):
     return plusargs.replace("+", "").replace(" ", ",")
 
@@ -66,6 +78,8 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path, help="folder for the file list and logs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    parser.add_argument("--pending", type=pathlib.Path, help="list of open misses, a row each")
+    parser.add_argument("--pending-key", default="bench_4state", help="key of this check's rows, before /RUN")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
@@ -73,6 +87,10 @@ def main():
     defines = bench_defines(design, arguments.define)
     period_ns = design["clocks"][0]["period_ns"]
     runs = design["bench"]["plusargs"]
+    listed = read_pending(arguments.pending, arguments.pending_key)
+    unknown = sorted(set(listed) - {run_name(plusargs) for plusargs in runs})
+    if unknown:
+        sys.exit(f"run_bench: FAIL, pending rows name no run of the bench: {', '.join(unknown)}")
     sources = (arguments.models + [arguments.rtl_root / name for name in design["files"]]
                + [pathlib.Path(name) for name in design["bench"]["files"]])
     define_text = ", ".join(f"{name}={value}" for name, value in defines.items()) or "none"
@@ -104,8 +122,23 @@ def main():
             else:
                 print(f"run_bench: [{done}/{len(runs)}] {name} passed in {seconds:.1f} s", flush=True)
 
-    if failed:
-        sys.exit(f"run_bench: FAIL, {len(failed)} of {len(runs)} runs failed: {', '.join(sorted(failed))}; logs in {arguments.out}")
+    # A listed miss keeps the check open, an unlisted one fails it, and a listed run that passes must lose its row
+    open_misses = sorted(name for name in failed if name in listed)
+    new_misses = sorted(name for name in failed if name not in listed)
+    stale = sorted(name for name in listed if name not in failed)
+    for name in open_misses:
+        print(f"run_bench: {name} is a listed miss: {listed[name]}", flush=True)
+    if new_misses or stale:
+        reasons = []
+        if new_misses:
+            reasons.append(f"{len(new_misses)} of {len(runs)} runs failed: {', '.join(new_misses)}")
+        if stale:
+            reasons.append(f"listed runs that passed, whose rows must go: {', '.join(stale)}")
+        sys.exit(f"run_bench: FAIL, {'; '.join(reasons)}; logs in {arguments.out}")
+    if open_misses:
+        print(f"run_bench: OPEN, {len(runs) - len(open_misses)} of {len(runs)} runs ended with BENCH PASS, "
+              f"and {', '.join(open_misses)} failed as listed in {arguments.pending}; logs in {arguments.out}")
+        return
     print(f"run_bench: PASS, all {len(runs)} runs ended with BENCH PASS; logs in {arguments.out}")
 
 
