@@ -76,15 +76,15 @@ package zrop_pkg;
     return (issue_interval(lanes) < 3) ? 4 : issue_interval(lanes);
   endfunction
 
-  function automatic int history_depth(input int lanes);
-    return (4 + issue_interval(lanes)) / issue_interval(lanes);
-  endfunction
-
   // Below an interval of 3, two younger merges can push a quad's merged line out of both forwarding registers
   // before the next quad on its tile takes its base, when that quad issues 5 + I cycles after it. No quad issues
   // at that distance from the last issue on its tile. 0 where the rule does not apply.
   function automatic int blocked_tile_gap(input int lanes);
     return (issue_interval(lanes) < 3) ? 5 + issue_interval(lanes) : 0;
+  endfunction
+
+  function automatic int history_depth(input int lanes);
+    return (4 + issue_interval(lanes)) / issue_interval(lanes);
   endfunction
 
   function automatic int half_width(input int lanes);
