@@ -696,6 +696,6 @@ A later change to ``rtl/`` needs a reason from a report, a review finding or a f
    * - ``04559bc``
      - ``LANES`` comes from the build define ``ZROP_LANES``, 6 by default, and elaboration stops with a message for a lane count other than 4 to 7. The six-lane synthesized netlist is byte-identical to that of release 1.0.
      - Report: release 1.0's specification found that an 8-lane build elaborated without the merge base copies, lane history and issue rule that it needs, and that nothing stopped it.
-   * - ``1919a18``
-     - ``LANES`` may also be 8. At an issue interval of 2 the tile cache keeps the merge base in two copy registers taken by alternate issues, and the quad input lets no quad issue exactly 7 cycles after the last issue on its tile. Elaboration stops for a lane count other than 4 to 8. The new logic is built only at an interval of 2, and the six-lane synthesized netlist is byte-identical to that of release 1.1.
+   * - ``1919a18``, ``99dd518``
+     - ``LANES`` may also be 8. At an issue interval of 2 the tile cache keeps the merge base in two copy registers taken by alternate issues, and the quad input lets no quad issue exactly 7 cycles after the last issue on its tile. Elaboration stops for a lane count other than 4 to 8. The new logic is built only at an interval of 2, and the six-lane synthesized netlist is byte-identical to that of release 1.1. The second commit only moves the new package function, so that the fault patch ``case3_both_guards`` applies without fuzz.
      - Review finding D1 of the eight-lane derivative's review, and a failing test: with only the lane-count check widened, the eight-lane testbench failed 9 of its 11 runs on pass masks, tile writes and L2 contents. A copy of the new RTL with one base copy register (fault patch ``pipeline8_one_base_copy``) gives the same first error in each of those runs.
