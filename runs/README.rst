@@ -8,6 +8,7 @@ Routed runs give sign-off's setup at SS and hold at FF in the functional mode, w
 Area is the placed standard-cell and macro area, with its share of the core.
 The equivalence runs are in `equivalence_01 <equivalence_01.rst>`_.
 The testbench runs at 4 to 8 lanes, with the figures that change with the lane count, are in `lanes_01 <lanes_01.rst>`_.
+The eight-lane RTL, its testbench runs in both simulators, its synthesis estimate and the fault patches at 8 lanes are in `lanes_02 <lanes_02.rst>`_.
 The lane count was decided by the trial syntheses of `size_01 <size_01.rst>`_.
 The four-state failure of run ``core_reset`` and its cause in the testbench are in `core_reset_01 <core_reset_01.rst>`_.
 The hand-off views are read back against flat timing in `views_01 <views_01.rst>`_ and in each whole sign-off run from `signoff_06 <signoff_06.rst>`_ on.
