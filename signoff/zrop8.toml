@@ -72,3 +72,111 @@ reason = "scan flops are swapped in and stitched after placement; scan_out is ti
 
 [power]
 workload = "test=workload"
+
+# Eight-lane schedule rules removed
+[[fault]]
+name = "review_d1_no_seven_cycle_rule"
+patch = "tests/cases/review_d1_no_seven_cycle_rule.patch"
+fails = "bench:run/test=same_tile"
+
+[[fault]]
+name = "pipeline8_one_base_copy"
+patch = "tests/cases/pipeline8_one_base_copy.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "pipeline8_two_quads_of_results"
+patch = "tests/cases/pipeline8_two_quads_of_results.patch"
+fails = "bench:run/test=same_tile"
+
+# Design review rules removed
+[[fault]]
+name = "review_case1_fill_over_victim"
+patch = "tests/cases/review_case1_fill_over_victim.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name = "review_case2_tags_cleared_at_writeback"
+patch = "tests/cases/review_case2_tags_cleared_at_writeback.patch"
+fails = "bench:run/test=same_tile"
+
+[[fault]]
+name = "review_case5_write_before_accepted_quads"
+patch = "tests/cases/review_case5_write_before_accepted_quads.patch"
+fails = "bench:run/test=drain"
+
+[[fault]]
+name = "review_case4_phase_without_drain"
+patch = "tests/cases/review_case5_write_before_accepted_quads.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+name = "review_case6_read_in_write_slot"
+patch = "tests/cases/review_case6_read_in_write_slot.patch"
+fails = "bench:run/test=same_tile"
+
+[[fault]]
+name = "review_r1_one_quad_of_results"
+patch = "tests/cases/review_r1_one_quad_of_results.patch"
+fails = "bench:run/test=same_tile"
+
+[[fault]]
+name = "review_r2_raw_position_ignored"
+patch = "tests/cases/review_r2_raw_position_ignored.patch"
+fails = "bench:run/test=same_tile"
+
+[[fault]]
+name = "review_r3_gated_credit_count"
+patch = "tests/cases/review_r3_gated_credit_count.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "review_r4_quad_ready_in_reset"
+patch = "tests/cases/review_r4_quad_ready_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "review_r4_awready_in_reset"
+patch = "tests/cases/review_r4_awready_in_reset.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+name = "review_r4_bvalid_in_reset"
+patch = "tests/cases/review_r4_bvalid_in_reset.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+name = "review_r4_rvalid_in_reset"
+patch = "tests/cases/review_r4_rvalid_in_reset.patch"
+fails = "bench:run/test=axi_reset"
+
+[[fault]]
+name = "review_r5_no_free_raw_slot"
+patch = "tests/cases/review_r5_no_free_raw_slot.patch"
+fails = "bench:run/test=raw_evict"
+
+[[fault]]
+name = "review_r6_even_issue_spacing_8"
+patch = "tests/cases/review_r6_even_issue_spacing_8.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "review_flush_without_drain"
+patch = "tests/cases/review_flush_without_drain.patch"
+fails = "bench:run/test=random_state,seed=1"
+
+[[fault]]
+name = "review_same_position_stale_merge"
+patch = "tests/cases/review_same_position_stale_merge.patch"
+fails = "bench:run/test=same_tile"
+
+# Faults the bench must catch
+[[fault]]
+name = "lost_tag"
+patch = "tests/cases/lost_tag.patch"
+fails = "bench"
+
+[[fault]]
+name = "case3_both_guards"
+patch = "tests/cases/case3_both_guards.patch"
+fails = "bench:run/test=raw_evict"
