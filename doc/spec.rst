@@ -489,6 +489,42 @@ The RTL was frozen at commit ``631d231``, and the figures below are those of its
 ``flow/config.mk`` sets this outline as ``CORE_AREA`` and ``DIE_AREA``, and the floorplan script then keeps it and only reports the fitted figures of the netlist it reads.
 The core is 0.2% larger than the fitted 54% asks, because of the rounding to whole rows and sites.
 
+Eight-lane outline
+~~~~~~~~~~~~~~~~~~
+
+The eight-lane build ``zrop8`` takes the same steps from its own synthesis, at its RTL freeze.
+
+#. Synthesis gave 8,915.8 um\ :sup:`2` of standard cells, which the scan swap of 12,988 flops makes 9,862.7 um\ :sup:`2`.
+   Tap cells add about 185 um\ :sup:`2`.
+#. With the 9,091.3 um\ :sup:`2` of macros, the core needs 19,139 / 0.54 = 35,443 um\ :sup:`2`.
+#. At 1.6:1 the height is 148.83 um, which rounds up to 552 rows, or 149.040 um.
+   The width is then 4,417 sites, or 238.518 um.
+#. The same margin of 1.08 um makes a die of 240.678 x 151.200 um.
+
+.. list-table:: Frozen outline of the eight-lane build
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 238.518 um
+     - 149.040 um
+     - 35,548.7 um\ :sup:`2`
+   * - Die
+     - 240.678 um
+     - 151.200 um
+     - 36,390.5 um\ :sup:`2`
+
+``flow/zrop8.mk`` sets this outline and takes every other setting from ``flow/config.mk``.
+The core is 0.3% larger than the fitted 54% asks, and the floorplan check reads a starting utilization of 53.68% (run ``zrop8_place_01``).
+The macro columns, tag SRAM, pin sides and crossing-bus regions are placed by the same scripts, relative to the outline.
+The stripes and raw buffer leave 18.24 um of rows between them, and the centre is 141.64 um wide beside the stripes and 172.02 um beside the raw buffers.
+
+Macro columns
+~~~~~~~~~~~~~
+
 The macros stand in two columns at the west and east edges, and all logic lies between them.
 Each column holds two stripes side by side at the north, above one raw buffer at the south.
 The stripes and raw buffer take 84 + 46.8 = 130.8 um of the 143.64 um height, which leaves 12.84 um of rows between them.
@@ -556,6 +592,12 @@ Scaled to 2.2 W/mm\ :sup:`2` over the columns, that is about 3.7% against 1.8% (
 
 The M9 straps of each rail must therefore lie no more than 8 um apart, to make each pad cover at least two of them.
 The IR analysis lists as sources the M9 straps under each pad at the bump positions that the chip will use.
+
+The tag SRAM takes its 2 mW through the M5 straps that cross its M4 bars.
+In the six-lane outline two strap pairs cross it.
+In the eight-lane outline the centred tag SRAM falls between the straps so that only one pair crosses it, and the first full pass read 22.4 mV (3.2%) at its supply pins (run ``zrop8_signoff_01``).
+The eight-lane build therefore gives the tag SRAM M5 straps of its own every 2.7 um, joined to its M4 bars and to the M6 straps above (``TAG_SRAM_STRAP_PITCH`` in ``flow/zrop8.mk``).
+With the macros' currents alone, that took the drop at the tag SRAM from 24.3 to under 10.2 mV, the drop at the east outer stripe.
 
 Power plan
 ----------
@@ -682,7 +724,10 @@ RTL freeze
 
 The RTL was frozen at commit ``631d231``, with six lanes, after the first full pass to GDS.
 Its synthesis sets the outline given in the section Floorplan, which ``flow/config.mk`` now keeps.
+The eight-lane build was frozen at commit ``99dd518``, after its first full pass to GDS and sign-off (run ``zrop8_signoff_01``), which called for no change to the RTL.
+Its synthesis at eight lanes sets the outline given in the section Eight-lane outline, which ``flow/zrop8.mk`` now keeps.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
+The six-lane synthesized netlist must stay byte-identical to that of release 1.1, or the six-lane build is signed off again.
 
 .. list-table:: Changes after the freeze
    :header-rows: 1

@@ -26,6 +26,14 @@ add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.078}
 add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 
+# Tag SRAM: its own M5 straps, where the mesh's 10.8 um pitch leaves one strap pair across it
+if {[info exists ::env(TAG_SRAM_STRAP_PITCH)]} {
+  define_pdn_grid -name {tag_sram} -voltage_domains {CORE} -macro -cells {fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid {tag_sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch $::env(TAG_SRAM_STRAP_PITCH) -offset {1.0}
+  add_pdn_connect -grid {tag_sram} -layers {M4 M5}
+  add_pdn_connect -grid {tag_sram} -layers {M5 M6}
+}
+
 # Macros: their M4 supply bars meet the M5 straps that run over them
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid {sram} -layers {M4 M5}
