@@ -3,6 +3,7 @@ Columba-ZROP interface
 
 Columba-ZROP tests quads of 16 depth samples against plane-compressed tiles and returns a pass mask for each quad.
 This page gives what is seen at the ports and registers, fully enough to verify the block from.
+It holds for both builds, the released six-lane ``zrop`` and the eight-lane ``zrop8``, which differ only in the figures of section Performance.
 All times are in cycles of ``clk`` unless ``axi_clk`` is named.
 
 Ports
@@ -326,34 +327,46 @@ With quads offered every cycle, every quad hitting in the cache and ``mask_ready
 .. list-table:: Figures by build
    :header-rows: 1
 
-   * - ``LANES``
-     - ``I`` (cycles a hitting quad)
+   * - Build
+     - ``LANES``
+     - Cycles a hitting quad
      - Same tile
      - Alternating tiles
-     - Status in this RTL
-   * - 4 and 5
-     - 4
-     - 4
-     - 4
-     - elaborates, testbench passes on the RTL (run ``lanes_01``)
-   * - 6 (the released block)
+     - Largest hit mask latency
+     - Status
+   * - ``zrop``
+     - 6
+     - 3 (2.999)
      - 3
      - 3
-     - 3
-     - default, signed off
-   * - 7
-     - 3
-     - 3
-     - 3
-     - elaborates, testbench passes on the RTL (run ``lanes_01``)
-   * - 8
-     - 2
+     - 13
+     - Release 1.1, signed off (run ``signoff_07``)
+   * - ``zrop8``
+     - 8
+     - 2 (2.000)
      - 4
      - 2
-     - stops at elaboration
+     - 11
+     - Testbench passes in sign-off's simulator on the RTL and both netlists (runs ``lanes_02`` and ``zrop8_signoff_01``). Through its first full pass to GDS and sign-off, not yet signed off.
+   * - None
+     - 4 and 5
+     - 4 (3.998)
+     - 4
+     - 4
+     - 15
+     - Elaborates, and the testbench passes on the RTL (run ``lanes_01``). No synthesis or layout.
+   * - None
+     - 7
+     - 3 (2.999)
+     - 3
+     - 3
+     - 13
+     - Elaborates, and the testbench passes on the RTL (run ``lanes_01``). No synthesis or layout.
 
-The 8-lane row gives the planned schedule, in which a quad also does not issue exactly 7 cycles after the last issue on its tile.
-Only the six-lane build has a layout, hand-off views and a sign-off, and the integration notes describe it.
+Cycles a hitting quad gives the interval ``I`` and, in brackets, the figure of the sustained run.
+The other columns give the largest intervals and mask latency that the testbench measured in the run named, and the intervals equal the rules above.
+At 8 lanes a quad also does not issue exactly 7 cycles after the last issue on its tile, which can delay it by one cycle after an odd gap.
+The Columba-ZROP integration notes give each build's layout, views and sign-off state.
 
 A miss stops quad admission until the fill has arrived, so these figures hold only for hits.
 
