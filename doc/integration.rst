@@ -1,19 +1,61 @@
 Columba-ZROP integration notes
 ==============================
 
-Columba-ZROP is delivered as one flat hard macro on ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C) with hold also closed at FF (0.77 V, 0 C).
-The outline was fixed at RTL freeze: the die is 232.038 x 145.800 um and the core 229.878 x 143.640 um, inset by 1.08 um on every side, and the derivation is in the Columba-ZROP specification, section Floorplan.
+Columba-ZROP is delivered as one flat hard macro on ASAP7, timed at 1.1 GHz at SS (0.63 V, 100 C) with hold also timed at FF (0.77 V, 0 C).
 What the block does at its ports and registers is defined in the Columba-ZROP interface, and how it is built in the Columba-ZROP specification.
 These notes give what you need to place it in the chip.
 
-The notes describe the six-lane build (``LANES`` = 6), which is the released block.
-Every figure below, the outline, abstract, timing views and throughput among them, belongs to that build.
-Other lane counts have no layout or views, and their throughput follows the table of figures by build in the Columba-ZROP interface, section Performance.
+The block comes in two builds from one RTL.
+``zrop`` is the released six-lane block, and ``zrop8`` is the eight-lane derivative, which accepts hitting quads at the chip's depth-fill rate.
+Both have the same top module, ports, pins on each side, clocks, resets, modes, scan ports, SRAMs and constraints, and every note below holds for both unless it names a build.
+You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every make target.
+
+.. list-table:: Builds
+   :header-rows: 1
+
+   * - 
+     - ``zrop``
+     - ``zrop8``
+   * - Sample lanes
+     - 6
+     - 8
+   * - Hitting quads on different tiles
+     - One every 3 cycles
+     - One every 2 cycles
+   * - Hitting quads on one tile
+     - One every 3 cycles
+     - One every 4 cycles
+   * - State
+     - Release 1.1, signed off (run ``signoff_07``)
+     - First full pass to GDS and sign-off (run ``zrop8_signoff_01``), not signed off
+   * - Die
+     - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
+     - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
+   * - Core
+     - 229.878 x 143.640 um
+     - 238.518 x 149.040 um
+   * - Setup slack, ``func`` at SS
+     - +25.6 ps
+     - +24.1 ps
+   * - Build folder
+     - ``build``
+     - ``build/zrop8``
+
+Each build's figures come from the run in its State row.
+Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um on every side.
+The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
+The throughput figures that the testbench measured in each build are in the Columba-ZROP interface, section Performance.
+
+Every measured figure of ``zrop8`` in these notes comes from its first full pass, which read a static IR drop over the specification's limit (section Power).
+Its power grid has changed since, and the next whole sign-off run of the eight-lane build (``zrop8_signoff_02``) has not yet been run.
+Use its figures for planning only until it is signed off and released.
+Other lane counts have no layout or views.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout into ``build/views``, and runs the layout first if it is out of date.
+``make views`` builds the hand-off views from the routed layout into the build's folder, ``build/views`` for ``zrop`` and ``build/zrop8/views`` with ``BUILD=zrop8``, and runs the layout first if it is out of date.
+Both builds write files of the same names, with the macro and the Liberty cell named ``zrop`` and the libraries ``zrop_ss`` and ``zrop_ff``, so a chip can hold only one of them.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +68,7 @@ Views
      - Routed layout, with the SRAMs as empty cells under their macro names
    * - LEF
      - ``zrop.lef``
-     - Abstract of macro ``zrop``, 232.038 x 145.800 um, with the signal pins on M5 (north and south) and M6 (west and east), obstructions over the whole block on M1 to M8, and VDD and VSS as pins on M9
+     - Abstract of macro ``zrop`` at the build's die size, with the signal pins on M5 (north and south) and M6 (west and east), obstructions over the whole block on M1 to M8, and VDD and VSS as pins on M9
    * - Liberty, SS
      - ``zrop_ss.lib``
      - Timing model of cell ``zrop`` in library ``zrop_ss``, functional mode at 0.63 V and 100 C
@@ -51,10 +93,15 @@ Its arcs count from the block's clock pins, so they hold the insertion delay of 
 The views hold the block's on-chip variation of 5%, so if your analysis derates every cell, set a derate of 1.0 on the ``zrop`` library cell.
 The models describe functional operation only, and shift is timed from the netlist and SPEF with the shift constraints.
 
-The LEF and both Liberty views are also kept in the repository under ``views/``.
+The LEF and both Liberty views of ``zrop`` are also kept in the repository under ``views/``.
 Sign-off's rebuilt check compares them with the files in ``build/views``, the LEF word for word and the Liberty views within 1% or 0.5 ps.
 The check reads what ``make views`` last built and builds nothing itself, so run ``make views`` after every layout change, and copy the three files into ``views/`` when they change.
-Every build writes the views alike, with no date or path in them.
+Each run of ``make views`` writes the views alike, with no date or path in them.
+
+The views of ``zrop8`` are not committed, and its sign-off configuration has no rebuilt check for them yet.
+Both are to come with the eight-lane release.
+Until then you build them with ``make views BUILD=zrop8``.
+Note that views built now come from the layout with the tag SRAM's own straps, which no sign-off run has judged yet.
 
 Reading the views
 -----------------
@@ -64,7 +111,8 @@ The abstract and one model are placed as a macro in a 400 x 300 um floorplan, an
 Every data port is then timed through the model with the stand-alone constraints, and through the flat netlist with its SPEF at the same corner and with the same constraints.
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
-Run ``views_01`` gives the figures, and every whole sign-off run repeats the check, as ``signoff_06`` did on the release layout with all 1,072 ports within 10 ps.
+Run ``views_01`` gives the figures, and every whole sign-off run repeats the check.
+Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout of the first pass with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01``.
 
 Two kinds of path read differently through the views:
 
@@ -80,13 +128,34 @@ Clocks
 At the block's pins each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``.
 Inside, the two clocks have separate trees, and the ``axi_clk`` tree is padded until its mean insertion delay is within 30 ps of the ``clk`` tree's.
 The Liberty views give the shortest and longest path from each clock pin to the clock pins inside (``min_clock_tree_path`` and ``max_clock_tree_path``).
-In the release layout the registers' mean arrival is 360.9 ps for ``clk`` and 368.5 ps for ``axi_clk`` at SS, and 192.3 ps and 204.5 ps at FF (skew script of run ``signoff_07``).
+The project's skew script measures the mean arrival at the registers in each build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``clk`` mean at SS
+     - ``clk`` skew at SS
+     - ``axi_clk`` mean minus ``clk`` mean
+     - Run
+   * - ``zrop``
+     - 360.9 ps over 11,192 registers
+     - 38.0 ps
+     - +7.6 ps at SS, +12.2 ps at FF
+     - ``signoff_07``
+   * - ``zrop8``
+     - 377.5 ps over 12,908 registers
+     - 39.3 ps
+     - -5.6 ps at SS, +8.0 ps at FF
+     - ``zrop8_signoff_01``
+
+In the release layout the means at FF are 192.3 ps for ``clk`` and 204.5 ps for ``axi_clk``.
 
 Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
 
 Every hold check inside the block keeps at least 6 ps at FF beyond the 8 ps hold uncertainty, in both modes, for the difference that flat timing at the top can read (Columba-ZROP specification, section Hold margin).
-The worst is 8.0 ps in the whole sign-off run ``signoff_06``.
+The worst hold slack is +8.0 ps in ``zrop`` (``signoff_07``) and +7.9 ps in the first pass of ``zrop8`` (``zrop8_signoff_01``), in both modes.
 In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
 
 Resets
@@ -127,6 +196,9 @@ There are 16 chains.
 Fifteen hold ``clk`` registers and are balanced in length, and one holds the ``axi_clk`` registers.
 ``test_mode`` bypasses both reset synchronizers, and ``scan_en`` opens all clock gates.
 The scan cells of the kit have only an inverted output, so a chain can invert the data that it shifts.
+In ``zrop`` the chains hold 11,272 flops (``signoff_07``).
+In ``zrop8`` they hold 12,988, with 860 or 861 in each ``clk`` chain and 84 in the ``axi_clk`` chain (``zrop8_signoff_01``).
+The scan shift simulation passed through every chain of both builds in those runs.
 Take the chain lengths, clocks and polarities from the delivered netlist.
 After shift, reset both domains before functional operation.
 
@@ -142,6 +214,7 @@ West   ``xbus_in_*``                                                            
 East   ``xbus_out_*`` and ``mask_*``                                            147   Crossing bus at mid-height, masks just below it
 =====  =======================================================================  ====  ==============================================================
 
+Both builds have these pins, placed by the same script relative to their own outline.
 In the release layout the north span is 133.0 um and the south span 163.4 um (floorplan check of run ``signoff_06``).
 Signals route on M1 to M7 inside the block, the north and south pins are on M5, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
@@ -153,13 +226,36 @@ Power
 
 VDD and VSS are fed from bumps placed directly over the block, on a staggered 50 um pitch for each rail, with pads about 16 um wide.
 Each pad lands on the M9 straps of its rail, which lie close enough for a pad to cover at least two of them.
-Between 8 and 15 bumps of each rail fall on the core, depending on where your bump grid lies.
-Sign-off's IR analysis takes 70.35 mW at the typical corner in the sustained run, about 100 mA on each rail at 0.7 V, of which 54.07 mW is in the SRAMs (estimate, from typical-only views and the stated macro powers, run ``signoff_06``).
+Between 8 and 15 bumps of each rail fall on the six-lane core, depending on where your bump grid lies.
 
 The static IR budget is 3% of the supply on each rail, and all of it is used inside this block, from the bump pads to the cells.
 The chip must therefore feed the block without a chip-level grid in series, and any drop in the bumps, the package or the board comes from a budget outside these 3%.
 The block's IR analysis feeds each pad at the M9 straps under it, at the bump positions that the chip uses.
 If your bump grid moves, the analysis must be run again with the new positions.
+
+Sign-off's IR analysis takes the power of the sustained run at the typical corner, and adds the stated macro powers for the SRAMs.
+Its SRAM figures are estimates, because the SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Power, sustained run
+     - Static IR drop, worst rail
+     - Run
+   * - ``zrop``
+     - 70.35 mW (about 100 mA a rail at 0.7 V), 54.07 mW of it in the SRAMs
+     - 2.38% (16.6 mV) on VDD
+     - ``signoff_07``
+   * - ``zrop8``
+     - 74.0 mW (about 106 mA a rail)
+     - 3.20% (22.4 mV) on VDD at the tag SRAM, over the specification's 3%
+     - ``zrop8_signoff_01``
+
+In the eight-lane layout of that run only one pair of M5 straps crossed the tag SRAM.
+The eight-lane build now gives the tag SRAM M5 straps of its own every 2.7 um (Columba-ZROP specification, section Power grid and static IR drop).
+That layout is judged in the next whole sign-off run of ``zrop8`` (``zrop8_signoff_02``), which has not yet been run.
+The standard-cell power of each build and its idle and quarter-load ratios are given in the Columba-ZROP power note.
 
 Port budgets
 ------------
@@ -228,10 +324,11 @@ Known limits
 * The block has no at-speed capture mode, and ``scan_en`` is timed only as a constant in both modes.
   Let it settle before a capture clock.
 * The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
-* The block has 6 sample lanes, so it accepts one hitting quad every 3 cycles, against the 2 cycles that 8 lanes would give.
-  Quads on one tile and quads that alternate between two tiles keep the same rate.
-  A hitting quad's mask leaves within 16 cycles of its acceptance (the testbench measured at most 13 in sign-off run ``signoff_06``).
+* ``zrop`` accepts hitting quads at two thirds of the chip's depth-fill rate, and ``zrop8`` meets that rate only for quads on different tiles.
+  In both builds a hitting quad's mask leaves within 16 cycles of its acceptance.
+* ``zrop8`` is not signed off.
+  Its first full pass read a static IR drop over the specification's limit, and its views are not committed.
+  In the four-state simulator its testbench run ``axi_reset`` fails on a race in the testbench itself, which ``signoff/pending`` lists as an open miss, while sign-off's simulator passes the run.
 * The RTL builds 4 to 8 lanes and stops at elaboration for any other count.
-  These notes, the outline and the views are those of the six-lane block.
-  The eight-lane build (Columba-ZROP specification, section Eight-lane schedule) has passed its testbench on the RTL in sign-off's simulator and has no layout yet.
+  Only ``zrop`` and ``zrop8`` have a layout and views.
 * The sign-off state of the views you receive is given in the README's table of targets and results.
