@@ -6,6 +6,7 @@ Each finding below was shown with a concrete failing case, and the plan was chan
 The last column names the test or run that covers the fix, so that a regression shows up in the named place.
 Where the fix is a rule of the RTL that the bench can see, the column also names the sign-off fault that removes the rule from a copy of the RTL and must fail that run.
 Otherwise it says why the fix has no such fault.
+The sign-off configurations of both builds plant these faults, except that the eight-lane one plants its own version of the even-spacing fault of R6 and adds the faults of its own schedule.
 
 Serious findings
 ----------------
@@ -23,7 +24,7 @@ Serious findings
      - Quads A (tile T, position 0), X (tile U) and B (T, 0) issue two cycles apart. B reads the stripes before A's write-back, and X has displaced A's results and merged line, so B (0.50, LESS) passes against the stale 0.80 instead of failing against A's 0.30, and B's write-back undoes A's selectors.
      - Serious
      - The two youngest merged lines and each lane's results of the last ``(4 + I)/I`` quads (two at 4 to 7 lanes) are kept, tagged by tile and position, and the youngest match is forwarded. A same-tile gap of 4 cycles applies only when ``I`` is 2.
-     - Bench run ``same_tile``, phases ``r1_forwarding`` and ``same_tile_compressed`` (T,T and T,U,T,U at full rate); phase ``pipeline_clear_at_wb``; the pipeline model of ``make model``. Fault ``review_r1_one_quad_of_results`` forwards lane results from the youngest quad alone and fails ``same_tile`` at ``r1_forwarding``. At six lanes the same-tile gap equals the issue interval, so the RTL holds no gap check to remove.
+     - Bench run ``same_tile``, phases ``r1_forwarding`` and ``same_tile_compressed`` (T,T and T,U,T,U at full rate); phase ``pipeline_clear_at_wb``; the pipeline model of ``make model``. Fault ``review_r1_one_quad_of_results`` forwards lane results from the youngest quad alone and fails ``same_tile`` at ``r1_forwarding``. At six lanes the same-tile gap equals the issue interval, so the RTL holds no gap check to remove. At eight lanes fault ``pipeline8_two_quads_of_results`` keeps the results of two quads instead of three and fails ``same_tile`` at ``r1_forwarding`` (run ``lanes_02``).
    * - R2
      - A (raw tile T, position 0) and B (T, position 1) four cycles apart. Forwarding matched the tile alone, so B merged A's position-0 row into row 1. After an expansion a stale compressed line of T could be forwarded as a raw row.
      - Serious
@@ -48,7 +49,7 @@ Serious findings
      - At 6 lanes a quad needs 3 lane cycles, but reads were allowed only on even cycles, so every size below 8 lanes gave one quad every 4 cycles, and the fixed same-tile gap gave 6 at 4 lanes.
      - Serious
      - The issue interval is ``I = ceil(16/LANES)``, write-back sits at an offset from the read that is not a multiple of ``I``, and the same-tile gap applies only when ``I`` is 2. The throughput limit is ``I``.
-     - Run record ``size_01`` (syntheses at 8, 6 and 4 lanes) and the bench figures at six lanes (``workload``, ``same_tile``); phase ``pipeline_issue_any_cycle``. Fault ``review_r6_even_issue_spacing`` rounds the issue spacing up to an even count and fails ``workload`` at 3.998 cycles a hitting quad.
+     - Run record ``size_01`` (syntheses at 8, 6 and 4 lanes) and the bench figures at six lanes (``workload``, ``same_tile``); phase ``pipeline_issue_any_cycle``. Fault ``review_r6_even_issue_spacing`` rounds the issue spacing up to an even count and fails ``workload`` at 3.998 cycles a hitting quad. An interval of 2 is already even, so the eight-lane fault ``review_r6_even_issue_spacing_8`` keeps a floor of 3 cycles instead and fails ``workload`` at 3.339 (run ``lanes_02``).
    * - R7
      - With the raw buffers above the south band, the centre left the lanes 35 x 116 um, 115% full before the clock tree, while the rest of the core was 12% full.
      - Serious
@@ -58,7 +59,7 @@ Serious findings
      - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.4 to 1.7 W/mm2 (about 2.2 over the macro columns, Columba-ZROP specification, section Power grid and static IR drop).
      - Serious
      - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
-     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. No fault, because the fix is in the power grid.
+     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. The first pass of the eight-lane build read 3.20% on VDD at the tag SRAM, which one M5 strap pair crossed (``zrop8_signoff_01``). That build now gives the tag SRAM straps of its own (Columba-ZROP specification, section Power grid and static IR drop), and ``zrop8_signoff_02``, which will judge them, has not yet been run. No fault, because the fix is in the power grid.
 
 Minor findings
 --------------
@@ -93,12 +94,12 @@ Minor findings
      - Bench runs ``random_state`` (state writes and flushes against quads in flight) and ``backpressure``, phase ``status_during_flush``. Fault ``review_flush_without_drain`` starts a FLUSH without the drain, and ``random_state`` (seed 1) hangs in its ``random_state`` phase.
    * - Mask latency and same-position merges
      - Latency had no stated start, and a same-position quad merged against its own stale line.
-     - Latency counts from acceptance (``9 + I`` cycles at the earliest, 13 measured at six lanes), and every merge uses the newest line of the tile.
+     - Latency counts from acceptance (``9 + I`` cycles at the earliest, 13 measured at six lanes and 11 at eight in run ``lanes_02``), and every merge uses the newest line of the tile.
      - Bench run ``workload`` (figure ``hit_mask_latency``) and run ``same_tile``. Fault ``review_same_position_stale_merge`` merges a quad against its own line when the newest line of the tile came from the same position, and fails ``same_tile`` at ``r1_forwarding``. The latency rule is a definition, with nothing in the RTL to remove.
    * - Placed cell count
      - At 8 lanes, hold buffers at the SRAM inputs and on shift paths could add 5,000 to 8,000 cells.
      - The SRAM clock pins hang on the register tree, and ``LANES`` is set from the first synthesis.
-     - Run record ``size_01`` and the placed cell counts in the run table. No fault, because the count comes from synthesis and placement.
+     - Run record ``size_01`` and the placed cell counts in the run table. At eight lanes run ``zrop8_place_01`` gives 60,336 synthesized cells and a placed design of 72,736 components. No fault, because the count comes from synthesis and placement.
 
 Second review of the plan
 -------------------------
@@ -161,9 +162,9 @@ The testbench and the reference model must already hold the checks for it, becau
      - At ``I`` = 2, X (tile T, position 0) issues at cycle 0, quads on tiles U and V at 2 and 4, nothing at 5 and 6, and B (T, position 1) at 7. Every issue rule passes. B reads the stripes and registers its line before X's write-back and merged line exist, and the merges of U and V push X's line out of the two forwarding registers before B loads its base. B merges onto its own stale line, its write-back undoes X's update, and a later quad at position 0 tests against the old depth.
      - Serious
      - At ``I`` = 2 a quad does not issue exactly 7 cycles after the last issue on its tile, which costs a cycle only after an odd gap. At ``I`` of 3 or more, only one younger merge fits between the two, so the released block is not affected. The specification states the rule in section Eight-lane schedule, and the testbench's reference model derives it from ``LANES``.
-     - Phase ``d1_third_merge_displaces_line`` of run ``same_tile``, which offers the case with the shortest spacing that the issue rules allow at the built lane count and then tests a quad at X's position (passes at 4 to 7 lanes, run ``lanes_01``). Model runs ``pipeline8`` and ``pipeline8_three_tiles`` find no error with the rule, and ``pipeline8_no_seven_cycle_rule`` finds the case without it. Fault patch ``review_d1_no_seven_cycle_rule`` takes the rule out of the eight-lane RTL and fails ``same_tile`` at 8 lanes, where the phase sees B issue 7 cycles after X and the quad at X's position pass against the lost depth. The eight-lane sign-off configuration does not yet list it under its faults.
+     - Phase ``d1_third_merge_displaces_line`` of run ``same_tile``, which offers the case with the shortest spacing that the issue rules allow at the built lane count and then tests a quad at X's position. It passes at 4 to 7 lanes (run ``lanes_01``) and at 8 lanes, where B issues 8 cycles after X (run ``lanes_02``). Model runs ``pipeline8`` and ``pipeline8_three_tiles`` find no error with the rule, and ``pipeline8_no_seven_cycle_rule`` finds the case without it. The eight-lane RTL holds the rule in the quad input (``1919a18``). Fault ``review_d1_no_seven_cycle_rule`` takes it out and fails ``same_tile`` at 8 lanes, where the phase sees B issue 7 cycles after X and the quad at X's position pass against the lost depth (run ``lanes_02``). The sign-off configuration of ``zrop8`` lists the fault, and its faults check has not yet given a result for it.
    * - D2
      - The interface and the integration notes gave the six-lane outline, 3 cycles a quad and support for 4 to 7 lanes as fixed facts, which would misstate an eight-lane build.
      - Minor
-     - The interface states its performance figures in terms of ``LANES``, with a table by build, and the integration notes say that their outline, views and throughput are those of the six-lane build.
-     - The Columba-ZROP interface, section Performance, and the integration notes. No test, because the fix is in the documents.
+     - The interface states its performance figures in terms of ``LANES``, with a table by build that gives each build's state. The integration notes give each build's own outline, views, setup and hold, clock arrivals, scan chains, power, static IR drop and throughput, and mark the eight-lane build as not signed off.
+     - The Columba-ZROP interface, section Performance, and the Columba-ZROP integration notes, where each figure names its run. No test, because the fix is in the documents.
