@@ -2,12 +2,23 @@ Columba-ZROP power note
 =======================
 
 Columba-ZROP gates its clocks in two levels, a gate for each unit and a gate for each group of state registers, so that an idle block spends little more than its clock trunks and leakage.
-This note gives the standard-cell power of the final routed netlist in three testbench runs and the two ratios that the requirements bound.
-All figures come from the layout of run ``route_08`` as the whole sign-off run ``signoff_06`` rebuilt it at commit ``f4ddc75``, through ``make own-checks ROUTED=1`` in the same call.
+This note gives the standard-cell power of the final routed netlist in three testbench runs, and the idle and quarter-load ratios that the specification limits, for both builds.
 
-Results
--------
+=======================  ===============================  ===============================  =====
+Ratio to full load       ``zrop``, ``signoff_06``         ``zrop8``, ``zrop8_signoff_01``  Limit
+=======================  ===============================  ===============================  =====
+Idle                     5.2%                             3.9%                             15%
+Quarter load             31.9%                            33.3%                            40%
+=======================  ===============================  ===============================  =====
 
+The six-lane figures are those of release 1.0, and ``signoff_07`` read the same for release 1.1.
+The eight-lane figures come from the first full pass of ``zrop8``, which is not signed off.
+Both builds meet both limits.
+
+Six-lane block
+--------------
+
+The figures come from the layout of run ``route_08`` as the whole sign-off run ``signoff_06`` rebuilt it at commit ``f4ddc75``, through ``make own-checks ROUTED=1`` in the same call.
 Power is computed at the typical corner (0.7 V, 25 C, ``TT`` libraries of all three threshold flavours) from the final netlist, its DEF and its extracted parasitics.
 It includes every standard cell: registers, logic, the clock trees with their buffers and clock gates, the hold buffers and the switching of the nets that drive SRAM pins.
 It excludes the SRAMs' own internal and leakage power, which is given separately below.
@@ -24,6 +35,23 @@ The standard-cell column also holds the switching power of the nets into the SRA
 Leakage of the standard cells is about 0.09 mW at this corner, so the idle figure is almost all clock.
 At idle the clock trees run down to the unit gates, and the AXI domain and the control registers that stay awake are clocked.
 
+Eight-lane build
+----------------
+
+``zrop8`` was measured in the same way, by the same check with ``BUILD=zrop8``, on the routed netlist of its first full pass (run ``zrop8_signoff_01``).
+Its full load is a hitting quad every 2 cycles on alternating tiles with the crossing bus busy, and its quarter load a quad every 8 cycles.
+
+============  ===============  ==========================
+Run           Standard cells   Against the sustained run
+============  ===============  ==========================
+Sustained     35.233 mW        100%
+Quarter load  11.726 mW        33.3% (limit 40%)
+Idle          1.368 mW         3.9% (limit 15%)
+============  ===============  ==========================
+
+The sustained run takes 43% more standard-cell power than in the six-lane block, for 50% more hitting quads a second.
+The split into clock, registers and logic that the six-lane table gives is not available for this run.
+
 Activity
 --------
 
@@ -35,21 +63,22 @@ Each run is a test of the block's own testbench, simulated on the final netlist 
 
 Each run prints the start and end of its measured window, after the cache has warmed up and before the final flush.
 The simulator records the switching activity of every net twice, once from the window's start and once from its end, and the difference of the two gives the activity of the window alone.
-The power tool reads that activity onto the routed netlist, and every one of its 259,523 cell pins was annotated.
+The power tool reads that activity onto the routed netlist, and in the six-lane netlist every one of its 259,523 cell pins was annotated.
 Glitches are not counted, because the simulation has no cell delays.
 
 SRAMs
 -----
 
 The SRAMs' Liberty views are typical only, so their power is an estimate.
-Their internal and leakage power adds 21.7 mW in the sustained run and 21.6 mW at idle, almost all of it the internal power that the views state for a clock edge whether or not the macro is enabled.
-Sign-off's power check counts 70.35 mW for the sustained run, of which 54.07 mW is in the SRAMs, because it adds the per-macro figures that the locked limits give for the IR analysis.
+In the six-lane block their internal and leakage power adds 21.7 mW in the sustained run and 21.6 mW at idle, almost all of it the internal power that the views state for a clock edge whether or not the macro is enabled.
+Sign-off's power check counts 70.35 mW for the six-lane sustained run, of which 54.07 mW is in the SRAMs, because it adds the per-macro figures that the locked limits give for the IR analysis.
 That leaves 16.28 mW for the standard cells, against the 24.71 mW above.
 The two use different windows and activity (sign-off's check records its own run of the workload without cell delays), and the cause of the difference was not traced.
+For the first pass of ``zrop8`` the check counted 74.0 mW in all (``zrop8_signoff_01``).
 Neither SRAM figure takes part in the two ratios.
 
 Threshold voltages
 ------------------
 
 Synthesis and repair choose among LVT, RVT and SLVT cells.
-SLVT takes 10.31% of the cells of the final netlist, against a limit of 35%.
+SLVT takes 10.31% of the cells of the final six-lane netlist and 8.30% of the routed eight-lane netlist of the first pass, against the specification's limit of 35%.
