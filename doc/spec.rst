@@ -759,6 +759,9 @@ Results by build
    * - Scan shift simulation
      - 16 chains of 11,272 flops
      - 16 chains of 12,988 flops
+   * - Utilization after the first placement
+     - 55.28%
+     - 55.30%
    * - Static IR drop, worst rail
      - 2.38% on VDD
      - 3.20% on VDD at the tag SRAM, over the specification's 3%
