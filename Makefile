@@ -46,15 +46,21 @@ function:
 own-checks-routed:
 	$(MAKE) own-checks ROUTED=1
 
-# Run the checks of every landing: the bad cases of the project's own checks once, then the
-# checks of each build, both builds side by side with their output kept apart
-CI_JOBS ?= 7
+# Run the checks of every landing: the bad cases of the project's own checks once, then for each
+# build its function checks and its layout checks, all four side by side with their output kept apart
+CI_FUNCTION_JOBS ?= 5
+CI_LAYOUT_THREADS ?= 3
 
-.PHONY: ci-build
+.PHONY: ci-function ci-layout
 ci: check-tools check-floorplan-bad own-checks-bad
-	$(MAKE) -j 2 --output-sync=recurse $(addprefix ci-,$(BUILDS))
+	$(MAKE) -j 4 --output-sync=recurse $(foreach build,$(BUILDS),ci-function-$(build) ci-layout-$(build))
 
-ci-%:
-	$(MAKE) ci-build BUILD=$* SIGNOFF_JOBS=$(CI_JOBS) FLOW_THREADS=$(CI_JOBS)
+ci-function-%:
+	$(MAKE) ci-function BUILD=$* SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
-ci-build: function check-bench-4state place equivalence early check-floorplan
+ci-layout-%:
+	$(MAKE) ci-layout BUILD=$* FLOW_THREADS=$(CI_LAYOUT_THREADS)
+
+ci-function: function check-bench-4state
+
+ci-layout: place equivalence early check-floorplan
