@@ -192,3 +192,45 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 46 tracks
      - 0 router, DRC clean
      - 18,462 um2, 56%
+
+Eight-lane build
+----------------
+
+The runs of the eight-lane build ``zrop8`` follow, in the same columns.
+Its placed area counts the standard cells and macros over its own core of 35,548.7 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `zrop8_trial_01 <zrop8_trial_01.rst>`_
+     - GDS, partial sign-off; six-lane schedule at 8 lanes, functionally wrong
+     - -79.4 placed, +21.7 global route, +37.3 sign-off
+     - -1.94 placed, 0 routed
+     - +7.2 ps, shift +7.2 ps
+     - 71 tracks
+     - 0 router
+     - not measured
+   * - `zrop8_place_01 <zrop8_place_01.rst>`_
+     - Global route of the eight-lane RTL
+     - -66.6 placed, +17.2 global route
+     - -0.31 placed, 0 routed
+     - not timed
+     - 97 tracks
+     - not routed
+     - 19,658 um2, 55.3%
+   * - `zrop8_signoff_01 <zrop8_signoff_01.rst>`_
+     - First full pass, whole sign-off; SIGNOFF FAIL on IR drop (3.20%)
+     - +24.1
+     - 0
+     - +7.9 ps, shift +7.9 ps
+     - 97 tracks
+     - 0 router, DRC clean
+     - 19,968 um2, 56.5%
