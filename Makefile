@@ -63,4 +63,6 @@ ci-layout-%:
 
 ci-function: function check-bench-4state
 
+# Keep the layout checks in order, since each reads the placement of the one before
+.NOTPARALLEL: ci-layout
 ci-layout: place equivalence early check-floorplan

@@ -1,9 +1,8 @@
 # Floorplan checks, early sign-off and layout pictures
 
-
 .PHONY: check-floorplan check-floorplan-bad early place-picture route-picture congestion-map
 
-check-floorplan:
+check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_RESULTS)/2_floorplan.def \
 	  --placed $(LAYOUT_RESULTS)/3_place.def --config $(FLOW_CONFIG)
 
@@ -16,7 +15,7 @@ check-floorplan-bad:
 	grep -q "east macro orientation is not N for u_stripe2" $(FLOW_BUILD)/check_bad.log
 	echo "check-floorplan-bad: the mirrored east stripe was caught"
 
-early:
+early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(FLOW_BUILD)/signoff-early
 
 place-picture:
