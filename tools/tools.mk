@@ -17,10 +17,11 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/zrop_func.sdc $(RTL_FILES) $(DESIG
 	  > $(FLOW_BUILD)/synth.log 2>&1; status=$$?; mv $(FLOW_BUILD)/synth.log $(FLOW_BUILD)/synth/; \
 	  tail -20 $(FLOW_BUILD)/synth/synth.log; exit $$status
 
-# Layout on the flow scripts, with the synthesized netlist in place of their own synthesis
+# Layout on the flow scripts, with the synthesized netlist in place of their own synthesis. The flow
+# scripts run one job at a time, since their floorplan rule writes two targets in one recipe.
 LAYOUT_WORK := $(abspath $(FLOW_BUILD)/orfs)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/zrop/base
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) HOLD_REPAIR_ARGS=-hold_missed_only \
+LAYOUT_MAKE = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) HOLD_REPAIR_ARGS=-hold_missed_only \
   WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
