@@ -59,7 +59,7 @@ Serious findings
      - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.4 to 1.7 W/mm2 (about 2.2 over the macro columns, Columba-ZROP specification, section Power grid and static IR drop).
      - Serious
      - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
-     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. The first pass of the eight-lane build read 3.20% on VDD at the tag SRAM, which one M5 strap pair crossed (``zrop8_signoff_01``). That build now gives the tag SRAM straps of its own (Columba-ZROP specification, section Power grid and static IR drop), and ``zrop8_signoff_02``, which will judge them, has not yet been run. No fault, because the fix is in the power grid.
+     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. The first pass of the eight-lane build read 3.20% on VDD at the tag SRAM, which one M5 strap pair crossed (``zrop8_signoff_01``). That build now gives the tag SRAM straps of its own (Columba-ZROP specification, section Power grid and static IR drop), and ``zrop8_signoff_02`` read 1.51% with them. No fault, because the fix is in the power grid.
 
 Minor findings
 --------------
@@ -162,7 +162,7 @@ The testbench and the reference model must already hold the checks for it, becau
      - At ``I`` = 2, X (tile T, position 0) issues at cycle 0, quads on tiles U and V at 2 and 4, nothing at 5 and 6, and B (T, position 1) at 7. Every issue rule passes. B reads the stripes and registers its line before X's write-back and merged line exist, and the merges of U and V push X's line out of the two forwarding registers before B loads its base. B merges onto its own stale line, its write-back undoes X's update, and a later quad at position 0 tests against the old depth.
      - Serious
      - At ``I`` = 2 a quad does not issue exactly 7 cycles after the last issue on its tile, which costs a cycle only after an odd gap. At ``I`` of 3 or more, only one younger merge fits between the two, so the released block is not affected. The specification states the rule in section Eight-lane schedule, and the testbench's reference model derives it from ``LANES``.
-     - Phase ``d1_third_merge_displaces_line`` of run ``same_tile``, which offers the case with the shortest spacing that the issue rules allow at the built lane count and then tests a quad at X's position. It passes at 4 to 7 lanes (run ``lanes_01``) and at 8 lanes, where B issues 8 cycles after X (run ``lanes_02``). Model runs ``pipeline8`` and ``pipeline8_three_tiles`` find no error with the rule, and ``pipeline8_no_seven_cycle_rule`` finds the case without it. The eight-lane RTL holds the rule in the quad input (``1919a18``). Fault ``review_d1_no_seven_cycle_rule`` takes it out and fails ``same_tile`` at 8 lanes, where the phase sees B issue 7 cycles after X and the quad at X's position pass against the lost depth (run ``lanes_02``). The sign-off configuration of ``zrop8`` lists the fault, and its faults check has not yet given a result for it.
+     - Phase ``d1_third_merge_displaces_line`` of run ``same_tile``, which offers the case with the shortest spacing that the issue rules allow at the built lane count and then tests a quad at X's position. It passes at 4 to 7 lanes (run ``lanes_01``) and at 8 lanes, where B issues 8 cycles after X (run ``lanes_02``). Model runs ``pipeline8`` and ``pipeline8_three_tiles`` find no error with the rule, and ``pipeline8_no_seven_cycle_rule`` finds the case without it. The eight-lane RTL holds the rule in the quad input (``1919a18``). Fault ``review_d1_no_seven_cycle_rule`` takes it out and fails ``same_tile`` at 8 lanes, where the phase sees B issue 7 cycles after X and the quad at X's position pass against the lost depth (run ``lanes_02``). The sign-off configuration of ``zrop8`` lists the fault, and its faults check caught it in ``zrop8_signoff_02``.
    * - D2
      - The interface and the integration notes gave the six-lane outline, 3 cycles a quad and support for 4 to 7 lanes as fixed facts, which would misstate an eight-lane build.
      - Minor

@@ -27,7 +27,7 @@ You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every mak
      - One every 4 cycles
    * - State
      - Release 1.1, signed off (run ``signoff_07``)
-     - First full pass to GDS and sign-off (run ``zrop8_signoff_01``), not signed off
+     - RTL and outline frozen, ``SIGNOFF PASS`` from a clean clone (run ``zrop8_signoff_02``), not signed off while the four-state testbench keeps an open miss
    * - Die
      - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
      - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
@@ -36,7 +36,7 @@ You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every mak
      - 238.518 x 149.040 um
    * - Setup slack, ``func`` at SS
      - +25.6 ps
-     - +24.1 ps
+     - +18.2 ps
    * - Build folder
      - ``build``
      - ``build/zrop8``
@@ -46,9 +46,9 @@ Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
 The throughput figures that the testbench measured in each build are in the Columba-ZROP interface, section Performance.
 
-Every measured figure of ``zrop8`` in these notes comes from its first full pass, which read a static IR drop over the specification's limit (section Power).
-Its power grid has changed since, and the next whole sign-off run of the eight-lane build (``zrop8_signoff_02``) has not yet been run.
-Use its figures for planning only until it is signed off and released.
+The eight-lane figures in these notes come from its first full pass (``zrop8_signoff_01``), unless they name the whole sign-off run of the frozen build, ``zrop8_signoff_02``, which ended ``SIGNOFF PASS``.
+The eight-lane build is still not signed off, because one run of the four-state testbench is an open miss and its locked limits have no die-area goal yet.
+Use its figures for planning only until it is released.
 Other lane counts have no layout or views.
 
 Views
@@ -101,7 +101,7 @@ Each run of ``make views`` writes the views alike, with no date or path in them.
 The views of ``zrop8`` are not committed, and its sign-off configuration has no rebuilt check for them yet.
 Both are to come with the eight-lane release.
 Until then you build them with ``make views BUILD=zrop8``.
-Note that views built now come from the layout with the tag SRAM's own straps, which no sign-off run has judged yet.
+Views built now come from the layout with the tag SRAM's own straps, which passed the whole sign-off run ``zrop8_signoff_02``.
 
 Reading the views
 -----------------
@@ -112,7 +112,7 @@ Every data port is then timed through the model with the stand-alone constraints
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
 Run ``views_01`` gives the figures, and every whole sign-off run repeats the check.
-Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout of the first pass with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01``.
+Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01`` and ``zrop8_signoff_02``.
 
 Two kinds of path read differently through the views:
 
@@ -144,10 +144,10 @@ The project's skew script measures the mean arrival at the registers in each bui
      - +7.6 ps at SS, +12.2 ps at FF
      - ``signoff_07``
    * - ``zrop8``
-     - 377.5 ps over 12,908 registers
-     - 39.3 ps
-     - -5.6 ps at SS, +8.0 ps at FF
-     - ``zrop8_signoff_01``
+     - 376.0 ps over 12,908 registers
+     - 38.1 ps
+     - -3.8 ps at SS, +9.2 ps at FF
+     - ``zrop8_signoff_02``
 
 In the release layout the means at FF are 192.3 ps for ``clk`` and 204.5 ps for ``axi_clk``.
 
@@ -155,7 +155,7 @@ Paths between the two domains lie inside the block and are closed with the clock
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
 
 Every hold check inside the block keeps at least 6 ps at FF beyond the 8 ps hold uncertainty, in both modes, for the difference that flat timing at the top can read (Columba-ZROP specification, section Hold margin).
-The worst hold slack is +8.0 ps in ``zrop`` (``signoff_07``) and +7.9 ps in the first pass of ``zrop8`` (``zrop8_signoff_01``), in both modes.
+The worst hold slack is +8.0 ps in ``zrop`` (``signoff_07``) and +8.1 ps in ``zrop8`` (``zrop8_signoff_02``), in both modes.
 In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
 
 Resets
@@ -230,8 +230,8 @@ Between 8 and 15 bumps of each rail fall on the six-lane core, depending on wher
 
 The static IR budget is 3% of the supply on each rail, and all of it is used inside this block, from the bump pads to the cells.
 The chip must therefore feed the block without a chip-level grid in series, and any drop in the bumps, the package or the board comes from a budget outside these 3%.
-The block's IR analysis feeds each pad at the M9 straps under it, at the bump positions that the chip uses.
-If your bump grid moves, the analysis must be run again with the new positions.
+Sign-off's IR analysis feeds each rail over all of its M9 straps as ideal supplies, so it does not model your bump positions, and the drop along an M9 strap between two pads is not counted.
+If your bump grid leaves a strap far from any pad, check that drop at the chip level.
 
 Sign-off's IR analysis takes the power of the sustained run at the typical corner, and adds the stated macro powers for the SRAMs.
 Its SRAM figures are estimates, because the SRAM views are typical only.
@@ -248,13 +248,12 @@ Its SRAM figures are estimates, because the SRAM views are typical only.
      - 2.38% (16.6 mV) on VDD
      - ``signoff_07``
    * - ``zrop8``
-     - 74.0 mW (about 106 mA a rail)
-     - 3.20% (22.4 mV) on VDD at the tag SRAM, over the specification's 3%
-     - ``zrop8_signoff_01``
+     - 74.0 mW (about 106 mA a rail), 54.20 mW of it in the SRAMs
+     - 1.51% (10.6 mV) on VDD
+     - ``zrop8_signoff_02``
 
-In the eight-lane layout of that run only one pair of M5 straps crossed the tag SRAM.
+The first eight-lane pass read 3.20% (22.4 mV) at the tag SRAM, which only one pair of M5 straps crossed in that outline (``zrop8_signoff_01``).
 The eight-lane build now gives the tag SRAM M5 straps of its own every 2.7 um (Columba-ZROP specification, section Power grid and static IR drop).
-That layout is judged in the next whole sign-off run of ``zrop8`` (``zrop8_signoff_02``), which has not yet been run.
 The standard-cell power of each build and its idle and quarter-load ratios are given in the Columba-ZROP power note.
 
 Port budgets

@@ -623,7 +623,8 @@ A reference case on this kit (50 um bumps at 1.6 W/mm\ :sup:`2`, from the closin
 Scaled to 2.2 W/mm\ :sup:`2` over the columns, that is about 3.7% against 1.8% (estimate), and only the pad feed meets the budget.
 
 The M9 straps of each rail must therefore lie no more than 8 um apart, to make each pad cover at least two of them.
-The IR analysis lists as sources the M9 straps under each pad at the bump positions that the chip will use.
+Sign-off's IR analysis feeds each rail over all of its M9 straps, which are the block's supply pins, as ideal supplies.
+It therefore does not model where the bumps land, and the drop along an M9 strap between two pads is not counted.
 
 The tag SRAM takes its 2 mW through the M5 straps that cross its M4 bars.
 In the six-lane outline two strap pairs cross it.
@@ -733,14 +734,15 @@ Results by build
 ~~~~~~~~~~~~~~~~
 
 ``zrop`` passed every check in the whole sign-off run ``signoff_07``.
-``zrop8`` has been through its first whole sign-off run (``zrop8_signoff_01``), and is not signed off.
+``zrop8`` failed its first whole sign-off run (``zrop8_signoff_01``) on IR drop alone, and passed every check in the run of its frozen build (``zrop8_signoff_02``).
+It is not signed off, because the four-state testbench keeps an open miss and its locked limits have no die-area goal yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - ``zrop``, ``signoff_07``
-     - ``zrop8``, ``lanes_02`` and ``zrop8_signoff_01``
+     - ``zrop8``, ``lanes_02``, ``zrop8_signoff_01`` and ``zrop8_signoff_02``
    * - Testbench in sign-off's simulator, on the RTL, the synthesized and the final netlist
      - 11 of 11 runs pass
      - 11 of 11 runs pass
@@ -755,7 +757,7 @@ Results by build
      - 29 of 30 and 16 of 20, with the same five survivors
    * - Planted faults
      - 18 of 18 caught by sign-off
-     - 21 planted, sign-off's check not yet complete
+     - 21 of 21 caught by sign-off (``zrop8_signoff_02``)
    * - Scan shift simulation
      - 16 chains of 11,272 flops
      - 16 chains of 12,988 flops
@@ -764,16 +766,17 @@ Results by build
      - 55.30%
    * - Static IR drop, worst rail
      - 2.38% on VDD
-     - 3.20% on VDD at the tag SRAM, over the specification's 3%
+     - 1.51% on VDD (``zrop8_signoff_02``), after 3.20% at the tag SRAM in the first pass
    * - Other sign-off checks
      - Pass
-     - DRC, LVS, equivalence, gate-level, crossings, routing, electrical and slack pass
+     - Pass, with setup +18.2 ps and hold +8.1 ps (``zrop8_signoff_02``)
 
 Each of the 21 faults of ``zrop8`` failed its named bench run on a patched copy of the eight-lane RTL in run ``lanes_02``.
 In the four-state simulator run ``axi_reset`` fails at 8 lanes in phase ``axi_reset_read_response_offered``.
 The round's wait for ``axi_rvalid`` starts in the time step of the previous read's R handshake and takes that response for its own, so the ID read is accepted only at cycle 23303 and the reset falls before its response is offered.
 The error is in the locked testbench, so ``signoff/pending`` lists the run as an open miss, and sign-off's simulator passes it.
-The IR miss and its fix are described in section Power grid and static IR drop, and the fixed layout is judged in the next whole sign-off run, ``zrop8_signoff_02``, which has not yet been run.
+The IR miss and its fix are described in section Power grid and static IR drop.
+The whole sign-off run of the frozen build, ``zrop8_signoff_02``, ended ``SIGNOFF PASS`` with every check.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

@@ -234,3 +234,11 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - 97 tracks
      - 0 router, DRC clean
      - 19,968 um2, 56.5%
+   * - `zrop8_signoff_02 <zrop8_signoff_02.rst>`_
+     - ``make signoff-build BUILD=zrop8`` from a clean clone of ``5d7c68d``, frozen RTL and outline, tag SRAM straps; SIGNOFF PASS
+     - +18.2
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 100 tracks
+     - 0 router, DRC clean
+     - 19,945 um2, 56.4%
