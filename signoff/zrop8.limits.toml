@@ -107,3 +107,9 @@ max = 16
 [[goal]]
 figure = "bench_same_tile_interval"
 max = 4
+
+# Outline fixed at RTL freeze: 240.678 x 151.200 um die, 1.6:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36390.4
+max = 36390.7
