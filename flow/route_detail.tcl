@@ -122,8 +122,14 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
+  # Give the first round a setup margin, so that a hold cell on a net that a critical path shares is
+  # a buffer just long enough for hold rather than a delay cell that takes the path's slack
+  set setup_margin {}
+  if {[info exists ::env(ROUTED_HOLD_SETUP_MARGIN)] && $round == 1} {
+    set setup_margin [list -setup_margin $::env(ROUTED_HOLD_SETUP_MARGIN)]
+  }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$setup_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
