@@ -73,6 +73,19 @@ reason = "scan flops are swapped in and stitched after placement; scan_out is ti
 [power]
 workload = "test=workload"
 
+# Committed hand-off views, each equal to the one that make views builds from the layout
+[[rebuilt]]
+committed = "views/zrop8/zrop.lef"
+built = "build/zrop8/views/zrop.lef"
+
+[[rebuilt]]
+committed = "views/zrop8/zrop_ss.lib"
+built = "build/zrop8/views/zrop_ss.lib"
+
+[[rebuilt]]
+committed = "views/zrop8/zrop_ff.lib"
+built = "build/zrop8/views/zrop_ff.lib"
+
 # Eight-lane schedule rules removed
 [[fault]]
 name = "review_d1_no_seven_cycle_rule"
