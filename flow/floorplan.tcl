@@ -40,6 +40,11 @@ set channel 15.0
 set stripe_y [expr {floor(($core_y1 - $stripe_h) / $m4_pitch) * $m4_pitch}]
 set raw_y [expr {ceil($core_y0 / $m4_pitch) * $m4_pitch}]
 set tag_y [expr {floor(($core_y1 - $tag_h) / $m4_pitch) * $m4_pitch}]
+# Tag SRAM orientation, which a trial can mirror
+set tag_orient R0
+if {[info exists ::env(TAG_SRAM_ORIENT)]} {
+  set tag_orient $::env(TAG_SRAM_ORIENT)
+}
 
 # Place the west column mirrored with its pins facing east (S0 outer, S1 inner, B0 below), the east
 # column as is with its pins facing west, and the tag SRAM in the north of the centre
@@ -52,7 +57,7 @@ set placements [list \
   $s2 [expr {$core_x1 - 2 * $stripe_w - $channel}] $stripe_y R0 \
   $s3 [expr {$core_x1 - $stripe_w}] $stripe_y R0 \
   $b1 [expr {$core_x1 - $raw_w}] $raw_y R0 \
-  [lindex $tags 0] [expr {($core_x0 + $core_x1 - $tag_w) / 2}] $tag_y R0]
+  [lindex $tags 0] [expr {($core_x0 + $core_x1 - $tag_w) / 2}] $tag_y $tag_orient]
 
 foreach {inst x y orient} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

@@ -12,7 +12,12 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {10.8} -offset {0.300}
+# Gap between the VDD and VSS straps of a pair, which a trial can widen to split the pairs
+set m5_spacing 0.072
+if {[info exists ::env(M5_STRAP_SPACING)]} {
+  set m5_spacing $::env(M5_STRAP_SPACING)
+}
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing $m5_spacing -pitch {10.8} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.480} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0}
