@@ -59,7 +59,7 @@ Serious findings
      - With one feed point for each bump, the kit's measured case at 50 um bumps reads 2.7% drop at 1.6 W/mm2, and this block averages 1.4 to 1.7 W/mm2 (about 2.2 over the macro columns, Columba-ZROP specification, section Power grid and static IR drop).
      - Serious
      - Each bump feeds the M9 straps under its 16 um pad, M6 straps run continuously over the macros, and the budget counts the cells' power.
-     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. The first pass of the eight-lane build read 3.20% on VDD at the tag SRAM, which one M5 strap pair crossed (``zrop8_signoff_01``). That build now gives the tag SRAM straps of its own (Columba-ZROP specification, section Power grid and static IR drop), and ``zrop8_signoff_02`` read 1.51% with them. No fault, because the fix is in the power grid.
+     - Sign-off's ir check in every whole run, 1.07% on VDD in ``signoff_01`` and 2.38% on VDD in ``signoff_06``, after ``route_08`` doubled the strap pitch of M5 and M6. The first pass of the eight-lane build read 3.20% on VDD at the tag SRAM, which one M5 strap pair crossed (``zrop8_signoff_01``). That build now gives the tag SRAM straps of its own (Columba-ZROP specification, section Power grid and static IR drop), and ``zrop8_signoff_02`` and ``zrop8_signoff_03`` read 1.51% with them. No fault, because the fix is in the power grid.
 
 Minor findings
 --------------

@@ -27,7 +27,7 @@ You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every mak
      - One every 4 cycles
    * - State
      - Release 1.1, signed off (run ``signoff_07``)
-     - RTL and outline frozen, ``SIGNOFF PASS`` from a clean clone (run ``zrop8_signoff_02``), not signed off while the four-state testbench keeps an open miss
+     - RTL and outline frozen, ``SIGNOFF PASS`` from a clean clone (run ``zrop8_signoff_03``), not signed off until the locked testbench takes the patch for its ``axi_reset`` race
    * - Die
      - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
      - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
@@ -36,7 +36,7 @@ You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every mak
      - 238.518 x 149.040 um
    * - Setup slack, ``func`` at SS
      - +25.6 ps
-     - +18.2 ps
+     - +35.3 ps
    * - Build folder
      - ``build``
      - ``build/zrop8``
@@ -46,8 +46,8 @@ Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
 The throughput figures that the testbench measured in each build are in the Columba-ZROP interface, section Performance.
 
-The eight-lane figures in these notes come from its first full pass (``zrop8_signoff_01``), unless they name the whole sign-off run of the frozen build, ``zrop8_signoff_02``, which ended ``SIGNOFF PASS``.
-The eight-lane build is still not signed off, because one run of the four-state testbench is an open miss and its locked limits have no die-area goal yet.
+The eight-lane figures in these notes come from its first full pass (``zrop8_signoff_01``), unless they name a whole sign-off run of the frozen build, ``zrop8_signoff_02`` or ``zrop8_signoff_03``, both of which ended ``SIGNOFF PASS``.
+The eight-lane build is still not signed off, because one run of the four-state testbench is an open miss until the locked testbench takes the patch ``runs/axi_reset_race_01.patch``.
 Use its figures for planning only until it is released.
 Other lane counts have no layout or views.
 
@@ -93,15 +93,33 @@ Its arcs count from the block's clock pins, so they hold the insertion delay of 
 The views hold the block's on-chip variation of 5%, so if your analysis derates every cell, set a derate of 1.0 on the ``zrop`` library cell.
 The models describe functional operation only, and shift is timed from the netlist and SPEF with the shift constraints.
 
-The LEF and both Liberty views of ``zrop`` are also kept in the repository under ``views/``.
-Sign-off's rebuilt check compares them with the files in ``build/views``, the LEF word for word and the Liberty views within 1% or 0.5 ps.
-The check reads what ``make views`` last built and builds nothing itself, so run ``make views`` after every layout change, and copy the three files into ``views/`` when they change.
-Each run of ``make views`` writes the views alike, with no date or path in them.
+The LEF and both Liberty views of each build are also kept in the repository, in a folder of their own:
 
-The views of ``zrop8`` are not committed, and its sign-off configuration has no rebuilt check for them yet.
-Both are to come with the eight-lane release.
-Until then you build them with ``make views BUILD=zrop8``.
-Views built now come from the layout with the tag SRAM's own straps, which passed the whole sign-off run ``zrop8_signoff_02``.
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Committed views
+     - Built views
+     - Cell and libraries
+   * - ``zrop``
+     - ``views/zrop.lef``, ``views/zrop_ss.lib``, ``views/zrop_ff.lib``
+     - ``build/views``
+     - ``zrop`` in ``zrop_ss`` and ``zrop_ff``
+   * - ``zrop8``
+     - ``views/zrop8/zrop.lef``, ``views/zrop8/zrop_ss.lib``, ``views/zrop8/zrop_ff.lib``
+     - ``build/zrop8/views``
+     - ``zrop`` in ``zrop_ss`` and ``zrop_ff``
+
+Both builds are delivered under the cell name ``zrop``, because they share the top module.
+A chip takes one build by reading the files of one row and nothing from the other.
+Point your LEF and Liberty lists at the files of that row by name, not at ``views/`` as a folder, since the eight-lane folder lies inside it.
+If both are read, the macro and the cell are defined twice, and some tools then keep the second definition with only a warning.
+To place both builds in one chip, rename the cell in one build's views, netlist and GDS together.
+
+Sign-off's rebuilt check compares each build's committed views with the ones in its build folder, the LEF word for word and the Liberty views within 1% or 0.5 ps.
+The check reads what ``make views`` last built and builds nothing itself, so run ``make views`` after every layout change, and copy the three files into the build's views folder when they change.
+Each run of ``make views`` writes the views alike, with no date or path in them.
 
 Reading the views
 -----------------
@@ -112,7 +130,7 @@ Every data port is then timed through the model with the stand-alone constraints
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
 Run ``views_01`` gives the figures, and every whole sign-off run repeats the check.
-Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01`` and ``zrop8_signoff_02``.
+Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01``, ``zrop8_signoff_02`` and ``zrop8_signoff_03``.
 
 Two kinds of path read differently through the views:
 
@@ -147,7 +165,7 @@ The project's skew script measures the mean arrival at the registers in each bui
      - 376.0 ps over 12,908 registers
      - 38.1 ps
      - -3.8 ps at SS, +9.2 ps at FF
-     - ``zrop8_signoff_02``
+     - ``zrop8_signoff_03``
 
 In the release layout the means at FF are 192.3 ps for ``clk`` and 204.5 ps for ``axi_clk``.
 
@@ -155,7 +173,7 @@ Paths between the two domains lie inside the block and are closed with the clock
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
 
 Every hold check inside the block keeps at least 6 ps at FF beyond the 8 ps hold uncertainty, in both modes, for the difference that flat timing at the top can read (Columba-ZROP specification, section Hold margin).
-The worst hold slack is +8.0 ps in ``zrop`` (``signoff_07``) and +8.1 ps in ``zrop8`` (``zrop8_signoff_02``), in both modes.
+The worst hold slack is +8.0 ps in ``zrop`` (``signoff_07``) and +8.1 ps in ``zrop8`` (``zrop8_signoff_03``), in both modes.
 In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
 
 Resets
@@ -250,7 +268,7 @@ Its SRAM figures are estimates, because the SRAM views are typical only.
    * - ``zrop8``
      - 74.0 mW (about 106 mA a rail), 54.20 mW of it in the SRAMs
      - 1.51% (10.6 mV) on VDD
-     - ``zrop8_signoff_02``
+     - ``zrop8_signoff_03``
 
 The first eight-lane pass read 3.20% (22.4 mV) at the tag SRAM, which only one pair of M5 straps crossed in that outline (``zrop8_signoff_01``).
 The eight-lane build now gives the tag SRAM M5 straps of its own every 2.7 um (Columba-ZROP specification, section Power grid and static IR drop).

@@ -5,14 +5,14 @@ Columba-ZROP gates its clocks in two levels, a gate for each unit and a gate for
 This note gives the standard-cell power of the final routed netlist in three testbench runs, and the idle and quarter-load ratios that the specification limits, for both builds.
 
 =======================  ===============================  ===============================  =====
-Ratio to full load       ``zrop``, ``signoff_06``         ``zrop8``, ``zrop8_signoff_01``  Limit
+Ratio to full load       ``zrop``, ``signoff_06``         ``zrop8``, ``zrop8_signoff_03``  Limit
 =======================  ===============================  ===============================  =====
 Idle                     5.2%                             3.9%                             15%
 Quarter load             31.9%                            33.3%                            40%
 =======================  ===============================  ===============================  =====
 
 The six-lane figures are those of release 1.0, and ``signoff_07`` read the same for release 1.1.
-The eight-lane figures come from the first full pass of ``zrop8``, which is not signed off.
+The eight-lane figures come from the whole sign-off run ``zrop8_signoff_03`` of the frozen ``zrop8``, which passes sign-off but is not signed off yet.
 Both builds meet both limits.
 
 Six-lane block
@@ -38,15 +38,15 @@ At idle the clock trees run down to the unit gates, and the AXI domain and the c
 Eight-lane build
 ----------------
 
-``zrop8`` was measured in the same way, by the same check with ``BUILD=zrop8``, on the routed netlist of its first full pass (run ``zrop8_signoff_01``).
+``zrop8`` was measured in the same way, by the same check with ``BUILD=zrop8``, on the routed netlist of run ``zrop8_signoff_03`` at commit ``80d17ac``, through ``make own-checks ROUTED=1`` in the same call.
 Its full load is a hitting quad every 2 cycles on alternating tiles with the crossing bus busy, and its quarter load a quad every 8 cycles.
 
 ============  ===============  ==========================
 Run           Standard cells   Against the sustained run
 ============  ===============  ==========================
-Sustained     35.233 mW        100%
-Quarter load  11.726 mW        33.3% (limit 40%)
-Idle          1.368 mW         3.9% (limit 15%)
+Sustained     35.260 mW        100%
+Quarter load  11.742 mW        33.3% (limit 40%)
+Idle          1.383 mW         3.9% (limit 15%)
 ============  ===============  ==========================
 
 The sustained run takes 43% more standard-cell power than in the six-lane block, for 50% more hitting quads a second.
@@ -74,11 +74,11 @@ In the six-lane block their internal and leakage power adds 21.7 mW in the susta
 Sign-off's power check counts 70.35 mW for the six-lane sustained run, of which 54.07 mW is in the SRAMs, because it adds the per-macro figures that the locked limits give for the IR analysis.
 That leaves 16.28 mW for the standard cells, against the 24.71 mW above.
 The two use different windows and activity (sign-off's check records its own run of the workload without cell delays), and the cause of the difference was not traced.
-For the first pass of ``zrop8`` the check counted 74.0 mW in all (``zrop8_signoff_01``).
+For ``zrop8`` the check counted 74.0 mW in all (``zrop8_signoff_03``).
 Neither SRAM figure takes part in the two ratios.
 
 Threshold voltages
 ------------------
 
 Synthesis and repair choose among LVT, RVT and SLVT cells.
-SLVT takes 10.31% of the cells of the final six-lane netlist and 8.30% of the routed eight-lane netlist of the first pass, against the specification's limit of 35%.
+SLVT takes 10.31% of the cells of the final six-lane netlist and 9.87% of the routed eight-lane netlist (``zrop8_signoff_03``), against the specification's limit of 35%.

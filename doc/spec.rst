@@ -487,6 +487,11 @@ Repair and extraction repeat, up to three rounds, until the worst hold after a f
 Earlier stages repair no hold, because the estimates before routing misjudged hold by up to 10 ps both ways, and buffers put in there cost setup on paths that turned out not to need them.
 The flow times the scan links and the functional paths together, with ``scan_en`` left free, and hold does not depend on the period, so one repair serves both modes.
 
+In ``zrop8`` the first round of that repair must leave 30 ps of setup slack on every net that it buffers (``ROUTED_HOLD_SETUP_MARGIN`` in ``flow/zrop8.mk``), and a second round without the margin runs only if an end still misses hold.
+Without the margin the repair put an HB1xp67 delay cell on a tag SRAM address pin that the worst setup path shares with a short path, which took that path from +53 ps at global route to +18 ps at sign-off.
+With it the pin gets a BUFx2 and still meets hold by 20 ps, and the block's worst setup is +35 ps (run ``zrop8_route_01``).
+The six-lane build repairs hold as released.
+
 Floorplan
 ---------
 
@@ -632,6 +637,9 @@ In the eight-lane outline the centred tag SRAM falls between the straps so that 
 The eight-lane build therefore gives the tag SRAM M5 straps of its own every 2.7 um, joined to its M4 bars and to the M6 straps above (``TAG_SRAM_STRAP_PITCH`` in ``flow/zrop8.mk``).
 With the macros' currents alone, that took the drop at the tag SRAM from 24.3 to under 10.2 mV, the drop at the east outer stripe.
 
+The M5 straps stand in VDD and VSS pairs in both builds.
+In the eight-lane build, pairs split 3.9 um apart took global-route overflow from 100 to 65 tracks and kept the drop at 1.55%, but the placement that they led to met setup by 15.2 ps, against 35.3 ps with the pairs, so the pairs stay (run ``zrop8_route_01``).
+
 Power plan
 ----------
 
@@ -652,7 +660,7 @@ The ratios of both builds are given in the Columba-ZROP power note.
 With the two-level gating, idle power is leakage, the clock tree down to the unit gates, the AXI domain and the control registers that stay awake.
 The cache-state registers are gated by their write enables, to avoid their clock load counting at idle.
 Synthesis chooses among LVT, RVT and SLVT cells and stops when SLVT exceeds 35% of them.
-In ``route_08``, as ``signoff_06`` rebuilt it, SLVT took 10.31% of the cells, and in the routed netlist of the first eight-lane pass (run ``zrop8_signoff_01``) 8.30%.
+In ``route_08``, as ``signoff_06`` rebuilt it, SLVT took 10.31% of the cells, in the routed netlist of the first eight-lane pass (run ``zrop8_signoff_01``) 8.30%, and in that of the frozen eight-lane build (run ``zrop8_signoff_03``) 9.87%.
 
 Verification plan
 -----------------
@@ -734,15 +742,15 @@ Results by build
 ~~~~~~~~~~~~~~~~
 
 ``zrop`` passed every check in the whole sign-off run ``signoff_07``.
-``zrop8`` failed its first whole sign-off run (``zrop8_signoff_01``) on IR drop alone, and passed every check in the run of its frozen build (``zrop8_signoff_02``).
-It is not signed off, because the four-state testbench keeps an open miss and its locked limits have no die-area goal yet.
+``zrop8`` failed its first whole sign-off run (``zrop8_signoff_01``) on IR drop alone, and passed every check in the runs of its frozen build (``zrop8_signoff_02`` and ``zrop8_signoff_03``), the second with its die-area goal and its committed views.
+It is not signed off, because the four-state testbench keeps an open miss until the locked testbench takes the patch ``runs/axi_reset_race_01.patch``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - ``zrop``, ``signoff_07``
-     - ``zrop8``, ``lanes_02``, ``zrop8_signoff_01`` and ``zrop8_signoff_02``
+     - ``zrop8``, ``lanes_02``, ``zrop8_signoff_01`` and ``zrop8_signoff_03``
    * - Testbench in sign-off's simulator, on the RTL, the synthesized and the final netlist
      - 11 of 11 runs pass
      - 11 of 11 runs pass
@@ -757,7 +765,7 @@ It is not signed off, because the four-state testbench keeps an open miss and it
      - 29 of 30 and 16 of 20, with the same five survivors
    * - Planted faults
      - 18 of 18 caught by sign-off
-     - 21 of 21 caught by sign-off (``zrop8_signoff_02``)
+     - 21 of 21 caught by sign-off (``zrop8_signoff_03``)
    * - Scan shift simulation
      - 16 chains of 11,272 flops
      - 16 chains of 12,988 flops
@@ -766,17 +774,18 @@ It is not signed off, because the four-state testbench keeps an open miss and it
      - 55.30%
    * - Static IR drop, worst rail
      - 2.38% on VDD
-     - 1.51% on VDD (``zrop8_signoff_02``), after 3.20% at the tag SRAM in the first pass
+     - 1.51% on VDD (``zrop8_signoff_03``), after 3.20% at the tag SRAM in the first pass
    * - Other sign-off checks
      - Pass
-     - Pass, with setup +18.2 ps and hold +8.1 ps (``zrop8_signoff_02``)
+     - Pass, with setup +35.3 ps and hold +8.1 ps (``zrop8_signoff_03``)
 
 Each of the 21 faults of ``zrop8`` failed its named bench run on a patched copy of the eight-lane RTL in run ``lanes_02``.
 In the four-state simulator run ``axi_reset`` fails at 8 lanes in phase ``axi_reset_read_response_offered``.
 The round's wait for ``axi_rvalid`` starts in the time step of the previous read's R handshake and takes that response for its own, so the ID read is accepted only at cycle 23303 and the reset falls before its response is offered.
 The error is in the locked testbench, so ``signoff/pending`` lists the run as an open miss, and sign-off's simulator passes it.
+The patch ``runs/axi_reset_race_01.patch`` makes that wait and one more of the same kind wait for their own transfer first, and with it every run passes at 6 and 8 lanes in both simulators (run ``axi_reset_race_01``).
 The IR miss and its fix are described in section Power grid and static IR drop.
-The whole sign-off run of the frozen build, ``zrop8_signoff_02``, ended ``SIGNOFF PASS`` with every check.
+The whole sign-off runs of the frozen build, ``zrop8_signoff_02`` and ``zrop8_signoff_03``, ended ``SIGNOFF PASS`` with every check.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

@@ -242,3 +242,19 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - 100 tracks
      - 0 router, DRC clean
      - 19,945 um2, 56.4%
+   * - `zrop8_route_01 <zrop8_route_01.rst>`_
+     - Overflow and worst-path trials on the frozen build: three M5 grid attempts (not kept) and a setup margin in the routed hold repair (kept); parasitics and slack of sign-off on each routed trial
+     - +35.3 with the hold margin; grid attempts 2 and 3 +32.9 and +15.2
+     - 0
+     - +8.1 ps; grid attempts 2 and 3 +8.1 and +7.5 ps
+     - 100 tracks kept; attempts 107, 96 and 65
+     - 0 router
+     - not measured
+   * - `zrop8_signoff_03 <zrop8_signoff_03.rst>`_
+     - ``make signoff-build BUILD=zrop8`` from a clean clone of ``80d17ac``, hold margin, committed views, die-area goal; sign-off run again on the same build after a full disk stopped four fault compiles; SIGNOFF PASS
+     - +35.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 100 tracks
+     - 0 router, DRC clean
+     - 19,945 um2, 56.4%

@@ -24,7 +24,7 @@ zrop8,bench_hit_mask_latency,11
 zrop8,bench_same_tile_interval,4
 zrop8,bench_window_end_ns,3880.1
 zrop8,bench_window_start_ns,1688.5
-zrop8,cell_area_um2,10854
+zrop8,cell_area_um2,10854.1
 zrop8,core_area_um2,35548.7
 zrop8,die_area_um2,36390.5
 zrop8,excepted_endpoints,19
@@ -32,8 +32,8 @@ zrop8,exceptions,9
 zrop8,hold_slack_ns,0.008115
 zrop8,max_delays_ns,2.727
 zrop8,period_ns,0.909
-zrop8,power_mw,74.0016
-zrop8,setup_slack_ns,0.018158
+zrop8,power_mw,74.0018
+zrop8,setup_slack_ns,0.03532
 zrop8,synth_cells,60336
 zrop8,timed_endpoints,55130
 zrop8,wire_length_um,906372
