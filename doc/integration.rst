@@ -343,9 +343,9 @@ Known limits
 * The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
 * ``zrop`` accepts hitting quads at two thirds of the chip's depth-fill rate, and ``zrop8`` meets that rate only for quads on different tiles.
   In both builds a hitting quad's mask leaves within 16 cycles of its acceptance.
-* ``zrop8`` is not signed off.
-  Its first full pass read a static IR drop over the specification's limit, and its views are not committed.
+* ``zrop8`` passes sign-off (``zrop8_signoff_03``) but is not signed off.
   In the four-state simulator its testbench run ``axi_reset`` fails on a race in the testbench itself, which ``signoff/pending`` lists as an open miss, while sign-off's simulator passes the run.
+  It is signed off once the locked testbench takes ``runs/axi_reset_race_01.patch``.
 * The RTL builds 4 to 8 lanes and stops at elaboration for any other count.
   Only ``zrop`` and ``zrop8`` have a layout and views.
 * The sign-off state of the views you receive is given in the README's table of targets and results.

@@ -67,7 +67,7 @@ Their top module, ports, clocks, resets, modes, scan ports, SRAMs and constraint
      - ``build/zrop8``
 
 The eight-lane limits are those of ``zrop`` with a ceiling of 113,000 cells and a throughput goal of 2.0 cycles a hitting quad.
-They hold no die-area goal yet, and are to gain one from the frozen outline of section Eight-lane outline.
+They also hold a die-area goal of 36,390.4 to 36,390.7 um\ :sup:`2`, from the frozen outline of section Eight-lane outline.
 ``make signoff`` runs every build in turn.
 
 Memories
