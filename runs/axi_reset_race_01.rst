@@ -6,6 +6,10 @@ The cause is a race in the testbench, and the RTL is unchanged.
 The testbench is locked, so the fix stands as ``runs/axi_reset_race_01.patch``, a diff of ``tb/zrop_tb.sv`` that you apply with ``patch -p1`` from the project's root, in a copy of the project.
 The runs below are from a clone of commit ``ebd4eb2`` with that patch applied and no other file changed, except where a run is named as one of the locked testbench.
 
+The locked testbench now holds the patch exactly as written: the ``tb/zrop_tb.sv`` of the current lock equals the earlier locked testbench with this patch applied (SHA-256 of the file ``a4841244...e6d3``), and the project's testbench is that file again.
+The ``signoff/pending`` row of run ``axi_reset`` at 8 lanes is removed, so the list is empty, and the patch stays here as the record of the change.
+Where this record speaks of "the locked testbench" below, it means the one before the patch.
+
 Before the patch
 ----------------
 
@@ -286,5 +290,5 @@ Not run
 * Sign-off's ``lock`` check was left out, since it fails on a patched testbench by design, and ``gatesim`` and the layout checks were not run with the patch.
 * Only the four faults of run ``axi_reset`` ran in the four-state simulator. The other faults ran in sign-off alone.
 * Every run used the bench's own seeds. No other seed was tried.
-* In the project itself the testbench is still the locked one, so run ``axi_reset`` still fails at 8 lanes in the four-state simulator, and its row in ``signoff/pending`` stays until the patch reaches the locked testbench.
+* When this record was written, the project's testbench was still the one before the patch, and run ``axi_reset`` failed at 8 lanes in the four-state simulator under a ``signoff/pending`` row. The lock has since taken the patch, and the row is gone.
 * The wait in ``r4_axi_reset_mid_traffic`` is unchanged, as described above.

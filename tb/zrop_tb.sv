@@ -3184,6 +3184,8 @@ module zrop_tb;
       fork
         csr_write(ADDR_DEPTH_CTRL, value, 4'hF, 1'b1);
         begin
+          // Wait for this write's handshakes first, so that only its own response can end the wait.
+          wait (write_busy && write_handshakes);
           wait (axi_bvalid === 1'b1);
           repeat (held) @(posedge axi_clk);
           axi_reset_at(offset, 4 + k % 3, 1'b1);
@@ -3229,6 +3231,9 @@ module zrop_tb;
       fork
         csr_read(ADDR_ID, lost_data, 1'b1);
         begin
+          // Wait for the ID read's address handshake first. A round can start in the time step of the last
+          // read's R handshake, while axi_rvalid is still high.
+          wait (read_busy && read_accepted);
           wait (axi_rvalid === 1'b1);
           repeat (held) @(posedge axi_clk);
           axi_reset_at(offset, 4 + k % 3, 1'b1);
