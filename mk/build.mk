@@ -6,12 +6,16 @@
 BUILD ?= zrop
 BUILDS := zrop zrop8
 
+# The layout repeats exactly only at a fixed thread count, so each build pins the count that its
+# released layout was built with.
 ifeq ($(BUILD),zrop)
 BUILD_DIR := build
 DESIGN_FILE := design.json
+FLOW_THREADS ?= 6
 else ifeq ($(BUILD),zrop8)
 BUILD_DIR := build/zrop8
 DESIGN_FILE := design_zrop8.json
+FLOW_THREADS ?= 8
 else
 $(error BUILD is one of $(BUILDS), not $(BUILD))
 endif

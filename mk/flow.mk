@@ -76,13 +76,15 @@ signoff-layout:
 # records its figures in runs/signoff.csv, which later runs are compared with.
 SIGNOFF_SCRIPTS ?= check-skew
 
-.PHONY: signoff signoff-build
+.PHONY: signoff signoff-build $(addprefix signoff-build-,$(BUILDS))
+# The builds run side by side, each on SIGNOFF_BUILD_JOBS jobs, and both run to the end when one fails.
+SIGNOFF_BUILD_JOBS ?= 7
+
 signoff:
-	status=0; \
-	for build in $(BUILDS); do \
-	  $(MAKE) signoff-build BUILD=$$build || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) -k -j $(words $(BUILDS)) --output-sync=line $(addprefix signoff-build-,$(BUILDS))
+
+$(addprefix signoff-build-,$(BUILDS)): signoff-build-%:
+	$(MAKE) signoff-build BUILD=$* SIGNOFF_JOBS=$(SIGNOFF_BUILD_JOBS)
 
 signoff-build:
 	rm -rf $(FLOW_BUILD)/synth $(LAYOUT_WORK) $(VIEWS_DIR)
