@@ -192,6 +192,22 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 46 tracks
      - 0 router, DRC clean
      - 18,462 um2, 56%
+   * - `signoff_08 <signoff_08.rst>`_
+     - Whole sign-off of release 2.0 (``5152c17``), both builds in one ``make signoff``; ``zrop``: final DEF identical to signoff_07's; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%
+   * - `release_03 <release_03.rst>`_
+     - Release run of ``5152c17``, ``zrop``; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%
 
 Eight-lane build
 ----------------
@@ -252,6 +268,22 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - not measured
    * - `zrop8_signoff_03 <zrop8_signoff_03.rst>`_
      - ``make signoff-build BUILD=zrop8`` from a clean clone of ``80d17ac``, hold margin, committed views, die-area goal; sign-off run again on the same build after a full disk stopped four fault compiles; SIGNOFF PASS
+     - +35.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 100 tracks
+     - 0 router, DRC clean
+     - 19,945 um2, 56.4%
+   * - `signoff_08 <signoff_08.rst>`_
+     - Whole sign-off of release 2.0 (``5152c17``), both builds in one ``make signoff``; ``zrop8``: final DEF identical to zrop8_signoff_03's, testbench with the ``axi_reset`` change, nothing pending; SIGNOFF PASS
+     - +35.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 100 tracks
+     - 0 router, DRC clean
+     - 19,945 um2, 56.4%
+   * - `release_03 <release_03.rst>`_
+     - Release run of ``5152c17``, ``zrop8``; SIGNOFF PASS
      - +35.3
      - 0
      - +8.1 ps, shift +8.1 ps
