@@ -166,5 +166,5 @@ The testbench and the reference model must already hold the checks for it, becau
    * - D2
      - The interface and the integration notes gave the six-lane outline, 3 cycles a quad and support for 4 to 7 lanes as fixed facts, which would misstate an eight-lane build.
      - Minor
-     - The interface states its performance figures in terms of ``LANES``, with a table by build that gives each build's state. The integration notes give each build's own outline, views, setup and hold, clock arrivals, scan chains, power, static IR drop and throughput, and mark the eight-lane build as not signed off.
+     - The interface states its performance figures in terms of ``LANES``, with a table by build that gives each build's state. The integration notes give each build's own outline, views, setup and hold, clock arrivals, scan chains, power, static IR drop and throughput, and give the state of each build, both signed off in release 2.0.
      - The Columba-ZROP interface, section Performance, and the Columba-ZROP integration notes, where each figure names its run. No test, because the fix is in the documents.

@@ -6,7 +6,9 @@ What the block does at its ports and registers is defined in the Columba-ZROP in
 These notes give what you need to place it in the chip.
 
 The block comes in two builds from one RTL.
-``zrop`` is the released six-lane block, and ``zrop8`` is the eight-lane derivative, which accepts hitting quads at the chip's depth-fill rate.
+``zrop8``, with eight lanes, accepts hitting quads at the chip's depth-fill rate, and is the build a chip takes for that rate.
+``zrop``, with six lanes, accepts them at two thirds of it.
+Release 2.0 signs off both.
 Both have the same top module, ports, pins on each side, clocks, resets, modes, scan ports, SRAMs and constraints, and every note below holds for both unless it names a build.
 You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every make target.
 
@@ -26,8 +28,8 @@ You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every mak
      - One every 3 cycles
      - One every 4 cycles
    * - State
-     - Release 1.1, signed off (run ``signoff_07``)
-     - RTL and outline frozen, ``SIGNOFF PASS`` from a clean clone (run ``zrop8_signoff_03``), not signed off until the locked testbench takes the patch for its ``axi_reset`` race
+     - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``), layout and views unchanged since release 1.1
+     - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``)
    * - Die
      - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
      - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
@@ -46,9 +48,8 @@ Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
 The throughput figures that the testbench measured in each build are in the Columba-ZROP interface, section Performance.
 
-The eight-lane figures in these notes come from its first full pass (``zrop8_signoff_01``), unless they name a whole sign-off run of the frozen build, ``zrop8_signoff_02`` or ``zrop8_signoff_03``, both of which ended ``SIGNOFF PASS``.
-The eight-lane build is still not signed off, because one run of the four-state testbench is an open miss until the locked testbench takes the patch ``runs/axi_reset_race_01.patch``.
-Use its figures for planning only until it is released.
+The eight-lane figures in these notes come from its first full pass (``zrop8_signoff_01``), unless they name a whole sign-off run of the frozen build, ``zrop8_signoff_02``, ``zrop8_signoff_03`` or ``signoff_08``.
+Run ``signoff_08`` rebuilt both builds from a clean clone of release 2.0 (commit ``5152c17``): its layouts and views repeated those of ``signoff_07`` and ``zrop8_signoff_03`` (the final DEFs identical, the views equal to the committed ones, every recorded figure the same), so every layout figure of those runs holds for the release.
 Other lane counts have no layout or views.
 
 Views
@@ -130,7 +131,7 @@ Every data port is then timed through the model with the stand-alone constraints
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
 Run ``views_01`` gives the figures, and every whole sign-off run repeats the check.
-Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01``, ``zrop8_signoff_02`` and ``zrop8_signoff_03``.
+Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01``, ``zrop8_signoff_02`` and ``zrop8_signoff_03``, and on both layouts again in ``signoff_08``.
 
 Two kinds of path read differently through the views:
 
@@ -343,9 +344,6 @@ Known limits
 * The SRAM views are typical only, and timing inside the block at SS and FF rests on a 10% derate of them.
 * ``zrop`` accepts hitting quads at two thirds of the chip's depth-fill rate, and ``zrop8`` meets that rate only for quads on different tiles.
   In both builds a hitting quad's mask leaves within 16 cycles of its acceptance.
-* ``zrop8`` passes sign-off (``zrop8_signoff_03``) but is not signed off.
-  In the four-state simulator its testbench run ``axi_reset`` fails on a race in the testbench itself, which ``signoff/pending`` lists as an open miss, while sign-off's simulator passes the run.
-  It is signed off once the locked testbench takes ``runs/axi_reset_race_01.patch``.
 * The RTL builds 4 to 8 lanes and stops at elaboration for any other count.
   Only ``zrop`` and ``zrop8`` have a layout and views.
 * The sign-off state of the views you receive is given in the README's table of targets and results.

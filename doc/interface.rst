@@ -3,7 +3,7 @@ Columba-ZROP interface
 
 Columba-ZROP tests quads of 16 depth samples against plane-compressed tiles and returns a pass mask for each quad.
 This page gives what is seen at the ports and registers, fully enough to verify the block from.
-It holds for both builds, the released six-lane ``zrop`` and the eight-lane ``zrop8``, which differ only in the figures of section Performance.
+It holds for both builds, the six-lane ``zrop`` and the eight-lane ``zrop8``, both signed off in release 2.0, which differ only in the figures of section Performance.
 All times are in cycles of ``clk`` unless ``axi_clk`` is named.
 
 Ports
@@ -340,14 +340,14 @@ With quads offered every cycle, every quad hitting in the cache and ``mask_ready
      - 3
      - 3
      - 13
-     - Release 1.1, signed off (run ``signoff_07``)
+     - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``), unchanged since release 1.1 (run ``signoff_07``)
    * - ``zrop8``
      - 8
      - 2 (2.000)
      - 4
      - 2
      - 11
-     - Testbench passes in sign-off's simulator on the RTL and both netlists (runs ``lanes_02`` and ``zrop8_signoff_01``). Through its first full pass to GDS and sign-off, not yet signed off.
+     - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``). Testbench passes on the RTL and both netlists, and in the four-state simulator.
    * - None
      - 4 and 5
      - 4 (3.998)

@@ -4,7 +4,7 @@ Protocol models
 Two Murphi models check the tile cache protocol.
 ``model/murphi/l2_channels.m`` holds the fill and evict messages between the block and one L2 slice.
 ``model/murphi/pipeline.m`` holds the pipeline from issue to write-back cycle by cycle, with its forwarding, stalls and replay.
-It checks the six-lane schedule of the released block and the eight-lane schedule of the derivative ``zrop8``, both as the RTL builds them.
+It checks the six-lane schedule of ``zrop`` and the eight-lane schedule of ``zrop8``, both as the RTL builds them.
 Both work at the smallest size at which requests collide, and both check data, ownership or order, and deadlock.
 Each model has a few variant constants at its top.
 The default setting of each is the fixed design, and the other setting reproduces a counterexample that is described below, except for one pipeline variant that no longer fails.

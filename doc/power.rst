@@ -12,7 +12,8 @@ Quarter load             31.9%                            33.3%                 
 =======================  ===============================  ===============================  =====
 
 The six-lane figures are those of release 1.0, and ``signoff_07`` read the same for release 1.1.
-The eight-lane figures come from the whole sign-off run ``zrop8_signoff_03`` of the frozen ``zrop8``, which passes sign-off but is not signed off yet.
+The eight-lane figures come from the whole sign-off run ``zrop8_signoff_03`` of the frozen ``zrop8``.
+Release 2.0's whole run ``signoff_08`` rebuilt both layouts identically and read the same ratios for both builds.
 Both builds meet both limits.
 
 Six-lane block

@@ -29,7 +29,7 @@ Issue interval          ``I = ceil(16/LANES)`` cycles
 ======================  =====================================================================================
 
 ``LANES`` was set after trial synthesis to the size that comes nearest 50,000 cells.
-Trial synthesis in run ``size_01`` gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the released block has 6 lanes.
+Trial synthesis in run ``size_01`` gave 56,419 cells at 8 lanes, 53,405 at 6 and 45,388 at 4, so the block released in 1.0 and 1.1 has 6 lanes.
 A hitting quad then occupies the lanes for 3 cycles, and hitting quads are accepted every 3 cycles, on one tile or on different tiles.
 A hitting quad every two cycles, which meets the chip's depth-fill rate, needs 8 lanes, and that rate is given up for size, as the sizing rule asks.
 
@@ -48,8 +48,8 @@ Their top module, ports, clocks, resets, modes, scan ports, SRAMs and constraint
    :header-rows: 1
 
    * - Item
-     - ``zrop``, the released block
-     - ``zrop8``, the eight-lane derivative
+     - ``zrop``, the six-lane block (releases 1.0 to 2.0)
+     - ``zrop8``, the eight-lane block (release 2.0)
    * - ``LANES`` and ``I``
      - 6 and 3
      - 8 and 2
@@ -68,7 +68,7 @@ Their top module, ports, clocks, resets, modes, scan ports, SRAMs and constraint
 
 The eight-lane limits are those of ``zrop`` with a ceiling of 113,000 cells and a throughput goal of 2.0 cycles a hitting quad.
 They also hold a die-area goal of 36,390.4 to 36,390.7 um\ :sup:`2`, from the frozen outline of section Eight-lane outline.
-``make signoff`` runs every build in turn.
+``make signoff`` runs both builds side by side in one call, each with its layout at a fixed thread count (6 for ``zrop``, 8 for ``zrop8``), since the layout repeats exactly only at the same count.
 
 Memories
 --------
@@ -728,7 +728,7 @@ Script                       Holds
 ===========================  ===============================================================================
 Scan shift simulation        Data shifts through all 16 chains in ``shift``
 Four-state reset simulation  No control output is unknown after reset
-Four-state testbench         Every run ends with BENCH PASS in the four-state simulator, or is an open miss in ``signoff/pending``
+Four-state testbench         Every run ends with BENCH PASS in the four-state simulator, or is an open miss in ``signoff/pending``, which lists none
 Clock skew                   ``axi_clk`` mean insertion within 30 ps of ``clk``
 Floorplan and scan rules     Utilization, keep-outs, pin sides, macro orientation, chains and routing layers
 SLVT share                   At most 35% of cells
@@ -741,22 +741,23 @@ Sign-off's own timing of the whole flat netlist with its extracted parasitics is
 Results by build
 ~~~~~~~~~~~~~~~~
 
-``zrop`` passed every check in the whole sign-off run ``signoff_07``.
-``zrop8`` failed its first whole sign-off run (``zrop8_signoff_01``) on IR drop alone, and passed every check in the runs of its frozen build (``zrop8_signoff_02`` and ``zrop8_signoff_03``), the second with its die-area goal and its committed views.
-It is not signed off, because the four-state testbench keeps an open miss until the locked testbench takes the patch ``runs/axi_reset_race_01.patch``.
+Release 2.0 signs off both builds.
+``make signoff`` from a clean clone of commit ``5152c17`` rebuilt both and passed every check and every project script for each in run ``signoff_08``, and the release bars of both passed in run ``release_03``.
+Each build's layout, views and recorded figures in ``signoff_08`` repeat those of its last whole run before it, ``signoff_07`` for ``zrop`` and ``zrop8_signoff_03`` for ``zrop8``.
+``zrop8`` failed its first whole sign-off run (``zrop8_signoff_01``) on IR drop alone, and passed every check in the runs of its frozen build (``zrop8_signoff_02``, ``zrop8_signoff_03`` and ``signoff_08``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``zrop``, ``signoff_07``
-     - ``zrop8``, ``lanes_02``, ``zrop8_signoff_01`` and ``zrop8_signoff_03``
+     - ``zrop``, ``signoff_07`` and ``signoff_08``
+     - ``zrop8``, ``lanes_02``, ``zrop8_signoff_01``, ``zrop8_signoff_03`` and ``signoff_08``
    * - Testbench in sign-off's simulator, on the RTL, the synthesized and the final netlist
      - 11 of 11 runs pass
      - 11 of 11 runs pass
    * - Testbench in the four-state simulator
      - 11 of 11 runs pass
-     - 10 of 11 runs pass, ``axi_reset`` is an open miss
+     - 11 of 11 runs pass (``signoff_08``), after 10 of 11 before the testbench took the change for its ``axi_reset`` race
    * - Coverage, lines and branches
      - 99.3% and 98.7%
      - 99.3% and 98.7%
@@ -765,7 +766,7 @@ It is not signed off, because the four-state testbench keeps an open miss until 
      - 29 of 30 and 16 of 20, with the same five survivors
    * - Planted faults
      - 18 of 18 caught by sign-off
-     - 21 of 21 caught by sign-off (``zrop8_signoff_03``)
+     - 21 of 21 caught by sign-off (``zrop8_signoff_03`` and ``signoff_08``)
    * - Scan shift simulation
      - 16 chains of 11,272 flops
      - 16 chains of 12,988 flops
@@ -780,12 +781,13 @@ It is not signed off, because the four-state testbench keeps an open miss until 
      - Pass, with setup +35.3 ps and hold +8.1 ps (``zrop8_signoff_03``)
 
 Each of the 21 faults of ``zrop8`` failed its named bench run on a patched copy of the eight-lane RTL in run ``lanes_02``.
-In the four-state simulator run ``axi_reset`` fails at 8 lanes in phase ``axi_reset_read_response_offered``.
-The round's wait for ``axi_rvalid`` starts in the time step of the previous read's R handshake and takes that response for its own, so the ID read is accepted only at cycle 23303 and the reset falls before its response is offered.
-The error is in the locked testbench, so ``signoff/pending`` lists the run as an open miss, and sign-off's simulator passes it.
-The patch ``runs/axi_reset_race_01.patch`` makes that wait and one more of the same kind wait for their own transfer first, and with it every run passes at 6 and 8 lanes in both simulators (run ``axi_reset_race_01``).
+In the four-state simulator run ``axi_reset`` failed at 8 lanes in phase ``axi_reset_read_response_offered``.
+The round's wait for ``axi_rvalid`` started in the time step of the previous read's R handshake and took that response for its own, so the ID read was accepted only at cycle 23303 and the reset fell before its response was offered.
+The error was in the testbench, and sign-off's simulator passed the run.
+The change kept as ``runs/axi_reset_race_01.patch`` makes that wait and one more of the same kind wait for their own transfer first, and with it every run passes at 6 and 8 lanes in both simulators (run ``axi_reset_race_01``).
+The testbench holds that change since release 2.0, and ``signoff/pending`` lists nothing.
 The IR miss and its fix are described in section Power grid and static IR drop.
-The whole sign-off runs of the frozen build, ``zrop8_signoff_02`` and ``zrop8_signoff_03``, ended ``SIGNOFF PASS`` with every check.
+The whole sign-off runs of the frozen build, ``zrop8_signoff_02``, ``zrop8_signoff_03`` and ``signoff_08``, ended ``SIGNOFF PASS`` with every check.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
