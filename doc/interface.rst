@@ -4,6 +4,7 @@ Columba-ZROP interface
 Columba-ZROP tests quads of 16 depth samples against plane-compressed tiles and returns a pass mask for each quad.
 This page gives what is seen at the ports and registers, fully enough to verify the block from.
 It holds for both builds, the six-lane ``zrop`` and the eight-lane ``zrop8``, both signed off in release 2.0, which differ only in the figures of section Performance.
+It also holds for ``zrop8_eco1``, the eight-lane build with functional ECO 1, which adds the read-and-clear counter aliases of section Read-and-clear counter aliases and nothing else; the six-lane build and the released ``zrop8`` do not have them.
 All times are in cycles of ``clk`` unless ``axi_clk`` is named.
 
 Ports
@@ -494,8 +495,14 @@ Byte strobes apply to every writable register, and bits above 15 of every writab
      - RO
      - 0
      - Passed samples, the ones of every mask at its transfer
+   * - 0x040 to 0x050
+     - QUAD_COUNT_RC to PASS_COUNT_RC
+     - RC
+     - 0
+     - ``zrop8_eco1`` only: read-and-clear alias of each counter, at the counter's address plus 0x20 (section Read-and-clear counter aliases)
 
 Unused bits read 0. Counters wrap at 2\ :sup:`32`.
+In ``zrop`` and the released ``zrop8`` the addresses 0x040 to 0x050 are unmapped like every other address that the table does not list.
 
 State writes and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,7 +517,7 @@ The mask queue holds 8 masks, so a quad accepted while the queue is full waits f
 
 FLUSH (COMMAND bit 0) then writes back every dirty tile, compressed or raw, invalidates the cache, and waits for every write acknowledgement before the response is sent.
 Quads are not admitted until the response is sent.
-CLEAR_COUNTERS (bit 1) sets every counter to 0; an event in the cycle of the clear is lost.
+CLEAR_COUNTERS (bit 1) sets every counter to 0; an event that would enter the count (section Counter timing) at the edge at which the clear is applied is lost.
 Both bits in one write flush first, then clear.
 A COMMAND write with neither bit set still drains the pipeline and answers OKAY.
 STATUS.STATE_BUSY is 1 while a state write holds quad admission, and STATUS.FLUSH_BUSY while a flush is under way. A STATUS read whose address handshake falls on the same edge as the last handshake of the write may still read 0 in either bit; every later read reads 1 until the write or the flush is done.
@@ -522,7 +529,62 @@ The block takes one read and one write at a time; a second one waits in the AXI 
 ``AW`` and ``W`` may come in either order.
 Reads are never held up by a state write that is waiting for the pipeline to drain, so STATUS can be polled.
 A read and a write of one register reach the core in a fixed order: a read returns the value before any write whose response has not yet been sent, or the new one, and once the write response has been sent, every later read returns the new value.
-A counter read returns the count of every event in the core cycles before the one in which the core takes the read.
+A counter read returns the count of every event that entered the count at or before the ``clk`` edge of its address handshake (section Counter timing).
+
+Counter timing
+~~~~~~~~~~~~~~
+
+This holds for both builds and all revisions.
+An edge is a rising edge of ``clk``; ``axi_clk`` rises with every other one of them, so that every ``axi_clk`` edge is also a ``clk`` edge.
+An event enters its count at one ``clk`` edge, and a counter read at that edge or later sees it:
+
+* QUAD_COUNT: a quad transferred at edge ``n`` (``quad_valid`` and ``quad_ready`` high at ``n``) enters at edge ``n + 1``.
+* PASS_COUNT: a mask transferred at edge ``n`` (``mask_valid`` and ``mask_ready`` high at ``n``) enters at edge ``n + 1``, adding the number of ones of its ``mask_bits``.
+* MISS_COUNT: a fill request enters at the edge at which it is sampled, that is at edge ``n`` when ``l2_rd_req_valid`` is high at ``n``.
+* WRITEBACK_COUNT: a tile write enters at the edge at which its last beat is sampled, that is at edge ``n`` when ``l2_wr_valid`` and ``l2_wr_last`` are high at ``n``.
+* EXPAND_COUNT: an expansion has no port event of its own. It enters after the edge at which the expanding quad is transferred, and no later than the edge at which that quad's mask is transferred.
+
+The core takes a read one ``clk`` edge after its address handshake, whatever the phase of the events:
+with the AR handshake at ``axi_clk`` edge ``A`` (``axi_arvalid`` and ``axi_arready`` high at ``A``), the core takes the read at ``clk`` edge ``A + 1``, halfway through that ``axi_clk`` cycle, and the value returned is the count after edge ``A``, that is every event that entered at edge ``A`` or before.
+So a quad or mask transferred at edge ``A - 1`` is in the value and one transferred at edge ``A`` is not, while a fill request or last write beat sampled at edge ``A`` is in the value and one sampled at ``A + 1`` is not.
+Events enter at both phases of ``axi_clk``: at edges that are ``axi_clk`` edges, such as ``A``, and at the edges halfway between, such as ``A + 1``.
+In test mode with ``scan_en`` at 0 a read whose address handshake is followed at once by a reset is not taken (section Test mode).
+
+Release 2.0's interface said that a counter read returns every event of the core cycles before the one in which the core takes the read.
+That was one edge off for QUAD_COUNT and PASS_COUNT, whose events enter one edge after their port transfers; the statement above replaces it for both builds and all revisions, and the design is unchanged.
+The testbench of release 2.0 checks each counter read between the count of events before the read's address handshake and the count before its data handshake, so it never relied on the old statement.
+
+Read-and-clear counter aliases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``zrop8_eco1`` only (the eight-lane build with functional ECO 1).
+Each counter has a read-and-clear alias at its own address plus 0x20:
+QUAD_COUNT_RC at 0x040, MISS_COUNT_RC at 0x044, EXPAND_COUNT_RC at 0x048, WRITEBACK_COUNT_RC at 0x04C and PASS_COUNT_RC at 0x050.
+
+* An alias read returns exactly what a read of the counter would return in its place, with OKAY.
+* At the edge at which the core takes an alias read, ``A + 1``, the counter is loaded with the events that enter at that edge, in place of its count plus those events.
+  The counter then counts on from there.
+  So the values of successive alias reads of one counter add up to every event since the counter was last cleared or reset, with none lost and none counted twice: an alias read with handshake at ``A`` returns the events that entered at edges ``P + 1`` to ``A``, where ``P`` is the handshake edge of the previous alias read of that counter.
+* An alias read changes only its own counter; the other four count on.
+* A plain read of the counter's own address still has no effect.
+* A write to an alias answers SLVERR and has no effect, as a write to any read-only address does.
+
+At the limits:
+
+* CLEAR_COUNTERS applied at the edge at which the core takes an alias read: the read returns the count before the clear, and the clear wins, so the counter is 0 after that edge and the events that enter at it are lost, as at any clear.
+* Core reset: a core reset clears every counter, whatever alias read came before it.
+  An alias read that the core took before its logic entered reset has loaded its counter, and the read is answered as section Reset gives.
+  Every counter is 0 when the core reset ends, and counts the events that enter from the edge after the reset ends.
+* AXI reset: an alias read whose handshake has completed is taken by the core at ``A + 1``, before the AXI reset reaches the protocol engine two ``axi_clk`` edges after the input falls, so its counter has been loaded.
+  If the AXI reset then withdraws the read's response, the count that the response held is lost.
+  To read the count without this risk, read the counter's own address; its events carry on into the next alias read.
+* The first alias read after either reset ends, even in the first cycle that takes a transfer, works as any other: it returns the events that entered since the reset ended, or since the last clear or alias read after it, and loads its counter.
+* Test mode: with ``test_mode`` at 1 and ``scan_en`` at 0 each reset acts at once (section Test mode). A read cut by a core reset before the core takes it is answered SLVERR with zero data, and one whose request an AXI reset withdraws before edge ``A + 1`` is never answered; in both cases an alias read has not loaded its counter.
+
+A read can now change the core: with ``zrop8_eco1``, an alias read loads its counter.
+Every other read, and every read of ``zrop`` and the released ``zrop8``, still has no effect in the core.
+
+Software that keeps per-frame counts reads each alias once a frame and adds nothing else: the five values are the frame's events, whatever the traffic during the reads.
 
 Reset
 -----
@@ -547,7 +609,7 @@ An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid 
 A state write that the core has not applied by the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls is dropped, and the core goes on processing quads with its current state.
 If ``axi_rst_n`` falls while a write response is offered with ``axi_bready`` low, ``axi_bvalid`` falls at once and the response is never offered again.
 The core finished the write before the response was offered, so a write that was to be answered OKAY stays in effect, and a read after the reset returns the new value.
-A read response offered with ``axi_rready`` low is withdrawn in the same way, with ``axi_rvalid``, and its data is lost, since a read has no effect in the core.
+A read response offered with ``axi_rready`` low is withdrawn in the same way, with ``axi_rvalid``, and its data is lost; a read has no effect in the core, except an alias read of ``zrop8_eco1``, whose count is then lost (section Read-and-clear counter aliases).
 After the reset you get no response for either access, and you read the register back to learn the outcome of a write.
 
 A transfer may be offered on any port of the domain in the first cycle after the reset ends, and is taken as in any other cycle (a handshake port may still hold its ready low for a few cycles).
