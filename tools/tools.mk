@@ -31,6 +31,9 @@ FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG) flow/layer_rc.tcl flow/outline
   flow/pdn.tcl flow/check_grid.tcl constraints/zrop_func.sdc
 PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/check_place.tcl
 
+# zrop8_eco1 has stages of its own, on the released database of zrop8
+ifneq ($(BUILD),zrop8_eco1)
+
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/zrop_func.sdc
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $@
@@ -77,6 +80,8 @@ grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.gds
 
+endif
+
 # Equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out.
 # The checker refuses linked paths, so it runs in the real build folder with its inputs one level down.
 # The RTL reads past the end of some arrays, which the reference gives as x, so an x may take any value.
@@ -91,23 +96,53 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 EQUIV_MACROS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram7_64x256,$(ASAP7)/lib/NLDM/$(macro).lib)
 
-.PHONY: equivalence check-tools
-equivalence: $(LAYOUT_RESULTS)/3_place.def
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top zrop $(addprefix -D,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL)
-	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/in/placed.v
-	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+# Write a job in folder $(1) that proves in/$(3).v against in/$(2).v, with the synthesis stages as
+# hints when $(4) is given, and run it
+define EQUIV_RUN
 	printf '%s\n' \
-	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
+	  "input_paths:" "  - ['in/$(2).v', 'in/ref.v.boxes']" "  - ['in/$(3).v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: zrop" "verilog_design2_top: zrop" \
 	  "liberty_files: [$(subst $(EQUIV_SPACE),$(EQUIV_COMMA) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS) $(EQUIV_MACROS))))]" \
 	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
 	  "clock: [clk, axi_clk]" "control_rule: off" "constants: {scan_en: 0}" \
-	  "hints: [in/stages]" "budget_wall_s: 900" "threads: $(FLOW_THREADS)" \
-	  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+	  "hints: [$(if $(4),in/stages)]" "budget_wall_s: 900" "threads: $(FLOW_THREADS)" \
+	  "report_json: report.json" > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+endef
+
+# Reference of the RTL as synthesis read it
+define EQUIV_REFERENCE
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top zrop $(addprefix -D,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(SYNTH_RTL)
+endef
+
+.PHONY: equivalence check-tools
+ifneq ($(BUILD),zrop8_eco1)
+
+equivalence: $(LAYOUT_RESULTS)/3_place.def
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR))
+	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/in/placed.v
+	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(call EQUIV_RUN,$(EQUIV_DIR),ref,placed,hints)
+
+else
+
+# The ECO's netlist is the released one with the change, which the stages of no synthesis describe.
+# The patched RTL is proved against its own synthesis with that synthesis's stages, and the ECO's
+# placed netlist against that synthesis, register by register.
+equivalence: $(LAYOUT_RESULTS)/3_place.def $(SYNTH_NETLIST)
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/rtl)
+	python3 tools/drop_port.py scan_out $(SYNTH_NETLIST) $(EQUIV_DIR)/rtl/in/synth.v
+	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/rtl/in/stages
+	$(call EQUIV_RUN,$(EQUIV_DIR)/rtl,ref,synth,hints)
+	mkdir -p $(EQUIV_DIR)/eco/in
+	cp $(EQUIV_DIR)/rtl/in/synth.v $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/eco/in/
+	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/eco/in/placed.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/eco,synth,placed)
+
+endif
 
 # Tools that the targets above call
 check-tools:
