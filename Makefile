@@ -12,6 +12,7 @@ include mk/build.mk
 include tools/tools.mk
 include tools/scripts.mk
 include tools/views.mk
+include mk/eco.mk
 include mk/flow.mk
 include mk/scripts.mk
 include mk/views.mk
@@ -26,13 +27,16 @@ help:
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early      constraints and taps on the placed design"
 	@echo "make final      clock trees, routing, fill and GDS"
-	@echo "make views      hand-off views of the routed block in build/views, or build/zrop8/views"
+	@echo "make views      hand-off views of the routed block in build/views, or build/BUILD/views"
 	@echo "make views-check views read back in a larger floorplan and timed against the flat netlist"
 	@echo "make check-skew clock skew and insertion delay of both domains"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "make ci         what CI runs, for both builds"
-	@echo "Layout and check targets take BUILD=zrop (default, six lanes) or BUILD=zrop8 (eight lanes)"
+	@echo "make eco-checkout copy of the sources with the ECO's patches, in build/zrop8_eco1/checkout"
+	@echo "make eco-picture layout pictures of the ECO with its new cells marked"
+	@echo "Layout and check targets take BUILD=zrop (default, six lanes), BUILD=zrop8 (eight lanes)"
+	@echo "or BUILD=zrop8_eco1 (eight lanes with functional ECO 1, on the routed database of zrop8)"
 
 # Run the testbench on the RTL
 bench:
@@ -47,13 +51,18 @@ own-checks-routed:
 	$(MAKE) own-checks ROUTED=1
 
 # Run the checks of every landing: the bad cases of the project's own checks once, then for each
-# build its function checks and its layout checks, all four side by side with their output kept apart
+# build its function checks and its layout checks, all four side by side with their output kept apart,
+# and the testbench of the ECO on its patched copy
 CI_FUNCTION_JOBS ?= 5
 CI_LAYOUT_THREADS ?= 3
+CI_BUILDS := zrop zrop8
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-eco
 ci: check-tools check-floorplan-bad own-checks-bad
-	$(MAKE) -j 4 --output-sync=recurse $(foreach build,$(BUILDS),ci-function-$(build) ci-layout-$(build))
+	$(MAKE) -j 5 --output-sync=recurse $(foreach build,$(CI_BUILDS),ci-function-$(build) ci-layout-$(build)) ci-eco
+
+ci-eco:
+	$(MAKE) bench BUILD=zrop8_eco1 SIGNOFF_JOBS=2
 
 ci-function-%:
 	$(MAKE) ci-function BUILD=$* SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)

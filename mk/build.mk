@@ -2,9 +2,10 @@
 
 # zrop is the released six-lane block and zrop8 the eight-lane derivative. Each has its own sign-off
 # configuration, design description, layout settings and build folder, so building one never
-# touches the other's results.
+# touches the other's results. zrop8_eco1 is zrop8 with functional ECO 1, made on the released
+# routed database of zrop8 from a patched copy of the sources.
 BUILD ?= zrop
-BUILDS := zrop zrop8
+BUILDS := zrop zrop8 zrop8_eco1
 
 # The layout repeats exactly only at a fixed thread count, so each build pins the count that its
 # released layout was built with.
@@ -15,6 +16,10 @@ FLOW_THREADS ?= 6
 else ifeq ($(BUILD),zrop8)
 BUILD_DIR := build/zrop8
 DESIGN_FILE := design_zrop8.json
+FLOW_THREADS ?= 8
+else ifeq ($(BUILD),zrop8_eco1)
+BUILD_DIR := build/zrop8_eco1
+DESIGN_FILE := eco/zrop8_eco1/design.json
 FLOW_THREADS ?= 8
 else
 $(error BUILD is one of $(BUILDS), not $(BUILD))

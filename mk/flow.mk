@@ -76,22 +76,39 @@ signoff-layout:
 # records its figures in runs/signoff.csv, which later runs are compared with.
 SIGNOFF_SCRIPTS ?= check-skew
 
-.PHONY: signoff signoff-build $(addprefix signoff-build-,$(BUILDS))
-# The builds run side by side, each on SIGNOFF_BUILD_JOBS jobs, and both run to the end when one fails.
-SIGNOFF_BUILD_JOBS ?= 7
+# The layouts of zrop and zrop8 are built side by side, then the ECO on the routed database of zrop8,
+# and then the three sign-off runs go side by side, each on SIGNOFF_BUILD_JOBS jobs. Each step runs
+# to its end for every build when one fails.
+SIGNOFF_BUILD_JOBS ?= 5
 
+.PHONY: signoff signoff-views signoff-check $(addprefix signoff-views-,$(BUILDS)) $(addprefix signoff-check-,$(BUILDS))
 signoff:
-	$(MAKE) -k -j $(words $(BUILDS)) --output-sync=line $(addprefix signoff-build-,$(BUILDS))
+	status=0; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-views-zrop signoff-views-zrop8 || status=1; \
+	$(MAKE) signoff-views-zrop8_eco1 || status=1; \
+	$(MAKE) -k -j $(words $(BUILDS)) --output-sync=line $(addprefix signoff-check-,$(BUILDS)) || status=1; \
+	exit $$status
 
-$(addprefix signoff-build-,$(BUILDS)): signoff-build-%:
-	$(MAKE) signoff-build BUILD=$* SIGNOFF_JOBS=$(SIGNOFF_BUILD_JOBS)
+$(addprefix signoff-views-,$(BUILDS)): signoff-views-%:
+	$(MAKE) signoff-views BUILD=$*
 
-signoff-build:
+$(addprefix signoff-check-,$(BUILDS)): signoff-check-%:
+	$(MAKE) signoff-check BUILD=$* SIGNOFF_JOBS=$(SIGNOFF_BUILD_JOBS)
+
+signoff-views:
 	rm -rf $(FLOW_BUILD)/synth $(LAYOUT_WORK) $(VIEWS_DIR)
-	$(MAKE) views
+	$(MAKE) synth views
+
+signoff-check:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# One build alone
+.PHONY: signoff-build
+signoff-build:
+	$(MAKE) signoff-views
+	$(MAKE) signoff-check
