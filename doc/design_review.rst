@@ -168,3 +168,51 @@ The testbench and the reference model must already hold the checks for it, becau
      - Minor
      - The interface states its performance figures in terms of ``LANES``, with a table by build that gives each build's state. The integration notes give each build's own outline, views, setup and hold, clock arrivals, scan chains, power, static IR drop and throughput, and give the state of each build, both signed off in release 2.0.
      - The Columba-ZROP interface, section Performance, and the Columba-ZROP integration notes, where each figure names its run. No test, because the fix is in the documents.
+
+Review of the functional ECO after release 2.0
+-----------------------------------------------
+
+The first plan of the ECO loaded each counter with the events of its cycle at CLEAR_COUNTERS.
+It was reviewed from the requirements, the plan and the released block's documents and RTL before any patch was written, and the plan now holds the read-and-clear aliases of ``zrop8_eco1``.
+The phases named below are those of run ``counter_alias``, which only the ECO's testbench patch has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software reads PASS_COUNT at cycle R and then writes COMMAND = 2. The drain takes at least 3 held cycles and the pipeline about 11 at full rate, so the masks counted after R are wiped by the clear and only the clear's own cycle is kept. With COMMAND = 3 every write-back of the flush is counted and then wiped.
+     - Serious
+     - A read-and-clear alias of each counter, whose read returns the count and loads the counter with the events of the cycle in which the core takes it (the interface, section Read-and-clear counter aliases).
+     - Phases ``alias_traffic`` and ``alias_final``, which check that the successive alias reads of each counter add up to its events. Fault ``eco1_released_rtl`` (the released RTL under the new testbench) and fault ``eco1_alias_loads_zero`` (an alias read loads 0) both fail ``counter_alias``; the first was also run as ``zrop8_eco1_bench_01``.
+   * - E2
+     - ``event_quad`` and ``event_pass_count`` are registered one cycle after their port transfers, while ``event_writeback`` comes in the cycle of the last beat. A testbench written from the plan's wording would expect the wrong count, so the planted fault would pass and the change fail. The released interface's statement on counter reads was one cycle off for the same reason.
+     - Serious
+     - The interface gives, for each counter, the edge at which a port event enters the count, and corrects the released statement for both builds (section Counter timing).
+     - Phase ``alias_traffic``, which checks each alias and plain read exactly by those edges, and EXPAND_COUNT within its bounds. The run also fails unless QUAD, MISS, WRITEBACK and PASS each had reads with an event entering exactly at the handshake edge and at the edge after it.
+   * - E3
+     - A response registered at core edge 2k or 2k+1 makes ``axi_bvalid`` rise at the same ``axi_clk`` edge, so a check that accepts either count passes the released design whenever the clear falls on an even edge.
+     - Serious
+     - The boundary is the edge at which the core takes the alias read, one ``clk`` edge after the AR handshake, and the interface gives it (section Counter timing).
+     - Phase ``alias_traffic`` shifts the quad stream by one cycle every eight quads, so that events enter on both phases of ``axi_clk``, and the sums do not depend on the phase. Phase ``alias_clear_sweep`` sweeps a PASS_COUNT_RC read over the edges around a clear and fails unless the clear is pinned at 0, 1 and 2 edges after the read's handshake.
+   * - E4
+     - With the testbench change in one patch with the RTL, a fault that removes the patch removes the new phase too, so nothing fails.
+     - Serious
+     - The testbench and model change is a patch of its own, ``eco/zrop8_eco1/testbench.patch``, written from the interface by an author who did not write the RTL patch, and committed before it (``ba34bea``, then ``d46c75f``). The lock takes it once it has landed.
+     - Run ``zrop8_eco1_bench_01``: on the released RTL the new run fails and the 11 others pass. Fault ``eco1_released_rtl`` plants that case in every sign-off run of ``zrop8_eco1``.
+   * - E5
+     - Bounds written in the run record from the run's own figures would pass an ECO that moved cells or added hundreds of hold buffers.
+     - Serious
+     - The bounds on cells added (the gate count, 203), cells moved, resized and removed (none) and nets routed again (393) are derived from the gate count and stand as goals in ``signoff/zrop8_eco1.toml`` before its first sign-off run.
+     - The frozen check and the goals of every sign-off run of ``zrop8_eco1``.
+   * - Minor
+     - Free sites are held by fill cells, which a frozen placement check could count as removed start cells.
+     - Minor
+     - Sign-off's frozen check leaves fill cells out of its counts, so no exception is listed. The ECO's change report lists each fill cell that gave up its sites, with its reason.
+     - The change report ``eco_changes.txt`` of each ECO run, and the frozen check's counts.
+

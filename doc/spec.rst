@@ -68,7 +68,73 @@ Their top module, ports, clocks, resets, modes, scan ports, SRAMs and constraint
 
 The eight-lane limits are those of ``zrop`` with a ceiling of 113,000 cells and a throughput goal of 2.0 cycles a hitting quad.
 They also hold a die-area goal of 36,390.4 to 36,390.7 um\ :sup:`2`, from the frozen outline of section Eight-lane outline.
-``make signoff`` runs both builds side by side in one call, each with its layout at a fixed thread count (6 for ``zrop``, 8 for ``zrop8``), since the layout repeats exactly only at the same count.
+``make signoff`` builds and signs off both builds and the ECO below in one call, each layout at a fixed thread count (6 for ``zrop``, 8 for ``zrop8`` and its ECO), since the layout repeats exactly only at the same count.
+
+Functional ECO 1 of zrop8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``zrop8_eco1`` is the eight-lane build with one functional ECO, the read-and-clear counter aliases of the interface's section Read-and-clear counter aliases.
+It is made on the released routed database of ``zrop8``, which make rebuilds exactly, and the chip takes it in place of ``zrop8``.
+The six-lane build and the released ``zrop8`` keep the behaviour of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``zrop8_eco1``
+   * - Sources
+     - The released sources with two patches in ``eco/zrop8_eco1``: ``testbench.patch`` (testbench and reference model) and ``rtl.patch`` (the register unit), applied by make to a copy in ``build/zrop8_eco1/checkout``
+   * - Sign-off configuration
+     - ``signoff/zrop8_eco1.toml``, which includes the locked ``signoff/zrop8_eco1.limits.toml`` (the limits of ``zrop8``)
+   * - Design description
+     - ``eco/zrop8_eco1/design.json``, naming the patched copy and a twelfth testbench run, ``counter_alias``
+   * - Layout
+     - ``eco/zrop8_eco1/eco.tcl`` on the routed database of ``zrop8``
+   * - Build folder and views
+     - ``build/zrop8_eco1``, and ``views/zrop8_eco1`` with the cell name ``zrop``
+
+RTL change.
+Each counter of the register unit gets its own always block, with an alias read term between the clear and the count: the clear or a core reset still wins, an alias read taken by the core loads the cycle's events, and otherwise the counter counts.
+The read decode takes the five alias words 0x10 to 0x14 (byte addresses 0x040 to 0x050) and returns the counter's value, and the counters' clock gate also opens for an alias read.
+No register, port, clock or scan path is added.
+
+Netlist change.
+The ECO script makes the change on the released netlist by query, with the released registers found by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Change
+   * - Upper counter bits (bits 31:1, and 31:5 of PASS_COUNT)
+     - 151 AND2
+     - Each register's next state is ANDed with the inverse of its counter's alias read
+   * - Low bits (bit 0, and bits 4:0 of PASS_COUNT)
+     - 9 NOR2, 9 AO21
+     - The next state is the released one, or on an alias read the event bit gated by the released count enable (no core reset and no clear)
+   * - Alias decode, one for each counter
+     - 5 AND4, 5 NAND2, 10 INV
+     - Alias read of the counter, the alias read gated by the count enable, and two drivers of its inverse for 16 register bits each
+   * - Read decode
+     - OR2, AND2
+     - Words 0x10 to 0x17 reach the released decode as the words eight below, so that an alias reads as its counter; the other words of that range stay unmapped
+   * - Take and address terms
+     - AND5, NAND2, NOR2, AND4, 4 INV, 3 BUF
+     - The core's take of a read (request, no acknowledgement yet, AXI logic out of reset) for words 0x10 to 0x17, and buffered copies of address bits 2:0
+   * - Counter clock gate
+     - OR2
+     - The gate's enable also opens for the take
+
+That is 203 cells, inside the plan's estimate of 150 to 250.
+They add no register, so the scan chains, the clock tree and every released register stay as they are.
+
+Layout change.
+The script locks every released cell, takes out the fill cells, places each new cell in the free sites nearest the register or decode that it serves, puts back every fill cell that no new cell overlaps, and fills the gaps beside the new cells.
+It takes the wires off only the nets that the change touches (the new cells' nets, the split next-state nets and the released nets that gain a load) and routes those again around the released wires, first globally and then in detail.
+A new cell on a path with under 20 ps of setup slack at global route takes its SLVT twin, which has the same footprint, and no other repair is made.
+The released ports, pins, pin order, outline, clock tree and the place of every released cell stay as they were, and the frozen check of sign-off compares the result with the released database.
+The ECO's targets, derived from the gate count, stand in its sign-off configuration: 203 cells added, no cell moved, resized or removed but fill, and at most 393 nets routed again (a new net for each new cell, the 160 split next-state nets and at most 30 released nets that gain a load).
 
 Memories
 --------
