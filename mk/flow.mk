@@ -76,17 +76,19 @@ signoff-layout:
 # records its figures in runs/signoff.csv, which later runs are compared with.
 SIGNOFF_SCRIPTS ?= check-skew
 
-# The layouts of zrop and zrop8 are built side by side, then the ECO on the routed database of zrop8,
-# and then the three sign-off runs go side by side, each on SIGNOFF_BUILD_JOBS jobs. Each step runs
-# to its end for every build when one fails.
-SIGNOFF_BUILD_JOBS ?= 5
+# The layouts of zrop and zrop8 are built side by side, then the ECO on the routed database of zrop8.
+# Two sign-off runs then go side by side, each on SIGNOFF_BUILD_JOBS jobs, the short one of the ECO
+# first and the third as soon as one ends, since three at once can need more memory than the
+# machine's 48 GB. Each step runs to its end for every build when one fails.
+SIGNOFF_BUILD_JOBS ?= 7
+SIGNOFF_ORDER := zrop8_eco1 zrop zrop8
 
 .PHONY: signoff signoff-views signoff-check $(addprefix signoff-views-,$(BUILDS)) $(addprefix signoff-check-,$(BUILDS))
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 --output-sync=line signoff-views-zrop signoff-views-zrop8 || status=1; \
 	$(MAKE) signoff-views-zrop8_eco1 || status=1; \
-	$(MAKE) -k -j $(words $(BUILDS)) --output-sync=line $(addprefix signoff-check-,$(BUILDS)) || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line $(addprefix signoff-check-,$(SIGNOFF_ORDER)) || status=1; \
 	exit $$status
 
 $(addprefix signoff-views-,$(BUILDS)): signoff-views-%:

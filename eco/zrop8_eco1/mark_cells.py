@@ -30,6 +30,6 @@ for line in arguments.boxes.read_text().splitlines():
 if not draws:
     raise SystemExit("mark_cells: no new cell to mark")
 
-subprocess.run(["magick", str(arguments.picture), "-fill", "none", "-stroke", "white", "-strokewidth", "2",
+subprocess.run(["magick", str(arguments.picture), "-fill", "none", "-stroke", "yellow", "-strokewidth", "2",
                 "-draw", " ".join(draws), str(arguments.out)], check=True)
 print(f"mark_cells: {len(draws)} cells marked in {arguments.out}")

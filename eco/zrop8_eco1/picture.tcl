@@ -12,11 +12,16 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# Drop the power grid and the signal wires from this session only, so that the cells show
+# Drop the power grid with its pins and the signal wires from this session only, so that the cells show
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
     }
   } elseif {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
