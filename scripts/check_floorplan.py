@@ -74,7 +74,9 @@ def read_def(path):
     for entry in re.split(r";\s*\n", section.group(1)):
         head = re.match(r"\s*- (\S+)", entry)
         if head:
-            nets[head.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            # Only the connections, ahead of the first keyword: in a routed layout the wiring
+            # that follows holds points, such as ( 176049 141165 ), that read like connections
+            nets[head.group(1)] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", entry, maxsplit=1)[0])
 
     return dict(die=die, rows=rows, components=components, masters=masters, unplaced=unplaced,
                 pins=pins, nets=nets)
