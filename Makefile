@@ -35,6 +35,7 @@ help:
 	@echo "make ci         what CI runs, for both builds"
 	@echo "make eco-checkout copy of the sources with the ECO's patches, in build/zrop8_eco1/checkout"
 	@echo "make eco-picture layout pictures of the ECO with its new cells marked"
+	@echo "make eco-timing setup and hold of the released layout and the ECO at the counters and new cells"
 	@echo "Layout and check targets take BUILD=zrop (default, six lanes), BUILD=zrop8 (eight lanes)"
 	@echo "or BUILD=zrop8_eco1 (eight lanes with functional ECO 1, on the routed database of zrop8)"
 

@@ -36,6 +36,10 @@ ECO_RELEASED_REPORTS := build/zrop8/flow/orfs/reports/asap7/zrop/base
 ECO_REPORTS := $(LAYOUT_WORK)/reports/asap7/zrop/base
 ECO_RUN = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl)
 
+# The ECO keeps the released floorplan and first placement, so its starting utilization is read
+# from that placement; the ECO's own placement stage holds the routed design with its fill
+FIRST_PLACEMENT_DEF := $(ECO_RELEASED)/3_place.def
+
 $(ECO_RELEASED)/6_final.gds:
 	$(MAKE) final BUILD=zrop8
 
@@ -90,5 +94,22 @@ eco-picture: $(LAYOUT_RESULTS)/6_final.gds
 	  --area $$(cat $(FLOW_BUILD)/picture/frame.txt) --out $(FLOW_BUILD)/picture/area_marked.png
 	magick $(FLOW_BUILD)/picture/die_marked.png -resize 50% -colors 64 $(FLOW_BUILD)/eco_die.png
 	magick $(FLOW_BUILD)/picture/area_marked.png -resize 50% -colors 64 $(FLOW_BUILD)/eco_area.png
+
+
+# Setup at SS and hold at FF of the released layout and of the ECO's: the whole design, the counter
+# registers and the paths through the new cells, each from its own extraction
+.PHONY: eco-timing
+eco-timing: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_BUILD)/timing
+	for layout in released eco; do \
+	  def=$$([ $$layout = released ] && echo $(ECO_RELEASED)/6_final.def || echo $(LAYOUT_RESULTS)/6_final.def); \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_DEF=$$def TIMING_CORNER=$$corner \
+	      TIMING_SPEF=$(FLOW_BUILD)/timing/$${layout}_$$corner.spef \
+	      openroad -no_splash -exit $(ECO_DIR)/timing.tcl > $(FLOW_BUILD)/timing/$${layout}_$$corner.log 2>&1 \
+	      || { tail -5 $(FLOW_BUILD)/timing/$${layout}_$$corner.log; exit 1; }; \
+	    echo "$$layout:"; grep "^Timing:" $(FLOW_BUILD)/timing/$${layout}_$$corner.log || exit 1; \
+	  done; \
+	done
 
 endif
