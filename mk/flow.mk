@@ -77,11 +77,13 @@ signoff-layout:
 SIGNOFF_SCRIPTS ?= check-skew
 
 # The layouts of zrop and zrop8 are built side by side, then the ECO on the routed database of zrop8.
-# Two sign-off runs then go side by side, each on SIGNOFF_BUILD_JOBS jobs, the short one of the ECO
-# first and the third as soon as one ends, since three at once can need more memory than the
-# machine's 48 GB. Each step runs to its end for every build when one fails.
+# Two sign-off runs then go side by side, those of the ECO and of zrop, each on SIGNOFF_BUILD_JOBS
+# jobs, and that of zrop8 as soon as one of them has ended with its scripts, since three at once can
+# need more memory than the machine's 48 GB. The last run soon runs alone, so it takes more jobs.
+# Each step runs to its end for every build when one fails.
 SIGNOFF_BUILD_JOBS ?= 7
 SIGNOFF_ORDER := zrop8_eco1 zrop zrop8
+SIGNOFF_JOBS_zrop8 ?= 10
 
 .PHONY: signoff signoff-views signoff-check $(addprefix signoff-views-,$(BUILDS)) $(addprefix signoff-check-,$(BUILDS))
 signoff:
@@ -95,7 +97,7 @@ $(addprefix signoff-views-,$(BUILDS)): signoff-views-%:
 	$(MAKE) signoff-views BUILD=$*
 
 $(addprefix signoff-check-,$(BUILDS)): signoff-check-%:
-	$(MAKE) signoff-check BUILD=$* SIGNOFF_JOBS=$(SIGNOFF_BUILD_JOBS)
+	$(MAKE) signoff-check BUILD=$* SIGNOFF_JOBS=$(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_BUILD_JOBS))
 
 signoff-views:
 	rm -rf $(FLOW_BUILD)/synth $(LAYOUT_WORK) $(VIEWS_DIR)
