@@ -189,7 +189,7 @@ The phases named below are those of run ``counter_alias``, which only the ECO's 
      - Software reads PASS_COUNT at cycle R and then writes COMMAND = 2. The drain takes at least 3 held cycles and the pipeline about 11 at full rate, so the masks counted after R are wiped by the clear and only the clear's own cycle is kept. With COMMAND = 3 every write-back of the flush is counted and then wiped.
      - Serious
      - A read-and-clear alias of each counter, whose read returns the count and loads the counter with the events of the cycle in which the core takes it (the interface, section Read-and-clear counter aliases).
-     - Phases ``alias_traffic`` and ``alias_final``, which check that the successive alias reads of each counter add up to its events. Fault ``eco1_released_rtl`` (the released RTL under the new testbench) and fault ``eco1_alias_loads_zero`` (an alias read loads 0) both fail ``counter_alias``; the first was also run as ``zrop8_eco1_bench_01``.
+     - Phases ``alias_traffic`` and ``alias_final``, which check that the successive alias reads of each counter add up to its events. Fault ``eco1_released_rtl`` (the released RTL under the new testbench) and fault ``eco1_alias_loads_zero`` (an alias read loads 0) both fail ``counter_alias``; the first was also run as ``zrop8_eco1_bench_01``. Both faults were caught in ``signoff_09``, where ``counter_alias`` passed on the patched copy in both simulators.
    * - E2
      - ``event_quad`` and ``event_pass_count`` are registered one cycle after their port transfers, while ``event_writeback`` comes in the cycle of the last beat. A testbench written from the plan's wording would expect the wrong count, so the planted fault would pass and the change fail. The released interface's statement on counter reads was one cycle off for the same reason.
      - Serious
@@ -209,10 +209,10 @@ The phases named below are those of run ``counter_alias``, which only the ECO's 
      - Bounds written in the run record from the run's own figures would pass an ECO that moved cells or added hundreds of hold buffers.
      - Serious
      - The bounds on cells added (the gate count, 203), cells moved, resized and removed (none) and nets routed again (393) are derived from the gate count and stand as goals in ``signoff/zrop8_eco1.toml`` before its first sign-off run.
-     - The frozen check and the goals of every sign-off run of ``zrop8_eco1``.
+     - The frozen check and the goals of every sign-off run of ``zrop8_eco1``; in ``signoff_09`` they read 203 cells added, none removed, moved or resized, and 388 nets routed again (``zrop8_eco1_eco_01`` gives each net).
    * - Minor
      - Free sites are held by fill cells, which a frozen placement check could count as removed start cells.
      - Minor
      - Sign-off's frozen check leaves fill cells out of its counts, so no exception is listed. The ECO's change report lists each fill cell that gave up its sites, with its reason.
-     - The change report ``eco_changes.txt`` of each ECO run, and the frozen check's counts.
+     - The change report ``eco_changes.txt`` of each ECO run, kept for ``signoff_09`` as ``runs/zrop8_eco1_eco_01_changes.txt`` (254 fill cells removed, each because a new cell overlaps it), and the frozen check's counts.
 

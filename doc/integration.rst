@@ -9,8 +9,9 @@ The block comes in two builds from one RTL.
 ``zrop8``, with eight lanes, accepts hitting quads at the chip's depth-fill rate, and is the build a chip takes for that rate.
 ``zrop``, with six lanes, accepts them at two thirds of it.
 Release 2.0 signs off both.
+``zrop8_eco1`` is ``zrop8`` with functional ECO 1, the read-and-clear counter aliases, made on its released routed database and signed off in run ``signoff_09`` (section Functional ECO 1); the chip takes it in place of ``zrop8`` once release 2.1 has taken it.
 Both have the same top module, ports, pins on each side, clocks, resets, modes, scan ports, SRAMs and constraints, and every note below holds for both unless it names a build.
-You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every make target.
+You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zrop8_eco1`` on every make target.
 
 .. list-table:: Builds
    :header-rows: 1
@@ -18,31 +19,40 @@ You choose one with ``BUILD=zrop`` (the default) or ``BUILD=zrop8`` on every mak
    * - 
      - ``zrop``
      - ``zrop8``
+     - ``zrop8_eco1``
    * - Sample lanes
      - 6
+     - 8
      - 8
    * - Hitting quads on different tiles
      - One every 3 cycles
      - One every 2 cycles
+     - One every 2 cycles
    * - Hitting quads on one tile
      - One every 3 cycles
+     - One every 4 cycles
      - One every 4 cycles
    * - State
      - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``), layout and views unchanged since release 1.1
      - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``)
+     - Signed off (run ``signoff_09``), not yet released: the layout of ``zrop8`` with functional ECO 1
    * - Die
      - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
+     - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
      - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
    * - Core
      - 229.878 x 143.640 um
      - 238.518 x 149.040 um
+     - 238.518 x 149.040 um
    * - Setup slack, ``func`` at SS
      - +25.6 ps
+     - +35.3 ps
      - +35.3 ps
    * - Build folder
      - ``build``
      - ``build/zrop8``
 
+     - ``build/zrop8_eco1``
 Each build's figures come from the run in its State row.
 Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um on every side.
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
@@ -111,11 +121,15 @@ The LEF and both Liberty views of each build are also kept in the repository, in
      - ``views/zrop8/zrop.lef``, ``views/zrop8/zrop_ss.lib``, ``views/zrop8/zrop_ff.lib``
      - ``build/zrop8/views``
      - ``zrop`` in ``zrop_ss`` and ``zrop_ff``
+   * - ``zrop8_eco1``
+     - ``views/zrop8_eco1/zrop.lef``, ``views/zrop8_eco1/zrop_ss.lib``, ``views/zrop8_eco1/zrop_ff.lib``
+     - ``build/zrop8_eco1/views``
+     - ``zrop`` in ``zrop_ss`` and ``zrop_ff``
 
-Both builds are delivered under the cell name ``zrop``, because they share the top module.
+Every build is delivered under the cell name ``zrop``, because they share the top module.
 A chip takes one build by reading the files of one row and nothing from the other.
-Point your LEF and Liberty lists at the files of that row by name, not at ``views/`` as a folder, since the eight-lane folder lies inside it.
-If both are read, the macro and the cell are defined twice, and some tools then keep the second definition with only a warning.
+Point your LEF and Liberty lists at the files of that row by name, not at ``views/`` as a folder, since the eight-lane folders lie inside it.
+If two are read, the macro and the cell are defined twice, and some tools then keep the second definition with only a warning.
 To place both builds in one chip, rename the cell in one build's views, netlist and GDS together.
 
 Sign-off's rebuilt check compares each build's committed views with the ones in its build folder, the LEF word for word and the Liberty views within 1% or 0.5 ps.
@@ -167,6 +181,11 @@ The project's skew script measures the mean arrival at the registers in each bui
      - 38.1 ps
      - -3.8 ps at SS, +9.2 ps at FF
      - ``zrop8_signoff_03``
+   * - ``zrop8_eco1``
+     - 376.0 ps over 12,908 registers
+     - 38.5 ps
+     - -3.8 ps at SS, +9.2 ps at FF
+     - ``signoff_09``
 
 In the release layout the means at FF are 192.3 ps for ``clk`` and 204.5 ps for ``axi_clk``.
 
@@ -330,6 +349,25 @@ To follow a flush without waiting on the response, poll STATUS until FLUSH_BUSY 
 A STATUS read accepted on the same ``axi_clk`` edge as the FLUSH write's last AW or W handshake can still return FLUSH_BUSY as 0, so start polling after that edge.
 Poll STATUS for IDLE before you stop the clocks or change the L2 slice.
 After a core reset, program DEPTH_CTRL, STENCIL_CTRL and STENCIL_MASK again, since they return to their reset values.
+
+Per-frame counts in ``zrop8_eco1``: at the end of each frame read QUAD_COUNT_RC, MISS_COUNT_RC, EXPAND_COUNT_RC, WRITEBACK_COUNT_RC and PASS_COUNT_RC once each, in any order and under traffic, and take the five values as the frame's counts.
+Successive reads of one alias add up to every event, with none lost and none counted twice, so the frame needs no drain and no CLEAR_COUNTERS, and software keeps no last value and never meets a wrap-around if each frame holds fewer than 2\ :sup:`32` events.
+A CLEAR_COUNTERS or a core reset between two alias reads drops the events before it, as it does for the counters themselves.
+An AXI reset that withdraws an alias read's response loses that read's count; software that must not lose a count across AXI resets reads the counter's own address, whose events carry on into the next alias read.
+In ``zrop`` and the released ``zrop8``, read each counter and keep its last value, allowing for wrap-around, since CLEAR_COUNTERS waits for a drain and loses the events between the read and the clear.
+
+Functional ECO 1
+----------------
+
+``zrop8_eco1`` is the routed layout of ``zrop8`` with 203 cells added in free sites of the register unit, in the north-east corner, and nothing else changed: the same die, pins, pin order, clock trees, scan chains, SRAMs, power grid and constraints (the Columba-ZROP specification, section Functional ECO 1 of zrop8).
+Sign-off's frozen check compared it with the released layout and found no cell moved, resized or removed but fill (run ``signoff_09``).
+
+What changes for the chip:
+
+* Views: take ``views/zrop8_eco1`` in place of ``views/zrop8``. The LEF is the same file. The Liberty views differ from those of ``zrop8`` by at most 0.93 ps in a port's setup or hold constraint, 0.81 ps in a clock-to-output delay at SS and 0.36 ps at FF, 0.03 fF in an input's capacitance, and by 17.5 um\ :sup:`2` of cell area, and the ``axi_clk`` minimum period inside the block rises from 657.3 to 662.7 ps at SS (the period is 1,818 ps). These figures compare the committed views of the two builds.
+* Timing: setup is +35.3 ps at SS and hold +8.1 ps at FF, as released. The clock trees are those of ``zrop8``: the mean insertion delays of section Clocks are unchanged, while the ``clk`` skew at SS reads 38.5 ps against 38.1 ps and the port register skew 25.9 ps against 25.4 ps, from the extracted wires around the unchanged tree. The IR drop of section Power and the scan chains of section Scan are unchanged (run ``signoff_09``).
+* Registers: five read-only aliases, QUAD_COUNT_RC at 0x040, MISS_COUNT_RC at 0x044, EXPAND_COUNT_RC at 0x048, WRITEBACK_COUNT_RC at 0x04C and PASS_COUNT_RC at 0x050 (the Columba-ZROP interface, section Read-and-clear counter aliases). A read of an alias returns the counter and loads it with the events of the cycle in which the core takes the read. In ``zrop`` and the released ``zrop8`` those addresses answer SLVERR, as unmapped addresses do.
+* A read now has an effect in the core: a bus monitor or debugger that reads 0x040 to 0x050 of a ``zrop8_eco1`` partition takes those counts from software. Read the counters' own addresses for a look that changes nothing.
 
 Known limits
 ------------

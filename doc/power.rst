@@ -2,19 +2,19 @@ Columba-ZROP power note
 =======================
 
 Columba-ZROP gates its clocks in two levels, a gate for each unit and a gate for each group of state registers, so that an idle block spends little more than its clock trunks and leakage.
-This note gives the standard-cell power of the final routed netlist in three testbench runs, and the idle and quarter-load ratios that the specification limits, for both builds.
+This note gives the standard-cell power of the final routed netlist in three testbench runs, and the idle and quarter-load ratios that the specification limits, for both builds and for functional ECO 1 of the eight-lane build.
 
-=======================  ===============================  ===============================  =====
-Ratio to full load       ``zrop``, ``signoff_06``         ``zrop8``, ``zrop8_signoff_03``  Limit
-=======================  ===============================  ===============================  =====
-Idle                     5.2%                             3.9%                             15%
-Quarter load             31.9%                            33.3%                            40%
-=======================  ===============================  ===============================  =====
+=======================  ===============================  ===============================  ===============================  =====
+Ratio to full load       ``zrop``, ``signoff_06``         ``zrop8``, ``zrop8_signoff_03``  ``zrop8_eco1``, ``signoff_09``   Limit
+=======================  ===============================  ===============================  ===============================  =====
+Idle                     5.2%                             3.9%                             3.9%                             15%
+Quarter load             31.9%                            33.3%                            33.3%                            40%
+=======================  ===============================  ===============================  ===============================  =====
 
 The six-lane figures are those of release 1.0, and ``signoff_07`` read the same for release 1.1.
 The eight-lane figures come from the whole sign-off run ``zrop8_signoff_03`` of the frozen ``zrop8``.
 Release 2.0's whole run ``signoff_08`` rebuilt both layouts identically and read the same ratios for both builds.
-Both builds meet both limits.
+Both builds meet both limits, and so does ``zrop8_eco1``.
 
 Six-lane block
 --------------
@@ -52,6 +52,22 @@ Idle          1.383 mW         3.9% (limit 15%)
 
 The sustained run takes 43% more standard-cell power than in the six-lane block, for 50% more hitting quads a second.
 The split into clock, registers and logic that the six-lane table gives is not available for this run.
+
+Functional ECO 1
+----------------
+
+``zrop8_eco1`` was measured by the same check with ``BUILD=zrop8_eco1``, on the routed netlist of the ECO in run ``signoff_09``, through ``make own-checks ROUTED=1`` in the same call.
+The runs are those of ``zrop8``, which read no alias.
+
+============  ===============  ==========================
+Run           Standard cells   Against the sustained run
+============  ===============  ==========================
+Sustained     35.262 mW        100%
+Quarter load  11.743 mW        33.3% (limit 40%)
+Idle          1.383 mW         3.9% (limit 15%)
+============  ===============  ==========================
+
+The 203 new cells add 0.002 mW to the sustained run and 0.001 mW at quarter load, and nothing that shows at idle (1.383 mW in both).
 
 Activity
 --------
