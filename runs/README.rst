@@ -208,6 +208,14 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 46 tracks
      - 0 router, DRC clean
      - 18,462 um2, 56%
+   * - `signoff_09 <signoff_09.rst>`_
+     - Whole sign-off of ``76e69b1``, all three builds in one ``make signoff``; ``zrop``: final DEF identical to signoff_08's; SIGNOFF PASS
+     - +25.6
+     - 0
+     - +8.0 ps, shift +8.0 ps
+     - 46 tracks
+     - 0 router, DRC clean
+     - 18,462 um2, 56%
 
 Eight-lane build
 ----------------
@@ -290,3 +298,70 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - 100 tracks
      - 0 router, DRC clean
      - 19,945 um2, 56.4%
+   * - `signoff_09 <signoff_09.rst>`_
+     - Whole sign-off of ``76e69b1``, all three builds in one ``make signoff``; ``zrop8``: final DEF identical to signoff_08's; SIGNOFF PASS
+     - +35.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 100 tracks
+     - 0 router, DRC clean
+     - 19,945 um2, 56.4%
+
+Functional ECO 1
+----------------
+
+The runs of ``zrop8_eco1``, functional ECO 1 on the routed database of ``zrop8``, follow in the same columns, with the worst setup slack through a new cell at the flow's estimate for the trials at global route.
+Its area counts the standard cells and macros over the core of ``zrop8``.
+The frozen check's figures, the cells and nets touched and the pictures are in `zrop8_eco1_eco_01 <zrop8_eco1_eco_01.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `zrop8_eco1_bench_01 <zrop8_eco1_bench_01.rst>`_
+     - Testbench patch on the released RTL: ``counter_alias`` fails and the 11 other runs pass, in both simulators
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - `zrop8_eco1_eco_01 <zrop8_eco1_eco_01.rst>`_, trial 1
+     - Global route; low bits loaded from the event registers' own outputs
+     - -118.0 through a new cell
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not kept
+   * - `zrop8_eco1_eco_01 <zrop8_eco1_eco_01.rst>`_, trial 2
+     - Global route; full alias decode in the read path
+     - -22.2 through a new cell
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not kept
+   * - `zrop8_eco1_eco_01 <zrop8_eco1_eco_01.rst>`_, trial 3
+     - Global route; remap of words 0x10 to 0x17, five SLVT swaps; routed
+     - +11.8 through a new cell and for the design
+     - 0
+     - +45.0 ps through a new cell
+     - no new marker
+     - not routed
+     - 19,962.8 um2, 56.5%
+   * - `signoff_09 <signoff_09.rst>`_
+     - Whole sign-off of the ECO, in one ``make signoff`` with both released builds from a clean clone of ``76e69b1``; frozen 203 cells added, 0 removed, moved or resized, 388 nets routed again; SIGNOFF PASS
+     - +35.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 100 tracks, none new
+     - 0 router, DRC clean
+     - 19,962.8 um2, 56.5%

@@ -116,7 +116,7 @@ Setup and hold before and after
      - +2.7, +35.7 ps, none
      - +2.7, +45.6, +45.6 ps
 
-``make eco-timing`` extracts each layout with the kit's rules and times it with the functional constraints at one corner; the figures above come from the layouts of ``signoff_09`` with the script of the commit after it, run by hand with the same settings.
+``make eco-timing`` extracts each layout with the kit's rules and times it with the functional constraints at one corner; it ran on the clone and build of ``signoff_09`` once the ECO's sign-off run had ended, and ``make eco-picture`` there drew the pictures below.
 Its hold figure for the whole design is not sign-off's (the timer, library set and extraction differ), and it is given only to compare the two layouts, which read the same.
 The change costs the counter registers 17.7 ps of setup, which leaves them 0.6 ps above the design's worst path; the worst path through a new cell ends at ``u_csr.writeback_count_q[31]``, from the write-back event register through the released increment chain and the new ``eco1_writeback_next31`` (17.9 ps, SLVT).
 
