@@ -51,8 +51,8 @@ You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zro
    * - Build folder
      - ``build``
      - ``build/zrop8``
-
      - ``build/zrop8_eco1``
+
 Each build's figures come from the run in its State row.
 Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um on every side.
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
