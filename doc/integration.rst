@@ -212,7 +212,8 @@ Before that reset ends, the endpoint must make visible every tile write whose la
 Otherwise a fill or a FLUSH after the reset can pass the write, because the block has forgotten it.
 
 The crossing bus is part of the core domain.
-A core reset drops the transfers in its two stages and holds ``xbus_out_valid`` low until the reset ends, while ``xbus_out_data`` keeps its last valid word.
+A core reset drops the words in its two stages and those offered from the fall on, and holds ``xbus_out_valid`` low until the reset ends.
+``xbus_out_data`` can take two of those words in the two edges after the fall, as the Columba-ZROP interface gives in section Crossing bus, and then holds.
 On the AXI4-Lite port a core reset stops new addresses from being accepted.
 A response that is already offered when the core reset arrives stays offered, and no new response is offered until the reset ends.
 A transaction accepted before the core reset, whose response was not yet offered, is then answered with SLVERR and has no effect.
@@ -328,7 +329,7 @@ Crossing bus
 ------------
 
 The 128-bit bus and its valid bit enter on the west and leave on the east beside the mask pins, with a fixed latency of two cycles and no backpressure.
-``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, through a core reset too.
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, except in the two edges after ``rst_n`` falls (Columba-ZROP interface, section Crossing bus).
 The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
 
 L2 channels

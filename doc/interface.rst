@@ -325,6 +325,9 @@ With quads offered every cycle, every quad hitting in the cache and ``mask_ready
 * a quad on the same tile as the previous quad is accepted ``I`` cycles after it, or 4 when ``I`` is 2, and quads that alternate between two tiles (T, U, T, U) every ``I`` cycles;
 * a hitting quad's mask transfers within 16 cycles of its acceptance.
 
+These intervals hold from the third quad of a stream.
+When the stream starts with the pipeline empty, the second quad is accepted 2 cycles after the first.
+
 .. list-table:: Figures by build
    :header-rows: 1
 
@@ -396,7 +399,7 @@ Beats of one tile may have gaps, but no other tile's beats come between them.
 ``l2_wr_ack`` pulses once for each tile write that the L2 slice has made visible, in the order of the writes.
 
 A tile is written back only when it is dirty and is evicted or flushed.
-The block has at most 8 tile writes unacknowledged, and never requests a tile while a write of that tile is unacknowledged.
+The block has at most 8 tile writes unacknowledged, counting a write from its first beat, and never requests a tile while a write of that tile is unacknowledged.
 
 Fills and write-backs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +423,8 @@ Crossing bus
 ------------
 
 ``xbus_out_valid`` and ``xbus_out_data`` in cycle ``t + 2`` are ``xbus_in_valid`` and ``xbus_in_data`` of cycle ``t``.
-``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low.
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, except that in functional operation, in the two ``clk`` edges after ``rst_n`` falls, it can take the word of the last edge before the fall and then the word offered at the first edge after it.
+Neither is shown with ``xbus_out_valid`` high.
 The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
 
 Registers
@@ -449,7 +453,7 @@ Byte strobes apply to every writable register, and bits above 15 of every writab
      - STATUS
      - RO
      - 0x4
-     - 0 FLUSH_BUSY, 1 STATE_BUSY (a state write is waiting or being applied), 2 IDLE (no quad in the block, no miss, no write unacknowledged)
+     - 0 FLUSH_BUSY, 1 STATE_BUSY (a state write is waiting or being applied), 2 IDLE (no quad in the block and no mask waiting to transfer, no miss, no write unacknowledged)
    * - 0x008
      - COMMAND
      - WO
@@ -509,7 +513,7 @@ State writes and commands
 
 A write to DEPTH_CTRL, STENCIL_CTRL, STENCIL_MASK or COMMAND is a state write.
 It stops quad acceptance, waits until every quad already accepted has passed the pipeline and its mask has entered the mask queue, applies the write, and only then sends the write response.
-``quad_ready`` is low from at most 4 ``clk`` cycles after the later of the write's AW and W handshakes until the ``axi_clk`` edge at which ``axi_bvalid`` rises.
+No quad is accepted at or after the fourth ``clk`` edge after the edge of the later of the write's AW and W handshakes, until the ``axi_clk`` edge at which ``axi_bvalid`` rises.
 Every quad is tested with one state for all its samples.
 A quad accepted before ``quad_ready`` falls is tested with the old state, and a flush writes back what it changed.
 A quad accepted at or after the edge at which ``axi_bvalid`` rises is tested with the new state.
@@ -601,12 +605,13 @@ A core reset (``rst_n``) alone:
 
 * clears the cache state, the configuration registers and the counters; dirty tiles in the cache are lost, so software flushes first;
 * discards every quad in the block and every mask not yet transferred;
-* takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and ignores the crossing-bus inputs;
+* takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and drops the crossing-bus words in flight and those offered from the fall on;
 * stops the AXI4-Lite port from accepting an address; a transaction accepted before the reset whose response was not yet offered when the core logic enters reset completes with SLVERR, zero read data and no effect once the reset ends, while a response already offered stays offered until it is taken, because AXI forbids withdrawing it;
 * restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
 A state write that the core has not applied by the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls is dropped, and the core goes on processing quads with its current state.
+A FLUSH that the core has begun runs to the end, with the counter clear when CLEAR_COUNTERS is set in the same write, and only its response is lost.
 If ``axi_rst_n`` falls while a write response is offered with ``axi_bready`` low, ``axi_bvalid`` falls at once and the response is never offered again.
 The core finished the write before the response was offered, so a write that was to be answered OKAY stays in effect, and a read after the reset returns the new value.
 A read response offered with ``axi_rready`` low is withdrawn in the same way, with ``axi_rvalid``, and its data is lost; a read has no effect in the core, except an alias read of ``zrop8_eco1``, whose count is then lost (section Read-and-clear counter aliases).
@@ -623,4 +628,5 @@ Shift is followed by a core and an AXI reset.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, as in scan capture, the block works as in functional operation except that each reset input drives its domain's logic reset directly.
 The logic then enters reset as the input falls and leaves it at the first rising edge with the input high, with no two-edge delay.
+The registers work from that edge, so a crossing-bus word offered at it is passed on.
 In functional operation the core answers an AXI read at the first ``axi_clk`` edge after its address handshake, inside the two edges before a core reset reaches the logic, so only a write between its AW and W handshakes, or a read in this mode, is cut by a core reset and answered with SLVERR.

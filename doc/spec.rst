@@ -344,8 +344,8 @@ The newest merged line at WB is always the quad's own, because no younger quad c
 A hitting quad issues in the cycle after its acceptance at the earliest, and its mask is queued at MG2 and transfers in the next cycle, so the mask can leave ``I + 9`` cycles after acceptance.
 At the full rate a quad is accepted in the cycle after the previous quad issues and waits ``I - 1`` cycles for its own issue, which gives ``2I + 7``.
 The blocked write slot can add one cycle more, so the testbench fails a hit mask latency above ``2I + 8``, or above the 16 cycles of the requirements where that is less.
-At 8 lanes the rule against an issue 7 cycles after the last issue on the same tile can delay the same quad by one further cycle, and the bound is ``2I + 9``.
-A third delay cannot follow, because it would need two issues one cycle apart.
+At 8 lanes the rule against an issue 7 cycles after the last issue on the same tile can delay a quad by one further cycle, so a quad on another tile than the quad before it has the bound ``2I + 9``.
+A quad on the same tile as the quad before it can wait 3 cycles for the same-tile gap, not ``I - 1``, and one more for the blocked write slot, so its bound at 8 lanes is ``2I + 10``, or 14.
 
 Figures at each size
 ~~~~~~~~~~~~~~~~~~~~
@@ -360,7 +360,7 @@ Lanes  I    MG2  WB  Blocked issue  Same tile  Alternating tiles  Lane history  
 5      4    11   12  11             4          4                  2             16            4.0
 6      3    10   11  10             3          3                  2             14            3.0
 7      3    10   11  10             3          3                  2             14            3.0
-8      2    9    10  9              4          2                  3             13            2.0
+8      2    9    10  9              4          2                  3             14            2.0
 =====  ===  ===  ==  =============  =========  =================  ============  ============  =======================
 
 The columns give, in cycles, the stage cycles of MG2 and WB after issue, the distance after an earlier issue at which no quad issues, the largest interval between back-to-back quads on one tile and between quads that alternate between two tiles, the quads of results that each lane keeps, the bound of the hit mask latency, and the largest cycles per hitting quad of the sustained run.
@@ -444,8 +444,8 @@ A reset must be held for at least 4 cycles of its clock with the clock running.
 While a domain reset is asserted, every clock gate of the domain is open, so that every register with a reset is reset.
 In the core units the gate enables take a registered copy of the domain reset, to keep the reset tree off the enable paths.
 Those gates open one cycle after the reset is asserted, which the minimum length of a reset covers.
-The crossing-bus data gates are the exception and stay closed during a core reset.
-The bus's data registers have no reset and must hold their last valid word, and its inputs are ignored during the reset.
+The crossing-bus data gates are the exception and stay closed while the core logic reset is asserted.
+The bus's data registers have no reset, so they take the valid words of the two edges after ``rst_n`` falls and then hold until the first valid word after the reset, and ``xbus_out_valid`` shows none of these words.
 
 The handshake outputs pass one AND gate with their domain's port reset and fall as soon as the reset pin falls.
 The AXI ready outputs are also ANDed with the core port reset, and with a copy of the core logic reset sampled on ``axi_clk``, so that they fall with a core reset at once and rise again only on an ``axi_clk`` edge.
