@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/scripts.mk
 include tools/views.mk
 include mk/eco.mk
+include mk/bench.mk
 include mk/flow.mk
 include mk/scripts.mk
 include mk/views.mk
@@ -30,6 +31,8 @@ help:
 	@echo "make views      hand-off views of the routed block in build/views, or build/BUILD/views"
 	@echo "make views-check views read back in a larger floorplan and timed against the flat netlist"
 	@echo "make check-skew clock skew and insertion delay of both domains"
+	@echo "make function-patched bench, coverage and mutants of sign-off on the testbench with its patch"
+	@echo "make check-bench-patched testbench with its patch, and the runs that the patch adds, in the four-state simulator"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "make ci         what CI runs, for both builds"
@@ -53,7 +56,7 @@ own-checks-routed:
 
 # Run the checks of every landing: the bad cases of the project's own checks once, then for each
 # build its function checks and its layout checks, all four side by side with their output kept apart,
-# and the testbench of the ECO on its patched copy
+# and the testbenches of the ECO on its patched copy
 CI_FUNCTION_JOBS ?= 5
 CI_LAYOUT_THREADS ?= 3
 CI_BUILDS := zrop zrop8
@@ -63,7 +66,7 @@ ci: check-tools check-floorplan-bad own-checks-bad
 	$(MAKE) -j 5 --output-sync=recurse $(foreach build,$(CI_BUILDS),ci-function-$(build) ci-layout-$(build)) ci-eco
 
 ci-eco:
-	$(MAKE) bench BUILD=zrop8_eco1 SIGNOFF_JOBS=2
+	$(MAKE) bench function-patched check-bench-patched BUILD=zrop8_eco1 SIGNOFF_JOBS=2
 
 ci-function-%:
 	$(MAKE) ci-function BUILD=$* SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
@@ -71,7 +74,7 @@ ci-function-%:
 ci-layout-%:
 	$(MAKE) ci-layout BUILD=$* FLOW_THREADS=$(CI_LAYOUT_THREADS)
 
-ci-function: function check-bench-4state
+ci-function: function function-patched check-bench-4state check-bench-patched
 
 # Keep the layout checks in order, since each reads the placement of the one before
 .NOTPARALLEL: ci-layout
