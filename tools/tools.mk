@@ -31,9 +31,6 @@ FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG) flow/layer_rc.tcl flow/outline
   flow/pdn.tcl flow/check_grid.tcl constraints/zrop_func.sdc
 PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/check_place.tcl
 
-# zrop8_eco1 has stages of its own, on the released database of zrop8
-ifneq ($(BUILD),zrop8_eco1)
-
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/zrop_func.sdc
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $@
@@ -80,8 +77,6 @@ grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.gds
 
-endif
-
 # Equivalence of the placed netlist with the RTL, in functional mode with the scan outputs left out.
 # The checker refuses linked paths, so it runs in the real build folder with its inputs one level down.
 # The RTL reads past the end of some arrays, which the reference gives as x, so an x may take any value.
@@ -119,30 +114,11 @@ define EQUIV_REFERENCE
 endef
 
 .PHONY: equivalence check-tools
-ifneq ($(BUILD),zrop8_eco1)
-
 equivalence: $(LAYOUT_RESULTS)/3_place.def
 	$(call EQUIV_REFERENCE,$(EQUIV_DIR))
 	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/in/placed.v
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(call EQUIV_RUN,$(EQUIV_DIR),ref,placed,hints)
-
-else
-
-# The ECO's netlist is the released one with the change, which the stages of no synthesis describe.
-# The patched RTL is proved against its own synthesis with that synthesis's stages, and the ECO's
-# placed netlist against that synthesis, register by register.
-equivalence: $(LAYOUT_RESULTS)/3_place.def $(SYNTH_NETLIST)
-	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/rtl)
-	python3 tools/drop_port.py scan_out $(SYNTH_NETLIST) $(EQUIV_DIR)/rtl/in/synth.v
-	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/rtl/in/stages
-	$(call EQUIV_RUN,$(EQUIV_DIR)/rtl,ref,synth,hints)
-	mkdir -p $(EQUIV_DIR)/eco/in
-	cp $(EQUIV_DIR)/rtl/in/synth.v $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/eco/in/
-	python3 tools/drop_port.py scan_out $(LAYOUT_RESULTS)/3_place.v $(EQUIV_DIR)/eco/in/placed.v
-	$(call EQUIV_RUN,$(EQUIV_DIR)/eco,synth,placed)
-
-endif
 
 # Tools that the targets above call
 check-tools:
