@@ -37,10 +37,8 @@ help:
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "make ci         what CI runs, for both builds"
 	@echo "make eco-checkout copy of the sources with the ECO's patches, in build/zrop8_eco1/checkout"
-	@echo "make eco-picture layout pictures of the ECO with its new cells marked"
-	@echo "make eco-timing setup and hold of the released layout and the ECO at the counters and new cells"
 	@echo "Layout and check targets take BUILD=zrop (default, six lanes), BUILD=zrop8 (eight lanes)"
-	@echo "or BUILD=zrop8_eco1 (eight lanes with functional ECO 1, on the routed database of zrop8)"
+	@echo "or BUILD=zrop8_eco1 (eight lanes with functional ECO 1, laid out from its patched sources)"
 
 # Run the testbench on the RTL
 bench:
@@ -55,15 +53,16 @@ own-checks-routed:
 	$(MAKE) own-checks ROUTED=1
 
 # Run the checks of every landing: the bad cases of the project's own checks once, then for each
-# build its function checks and its layout checks, all four side by side with their output kept apart,
-# and the testbenches of the ECO on its patched copy
+# build its function checks and its layout checks, side by side with their output kept apart, and the
+# testbenches of the ECO on its patched copy
 CI_FUNCTION_JOBS ?= 5
 CI_LAYOUT_THREADS ?= 3
 CI_BUILDS := zrop zrop8
 
 .PHONY: ci-function ci-layout ci-eco
 ci: check-tools check-floorplan-bad own-checks-bad
-	$(MAKE) -j 5 --output-sync=recurse $(foreach build,$(CI_BUILDS),ci-function-$(build) ci-layout-$(build)) ci-eco
+	$(MAKE) -j 6 --output-sync=recurse $(foreach build,$(CI_BUILDS),ci-function-$(build) ci-layout-$(build)) \
+	  ci-layout-zrop8_eco1 ci-eco
 
 ci-eco:
 	$(MAKE) bench function-patched check-bench-patched BUILD=zrop8_eco1 SIGNOFF_JOBS=2

@@ -209,10 +209,10 @@ The phases named below are those of run ``counter_alias``, which only the ECO's 
      - Bounds written in the run record from the run's own figures would pass an ECO that moved cells or added hundreds of hold buffers.
      - Serious
      - The bounds on cells added (the gate count, 203), cells moved, resized and removed (none) and nets routed again (393) are derived from the gate count and stand as goals in ``signoff/zrop8_eco1.toml`` before its first sign-off run.
-     - The frozen check and the goals of every sign-off run of ``zrop8_eco1``; in ``signoff_09`` they read 203 cells added, none removed, moved or resized, and 388 nets routed again (``zrop8_eco1_eco_01`` gives each net).
+     - The frozen check and the goals of sign-off run ``signoff_09``, which read 203 cells added, none removed, moved or resized, and 388 nets routed again (``zrop8_eco1_eco_01`` gives each net). The build has since been laid out from its patched sources with the fix of the AXI readies below, so its configuration no longer holds them.
    * - Minor
      - Free sites are held by fill cells, which a frozen placement check could count as removed start cells.
      - Minor
      - Sign-off's frozen check leaves fill cells out of its counts, so no exception is listed. The ECO's change report lists each fill cell that gave up its sites, with its reason.
-     - The change report ``eco_changes.txt`` of each ECO run, kept for ``signoff_09`` as ``runs/zrop8_eco1_eco_01_changes.txt`` (254 fill cells removed, each because a new cell overlaps it), and the frozen check's counts.
+     - The change report ``eco_changes.txt`` of the ECO's layout in ``signoff_09``, kept as ``runs/zrop8_eco1_eco_01_changes.txt`` (254 fill cells removed, each because a new cell overlaps it), and the frozen check's counts.
 

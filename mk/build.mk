@@ -2,8 +2,8 @@
 
 # zrop is the released six-lane block and zrop8 the eight-lane derivative. Each has its own sign-off
 # configuration, design description, layout settings and build folder, so building one never
-# touches the other's results. zrop8_eco1 is zrop8 with functional ECO 1, made on the released
-# routed database of zrop8 from a patched copy of the sources.
+# touches the other's results. zrop8_eco1 is zrop8 with functional ECO 1, laid out from a patched
+# copy of the sources.
 BUILD ?= zrop
 BUILDS := zrop zrop8 zrop8_eco1
 

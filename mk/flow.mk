@@ -76,7 +76,7 @@ signoff-layout:
 # records its figures in runs/signoff.csv, which later runs are compared with.
 SIGNOFF_SCRIPTS ?= check-skew
 
-# The layouts of zrop and zrop8 are built side by side, then the ECO on the routed database of zrop8.
+# The layouts of zrop and zrop8 are built side by side, then that of zrop8_eco1.
 # Two sign-off runs then go side by side, those of the ECO and of zrop, each on SIGNOFF_BUILD_JOBS
 # jobs, and that of zrop8 as soon as one of them has ended with its scripts, since three at once can
 # need more memory than the machine's 48 GB. The last run soon runs alone, so it takes more jobs.
