@@ -90,18 +90,16 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 
 # Resets
 # rst_n reaches the first register of each synchronizer chain (a data pin and an asynchronous clear),
-# so bound it to one clk period instead of timing it to a clock. It reaches the handshake gates only
-# through the asynchronous set of the port chain's second register, which is not timed.
+# so bound it to one clk period instead of timing it to a clock. The asynchronous set of the port
+# chain's second register, which is not timed, passes its fall to the core's handshake gates, which
+# no register reads, and to the data pin of core_ready_q in the AXI engine, the one register that
+# samples it, on axi_clk edges, as the asynchronous event it is.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # Give the input a clock reference as well, so that the first sampling register counts as a
 # constrained endpoint. The bound above replaces that clock's requirement.
 set_input_delay 0 -clock clk [get_ports rst_n]
 # Release passes two synchronizer stages, so hold from the port has no meaning
 set_false_path -hold -from [get_ports rst_n]
-# No clocked change of the core synchronizers' last stages reaches the AXI ready outputs. The
-# asynchronous stage falls with the pin, before the sampled stage can, and both rise while
-# core_ready_q still holds the outputs low until it samples the release on an axi_clk edge.
-set_false_path -from [get_pins {u_core_reset.u_stage2/CLK u_core_reset.u_sample2/CLK}] -to [get_ports {axi_awready axi_wready axi_arready}]
 # axi_rst_n is asserted asynchronously like rst_n, so bound it to one axi_clk period
 set_max_delay 1818 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]

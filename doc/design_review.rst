@@ -209,10 +209,42 @@ The phases named below are those of run ``counter_alias``, which only the ECO's 
      - Bounds written in the run record from the run's own figures would pass an ECO that moved cells or added hundreds of hold buffers.
      - Serious
      - The bounds on cells added (the gate count, 203), cells moved, resized and removed (none) and nets routed again (393) are derived from the gate count and stand as goals in ``signoff/zrop8_eco1.toml`` before its first sign-off run.
-     - The frozen check and the goals of sign-off run ``signoff_09``, which read 203 cells added, none removed, moved or resized, and 388 nets routed again (``zrop8_eco1_eco_01`` gives each net). The build has since been laid out from its patched sources with the fix of the AXI readies below, so its configuration no longer holds them.
+     - The frozen check and the goals of sign-off run ``signoff_09``, which read 203 cells added, none removed, moved or resized, and 388 nets routed again (``zrop8_eco1_eco_01`` gives each net). The build has since been laid out from its patched sources with the fix of A1 below, so its configuration no longer holds them.
    * - Minor
      - Free sites are held by fill cells, which a frozen placement check could count as removed start cells.
      - Minor
      - Sign-off's frozen check leaves fill cells out of its counts, so no exception is listed. The ECO's change report lists each fill cell that gave up its sites, with its reason.
      - The change report ``eco_changes.txt`` of the ECO's layout in ``signoff_09``, kept as ``runs/zrop8_eco1_eco_01_changes.txt`` (254 fill cells removed, each because a new cell overlaps it), and the frozen check's counts.
 
+
+Review of the AXI readies under a core reset
+--------------------------------------------
+
+In release 2.0 and in the ECO, the AXI ready outputs were ANDed with the core port reset, which falls as soon as ``rst_n`` falls.
+The cases below were worked through on that RTL, and the fix was made in every build.
+The run named below is ``axi_core_reset_edges``, which the testbench patch ``tests/bench/axi_core_reset.patch`` adds, and sign-off runs it as an extra testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - ``axi_arvalid`` and ``axi_arready`` are high with no read open, and ``rst_n`` falls a few picoseconds before ``axi_clk`` edge E. The fall reaches the master's flop, ``arready_q``, ``read_request_q`` and the gate of the address register at different times, because ``ar_fire`` was formed from the output-level ready. The master can count the read as taken while the engine never answers, the engine can answer an address that the master still offers and then take it again, or ``arready_q`` can fall with no read open and stall every later read. The same holds for AW and W. Only an AXI reset then frees the bus.
+     - Serious
+     - ``core_ready_q`` samples the core port reset on ``axi_clk`` edges and is the only register of the AXI domain that takes it. The readies take ``core_ready_q`` in its place, so they change with a core reset only just after ``axi_clk`` edges, and the engine registers the handshakes that the master sees. The port closes at the second ``axi_clk`` edge after the fall, which is no later than the core logic reset, and an address taken at the first edge is answered SLVERR. In test mode, where the logic reset follows ``rst_n`` at once, the readies still fall with it.
+     - Run ``axi_core_reset_edges``: ``rst_n`` falls at six phases of ``axi_clk`` with AW, W and AR offered, and the run fails a ready that changes between ``axi_clk`` edges, an address taken from the second edge on, or a handshake without exactly one response. Fault ``axi_readies_fall_with_rst_n`` restores the released readies and fails that run.
+   * - A2
+     - The same cause at an AXI reset. ``axi_rst_n`` falls just before an edge at which AW and W are offered, so ``write_request_q`` can take the handshake while the gate of ``awaddr_q`` or ``wdata_q`` does not. The core then applies a state write with the last address or data.
+     - Serious
+     - The gate enables of the address and data registers, which have no reset, take the registered readies and the valid inputs, so they open at every handshake that the engine can register. The AXI port reset still takes every handshake output low at once, as the interface gives, and reaches only registers that the AXI logic reset clears.
+     - Read in the RTL only. Zero-delay simulation cannot show the race, and no fault is planted, because a fault that restores the old enables passes every run.
+   * - A3
+     - With the fix of A1, ``rst_n`` falls about 100 ps before an ``axi_clk`` edge. The fall reaches ``u_sample1`` of the core synchronizer in time for that edge, but ``core_ready_q`` only through the port chain's asynchronous set, too late for it. The core logic enters reset two ``clk`` edges later, at the next ``axi_clk`` edge, while the readies are still high there.
+     - Minor
+     - None in the RTL. The address taken at that edge is answered SLVERR once the reset ends and never reaches the core, so the bus keeps exactly one response for each address. The specification gives the window in section Resets.
+     - Measured on each routed layout by ``make reset-window``: 105 ps in ``zrop``, 155 ps in ``zrop8`` and 118 ps in ``zrop8_eco1`` at SS (run ``axi_core_reset_01``). Zero-delay simulation cannot show it, so no run covers it.

@@ -214,9 +214,10 @@ Otherwise a fill or a FLUSH after the reset can pass the write, because the bloc
 The crossing bus is part of the core domain.
 A core reset drops the words in its two stages and those offered from the fall on, and holds ``xbus_out_valid`` low until the reset ends.
 ``xbus_out_data`` can take two of those words in the two edges after the fall, as the Columba-ZROP interface gives in section Crossing bus, and then holds.
-On the AXI4-Lite port a core reset stops new addresses from being accepted.
+On the AXI4-Lite port a core reset takes ``axi_awready``, ``axi_wready`` and ``axi_arready`` low just after the first ``axi_clk`` edge after ``rst_n`` falls, so no address is accepted from the second ``axi_clk`` edge after the fall until the reset ends, or from the third where ``rst_n`` falls within the short window before an edge that the Columba-ZROP specification gives in section Resets.
+The readies change with a core reset only on ``axi_clk`` edges, so your AXI master always sees the same handshakes as the block, and you need no AXI reset after a core reset.
 A response that is already offered when the core reset arrives stays offered, and no new response is offered until the reset ends.
-A transaction accepted before the core reset, whose response was not yet offered, is then answered with SLVERR and has no effect.
+A transaction accepted before the core logic enters reset, whose response was not yet offered, is then answered with SLVERR and has no effect, and so is an address taken after the fall.
 What each reset does alone is given in the Columba-ZROP interface, section Reset.
 
 Scan

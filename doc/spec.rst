@@ -448,12 +448,20 @@ The crossing-bus data gates are the exception and stay closed while the core log
 The bus's data registers have no reset, so they take the valid words of the two edges after ``rst_n`` falls and then hold until the first valid word after the reset, and ``xbus_out_valid`` shows none of these words.
 
 The handshake outputs pass one AND gate with their domain's port reset and fall as soon as the reset pin falls.
-The AXI ready outputs are also ANDed with the core port reset, and with a copy of the core logic reset sampled on ``axi_clk``, so that they fall with a core reset at once and rise again only on an ``axi_clk`` edge.
+The AXI ready outputs take a core reset only through ``core_ready_q``, the one register of the AXI domain that samples the core port reset, on ``axi_clk`` edges.
+A core reset therefore changes the readies only just after ``axi_clk`` edges, and the master and the engine see the same handshakes.
+The readies fall just after the first ``axi_clk`` edge after ``rst_n`` falls, so the port takes no address from the second, which is no later than the first ``axi_clk`` edge at which the core logic is in reset, and rise at the first ``axi_clk`` edge after the core reset ends.
+The fall of ``rst_n`` reaches ``core_ready_q`` through the port chain, later than it reaches the first register of the core synchronizer.
+Where ``rst_n`` falls within a short window before an ``axi_clk`` edge, the synchronizer takes the fall at that edge and ``core_ready_q`` only at the next, so the port can take one more address at the edge at which the core logic enters reset.
+The engine answers it with SLVERR and passes nothing to the core.
+The window is 105 ps at SS in ``zrop``, 155 ps in ``zrop8`` and 118 ps in ``zrop8_eco1`` (``make reset-window``, run ``axi_core_reset_01``).
+The AXI port reset still takes every AXI handshake output low at once.
+It reaches the engine's handshake registers, which the AXI logic reset clears two edges later, but not the gate enables of the address and data registers, which have no reset and take the registered readies instead.
 The AXI valid outputs are ANDed with the AXI port reset only, because AXI forbids withdrawing a response once it is offered.
 Between the fall of a reset input and the edge at which its logic reset is asserted, the domain's logic runs on while its ports are closed.
 What it does in those two edges is lost in the reset, except a state write or a read that the core completes for the AXI engine, which takes effect.
 A response already offered when a core reset arrives therefore stays offered, and no new response is offered while the core reset is asserted.
-A transaction accepted before the core reset, whose response was not yet offered, answers SLVERR once the reset ends.
+A transaction accepted before the core logic enters reset, whose response was not yet offered, answers SLVERR once the reset ends, and so does an address taken at the first ``axi_clk`` edge after ``rst_n`` falls.
 What a reset of one domain alone does at the ports is given in the Columba-ZROP interface, section Reset.
 
 Scan

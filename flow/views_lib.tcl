@@ -4,41 +4,6 @@ source [file join [file dirname [info script]] views_load.tcl]
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# The model leaves out exceptions that name -through or -to points, which would give the AXI ready
-# outputs an arc from clk. Cut the false paths from the core reset synchronizer to those outputs at
-# the gate inputs where they join the AXI logic instead.
-
-# Collect the pins behind the synchronizer's last stages and ahead of the AXI ready outputs
-set stages [get_cells {u_core_reset.u_stage2 u_core_reset.u_sample2}]
-set core_reset {}
-foreach pin [get_fanout -flat -from [get_pins -of_objects $stages -filter "direction == output"]] {
-  dict set core_reset [get_full_name $pin] 1
-}
-set ready_cone [get_fanin -flat -to [get_ports {axi_awready axi_wready axi_arready}]]
-set ready {}
-foreach pin $ready_cone {
-  dict set ready [get_full_name $pin] 1
-}
-
-# Find the reset inputs of the gates that also take an input from the AXI logic
-set joins {}
-foreach pin $ready_cone {
-  set name [get_full_name $pin]
-  if {![dict exists $core_reset $name] || [get_property $pin direction] ne "input"} continue
-  foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-    set other_name [get_full_name $other]
-    if {[dict exists $ready $other_name] && ![dict exists $core_reset $other_name]} {
-      lappend joins $pin
-      break
-    }
-  }
-}
-if {[llength $joins] != 3} {
-  error "Views: expected one join for each AXI ready output, found [llength $joins]"
-}
-puts "Views: core reset paths to the AXI ready outputs cut at [lmap pin $joins {get_full_name $pin}]"
-set_disable_timing $joins
-
 # Find the derates that the constraints set on every cell and net
 set file [open $::env(VIEWS_SDC)]
 set derates {}

@@ -53,6 +53,19 @@ check-skew:
 	  grep -q "^Skew: PASS" $(FLOW_BUILD)/skew/$$corner.log || exit 1; \
 	done
 
+# Measure the window before an axi_clk edge in which a fall of rst_n reaches the core synchronizer's
+# first register at that edge but core_ready_q only at the next
+.PHONY: reset-window
+reset-window:
+	mkdir -p $(FLOW_BUILD)/window
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 WINDOW_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	    WINDOW_SPEF=$(LAYOUT_RESULTS)/6_final.spef WINDOW_CORNER=$$corner \
+	    openroad -no_splash -exit scripts/core_reset_window.tcl > $(FLOW_BUILD)/window/$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/window/$$corner.log; exit 1; }; \
+	  grep "^Window: a fall" $(FLOW_BUILD)/window/$$corner.log || exit 1; \
+	done
+
 # Expect the check to fail on the tree before the axi_clk root is padded
 check-skew-bad:
 	mkdir -p $(FLOW_BUILD)/skew

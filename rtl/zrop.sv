@@ -135,6 +135,7 @@ module zrop
     .axi_rst_n          (axi_core_rst_n),
     .axi_port_rst_n     (axi_port_rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),

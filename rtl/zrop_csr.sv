@@ -8,6 +8,7 @@ module zrop_csr (
   input  logic        axi_rst_n,
   input  logic        axi_port_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -124,6 +125,7 @@ module zrop_csr (
     .core_rst_n      (core_rst_n),
     .core_port_rst_n (core_port_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),

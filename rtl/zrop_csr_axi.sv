@@ -7,6 +7,7 @@ module zrop_csr_axi (
   input  logic        core_rst_n,
   input  logic        core_port_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -46,6 +47,7 @@ module zrop_csr_axi (
 );
 
   logic        core_ready_q;
+  logic        core_ready;
   logic        awready_q;
   logic        wready_q;
   logic        aw_held_q;
@@ -76,17 +78,27 @@ module zrop_csr_axi (
   logic        ar_clk;
   logic        r_clk;
 
-  // Sample the core reset on axi_clk edges
-  // The ready outputs take this copy as well as the core's port reset, so that they fall with the
-  // core reset input at once but rise again only on an axi_clk edge.
+  // Sample the core port reset on axi_clk edges
+  // This is the one register of the axi_clk domain that takes the core reset input in functional
+  // operation. The port reset falls as soon as rst_n falls, so the readies close at the first axi_clk
+  // edge after the fall, no later than the core logic reset, and the master and the engine see the
+  // same handshakes. They open at the first axi_clk edge after the core reset ends.
   always_ff @(posedge axi_clk) begin
-    core_ready_q <= core_rst_n;
+    core_ready_q <= core_port_rst_n;
   end
 
+  // Close the readies with the core logic reset at once in test mode
+  // There the reset input drives the logic reset directly, and the tester asserts it between clock
+  // edges. In functional operation the term is 1.
+  assign core_ready = core_ready_q & (core_rst_n | ~test_mode);
+
   // Handshake outputs
-  assign axi_awready = awready_q & core_ready_q & core_port_rst_n & axi_port_rst_n;
-  assign axi_wready = wready_q & core_ready_q & core_port_rst_n & axi_port_rst_n;
-  assign axi_arready = arready_q & core_ready_q & core_port_rst_n & axi_port_rst_n;
+  // The AXI port reset closes them at once. It reaches only registers that the AXI logic reset clears
+  // two axi_clk edges later, so the address and data registers, which have no reset, take their gate
+  // enables from the registered readies instead.
+  assign axi_awready = awready_q & core_ready & axi_port_rst_n;
+  assign axi_wready = wready_q & core_ready & axi_port_rst_n;
+  assign axi_arready = arready_q & core_ready & axi_port_rst_n;
   assign axi_bvalid = bvalid_q & axi_port_rst_n;
   assign axi_rvalid = rvalid_q & axi_port_rst_n;
   assign axi_bresp = {bresp_error_q, 1'b0};
@@ -112,7 +124,7 @@ module zrop_csr_axi (
   // Write address
   zrop_clock_gate u_aw_gate (
     .clk         (axi_clk),
-    .enable      (aw_fire | ~axi_rst_n),
+    .enable      ((axi_awvalid & awready_q & core_ready_q) | ~axi_rst_n),
     .test_enable (scan_en),
     .gated_clk   (aw_clk)
   );
@@ -125,7 +137,7 @@ module zrop_csr_axi (
   // No register has a writable bit above 15, so only the two low byte lanes are kept.
   zrop_clock_gate u_w_gate (
     .clk         (axi_clk),
-    .enable      (w_fire | ~axi_rst_n),
+    .enable      ((axi_wvalid & wready_q & core_ready_q) | ~axi_rst_n),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
@@ -190,7 +202,7 @@ module zrop_csr_axi (
   // Read address
   zrop_clock_gate u_ar_gate (
     .clk         (axi_clk),
-    .enable      (ar_fire | ~axi_rst_n),
+    .enable      ((axi_arvalid & arready_q & core_ready_q) | ~axi_rst_n),
     .test_enable (scan_en),
     .gated_clk   (ar_clk)
   );

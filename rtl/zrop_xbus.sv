@@ -30,8 +30,10 @@ module zrop_xbus (
   end
 
   // Stage 1 data
-  // The data registers have no reset, so their gates stay closed during a core reset
-  // instead of opening. The bus then ignores its inputs and keeps its last valid data.
+  // The data registers have no reset, so their gates stay closed while the core logic reset is
+  // asserted instead of opening. In the two edges between the fall of rst_n and the logic reset the
+  // stages still take valid words, which out_valid, held low by the port reset, never shows; from
+  // then on the data hold until the first valid word after the reset.
   zrop_clock_gate u_stage1_gate (
     .clk         (clk),
     .enable      (in_valid & core_rst_n),
