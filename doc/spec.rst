@@ -896,7 +896,7 @@ Its synthesis sets the outline given in the section Floorplan, which ``flow/conf
 The eight-lane build was frozen at commit ``99dd518``, after its first full pass to GDS and sign-off (run ``zrop8_signoff_01``), which called for no change to the RTL.
 Its synthesis at eight lanes sets the outline given in the section Eight-lane outline, which ``flow/zrop8.mk`` now keeps.
 A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
-The six-lane synthesized netlist must stay byte-identical to that of release 1.1, or the six-lane build is signed off again.
+A change that alters a synthesized netlist is laid out and signed off again in every build that it alters.
 
 .. list-table:: Changes after the freeze
    :header-rows: 1
@@ -913,3 +913,6 @@ The six-lane synthesized netlist must stay byte-identical to that of release 1.1
    * - ``1919a18``, ``99dd518``
      - ``LANES`` may also be 8. At an issue interval of 2 the tile cache keeps the merge base in two copy registers taken by alternate issues, and the quad input lets no quad issue exactly 7 cycles after the last issue on its tile. Elaboration stops for a lane count other than 4 to 8. The new logic is built only at an interval of 2, and the six-lane synthesized netlist is byte-identical to that of release 1.1. The second commit only moves the new package function, so that the fault patch ``case3_both_guards`` applies without fuzz.
      - Review finding D1 of the eight-lane derivative's review, and a failing test: with only the lane-count check widened, the eight-lane testbench failed 9 of its 11 runs on pass masks, tile writes and L2 contents. A copy of the new RTL with one base copy register (fault patch ``pipeline8_one_base_copy``) gives the same first error in each of those runs.
+   * - ``6fde883``
+     - The AXI readies take a core reset only through ``core_ready_q``, which samples the core port reset on ``axi_clk`` edges, and in test mode the core logic reset as well (section Resets). The gate enables of the AXI address and data registers take the registered readies. The netlists of every build change, and each is laid out and signed off again.
+     - Report: a core reset that met an address handshake could hang the register bus (review table, rows A1 and A2).
