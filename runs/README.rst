@@ -216,6 +216,22 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 46 tracks
      - 0 router, DRC clean
      - 18,462 um2, 56%
+   * - `axi_core_reset_01 <axi_core_reset_01.rst>`_
+     - Testbench patch on the RTL before and after the AXI ready change: ``axi_core_reset_edges`` fails before and passes after, the eleven released runs pass on both; reset window measured on each layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - `signoff_10 <signoff_10.rst>`_
+     - Whole sign-off of ``1d2d4d5``, all three builds in one ``make signoff``, with the faults check again at ``7337d27``; SIGNOFF OPEN on the released testbench's ``core_reset``
+     - +19.5
+     - 0
+     - +7.9 ps, shift +3.0 ps
+     - 110 tracks
+     - 0 router, DRC clean
+     - 18,420 um2, 56.1%
 
 Eight-lane build
 ----------------
@@ -306,11 +322,19 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - 100 tracks
      - 0 router, DRC clean
      - 19,945 um2, 56.4%
+   * - `signoff_10 <signoff_10.rst>`_
+     - Whole sign-off with the AXI ready change, ``zrop8`` at ``7337d27``; SIGNOFF OPEN on the released testbench's ``core_reset``
+     - +28.2
+     - 0
+     - +2.9 ps, shift +2.9 ps
+     - 94 tracks
+     - 0 router, DRC clean
+     - 19,937 um2, 56.4%
 
 Functional ECO 1
 ----------------
 
-The runs of ``zrop8_eco1``, functional ECO 1 on the routed database of ``zrop8``, follow in the same columns, with the worst setup slack through a new cell at the flow's estimate for the trials at global route.
+The runs of ``zrop8_eco1``, functional ECO 1, follow in the same columns. Up to ``signoff_09`` the ECO was made on the routed database of ``zrop8``, and its trials give the worst setup slack through a new cell at the flow's estimate at global route; since ``signoff_10`` it is laid out from its patched sources.
 Its area counts the standard cells and macros over the core of ``zrop8``.
 The frozen check's figures, the cells and nets touched and the pictures are in `zrop8_eco1_eco_01 <zrop8_eco1_eco_01.rst>`_.
 
@@ -365,3 +389,11 @@ The frozen check's figures, the cells and nets touched and the pictures are in `
      - 100 tracks, none new
      - 0 router, DRC clean
      - 19,962.8 um2, 56.5%
+   * - `signoff_10 <signoff_10.rst>`_
+     - Whole sign-off of ``1d2d4d5``, laid out from the patched sources, with the faults check again at ``7337d27``; SIGNOFF OPEN on the released testbench's ``core_reset``
+     - +33.6
+     - 0
+     - +7.9 ps, shift +7.9 ps
+     - 123 tracks
+     - 0 router, DRC clean
+     - 19,922 um2, 56.4%
