@@ -9,7 +9,8 @@ The block comes in two builds from one RTL.
 ``zrop8``, with eight lanes, accepts hitting quads at the chip's depth-fill rate, and is the build a chip takes for that rate.
 ``zrop``, with six lanes, accepts them at two thirds of it.
 Release 2.0 signs off both.
-``zrop8_eco1`` is ``zrop8`` with functional ECO 1, the read-and-clear counter aliases, made on its released routed database and signed off in run ``signoff_09`` (section Functional ECO 1); the chip takes it in place of ``zrop8`` once release 2.1 has taken it.
+Since then the AXI readies take a core reset only on ``axi_clk`` edges in every build, and the three builds were laid out again and run through the whole sign-off in run ``signoff_10``, which ends ``SIGNOFF OPEN`` for each because the released testbench does not allow the new readies (README, section Open items and known weaknesses).
+``zrop8_eco1`` is ``zrop8`` with functional ECO 1, the read-and-clear counter aliases, laid out from its patched sources (section Functional ECO 1); the chip takes it in place of ``zrop8`` once a release has it.
 Both have the same top module, ports, pins on each side, clocks, resets, modes, scan ports, SRAMs and constraints, and every note below holds for both unless it names a build.
 You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zrop8_eco1`` on every make target.
 
@@ -33,9 +34,9 @@ You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zro
      - One every 4 cycles
      - One every 4 cycles
    * - State
-     - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``), layout and views unchanged since release 1.1
-     - Release 2.0, signed off (runs ``signoff_08`` and ``release_03``)
-     - Signed off (run ``signoff_09``), not yet released: the layout of ``zrop8`` with functional ECO 1
+     - Laid out again after release 2.0, ``SIGNOFF OPEN`` (run ``signoff_10``)
+     - Laid out again after release 2.0, ``SIGNOFF OPEN`` (run ``signoff_10``)
+     - Laid out from its patched sources, ``SIGNOFF OPEN`` (run ``signoff_10``), not yet released
    * - Die
      - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
      - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
@@ -45,9 +46,9 @@ You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zro
      - 238.518 x 149.040 um
      - 238.518 x 149.040 um
    * - Setup slack, ``func`` at SS
-     - +25.6 ps
-     - +35.3 ps
-     - +35.3 ps
+     - +19.5 ps
+     - +28.2 ps
+     - +33.6 ps
    * - Build folder
      - ``build``
      - ``build/zrop8``
@@ -58,8 +59,7 @@ Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
 The throughput figures that the testbench measured in each build are in the Columba-ZROP interface, section Performance.
 
-The eight-lane figures in these notes come from its first full pass (``zrop8_signoff_01``), unless they name a whole sign-off run of the frozen build, ``zrop8_signoff_02``, ``zrop8_signoff_03`` or ``signoff_08``.
-Run ``signoff_08`` rebuilt both builds from a clean clone of release 2.0 (commit ``5152c17``): its layouts and views repeated those of ``signoff_07`` and ``zrop8_signoff_03`` (the final DEFs identical, the views equal to the committed ones, every recorded figure the same), so every layout figure of those runs holds for the release.
+Every layout figure in these notes comes from run ``signoff_10``, the whole sign-off of the three builds after the AXI ready change, unless it names another run; the floorplan, pins, SRAM places and power grid are those of release 2.0, which runs ``signoff_08`` and ``zrop8_signoff_01`` to ``zrop8_signoff_03`` describe.
 Other lane counts have no layout or views.
 
 Views
@@ -145,7 +145,7 @@ Every data port is then timed through the model with the stand-alone constraints
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
 Run ``views_01`` gives the figures, and every whole sign-off run repeats the check.
-Every port was within 10 ps on the release layout in ``signoff_07``, and on the eight-lane layout with ``make views-check BUILD=zrop8`` in ``zrop8_signoff_01``, ``zrop8_signoff_02`` and ``zrop8_signoff_03``, and on both layouts again in ``signoff_08``.
+Every port was within 10 ps in every build in ``signoff_10``, at most 7.5 ps apart (``zrop8``, SS setup of ``l2_wr_ack``).
 
 Two kinds of path read differently through the views:
 
@@ -172,28 +172,28 @@ The project's skew script measures the mean arrival at the registers in each bui
      - ``axi_clk`` mean minus ``clk`` mean
      - Run
    * - ``zrop``
-     - 360.9 ps over 11,192 registers
-     - 38.0 ps
-     - +7.6 ps at SS, +12.2 ps at FF
-     - ``signoff_07``
+     - 347.5 ps over 11,192 registers
+     - 51.0 ps
+     - -0.6 ps at SS, +9.1 ps at FF
+     - ``signoff_10``
    * - ``zrop8``
-     - 376.0 ps over 12,908 registers
-     - 38.1 ps
-     - -3.8 ps at SS, +9.2 ps at FF
-     - ``zrop8_signoff_03``
+     - 364.0 ps over 12,908 registers
+     - 37.0 ps
+     - -10.9 ps at SS, +2.5 ps at FF
+     - ``signoff_10``
    * - ``zrop8_eco1``
-     - 376.0 ps over 12,908 registers
-     - 38.5 ps
-     - -3.8 ps at SS, +9.2 ps at FF
-     - ``signoff_09``
+     - 374.4 ps over 12,908 registers
+     - 54.2 ps
+     - -4.7 ps at SS, +10.5 ps at FF
+     - ``signoff_10``
 
-In the release layout the means at FF are 192.3 ps for ``clk`` and 204.5 ps for ``axi_clk``.
+In ``zrop8`` of run ``signoff_10`` the means at FF are 195.0 ps for ``clk`` and 197.5 ps for ``axi_clk``.
 
 Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
 
 Every hold check inside the block keeps at least 6 ps at FF beyond the 8 ps hold uncertainty, in both modes, for the difference that flat timing at the top can read (Columba-ZROP specification, section Hold margin).
-The worst hold slack is +8.0 ps in ``zrop`` (``signoff_07``) and +8.1 ps in ``zrop8`` (``zrop8_signoff_03``), in both modes.
+In run ``signoff_10`` the worst hold slack is +7.9 ps in ``func`` and +3.0 ps in ``shift`` in ``zrop``, +2.9 ps in both modes in ``zrop8`` and +7.9 ps in both modes in ``zrop8_eco1``. The paths under 6 ps are port paths, which the specification lists in section Hold margin, so time those ports at the top with that slack.
 In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
 
 Resets
@@ -236,8 +236,8 @@ There are 16 chains.
 Fifteen hold ``clk`` registers and are balanced in length, and one holds the ``axi_clk`` registers.
 ``test_mode`` bypasses both reset synchronizers, and ``scan_en`` opens all clock gates.
 The scan cells of the kit have only an inverted output, so a chain can invert the data that it shifts.
-In ``zrop`` the chains hold 11,272 flops (``signoff_07``).
-In ``zrop8`` they hold 12,988, with 860 or 861 in each ``clk`` chain and 84 in the ``axi_clk`` chain (``zrop8_signoff_01``).
+In ``zrop`` the chains hold 11,272 flops.
+In ``zrop8`` and ``zrop8_eco1`` they hold 12,988, with 860 or 861 in each ``clk`` chain and 84 in the ``axi_clk`` chain.
 The scan shift simulation passed through every chain of both builds in those runs.
 Take the chain lengths, clocks and polarities from the delivered netlist.
 After shift, reset both domains before functional operation.
@@ -254,8 +254,8 @@ West   ``xbus_in_*``                                                            
 East   ``xbus_out_*`` and ``mask_*``                                            147   Crossing bus at mid-height, masks just below it
 =====  =======================================================================  ====  ==============================================================
 
-Both builds have these pins, placed by the same script relative to their own outline.
-In the release layout the north span is 133.0 um and the south span 163.4 um (floorplan check of run ``signoff_06``).
+Every build has these pins, placed by the same script relative to its own outline, and within each side's span the script orders and spaces them by the build's own placement.
+The spans are those of release 2.0 (north 133.0 um and south 163.4 um in ``zrop``, floorplan check of run ``signoff_06``), but the places inside them moved with the layouts of ``signoff_10``, and ``zrop8_eco1`` has places of its own, so take the LEF of the revision that you place.
 Signals route on M1 to M7 inside the block, the north and south pins are on M5, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
 Do not route top-level signals across the block.
@@ -284,13 +284,13 @@ Its SRAM figures are estimates, because the SRAM views are typical only.
      - Static IR drop, worst rail
      - Run
    * - ``zrop``
-     - 70.35 mW (about 100 mA a rail at 0.7 V), 54.07 mW of it in the SRAMs
-     - 2.38% (16.6 mV) on VDD
-     - ``signoff_07``
+     - 70.15 mW (about 100 mA a rail at 0.7 V), 54.07 mW of it in the SRAMs
+     - 2.38% (16.7 mV) on VDD
+     - ``signoff_10``
    * - ``zrop8``
-     - 74.0 mW (about 106 mA a rail), 54.20 mW of it in the SRAMs
+     - 74.24 mW (about 106 mA a rail), 54.21 mW of it in the SRAMs
      - 1.51% (10.6 mV) on VDD
-     - ``zrop8_signoff_03``
+     - ``signoff_10``
 
 The first eight-lane pass read 3.20% (22.4 mV) at the tag SRAM, which only one pair of M5 straps crossed in that outline (``zrop8_signoff_01``).
 The eight-lane build now gives the tag SRAM M5 straps of its own every 2.7 um (Columba-ZROP specification, section Power grid and static IR drop).
@@ -356,19 +356,18 @@ Per-frame counts in ``zrop8_eco1``: at the end of each frame read QUAD_COUNT_RC,
 Successive reads of one alias add up to every event, with none lost and none counted twice, so the frame needs no drain and no CLEAR_COUNTERS, and software keeps no last value and never meets a wrap-around if each frame holds fewer than 2\ :sup:`32` events.
 A CLEAR_COUNTERS or a core reset between two alias reads drops the events before it, as it does for the counters themselves.
 An AXI reset that withdraws an alias read's response loses that read's count; software that must not lose a count across AXI resets reads the counter's own address, whose events carry on into the next alias read.
-In ``zrop`` and the released ``zrop8``, read each counter and keep its last value, allowing for wrap-around, since CLEAR_COUNTERS waits for a drain and loses the events between the read and the clear.
+In ``zrop`` and ``zrop8``, read each counter and keep its last value, allowing for wrap-around, since CLEAR_COUNTERS waits for a drain and loses the events between the read and the clear.
 
 Functional ECO 1
 ----------------
 
-``zrop8_eco1`` is the routed layout of ``zrop8`` with 203 cells added in free sites of the register unit, in the north-east corner, and nothing else changed: the same die, pins, pin order, clock trees, scan chains, SRAMs, power grid and constraints (the Columba-ZROP specification, section Functional ECO 1 of zrop8).
-Sign-off's frozen check compared it with the released layout and found no cell moved, resized or removed but fill (run ``signoff_09``).
+``zrop8_eco1`` is ``zrop8`` with the read-and-clear counter aliases, laid out from its patched sources with the settings of ``zrop8``: the same die, core, macro places, pin sides, power grid, clock structure and constraints, with its cells and the pins within each side placed anew (the Columba-ZROP specification, section Functional ECO 1 of zrop8).
 
 What changes for the chip:
 
-* Views: take ``views/zrop8_eco1`` in place of ``views/zrop8``. The LEF is the same file. The Liberty views differ from those of ``zrop8`` by at most 0.93 ps in a port's setup or hold constraint, 0.81 ps in a clock-to-output delay at SS and 0.36 ps at FF, 0.03 fF in an input's capacitance, and by 17.5 um\ :sup:`2` of cell area, and the ``axi_clk`` minimum period inside the block rises from 657.3 to 662.7 ps at SS (the period is 1,818 ps). These figures compare the committed views of the two builds.
-* Timing: setup is +35.3 ps at SS and hold +8.1 ps at FF, as released. The clock trees are those of ``zrop8``: the mean insertion delays of section Clocks are unchanged, while the ``clk`` skew at SS reads 38.5 ps against 38.1 ps and the port register skew 25.9 ps against 25.4 ps, from the extracted wires around the unchanged tree. The IR drop of section Power and the scan chains of section Scan are unchanged (run ``signoff_09``).
-* Registers: five read-only aliases, QUAD_COUNT_RC at 0x040, MISS_COUNT_RC at 0x044, EXPAND_COUNT_RC at 0x048, WRITEBACK_COUNT_RC at 0x04C and PASS_COUNT_RC at 0x050 (the Columba-ZROP interface, section Read-and-clear counter aliases). A read of an alias returns the counter and loads it with the events of the cycle in which the core takes the read. In ``zrop`` and the released ``zrop8`` those addresses answer SLVERR, as unmapped addresses do.
+* Views: take ``views/zrop8_eco1`` in place of ``views/zrop8``. Its pins lie on the same sides, layers and spans as those of ``zrop8``, in places of their own (section Pins and layers).
+* Timing: setup +33.6 ps at SS and hold +7.9 ps at FF in both modes, with the clock trees and scan chains built anew (section Clocks gives their insertion delays, run ``signoff_10``).
+* Registers: five read-only aliases, QUAD_COUNT_RC at 0x040, MISS_COUNT_RC at 0x044, EXPAND_COUNT_RC at 0x048, WRITEBACK_COUNT_RC at 0x04C and PASS_COUNT_RC at 0x050 (the Columba-ZROP interface, section Read-and-clear counter aliases). A read of an alias returns the counter and loads it with the events of the cycle in which the core takes the read. In ``zrop`` and ``zrop8`` those addresses answer SLVERR, as unmapped addresses do.
 * A read now has an effect in the core: a bus monitor or debugger that reads 0x040 to 0x050 of a ``zrop8_eco1`` partition takes those counts from software. Read the counters' own addresses for a look that changes nothing.
 
 Known limits

@@ -3,8 +3,9 @@ Columba-ZROP interface
 
 Columba-ZROP tests quads of 16 depth samples against plane-compressed tiles and returns a pass mask for each quad.
 This page gives what is seen at the ports and registers, fully enough to verify the block from.
-It holds for both builds, the six-lane ``zrop`` and the eight-lane ``zrop8``, both signed off in release 2.0, which differ only in the figures of section Performance.
-It also holds for ``zrop8_eco1``, the eight-lane build with functional ECO 1, which adds the read-and-clear counter aliases of section Read-and-clear counter aliases and nothing else; the six-lane build and the released ``zrop8`` do not have them.
+It holds for both builds, the six-lane ``zrop`` and the eight-lane ``zrop8``, which differ only in the figures of section Performance.
+It also holds for ``zrop8_eco1``, the eight-lane build with functional ECO 1, which adds the read-and-clear counter aliases of section Read-and-clear counter aliases and nothing else; ``zrop`` and ``zrop8`` do not have them.
+In release 2.0 the AXI4-Lite readies fell as soon as ``rst_n`` fell, and they now close as section Reset gives.
 All times are in cycles of ``clk`` unless ``axi_clk`` is named.
 
 Ports
@@ -506,7 +507,7 @@ Byte strobes apply to every writable register, and bits above 15 of every writab
      - ``zrop8_eco1`` only: read-and-clear alias of each counter, at the counter's address plus 0x20 (section Read-and-clear counter aliases)
 
 Unused bits read 0. Counters wrap at 2\ :sup:`32`.
-In ``zrop`` and the released ``zrop8`` the addresses 0x040 to 0x050 are unmapped like every other address that the table does not list.
+In ``zrop`` and ``zrop8`` the addresses 0x040 to 0x050 are unmapped like every other address that the table does not list.
 
 State writes and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,7 +587,7 @@ At the limits:
 * Test mode: with ``test_mode`` at 1 and ``scan_en`` at 0 each reset acts at once (section Test mode). A read cut by a core reset before the core takes it is answered SLVERR with zero data, and one whose request an AXI reset withdraws before edge ``A + 1`` is never answered; in both cases an alias read has not loaded its counter.
 
 A read can now change the core: with ``zrop8_eco1``, an alias read loads its counter.
-Every other read, and every read of ``zrop`` and the released ``zrop8``, still has no effect in the core.
+Every other read, and every read of ``zrop`` and ``zrop8``, still has no effect in the core.
 
 Software that keeps per-frame counts reads each alias once a frame and adds nothing else: the five values are the frame's events, whatever the traffic during the reads.
 

@@ -74,8 +74,8 @@ Functional ECO 1 of zrop8
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision ``zrop8_eco1`` is the eight-lane build with one functional ECO, the read-and-clear counter aliases of the interface's section Read-and-clear counter aliases.
-It is made on the released routed database of ``zrop8``, which make rebuilds exactly, and the chip takes it in place of ``zrop8``.
-The six-lane build and the released ``zrop8`` keep the behaviour of release 2.0.
+It is laid out from its patched sources with the layout settings of ``zrop8``, and the chip takes it in place of ``zrop8``.
+The six-lane build and ``zrop8`` have no aliases.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +83,13 @@ The six-lane build and the released ``zrop8`` keep the behaviour of release 2.0.
    * - Item
      - ``zrop8_eco1``
    * - Sources
-     - The released sources with two patches in ``eco/zrop8_eco1``: ``testbench.patch`` (testbench and reference model) and ``rtl.patch`` (the register unit), applied by make to a copy in ``build/zrop8_eco1/checkout``
+     - The sources with two patches in ``eco/zrop8_eco1``: ``testbench.patch`` (testbench and reference model) and ``rtl.patch`` (the register unit), applied by make to a copy in ``build/zrop8_eco1/checkout``
    * - Sign-off configuration
      - ``signoff/zrop8_eco1.toml``, which includes the locked ``signoff/zrop8_eco1.limits.toml`` (the limits of ``zrop8``)
    * - Design description
      - ``eco/zrop8_eco1/design.json``, naming the patched copy and a twelfth testbench run, ``counter_alias``
    * - Layout
-     - ``eco/zrop8_eco1/eco.tcl`` on the routed database of ``zrop8``
+     - The flow with ``flow/zrop8.mk``, at the outline and thread count of ``zrop8``
    * - Build folder and views
      - ``build/zrop8_eco1``, and ``views/zrop8_eco1`` with the cell name ``zrop``
 
@@ -98,43 +98,9 @@ Each counter of the register unit gets its own always block, with an alias read 
 The read decode takes the five alias words 0x10 to 0x14 (byte addresses 0x040 to 0x050) and returns the counter's value, and the counters' clock gate also opens for an alias read.
 No register, port, clock or scan path is added.
 
-Netlist change.
-The ECO script makes the change on the released netlist by query, with the released registers found by name:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Change
-   * - Upper counter bits (bits 31:1, and 31:5 of PASS_COUNT)
-     - 151 AND2
-     - Each register's next state is ANDed with the inverse of its counter's alias read
-   * - Low bits (bit 0, and bits 4:0 of PASS_COUNT)
-     - 9 NOR2, 9 AO21
-     - The next state is the released one, or on an alias read the event bit gated by the released count enable (no core reset and no clear)
-   * - Alias decode, one for each counter
-     - 5 AND4, 5 NAND2, 10 INV
-     - Alias read of the counter, the alias read gated by the count enable, and two drivers of its inverse for 16 register bits each
-   * - Read decode
-     - OR2, AND2
-     - Words 0x10 to 0x17 reach the released decode as the words eight below, so that an alias reads as its counter; the other words of that range stay unmapped
-   * - Take and address terms
-     - AND5, NAND2, NOR2, AND4, 4 INV, 3 BUF
-     - The core's take of a read (request, no acknowledgement yet, AXI logic out of reset) for words 0x10 to 0x17, and buffered copies of address bits 2:0
-   * - Counter clock gate
-     - OR2
-     - The gate's enable also opens for the take
-
-That is 203 cells, inside the plan's estimate of 150 to 250.
-They add no register, so the scan chains, the clock tree and every released register stay as they are.
-
-Layout change.
-The script locks every released cell, takes out the fill cells, places each new cell in the free sites nearest the register or decode that it serves, puts back every fill cell that no new cell overlaps, and fills the gaps beside the new cells.
-It takes the wires off only the nets that the change touches (the new cells' nets, the split next-state nets and the released nets that gain a load) and routes those again around the released wires, first globally and then in detail.
-A new cell on a path with under 20 ps of setup slack at global route takes its SLVT twin, which has the same footprint, and no other repair is made.
-The released ports, pins, pin order, outline, clock tree and the place of every released cell stay as they were, and the frozen check of sign-off compares the result with the released database.
-The ECO's targets, derived from the gate count, stand in its sign-off configuration: 203 cells added, no cell moved, resized or removed but fill, and at most 393 nets routed again (a new net for each new cell, the 160 split next-state nets and at most 30 released nets that gain a load).
+Layout.
+The patched sources go through the same synthesis, floorplan, scan insertion, placement, clock trees, routing and repairs as ``zrop8``, in ``build/zrop8_eco1``.
+The die, core, macro places and pin sides are those of ``zrop8``, and the cells and the pins within each side are placed anew.
 
 Memories
 --------
@@ -552,6 +518,9 @@ Hold margin
 ~~~~~~~~~~~
 
 The block keeps at least 6 ps of hold slack at FF in ``func`` and in ``shift``, over the 8 ps hold uncertainty.
+In run ``signoff_10`` two kinds of port path keep less, and neither was repaired.
+In ``zrop8`` inputs such as ``quad_coverage[1]`` and ``xbus_in_data[123]`` keep 2.9 ps, where the flow's final report reads 8.2 ps. The flow's constraints take the port budgets from the register nearest the mean clock arrival after the clock tree (``g_lane[7].u_lane.incoming_terms[0]``), and sign-off's from the one nearest it on the final layout (``u_tile_cache.victim_way``), and that difference was not traced further.
+In ``zrop`` the ``shift`` path from ``rst_n`` through the test-mode bypass to ``core_ready_q`` keeps 3.0 ps, because the repair below times ``func``, where that path does not exist, and a delay there would widen the reset window of section Resets.
 The margin is for the chip's own timing of the block.
 Flat timing of a top on this kit read hold inside a block 4 to 6 ps worse than the block's own run (closing notes of the sign-off command help), because the chip's clock tree drives the clock pins with another slew and the top's wires lie beside the block's.
 
