@@ -34,12 +34,12 @@ Serious findings
      - Fill and evict is idle with its clock gate closed and 16 write beats outstanding. A 20-cycle core reset leaves its credit count at 0, and the next dirty eviction hangs. Credit pulses that arrive while the unit is gated are lost.
      - Serious
      - Every clock gate of a domain is open while its reset is asserted, a reset lasts at least 4 cycles with the clock running, and the credit and acknowledge inputs are counted by registers that are never gated.
-     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``). Fault ``review_r3_gated_credit_count`` clocks the credit counts from the gated clock of fill and evict, and ``core_reset`` hangs at ``r3_reset_idle_credits``.
+     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``). Fault ``review_r3_gated_credit_count`` clocks the credit counts from the gated clock of fill and evict, and ``core_reset`` hangs at ``r3_reset_idle_credits``. Since that run fails on the released testbench without the fault (A1 below), sign-off takes any run that the fault fails, and in ``signoff_10`` ``same_tile`` hung.
    * - R4
      - With a plain two-register synchronizer, ``quad_ready`` stays high for two edges after ``rst_n`` falls, so two quads are accepted and lost, and ``axi_bvalid`` stays high into the AXI reset.
      - Serious
-     - The synchronizers clear asynchronously, stay out of the scan chains and are bypassed by ``test_mode``. Every handshake output is ANDed with its domain's reset.
-     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. Phases ``axi_reset_write_response_offered`` and ``axi_reset_read_response_offered`` of ``axi_reset`` assert ``axi_rst_n`` while a write or read response is offered with its ready low. Faults ``review_r4_bvalid_in_reset`` and ``review_r4_rvalid_in_reset`` take the reset off ``axi_bvalid`` and ``axi_rvalid`` and fail ``axi_reset`` from the first round of the matching phase. Both also fail earlier in that run, where a response rises in the two edges before the AXI logic enters reset.
+     - The synchronizers clear asynchronously, stay out of the scan chains and are bypassed by ``test_mode``. Every handshake output is ANDed with its domain's port reset, and the AXI readies take a core reset through ``core_ready_q`` on ``axi_clk`` edges (A1 below).
+     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. The first is now judged on any run, because ``core_reset`` fails on the released testbench without it (A1 below), and in ``signoff_10`` it failed ``workload`` at its first reset. Phases ``axi_reset_write_response_offered`` and ``axi_reset_read_response_offered`` of ``axi_reset`` assert ``axi_rst_n`` while a write or read response is offered with its ready low. Faults ``review_r4_bvalid_in_reset`` and ``review_r4_rvalid_in_reset`` take the reset off ``axi_bvalid`` and ``axi_rvalid`` and fail ``axi_reset`` from the first round of the matching phase. Both also fail earlier in that run, where a response rises in the two edges before the AXI logic enters reset.
    * - R5
      - All 16 raw slots are in use when a miss returns ``l2_rd_raw`` on beat 0. Beats 1 to 7 follow with no ready, and there is no slot or buffer for them.
      - Serious
@@ -237,7 +237,7 @@ The run named below is ``axi_core_reset_edges``, which the testbench patch ``tes
      - ``axi_arvalid`` and ``axi_arready`` are high with no read open, and ``rst_n`` falls a few picoseconds before ``axi_clk`` edge E. The fall reaches the master's flop, ``arready_q``, ``read_request_q`` and the gate of the address register at different times, because ``ar_fire`` was formed from the output-level ready. The master can count the read as taken while the engine never answers, the engine can answer an address that the master still offers and then take it again, or ``arready_q`` can fall with no read open and stall every later read. The same holds for AW and W. Only an AXI reset then frees the bus.
      - Serious
      - ``core_ready_q`` samples the core port reset on ``axi_clk`` edges and is the only register of the AXI domain that takes it. The readies take ``core_ready_q`` in its place, so they change with a core reset only just after ``axi_clk`` edges, and the engine registers the handshakes that the master sees. The port closes at the second ``axi_clk`` edge after the fall, which is no later than the core logic reset, and an address taken at the first edge is answered SLVERR. In test mode, where the logic reset follows ``rst_n`` at once, the readies still fall with it.
-     - Run ``axi_core_reset_edges``: ``rst_n`` falls at six phases of ``axi_clk`` with AW, W and AR offered, and the run fails a ready that changes between ``axi_clk`` edges, an address taken from the second edge on, or a handshake without exactly one response. Fault ``axi_readies_fall_with_rst_n`` restores the released readies and fails that run.
+     - Run ``axi_core_reset_edges``: ``rst_n`` falls at six phases of ``axi_clk`` with AW, W and AR offered, and the run fails a ready that changes between ``axi_clk`` edges, an address taken from the second edge on, or a handshake without exactly one response. Fault ``axi_readies_fall_with_rst_n`` restores the released readies and fails that run, which sign-off judges through ``make check-bench-patched``; it was caught in every build in ``signoff_10`` and in ``axi_core_reset_01``.
    * - A2
      - The same cause at an AXI reset. ``axi_rst_n`` falls just before an edge at which AW and W are offered, so ``write_request_q`` can take the handshake while the gate of ``awaddr_q`` or ``wdata_q`` does not. The core then applies a state write with the last address or data.
      - Serious
