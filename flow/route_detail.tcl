@@ -98,6 +98,13 @@ puts [format "Clock branch: %d cells swapped, late arrival mean %.1f ps, greates
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Read the constraints again, so that the port budgets count from the clock arrivals of the routed
+# and extracted tree, as sign-off counts them. From the tree's estimate they took another reference
+# register in zrop8, and its inputs read 5 ps more hold than sign-off.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 # Repair hold on the extracted wires, where the flow reads what sign-off reads, until the block's
 # own margin holds. Every placed cell is locked first, so that only the new buffers move, and the nets
 # that they touch are routed again.
