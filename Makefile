@@ -54,13 +54,15 @@ own-checks-routed:
 
 # Run the checks of every landing: the bad cases of the project's own checks once, then for each
 # build its function checks and its layout checks, side by side with their output kept apart, and the
-# testbenches of the ECO on its patched copy
+# testbenches of the ECO on its patched copy. The ECO's copy is made first, since two of the jobs
+# side by side read it and each would otherwise make it anew under the other.
 CI_FUNCTION_JOBS ?= 5
 CI_LAYOUT_THREADS ?= 3
 CI_BUILDS := zrop zrop8
 
 .PHONY: ci-function ci-layout ci-eco
 ci: check-tools check-floorplan-bad own-checks-bad
+	$(MAKE) eco-checkout
 	$(MAKE) -j 6 --output-sync=recurse $(foreach build,$(CI_BUILDS),ci-function-$(build) ci-layout-$(build)) \
 	  ci-layout-zrop8_eco1 ci-eco
 
