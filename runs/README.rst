@@ -232,6 +232,14 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 110 tracks
      - 0 router, DRC clean
      - 18,420 um2, 56.1%
+   * - `signoff_11 <signoff_11.rst>`_
+     - Whole sign-off of ``9350dae``, the routed hold repair on sign-off's port budgets, all three builds in one ``make signoff``; SIGNOFF OPEN on the released testbench's ``core_reset``
+     - +19.5
+     - 0
+     - +7.6 ps, shift +3.3 ps
+     - 110 tracks
+     - 0 router, DRC clean
+     - 18,420 um2, 56.1%
 
 Eight-lane build
 ----------------
@@ -330,6 +338,14 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - 94 tracks
      - 0 router, DRC clean
      - 19,937 um2, 56.4%
+   * - `signoff_11 <signoff_11.rst>`_
+     - Whole sign-off of ``9350dae``, the routed hold repair on sign-off's port budgets; inputs back over the 6 ps margin; SIGNOFF OPEN on the released testbench's ``core_reset``
+     - +28.2
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 94 tracks
+     - 0 router, DRC clean
+     - 19,945 um2, 56.4%
 
 Functional ECO 1
 ----------------
@@ -392,6 +408,14 @@ The frozen check's figures, the cells and nets touched and the pictures are in `
    * - `signoff_10 <signoff_10.rst>`_
      - Whole sign-off of ``1d2d4d5``, laid out from the patched sources, with the faults check again at ``7337d27``; SIGNOFF OPEN on the released testbench's ``core_reset``
      - +33.6
+     - 0
+     - +7.9 ps, shift +7.9 ps
+     - 123 tracks
+     - 0 router, DRC clean
+     - 19,922 um2, 56.4%
+   * - `signoff_11 <signoff_11.rst>`_
+     - Whole sign-off of ``9350dae``, the routed hold repair on sign-off's port budgets; SIGNOFF OPEN on the released testbench's ``core_reset``
+     - +35.2
      - 0
      - +7.9 ps, shift +7.9 ps
      - 123 tracks
