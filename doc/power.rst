@@ -3,7 +3,7 @@ Columba-ZROP power note
 
 Columba-ZROP gates its clocks in two levels, a gate for each unit and a gate for each group of state registers, so that an idle block spends little more than its clock trunks and leakage.
 This note gives the standard-cell power of the final routed netlist in three testbench runs, and the idle and quarter-load ratios that the specification limits, for both builds and for functional ECO 1 of the eight-lane build.
-Every figure comes from the whole sign-off run ``signoff_10`` at commit ``1d2d4d5``, through ``make own-checks ROUTED=1`` in the same call, on the layouts that the AXI ready change of ``6fde883`` brought.
+Every figure comes from the whole sign-off run ``signoff_11`` at commit ``9350dae``, through ``make own-checks ROUTED=1`` in the same call, on the layouts that the AXI ready change of ``6fde883`` brought.
 
 =======================  ===========  ===========  ==============  =====
 Ratio to full load       ``zrop``     ``zrop8``    ``zrop8_eco1``  Limit
@@ -43,8 +43,8 @@ Its full load is a hitting quad every 2 cycles on alternating tiles with the cro
 ============  ===============  ==========================
 Run           Standard cells   Against the sustained run
 ============  ===============  ==========================
-Sustained     35.945 mW        100%
-Quarter load  11.811 mW        32.9% (limit 40%)
+Sustained     35.951 mW        100%
+Quarter load  11.812 mW        32.9% (limit 40%)
 Idle          1.149 mW         3.2% (limit 15%)
 ============  ===============  ==========================
 
@@ -60,7 +60,7 @@ The runs are those of ``zrop8``, which read no alias.
 ============  ===============  ==========================
 Run           Standard cells   Against the sustained run
 ============  ===============  ==========================
-Sustained     35.238 mW        100%
+Sustained     35.237 mW        100%
 Quarter load  11.713 mW        33.2% (limit 40%)
 Idle          1.358 mW         3.9% (limit 15%)
 ============  ===============  ==========================
@@ -87,11 +87,11 @@ In the six-lane block their internal and leakage power adds 21.7 mW in the susta
 Sign-off's power check counts 70.15 mW for the six-lane sustained run, of which 54.07 mW is in the SRAMs, because it adds the per-macro figures that the locked limits give for the IR analysis.
 That leaves 16.08 mW for the standard cells, against the 24.386 mW above.
 The two use different windows and activity (sign-off's check records its own run of the workload without cell delays), and the cause of the difference was not traced.
-For ``zrop8`` the check counted 74.24 mW in all, and for ``zrop8_eco1`` 74.00 mW.
+For ``zrop8`` the check counted 74.25 mW in all, and for ``zrop8_eco1`` 74.00 mW.
 Neither SRAM figure takes part in the two ratios.
 
 Threshold voltages
 ------------------
 
 Synthesis and repair choose among LVT, RVT and SLVT cells.
-SLVT takes 9.09% of the cells of the final six-lane netlist, 11.26% of the routed eight-lane netlist and 10.62% of that of ``zrop8_eco1`` (``signoff_10``), against the specification's limit of 35%.
+SLVT takes 9.09% of the cells of the final six-lane netlist, 11.24% of the routed eight-lane netlist and 10.62% of that of ``zrop8_eco1`` (``signoff_11``), against the specification's limit of 35%.

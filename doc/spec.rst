@@ -518,13 +518,12 @@ Hold margin
 ~~~~~~~~~~~
 
 The block keeps at least 6 ps of hold slack at FF in ``func`` and in ``shift``, over the 8 ps hold uncertainty.
-In run ``signoff_10`` two kinds of port path keep less, and neither was repaired.
-In ``zrop8`` inputs such as ``quad_coverage[1]`` and ``xbus_in_data[123]`` keep 2.9 ps, where the flow's final report reads 8.2 ps. The flow's constraints take the port budgets from the register nearest the mean clock arrival after the clock tree (``g_lane[7].u_lane.incoming_terms[0]``), and sign-off's from the one nearest it on the final layout (``u_tile_cache.victim_way``), and that difference was not traced further.
-In ``zrop`` the ``shift`` path from ``rst_n`` through the test-mode bypass to ``core_ready_q`` keeps 3.0 ps, because the repair below times ``func``, where that path does not exist, and a delay there would widen the reset window of section Resets.
+One path keeps less and was not repaired: in ``zrop`` the ``shift`` path from ``rst_n`` through the test-mode bypass to ``core_ready_q`` keeps 3.3 ps (run ``signoff_11``), because the repair below times ``func``, where that path does not exist, and a delay there would widen the reset window of section Resets.
 The margin is for the chip's own timing of the block.
 Flat timing of a top on this kit read hold inside a block 4 to 6 ps worse than the block's own run (closing notes of the sign-off command help), because the chip's clock tree drives the clock pins with another slew and the top's wires lie beside the block's.
 
 Hold is repaired only after detailed routing, on wires extracted as sign-off extracts them, by the same open extractor with the platform's via resistance.
+The constraints are read again after that extraction, so that the port budgets count from the clock arrivals of the routed tree, as sign-off counts them.
 The repair aims at 8 ps, which leaves 2 ps for the change that routing the new buffers brings, and it buffers only the ends that miss that aim.
 Repair and extraction repeat, up to three rounds, until the worst hold after a fresh extraction is 6 ps or more.
 Earlier stages repair no hold, because the estimates before routing misjudged hold by up to 10 ps both ways, and buffers put in there cost setup on paths that turned out not to need them.
