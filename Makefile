@@ -13,7 +13,6 @@ include tools/tools.mk
 include tools/scripts.mk
 include tools/views.mk
 include mk/eco.mk
-include mk/bench.mk
 include mk/flow.mk
 include mk/scripts.mk
 include mk/views.mk
@@ -31,8 +30,6 @@ help:
 	@echo "make views      hand-off views of the routed block in build/views, or build/BUILD/views"
 	@echo "make views-check views read back in a larger floorplan and timed against the flat netlist"
 	@echo "make check-skew clock skew and insertion delay of both domains"
-	@echo "make function-patched bench, coverage and mutants of sign-off on the testbench with its patch"
-	@echo "make check-bench-patched testbench with its patch, and the runs that the patch adds, in the four-state simulator"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "make ci         what CI runs, for both builds"
@@ -67,7 +64,7 @@ ci: check-tools check-floorplan-bad own-checks-bad
 	  ci-layout-zrop8_eco1 ci-eco
 
 ci-eco:
-	$(MAKE) bench function-patched check-bench-patched BUILD=zrop8_eco1 SIGNOFF_JOBS=2
+	$(MAKE) function check-bench-4state BUILD=zrop8_eco1 SIGNOFF_JOBS=2
 
 ci-function-%:
 	$(MAKE) ci-function BUILD=$* SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
@@ -75,7 +72,7 @@ ci-function-%:
 ci-layout-%:
 	$(MAKE) ci-layout BUILD=$* FLOW_THREADS=$(CI_LAYOUT_THREADS)
 
-ci-function: function function-patched check-bench-4state check-bench-patched
+ci-function: function check-bench-4state
 
 # Keep the layout checks in order, since each reads the placement of the one before
 .NOTPARALLEL: ci-layout

@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=drain"
+      "+test=drain",
+      "+test=axi_core_reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

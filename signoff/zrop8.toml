@@ -33,14 +33,6 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# The testbench with the project's patch (make bench-copy): the core reset run with the AXI port rule of
-# the interface, and the run that drops rst_n at each phase of axi_clk with AW, W and AR offered
-[[extra_bench]]
-top = "zrop_tb"
-files = ["build/zrop8/bench_copy/model/zrop_ref_pkg.sv", "build/zrop8/bench_copy/tb/zrop_tb_pkg.sv", "build/zrop8/bench_copy/tb/zrop_l2_model.sv", "build/zrop8/bench_copy/tb/zrop_color_model.sv", "build/zrop8/bench_copy/tb/zrop_tb.sv"]
-defines = { ZROP_LANES = "8" }
-plusargs = ["+test=core_reset", "+test=axi_core_reset_edges"]
-
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -206,10 +198,8 @@ name = "case3_both_guards"
 patch = "tests/cases/case3_both_guards.patch"
 fails = "bench:run/test=raw_evict"
 
-# The AXI readies of release 2.0, which fall with rst_n between axi_clk edges. Only the patched
-# testbench has the run that catches them, so the fault is judged by the project's own check.
+# The AXI readies of release 2.0, which fall with rst_n between axi_clk edges
 [[fault]]
 name = "axi_readies_fall_with_rst_n"
 patch = "tests/cases/axi_readies_fall_with_rst_n.patch"
-command = "make check-bench-patched BUILD=zrop8"
-says = "between its edges"
+fails = "bench:run/test=axi_core_reset_edges"

@@ -313,6 +313,26 @@ module zrop_tb;
   bit           read_either;
   int           last_resolution;
 
+  // Handshakes at the first axi_clk edge after rst_n falls
+  bit           core_fall_pending;
+  int unsigned  fall_edge_aw;
+  int unsigned  fall_edge_w;
+  int unsigned  fall_edge_ar;
+
+  // Ready and response watch of the axi_core_reset_edges run
+  bit           edge_watch;
+  realtime      axi_edge_time;
+  realtime      core_rise_time;
+  realtime      core_fall_time;
+  int unsigned  test_mode_falls;
+  int unsigned  test_mode_closes;
+  int unsigned  ready_changes;
+  int unsigned  held_offers;
+  int unsigned  b_seen;
+  int unsigned  r_seen;
+  int unsigned  b_offer_cycle;
+  int unsigned  r_offer_cycle;
+
   // Clocks: axi_clk rises with every other rising edge of clk
   initial begin
     real half_low;
@@ -538,6 +558,7 @@ module zrop_tb;
     drive_xbus();
     if (axi_clk) begin
       monitor_axi();
+      core_fall_pending = 1'b0;
     end
     core_reset_fell = 1'b0;
     abort_on_errors();
@@ -546,6 +567,7 @@ module zrop_tb;
   always @(negedge rst_n) begin
     core_reset_fell = 1'b1;
     core_reset_checked = 1'b0;
+    core_fall_pending = 1'b1;
     // A write whose address or data has transferred counts as accepted
     if ((write_accepted || write_data_accepted) && !write_responded && !axi_bvalid) begin
       write_must_fail = 1'b1;
@@ -650,12 +672,36 @@ module zrop_tb;
       end
       return;
     end
-    if (axi_checks_on && core_in_reset && ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
+    if (edge_watch) begin
+      watch_axi_edge();
+    end
+
+    // In functional operation the readies close only after the first axi_clk edge after rst_n falls. What transfers
+    // at that edge was accepted before the core logic entered reset, and its transaction is answered SLVERR. In test
+    // mode the logic and the readies are in reset from the fall, so nothing may transfer at that edge either.
+    if (axi_checks_on && core_in_reset && (test_mode || !core_fall_pending) &&
+        ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
       fail($sformatf("cycle %0d: AXI address accepted before the core reset ended", cycle));
+    end
+    if (axi_checks_on && core_in_reset && test_mode && axi_wvalid && axi_wready) begin
+      fail($sformatf("cycle %0d: AXI write data accepted in test mode before the core reset ended", cycle));
+    end
+    if (core_fall_pending) begin
+      if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) begin
+        write_must_fail = 1'b1;
+      end
+      if (axi_arvalid && axi_arready) begin
+        read_must_fail = 1'b1;
+      end
+      fall_edge_aw += int'(axi_awvalid && axi_awready);
+      fall_edge_w += int'(axi_wvalid && axi_wready);
+      fall_edge_ar += int'(axi_arvalid && axi_arready);
     end
     if (axi_awvalid && axi_awready) begin
       write_accepted = 1'b1;
-      write_accept_effects();
+      if (!core_fall_pending) begin
+        write_accept_effects();
+      end
       aw_count++;
     end
     if (axi_wvalid && axi_wready) begin
@@ -3041,6 +3087,320 @@ module zrop_tb;
     end_run();
   endtask
 
+  // A response of the reset edge sweep is offered within RESPONSE_BOUND cycles of the later of its last request
+  // handshake and the edge at which the core reset ends. The engine registers it at the first axi_clk edge after
+  // that, at most 2 cycles on, and the monitor sees it at the next one.
+  localparam int RESPONSE_BOUND = 4;
+  localparam int NO_OFFER = -9;
+
+  // Ready changes against the last rising edge of axi_clk
+  always @(posedge axi_clk) begin
+    axi_edge_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_time = $realtime;
+  end
+
+  // In test mode the readies fall with rst_n between edges, so only their rises are timed there. A rise must come
+  // at an axi_clk edge after rst_n rose, which is no earlier than the clk edge at which the core reset ends.
+  task automatic check_ready_change(string name, logic value);
+    if (!edge_watch || axi_rst_n !== 1'b1) begin
+      return;
+    end
+    ready_changes++;
+    if (test_mode) begin
+      if (value === 1'b0) begin
+        test_mode_closes += int'($realtime == core_fall_time && rst_n === 1'b0);
+      end else if (rst_n !== 1'b1 || $realtime != axi_edge_time || axi_edge_time <= core_rise_time) begin
+        fail($sformatf("cycle %0d: %s went %b at %0.3f ns in test mode before the core reset ended (rst_n %b, rose at %0.3f ns)",
+                       cycle, name, value, $realtime, rst_n, core_rise_time));
+      end
+    end else if ($realtime != axi_edge_time) begin
+      fail($sformatf("cycle %0d: %s went %b at %0.3f ns, %0.3f ns after the last rising edge of axi_clk, between its edges (rst_n %b)",
+                     cycle, name, value, $realtime, $realtime - axi_edge_time, rst_n));
+    end
+  endtask
+
+  always @(axi_awready) check_ready_change("axi_awready", axi_awready);
+  always @(axi_wready) check_ready_change("axi_wready", axi_wready);
+  always @(axi_arready) check_ready_change("axi_arready", axi_arready);
+
+  // Check in test mode that the readies are low just after rst_n falls
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    if (edge_watch && test_mode && axi_rst_n === 1'b1) begin
+      #0.001;
+      test_mode_falls++;
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+        fail($sformatf("cycle %0d: AXI ready still high in test mode just after rst_n fell (aw %b w %b ar %b)", cycle, axi_awready,
+                       axi_wready, axi_arready));
+      end
+    end
+  end
+
+  // Closed port and responses at an axi_clk edge, before the monitor counts its handshakes
+  task automatic watch_axi_edge();
+    if (core_in_reset && (test_mode || !core_fall_pending)) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+        fail($sformatf("cycle %0d: AXI ready high (aw %b w %b ar %b) %s, before the core reset ended", cycle, axi_awready,
+                       axi_wready, axi_arready, test_mode ? "in test mode at an axi_clk edge after rst_n fell" :
+                       "from the second axi_clk edge after rst_n fell"));
+      end
+      held_offers += int'(axi_awvalid === 1'b1) + int'(axi_arvalid === 1'b1);
+    end
+    if (axi_bvalid === 1'b1 && b_seen != b_count + 1) begin
+      b_seen = b_count + 1;
+      b_offer_cycle = cycle;
+      if (b_count >= aw_count || b_count >= w_count) begin
+        fail($sformatf("cycle %0d: write response offered with no write awaiting one (AW %0d W %0d B %0d)", cycle, aw_count,
+                       w_count, b_count));
+      end
+    end
+    if (axi_rvalid === 1'b1 && r_seen != r_count + 1) begin
+      r_seen = r_count + 1;
+      r_offer_cycle = cycle;
+      if (r_count >= ar_count) begin
+        fail($sformatf("cycle %0d: read response offered with no read awaiting one (AR %0d R %0d)", cycle, ar_count, r_count));
+      end
+    end
+  endtask
+
+  // Name a response for the progress lines
+  function automatic string response_text(bit [1:0] response, bit cut);
+    string text;
+    if (response == RESP_OKAY) begin
+      text = "OKAY";
+    end else begin
+      text = "SLVERR";
+    end
+    if (cut) begin
+      text = {text, " cut"};
+    end
+    return text;
+  endfunction
+
+  // Lower rst_n offset_ns after the current axi_clk edge and hold it for at least length periods of clk. Like
+  // core_reset, return at the edge at which the reset ends.
+  task automatic core_reset_after(real offset_ns, int length, bit [19:0] tile);
+    realtime fall_time;
+    #(offset_ns);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    core_resets++;
+
+    // Stop one edge short of the release and plan the first quad half a cycle before it
+    @(posedge clk);
+    while ($realtime + period_ns + DRIVE_DELAY - fall_time < length * period_ns - 0.0005) begin
+      @(posedge clk);
+    end
+    #(period_ns * 0.5);
+    if (!offering && quad_plan.size() == 0) begin
+      plan(random_quad(tile));
+    end
+
+    @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    scoreboard.core_reset();
+    l2_store.read_requests = 0;
+    l2_store.tile_writes = 0;
+    if (test_mode) begin
+      @(posedge clk);
+    end else begin
+      wait (core_high_edges == 2);
+    end
+  endtask
+
+  // One point of the sweep. E0 is the axi_clk edge before rst_n falls, and aw, w and ar are the edges after which
+  // each request is offered, counted from E0, so that a request offered after edge k can first be taken at k + 1.
+  task automatic reset_edge_point(string name, int aw, int w, int ar, real offset_ns, int length, bit [19:0] tile);
+    bit has_write;
+    bit has_read;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] first_data;
+    bit [1:0] write_response;
+    bit [1:0] read_response;
+    bit write_cut;
+    bit read_cut;
+    int unsigned reset_end;
+    int unsigned limit;
+    int unsigned fall_before;
+    int unsigned fall_expected;
+    string write_text;
+    string read_text;
+    string mode;
+    has_write = aw != NO_OFFER;
+    has_read = ar != NO_OFFER;
+    write_text = "none";
+    read_text = "none";
+    mode = "";
+    if (test_mode) begin
+      mode = " in test mode";
+    end
+
+    // Require a read in the first cycle after the reset unless the point's own read is still in flight then
+    first_cycle_read = !has_read || ar > 0;
+
+    // Start quads so that some are in flight when rst_n falls
+    if (!test_mode) begin
+      repeat (rng.range(4, 12)) begin
+        plan(random_quad(tile), rng.chance(80) ? 0 : random_gap());
+      end
+      wait_cycles(rng.range(2, 10));
+    end
+
+    // Offer the requests and drop rst_n
+    value = random_depth_ctrl();
+    fall_before = fall_edge_aw + fall_edge_w + fall_edge_ar;
+    @(posedge axi_clk);
+    fork
+      if (has_write) begin
+        csr_write(ADDR_DEPTH_CTRL, value, 4'hF, 1'b0, aw + 1, w + 1);
+        write_response = b_response;
+        write_cut = write_must_fail;
+      end
+      if (has_read) begin
+        repeat (ar + 1) @(posedge axi_clk);
+        csr_read(ADDR_ID, data);
+        read_response = r_response;
+        read_cut = read_must_fail;
+      end
+      begin
+        @(posedge axi_clk);
+        core_reset_after(offset_ns, length, tile);
+        reset_end = cycle;
+        if (!has_read) begin
+          csr_read(ADDR_ID, first_data);
+        end
+      end
+    join
+
+    // Expect an offer made after E0 to be taken at the first edge after the fall, except in test mode
+    fall_expected = test_mode ? 0 : int'(aw == 0) + int'(w == 0) + int'(ar == 0);
+    if (fall_edge_aw + fall_edge_w + fall_edge_ar - fall_before != fall_expected) begin
+      fail($sformatf("point %s%s: %0d handshakes at the first axi_clk edge after rst_n fell, expected %0d", name, mode,
+                     fall_edge_aw + fall_edge_w + fall_edge_ar - fall_before, fall_expected));
+    end
+
+    // Check the responses of the point against their bound. A write taken whole after the reset is a state write
+    // like any other and waits for the pipeline, so it has no such bound.
+    if (has_write && (write_cut || write_last_edge <= reset_end)) begin
+      limit = (write_last_edge > reset_end ? write_last_edge : reset_end) + RESPONSE_BOUND;
+      if (b_offer_cycle > limit) begin
+        fail($sformatf("point %s: write response offered at cycle %0d, after cycle %0d (last handshake %0d, reset end %0d)", name,
+                       b_offer_cycle, limit, write_last_edge, reset_end));
+      end
+    end
+    if (has_write) begin
+      write_text = response_text(write_response, write_cut);
+    end
+    if (has_read) begin
+      limit = (ar_cycle > reset_end ? ar_cycle : reset_end) + RESPONSE_BOUND;
+      if (r_offer_cycle > limit) begin
+        fail($sformatf("point %s: read response offered at cycle %0d, after cycle %0d (address %0d, reset end %0d)", name,
+                       r_offer_cycle, limit, ar_cycle, reset_end));
+      end
+      if (read_response == RESP_SLVERR && data != 0) begin
+        fail($sformatf("point %s: read of ID answered SLVERR with data %08h", name, data));
+      end
+      read_text = response_text(read_response, read_cut);
+    end
+    if (aw_count != b_count || w_count != b_count || ar_count != r_count) begin
+      fail($sformatf("point %s: handshakes AW %0d W %0d AR %0d against responses B %0d R %0d", name, aw_count, w_count, ar_count,
+                     b_count, r_count));
+    end
+
+    // Write and read back a register just after the reset
+    value = random_depth_ctrl();
+    csr_write(ADDR_DEPTH_CTRL, value);
+    csr_check(ADDR_DEPTH_CTRL, value);
+    $display("point %s, rst_n low %0.4f ns after E0 for %0d cycles%s: write %s, read %s, first-edge handshakes %0d, reset end at cycle %0d",
+             name, offset_ns, length, mode, write_text, read_text, fall_expected, reset_end);
+    wait_quiet();
+  endtask
+
+  // Core reset at every phase of axi_clk against AXI requests offered around it
+  task automatic test_axi_core_reset_edges();
+    bit [19:0] pool_tiles[$];
+    string names[11];
+    int offers[11][3];
+    real offsets[6];
+    int test_mode_points[5];
+    int unsigned functional_aw;
+    int unsigned functional_w;
+    int unsigned functional_ar;
+    knobs.mask_ready_percent = 90;
+    start_run();
+    pick_mixed_tiles(24, 6, pool_tiles);
+    edge_watch = 1'b1;
+
+    // Offer edges of AW, W and AR from E0; an offer after E0 can first be taken at the first edge after the fall
+    names = '{"aw_w", "aw_w_before", "aw_then_w", "w_then_aw", "aw_before_w", "ar", "ar_before", "ar_held", "ar_aw_w",
+              "ar_w_then_aw", "ar_before_aw_w"};
+    offers = '{'{0, 0, NO_OFFER}, '{-1, -1, NO_OFFER}, '{0, 2, NO_OFFER}, '{2, 0, NO_OFFER}, '{-1, 0, NO_OFFER},
+               '{NO_OFFER, NO_OFFER, 0}, '{NO_OFFER, NO_OFFER, -1}, '{NO_OFFER, NO_OFFER, 1}, '{0, 0, 0}, '{1, 0, 0},
+               '{0, 0, -1}};
+    offsets = '{0.001, period_ns * 0.5, period_ns - 0.003, period_ns + 0.001, period_ns * 1.5, 2.0 * period_ns - 0.003};
+
+    phase("axi_core_reset_edges");
+    foreach (offsets[o]) begin
+      foreach (names[c]) begin
+        reset_edge_point(names[c], offers[c][0], offers[c][1], offers[c][2], offsets[o], 4, any_tile(pool_tiles));
+        reset_edge_point(names[c], offers[c][0], offers[c][1], offers[c][2], offsets[o], rng.range(5, 12), any_tile(pool_tiles));
+      end
+    end
+    $display("functional mode: %0d AW, %0d W and %0d AR handshakes at the first axi_clk edge after rst_n fell", fall_edge_aw,
+             fall_edge_w, fall_edge_ar);
+    functional_aw = fall_edge_aw;
+    functional_w = fall_edge_w;
+    functional_ar = fall_edge_ar;
+
+    // Repeat a few requests in test mode, where the core logic enters reset as rst_n falls. The checks of the core
+    // outputs assume the synchronizer and stay off, as in the core_reset run.
+    phase("axi_core_reset_edges_test_mode");
+    wait_quiet();
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    test_mode_points = '{0, 2, 3, 5, 8};
+    foreach (offsets[o]) begin
+      foreach (test_mode_points[p]) begin
+        reset_edge_point(names[test_mode_points[p]], offers[test_mode_points[p]][0], offers[test_mode_points[p]][1],
+                         offers[test_mode_points[p]][2], offsets[o], 4, any_tile(pool_tiles));
+      end
+    end
+
+    // Leave test mode through a core reset with every check on
+    wait_quiet();
+    test_mode = 1'b0;
+    wait_cycles(4);
+    core_reset_checked = 1'b1;
+    checks_on = 1'b1;
+    first_cycle_read = 1'b0;
+    core_reset(6, any_tile(pool_tiles));
+    wait_quiet();
+
+    // Report what the sweep reached
+    $display("test mode: %0d AW, %0d W and %0d AR handshakes at the first axi_clk edge after rst_n fell", fall_edge_aw - functional_aw,
+             fall_edge_w - functional_w, fall_edge_ar - functional_ar);
+    $display("test mode: %0d falls of rst_n checked, %0d ready falls with rst_n", test_mode_falls, test_mode_closes);
+    $display("%0d address offers held while the port was closed, %0d ready changes watched, %0d core resets", held_offers,
+             ready_changes, core_resets);
+    if (functional_aw == 0 || functional_w == 0 || functional_ar == 0) begin
+      fail("the sweep took no AW, W or AR handshake at the first axi_clk edge after rst_n fell");
+    end
+    if (fall_edge_aw + fall_edge_w + fall_edge_ar != functional_aw + functional_w + functional_ar) begin
+      fail("the sweep took a handshake in test mode at the first axi_clk edge after rst_n fell");
+    end
+    if (test_mode_falls == 0 || test_mode_closes == 0) begin
+      fail("the sweep saw no AXI ready fall with rst_n in test mode");
+    end
+    if (held_offers == 0) begin
+      fail("the sweep offered no address while the port was closed");
+    end
+    end_run();
+  endtask
+
   // AXI reset alone in mid-traffic, cutting state writes and reads
   task automatic test_axi_reset();
     bit [19:0] pool_tiles[$];
@@ -3448,6 +3808,15 @@ module zrop_tb;
     write_either = 1'b0;
     read_either = 1'b0;
     last_resolution = -1;
+    core_fall_pending = 1'b0;
+    fall_edge_aw = 0;
+    fall_edge_w = 0;
+    fall_edge_ar = 0;
+    edge_watch = 1'b0;
+    core_rise_time = 0;
+    core_fall_time = 0;
+    test_mode_falls = 0;
+    test_mode_closes = 0;
     unresolved_event = -1;
     core_resets = 0;
     axi_resets = 0;
@@ -3514,6 +3883,7 @@ module zrop_tb;
       "raw_evict":    test_raw_evict();
       "random_state": test_random_state();
       "backpressure": test_backpressure();
+      "axi_core_reset_edges": test_axi_core_reset_edges();
       "core_reset":   test_core_reset();
       "axi_reset":    test_axi_reset();
       "drain":        test_drain();

@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=drain",
-      "+test=counter_alias"
+      "+test=counter_alias",
+      "+test=axi_core_reset_edges"
     ]
   },
   "spec": "doc/spec.rst",
