@@ -93,7 +93,8 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 # so bound it to one clk period instead of timing it to a clock. The asynchronous set of the port
 # chain's second register, which is not timed, passes its fall to the core's handshake gates, which
 # no register reads, and to the data pin of core_ready_q in the AXI engine, the one register that
-# samples it, on axi_clk edges, as the asynchronous event it is.
+# samples it, on axi_clk edges, as the asynchronous event it is. The core logic reset waits for
+# core_ready_q to fall, so however late the fall reaches it, the logic follows.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # Give the input a clock reference as well, so that the first sampling register counts as a
 # constrained endpoint. The bound above replaces that clock's requirement.

@@ -54,7 +54,8 @@ check-skew:
 	done
 
 # Measure the window before an axi_clk edge in which a fall of rst_n reaches the core synchronizer's
-# first register at that edge but core_ready_q only at the next
+# first register at that edge but core_ready_q only at the next, so that the readies close one axi_clk
+# edge later and the core logic reset waits for them
 .PHONY: reset-window
 reset-window:
 	mkdir -p $(FLOW_BUILD)/window

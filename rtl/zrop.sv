@@ -95,24 +95,35 @@ module zrop
   // Resets
   logic core_rst_n;
   logic core_port_rst_n;
+  logic core_ready_rst_n;
+  logic core_ready_open;
   logic axi_core_rst_n;
   logic axi_port_rst_n;
 
-  zrop_reset_sync u_core_reset (
-    .clk           (clk),
-    .reset_n_in    (rst_n),
-    .test_mode     (test_mode),
-    .reset_n_logic (core_rst_n),
-    .reset_n_port  (core_port_rst_n)
+  // The core logic reset waits for the AXI engine's core_ready_q, which closes the AXI readies
+  zrop_reset_sync #(
+    .WAIT_FOR_PORT (1'b1)
+  ) u_core_reset (
+    .clk             (clk),
+    .reset_n_in      (rst_n),
+    .test_mode       (test_mode),
+    .port_open       (core_ready_open),
+    .reset_n_logic   (core_rst_n),
+    .reset_n_port    (core_port_rst_n),
+    .reset_n_sampled (core_ready_rst_n)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   zrop_reset_sync u_axi_reset (
-    .clk           (axi_clk),
-    .reset_n_in    (axi_rst_n),
-    .test_mode     (test_mode),
-    .reset_n_logic (axi_core_rst_n),
-    .reset_n_port  (axi_port_rst_n)
+    .clk             (axi_clk),
+    .reset_n_in      (axi_rst_n),
+    .test_mode       (test_mode),
+    .port_open       (1'b0),
+    .reset_n_logic   (axi_core_rst_n),
+    .reset_n_port    (axi_port_rst_n),
+    .reset_n_sampled ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Registers and counters
   render_state_t render_state;
@@ -130,7 +141,8 @@ module zrop
   zrop_csr u_csr (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
-    .core_port_rst_n    (core_port_rst_n),
+    .core_ready_rst_n   (core_ready_rst_n),
+    .core_ready_open    (core_ready_open),
     .axi_clk            (axi_clk),
     .axi_rst_n          (axi_core_rst_n),
     .axi_port_rst_n     (axi_port_rst_n),

@@ -5,7 +5,8 @@ module zrop_csr_axi (
   input  logic        axi_rst_n,
   input  logic        axi_port_rst_n,
   input  logic        core_rst_n,
-  input  logic        core_port_rst_n,
+  input  logic        core_ready_rst_n,
+  output logic        core_ready_open,
   input  logic        scan_en,
   input  logic        test_mode,
 
@@ -78,14 +79,19 @@ module zrop_csr_axi (
   logic        ar_clk;
   logic        r_clk;
 
-  // Sample the core port reset on axi_clk edges
+  // Sample the core reset on axi_clk edges
   // This is the one register of the axi_clk domain that takes the core reset input in functional
-  // operation. The port reset falls as soon as rst_n falls, so the readies close at the first axi_clk
-  // edge after the fall, no later than the core logic reset, and the master and the engine see the
-  // same handshakes. They open at the first axi_clk edge after the core reset ends.
+  // operation. Its input falls as soon as rst_n falls, through the port chain of the core
+  // synchronizer, and at the latest with that synchronizer's sampled reset, and it rises once the
+  // sampled reset has ended. The core logic reset is asserted only while this register is low, so
+  // the readies are low at every axi_clk edge at which the core logic is in reset, whenever the fall
+  // reaches this register. The readies change with a core reset only just after axi_clk edges, and
+  // the master and the engine see the same handshakes.
   always_ff @(posedge axi_clk) begin
-    core_ready_q <= core_port_rst_n;
+    core_ready_q <= core_ready_rst_n;
   end
+
+  assign core_ready_open = core_ready_q;
 
   // Close the readies with the core logic reset at once in test mode
   // There the reset input drives the logic reset directly, and the tester asserts it between clock

@@ -1,11 +1,16 @@
 // Reset synchronizer
 
-module zrop_reset_sync (
+module zrop_reset_sync #(
+  // Assert the logic reset only once the other domain's port register has closed
+  parameter bit WAIT_FOR_PORT = 1'b0
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
+  input  logic port_open,
   output logic reset_n_logic,
-  output logic reset_n_port
+  output logic reset_n_port,
+  output logic reset_n_sampled
 );
 
   logic test_mode_n;
@@ -14,6 +19,7 @@ module zrop_reset_sync (
   logic stage1_qn;
   logic stage2_qn;
   logic port_stage_n;
+  logic sampled_n;
 
   // Sample the input through two edges for the logic reset
   // Assertion is synchronized as well as release, so every register of the domain enters reset at the
@@ -63,7 +69,7 @@ module zrop_reset_sync (
     .A1 (test_mode),
     .A2 (reset_n_in),
     .B1 (test_mode_n),
-    .B2 (sample2_qn),
+    .B2 (sampled_n),
     .Y  (reset_n_logic)
   );
 
@@ -79,5 +85,28 @@ module zrop_reset_sync (
     .B (port_stage_n),
     .Y (reset_n_port)
   );
+
+  // Hold the sampled reset off the logic while the other domain's port register is open
+  // That register samples reset_n_sampled, which takes the fall at once through the port chain and at
+  // the latest from the sampling chain, and gates that domain's readies. The logic reset can therefore
+  // be asserted only while that register is closed, whichever of the two took the fall first, so no
+  // ready is high at an edge at which the logic is in reset. reset_n_sampled has no path from the
+  // reset input in test mode, where the port chain is bypassed.
+  if (WAIT_FOR_PORT) begin : g_wait
+    OR2x2_ASAP7_75t_R u_port_wait (
+      .A (sample2_qn),
+      .B (port_open),
+      .Y (sampled_n)
+    );
+
+    AND2x2_ASAP7_75t_R u_sampled_enable (
+      .A (sample2_qn),
+      .B (port_stage_n),
+      .Y (reset_n_sampled)
+    );
+  end else begin : g_no_wait
+    assign sampled_n = sample2_qn;
+    assign reset_n_sampled = reset_n_port;
+  end
 
 endmodule

@@ -63,5 +63,5 @@ proc latest_fall {pin period} {
 
 set sample_latest [latest_fall u_core_reset.u_sample1/D 909.0]
 set ready_latest [latest_fall {u_csr.u_axi.core_ready_q$_DFF_P_/D} 1818.0]
-puts [format "Window: a fall of rst_n from %.1f to %.1f ps about an axi_clk edge reaches u_sample1 at that edge and core_ready_q at the next, %.1f ps" \
+puts [format "Window: a fall of rst_n from %.1f to %.1f ps about an axi_clk edge reaches u_sample1 at that edge and core_ready_q at the next, %.1f ps, and the core logic reset then waits one axi_clk edge for core_ready_q" \
   $ready_latest $sample_latest [expr {$sample_latest - $ready_latest}]]
