@@ -15,6 +15,7 @@ include tools/views.mk
 include mk/eco.mk
 include mk/flow.mk
 include mk/scripts.mk
+include mk/reset_skew.mk
 include mk/views.mk
 include mk/model.mk
 
@@ -64,7 +65,7 @@ ci: check-tools check-floorplan-bad own-checks-bad
 	  ci-layout-zrop8_eco1 ci-eco
 
 ci-eco:
-	$(MAKE) function check-bench-4state BUILD=zrop8_eco1 SIGNOFF_JOBS=2
+	$(MAKE) function check-bench-4state check-reset-skew BUILD=zrop8_eco1 SIGNOFF_JOBS=2
 
 ci-function-%:
 	$(MAKE) ci-function BUILD=$* SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
@@ -72,7 +73,7 @@ ci-function-%:
 ci-layout-%:
 	$(MAKE) ci-layout BUILD=$* FLOW_THREADS=$(CI_LAYOUT_THREADS)
 
-ci-function: function check-bench-4state
+ci-function: function check-bench-4state check-reset-skew
 
 # Keep the layout checks in order, since each reads the placement of the one before
 .NOTPARALLEL: ci-layout

@@ -162,6 +162,8 @@ check-bench-4state-bad:
 	echo "check-bench-4state-bad: the pending row of a passing run was caught"
 
 # Every project check in turn, and every bad case
-own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-power check-vt-utilization check-bench-4state
+own-checks: check-scan-shift check-reset-x check-reset-x-netlist check-reset-skew check-reset-skew-netlist check-power \
+  check-vt-utilization check-bench-4state
 
-own-checks-bad: check-scan-shift-bad check-reset-x-bad check-power-bad check-vt-utilization-bad check-bench-4state-bad
+own-checks-bad: check-scan-shift-bad check-reset-x-bad check-reset-skew-bad check-power-bad check-vt-utilization-bad \
+  check-bench-4state-bad

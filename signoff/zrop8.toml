@@ -203,3 +203,10 @@ fails = "bench:run/test=raw_evict"
 name = "axi_readies_fall_with_rst_n"
 patch = "tests/cases/axi_readies_fall_with_rst_n.patch"
 fails = "bench:run/test=axi_core_reset_edges"
+
+# The core logic reset of the first AXI ready fix, which does not wait for core_ready_q
+[[fault]]
+name = "reset_logic_before_readies"
+patch = "tests/cases/reset_skew_port_chain_late.patch"
+command = "make check-reset-skew BUILD=zrop8"
+says = "readies open at an axi_clk edge with the core logic in reset"

@@ -213,3 +213,10 @@ fails = "bench:run/test=counter_alias"
 name = "axi_readies_fall_with_rst_n"
 build = "make eco-checkout-anew ECO_FAULT=tests/cases/axi_readies_fall_with_rst_n.patch"
 fails = "bench:run/test=axi_core_reset_edges"
+
+# The core logic reset of the first AXI ready fix, which does not wait for core_ready_q
+[[fault]]
+name = "reset_logic_before_readies"
+build = "make eco-checkout-anew ECO_FAULT=tests/cases/reset_skew_port_chain_late.patch"
+command = "make check-reset-skew BUILD=zrop8_eco1"
+says = "readies open at an axi_clk edge with the core logic in reset"
