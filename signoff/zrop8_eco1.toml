@@ -34,6 +34,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The second random-state seed, as a bench of its own, since the ECO's counter_alias run makes thirteen
+# and a design's bench holds twelve runs at most
+[[extra_bench]]
+top = "zrop_tb"
+files = ["build/zrop8_eco1/checkout/model/zrop_ref_pkg.sv", "build/zrop8_eco1/checkout/tb/zrop_tb_pkg.sv", "build/zrop8_eco1/checkout/tb/zrop_l2_model.sv", "build/zrop8_eco1/checkout/tb/zrop_color_model.sv", "build/zrop8_eco1/checkout/tb/zrop_tb.sv"]
+defines = { ZROP_LANES = "8" }
+plusargs = ["+test=random_state +seed=2"]
+
 # Crossings
 [[crossing]]
 scheme = "reset"

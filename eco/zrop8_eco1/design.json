@@ -66,7 +66,6 @@
       "+test=same_tile",
       "+test=raw_evict",
       "+test=random_state +seed=1",
-      "+test=random_state +seed=2",
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",
