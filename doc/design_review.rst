@@ -34,12 +34,12 @@ Serious findings
      - Fill and evict is idle with its clock gate closed and 16 write beats outstanding. A 20-cycle core reset leaves its credit count at 0, and the next dirty eviction hangs. Credit pulses that arrive while the unit is gated are lost.
      - Serious
      - Every clock gate of a domain is open while its reset is asserted, a reset lasts at least 4 cycles with the clock running, and the credit and acknowledge inputs are counted by registers that are never gated.
-     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``). Fault ``review_r3_gated_credit_count`` clocks the credit counts from the gated clock of fill and evict, and ``core_reset`` hangs at ``r3_reset_idle_credits``. Since that run fails on the released testbench without the fault (A1 below), sign-off takes any run that the fault fails, and in ``signoff_10`` ``same_tile`` hung.
+     - Bench run ``core_reset``, phase ``r3_reset_idle_credits``; the four-state reset check (``make check-reset-x``). Fault ``review_r3_gated_credit_count`` clocks the credit counts from the gated clock of fill and evict, and ``core_reset`` hangs at ``r3_reset_idle_credits``. The fault breaks several runs, so sign-off takes any run that it fails, and in ``signoff_13`` ``same_tile`` hung first.
    * - R4
      - With a plain two-register synchronizer, ``quad_ready`` stays high for two edges after ``rst_n`` falls, so two quads are accepted and lost, and ``axi_bvalid`` stays high into the AXI reset.
      - Serious
      - The synchronizers clear asynchronously, stay out of the scan chains and are bypassed by ``test_mode``. Every handshake output is ANDed with its domain's port reset, and the AXI readies take a core reset through ``core_ready_q`` on ``axi_clk`` edges (A1 below).
-     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. The first is now judged on any run, because ``core_reset`` fails on the released testbench without it (A1 below), and in ``signoff_10`` it failed ``workload`` at its first reset. Phases ``axi_reset_write_response_offered`` and ``axi_reset_read_response_offered`` of ``axi_reset`` assert ``axi_rst_n`` while a write or read response is offered with its ready low. Faults ``review_r4_bvalid_in_reset`` and ``review_r4_rvalid_in_reset`` take the reset off ``axi_bvalid`` and ``axi_rvalid`` and fail ``axi_reset`` from the first round of the matching phase. Both also fail earlier in that run, where a response rises in the two edges before the AXI logic enters reset.
+     - Bench runs ``core_reset`` and ``axi_reset``, phases ``r4_core_reset_mid_traffic`` and ``r4_axi_reset_mid_traffic``, with the port assertions of every run. Faults ``review_r4_quad_ready_in_reset`` and ``review_r4_awready_in_reset`` take the reset off ``quad_ready`` and ``axi_awready`` and fail ``core_reset`` and ``axi_reset`` at their first reset. The first is judged on any run, and in ``signoff_13`` it failed ``workload`` at its first reset. Phases ``axi_reset_write_response_offered`` and ``axi_reset_read_response_offered`` of ``axi_reset`` assert ``axi_rst_n`` while a write or read response is offered with its ready low. Faults ``review_r4_bvalid_in_reset`` and ``review_r4_rvalid_in_reset`` take the reset off ``axi_bvalid`` and ``axi_rvalid`` and fail ``axi_reset`` from the first round of the matching phase. Both also fail earlier in that run, where a response rises in the two edges before the AXI logic enters reset.
    * - R5
      - All 16 raw slots are in use when a miss returns ``l2_rd_raw`` on beat 0. Beats 1 to 7 follow with no ready, and there is no slot or buffer for them.
      - Serious
@@ -221,8 +221,8 @@ Review of the AXI readies under a core reset
 --------------------------------------------
 
 In release 2.0 and in the ECO, the AXI ready outputs were ANDed with the core port reset, which falls as soon as ``rst_n`` falls.
-The cases below were worked through on that RTL, and the fix was made in every build.
-The run named below is ``axi_core_reset_edges``, which the testbench patch ``tests/bench/axi_core_reset.patch`` adds, and sign-off runs it as an extra testbench.
+The cases below were worked through on that RTL and on the fix of A1, and the fixes were made in every build.
+The run named below is ``axi_core_reset_edges`` of the testbench, and the reset skew check is the project's own (``make check-reset-skew`` and ``make check-reset-skew-netlist``).
 
 .. list-table::
    :header-rows: 1
@@ -237,14 +237,19 @@ The run named below is ``axi_core_reset_edges``, which the testbench patch ``tes
      - ``axi_arvalid`` and ``axi_arready`` are high with no read open, and ``rst_n`` falls a few picoseconds before ``axi_clk`` edge E. The fall reaches the master's flop, ``arready_q``, ``read_request_q`` and the gate of the address register at different times, because ``ar_fire`` was formed from the output-level ready. The master can count the read as taken while the engine never answers, the engine can answer an address that the master still offers and then take it again, or ``arready_q`` can fall with no read open and stall every later read. The same holds for AW and W. Only an AXI reset then frees the bus.
      - Serious
      - ``core_ready_q`` samples the core port reset on ``axi_clk`` edges and is the only register of the AXI domain that takes it. The readies take ``core_ready_q`` in its place, so they change with a core reset only just after ``axi_clk`` edges, and the engine registers the handshakes that the master sees. The port closes at the second ``axi_clk`` edge after the fall, which is no later than the core logic reset, and an address taken at the first edge is answered SLVERR. In test mode, where the logic reset follows ``rst_n`` at once, the readies still fall with it.
-     - Run ``axi_core_reset_edges``: ``rst_n`` falls at six phases of ``axi_clk`` with AW, W and AR offered, and the run fails a ready that changes between ``axi_clk`` edges, an address taken from the second edge on, or a handshake without exactly one response. Fault ``axi_readies_fall_with_rst_n`` restores the released readies and fails that run, which sign-off judges through ``make check-bench-patched``; it was caught in every build in ``signoff_10`` and in ``axi_core_reset_01``.
+     - Run ``axi_core_reset_edges``: ``rst_n`` falls at six phases of ``axi_clk`` with AW, W and AR offered, and the run fails a ready that changes between ``axi_clk`` edges, an address taken from the second edge on, or a handshake without exactly one response. Fault ``axi_readies_fall_with_rst_n`` restores the released readies and fails that run in every build.
    * - A2
      - The same cause at an AXI reset. ``axi_rst_n`` falls just before an edge at which AW and W are offered, so ``write_request_q`` can take the handshake while the gate of ``awaddr_q`` or ``wdata_q`` does not. The core then applies a state write with the last address or data.
      - Serious
      - The gate enables of the address and data registers, which have no reset, take the registered readies and the valid inputs, so they open at every handshake that the engine can register. The AXI port reset still takes every handshake output low at once, as the interface gives, and reaches only registers that the AXI logic reset clears.
      - Read in the RTL only. Zero-delay simulation cannot show the race, and no fault is planted, because a fault that restores the old enables passes every run.
    * - A3
-     - With the fix of A1, ``rst_n`` falls about 100 ps before an ``axi_clk`` edge. The fall reaches ``u_sample1`` of the core synchronizer in time for that edge, but ``core_ready_q`` only through the port chain's asynchronous set, too late for it. The core logic enters reset two ``clk`` edges later, at the next ``axi_clk`` edge, while the readies are still high there.
+     - With the fix of A1, ``rst_n`` falls about 100 ps before an ``axi_clk`` edge. The fall reaches ``u_sample1`` of the core synchronizer in time for that edge, but ``core_ready_q`` only through the port chain's asynchronous set, too late for it. The core logic enters reset two ``clk`` edges later, at the next ``axi_clk`` edge, while the readies are still high there, and the port takes an address at an edge at which the core logic is in reset.
+     - Serious
+     - The core synchronizer ORs its sampled reset with ``core_ready_q`` before the test-mode select, and ``core_ready_q`` samples the sampled reset ANDed with the port chain. The logic reset can therefore be asserted only while ``core_ready_q`` is low, whichever register takes the fall first, and in the window the readies and the logic reset come one edge later. In test mode ``core_ready_q`` has no path from ``rst_n``, which removes the shift-mode hold path of ``zrop`` that kept 3.3 ps.
+     - Reset skew check on the RTL of each build and on each routed netlist: the fall reaches ``u_sample1`` and the port chain at different times, up to 600 ps apart in either direction, at 95 phases of an ``axi_clk`` cycle (873 points with those in test mode), and the check fails a ready that is high at an ``axi_clk`` edge at which the core logic is in reset. Fault ``reset_logic_before_readies`` takes the four RTL files back to the fix of A1 alone and fails the check ("readies open at an axi_clk edge with the core logic in reset") in every build, and ``make check-reset-skew-bad`` does the same in CI. ``make reset-window`` measures the window on each layout: 135.5 ps in ``zrop``, 142.5 ps in ``zrop8`` and 126.4 ps in ``zrop8_eco1`` at SS, where the readies and the logic reset now come one edge later (run ``reset_skew_01``).
+   * - A4
+     - The same cause elsewhere: a register outside a domain's logic reset that samples the raw fall of its reset input apart from the synchronizer, where the two decisions must agree.
      - Minor
-     - None in the RTL. The address taken at that edge is answered SLVERR once the reset ends and never reaches the core, so the bus keeps exactly one response for each address. The specification gives the window in section Resets.
-     - Measured on each routed layout by ``make reset-window``: 105 ps in ``zrop``, 155 ps in ``zrop8`` and 118 ps in ``zrop8_eco1`` at SS (run ``axi_core_reset_01``). Zero-delay simulation cannot show it, so no run covers it.
+     - None found beyond A3. The raw fall of ``rst_n`` reaches the synchronizer, the core units' handshake gates and, through them, core registers that the core logic reset clears at most three edges later, and ``core_ready_q``. That of ``axi_rst_n`` reaches the AXI synchronizer and the engine's handshake registers, which the AXI logic reset clears, and the master, which the same reset resets. No register of the other domain samples either port reset, so the AXI synchronizer keeps its plain chain.
+     - Read in the RTL: every use of the port resets (``port_rst_n`` in the core units, ``axi_port_rst_n`` in the engine, ``core_ready_rst_n``). No fault can show it.

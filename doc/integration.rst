@@ -9,7 +9,7 @@ The block comes in two builds from one RTL.
 ``zrop8``, with eight lanes, accepts hitting quads at the chip's depth-fill rate, and is the build a chip takes for that rate.
 ``zrop``, with six lanes, accepts them at two thirds of it.
 Release 2.0 signs off both.
-Since then the AXI readies take a core reset only on ``axi_clk`` edges in every build, and the three builds were laid out again and run through the whole sign-off in run ``signoff_11``, which ends ``SIGNOFF OPEN`` for each because the released testbench does not allow the new readies (README, section Open items and known weaknesses).
+Since then the AXI readies take a core reset only on ``axi_clk`` edges, and the core logic reset waits for them, in every build, and the three builds were laid out again and signed off in run ``signoff_13``, which ends ``SIGNOFF PASS`` for each.
 ``zrop8_eco1`` is ``zrop8`` with functional ECO 1, the read-and-clear counter aliases, laid out from its patched sources (section Functional ECO 1); the chip takes it in place of ``zrop8`` once a release has it.
 Both have the same top module, ports, pins on each side, clocks, resets, modes, scan ports, SRAMs and constraints, and every note below holds for both unless it names a build.
 You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zrop8_eco1`` on every make target.
@@ -34,9 +34,9 @@ You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zro
      - One every 4 cycles
      - One every 4 cycles
    * - State
-     - Laid out again after release 2.0, ``SIGNOFF OPEN`` (run ``signoff_11``)
-     - Laid out again after release 2.0, ``SIGNOFF OPEN`` (run ``signoff_11``)
-     - Laid out from its patched sources, ``SIGNOFF OPEN`` (run ``signoff_11``), not yet released
+     - Laid out again after release 2.0, ``SIGNOFF PASS`` (run ``signoff_13``), not yet released
+     - Laid out again after release 2.0, ``SIGNOFF PASS`` (run ``signoff_13``), not yet released
+     - Laid out from its patched sources, ``SIGNOFF PASS`` (run ``signoff_13``), not yet released
    * - Die
      - 232.038 x 145.800 um (33,831.1 um\ :sup:`2`)
      - 240.678 x 151.200 um (36,390.5 um\ :sup:`2`)
@@ -46,9 +46,9 @@ You choose one with ``BUILD=zrop`` (the default), ``BUILD=zrop8`` or ``BUILD=zro
      - 238.518 x 149.040 um
      - 238.518 x 149.040 um
    * - Setup slack, ``func`` at SS
-     - +19.5 ps
-     - +28.2 ps
-     - +35.2 ps
+     - +41.3 ps
+     - +37.7 ps
+     - +41.7 ps
    * - Build folder
      - ``build``
      - ``build/zrop8``
@@ -59,7 +59,7 @@ Each outline was fixed at its build's RTL freeze, with the core inset by 1.08 um
 The derivations are in the Columba-ZROP specification, sections Floorplan and Eight-lane outline.
 The throughput figures that the testbench measured in each build are in the Columba-ZROP interface, section Performance.
 
-Every layout figure in these notes comes from run ``signoff_11``, the whole sign-off of the three builds after the AXI ready change, unless it names another run; the floorplan, pins, SRAM places and power grid are those of release 2.0, which runs ``signoff_08`` and ``zrop8_signoff_01`` to ``zrop8_signoff_03`` describe.
+Every layout figure in these notes comes from run ``signoff_13``, the whole sign-off of the three builds after the core reset change, unless it names another run; the floorplan, pins, SRAM places and power grid are those of release 2.0, which runs ``signoff_08`` and ``zrop8_signoff_01`` to ``zrop8_signoff_03`` describe.
 Other lane counts have no layout or views.
 
 Views
@@ -145,12 +145,12 @@ Every data port is then timed through the model with the stand-alone constraints
 A port's worst setup and hold slack must agree within 10 ps, which is about 1% of the ``clk`` period and close to the hold uncertainty of 8 ps, so that a view error cannot hide a real miss beyond the margin that the block keeps.
 The largest differences come from long port wires, which a top-level timer sees as a lumped load on its own driver.
 Run ``views_01`` gives the figures, and every whole sign-off run repeats the check.
-Every port was within 10 ps in every build in ``signoff_11``, at most 7.5 ps apart (``zrop8``, SS setup of ``l2_wr_ack``).
+Every port was within 10 ps in every build in ``signoff_13``, at most 8.4 ps apart (``zrop``, SS hold of ``quad_valid``).
 
 Two kinds of path read differently through the views:
 
-* The AXI ready outputs have no arc from ``clk``.
-  The constraints declare the paths from the core reset synchronizer to them false, and the models leave those paths out.
+* The AXI ready outputs have no arc from ``clk``, because a core reset reaches them only through ``core_ready_q`` on ``axi_clk``.
+  The core's handshake outputs (``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid``) have an arc from ``axi_clk`` as well, from ``core_ready_q`` through the core logic reset to their port gates, which the block times as a path of one ``clk`` period.
 * ``rst_n`` and ``axi_rst_n`` are bounded with ``set_max_delay -ignore_clock_latency``, which a model cannot carry, because its arcs for these pins hold the insertion delay.
   Through the views such a bound reads about 300 ps too loose at SS, so time the reset inputs against the clocks or from the netlist.
 
@@ -172,28 +172,28 @@ The project's skew script measures the mean arrival at the registers in each bui
      - ``axi_clk`` mean minus ``clk`` mean
      - Run
    * - ``zrop``
-     - 347.5 ps over 11,192 registers
-     - 51.0 ps
-     - -0.6 ps at SS, +9.1 ps at FF
-     - ``signoff_11``
+     - 351.0 ps over 11,192 registers
+     - 45.0 ps
+     - +2.9 ps at SS, +15.3 ps at FF
+     - ``signoff_13``
    * - ``zrop8``
-     - 364.0 ps over 12,908 registers
-     - 37.0 ps
-     - -10.9 ps at SS, +2.5 ps at FF
-     - ``signoff_11``
+     - 355.0 ps over 12,908 registers
+     - 40.4 ps
+     - -3.0 ps at SS, +7.7 ps at FF
+     - ``signoff_13``
    * - ``zrop8_eco1``
-     - 375.8 ps over 12,908 registers
-     - 54.3 ps
-     - -5.9 ps at SS, +9.8 ps at FF
-     - ``signoff_11``
+     - 362.7 ps over 12,908 registers
+     - 28.9 ps
+     - -10.7 ps at SS, +3.2 ps at FF
+     - ``signoff_13``
 
-In ``zrop8`` of run ``signoff_11`` the means at FF are 195.0 ps for ``clk`` and 197.5 ps for ``axi_clk``.
+In ``zrop8`` of run ``signoff_13`` the means at FF are 189.1 ps for ``clk`` and 196.7 ps for ``axi_clk``.
 
 Paths between the two domains lie inside the block and are closed with the clocks aligned at the pins.
 The timing views cannot show them, so keep the skew between the ``clk`` and ``axi_clk`` pins within the hold uncertainty of 8 ps, or time the block flat from its netlist and SPEF in your top-level analysis.
 
 Every hold check inside the block keeps at least 6 ps at FF beyond the 8 ps hold uncertainty, in both modes, for the difference that flat timing at the top can read (Columba-ZROP specification, section Hold margin).
-In run ``signoff_11`` the worst hold slack is +7.6 ps in ``func`` and +3.3 ps in ``shift`` in ``zrop``, +8.1 ps in both modes in ``zrop8`` and +7.9 ps in both modes in ``zrop8_eco1``. The one path under 6 ps runs from ``rst_n`` in ``shift`` (Columba-ZROP specification, section Hold margin), so time that port at the top with its slack.
+In run ``signoff_13`` the worst hold slack is +8.1 ps in both modes in ``zrop``, +6.5 ps in both modes in ``zrop8`` and +8.1 ps in both modes in ``zrop8_eco1``, so no path keeps less than the margin.
 In ``shift`` both clocks run at 100 MHz and need no alignment, because no scan chain mixes the two clocks.
 
 Resets
@@ -213,9 +213,11 @@ Otherwise a fill or a FLUSH after the reset can pass the write, because the bloc
 
 The crossing bus is part of the core domain.
 A core reset drops the words in its two stages and those offered from the fall on, and holds ``xbus_out_valid`` low until the reset ends.
-``xbus_out_data`` can take two of those words in the two edges after the fall, as the Columba-ZROP interface gives in section Crossing bus, and then holds.
-On the AXI4-Lite port a core reset takes ``axi_awready``, ``axi_wready`` and ``axi_arready`` low just after the first ``axi_clk`` edge after ``rst_n`` falls, so no address is accepted from the second ``axi_clk`` edge after the fall until the reset ends, or from the third where ``rst_n`` falls within the short window before an edge that the Columba-ZROP specification gives in section Resets.
+``xbus_out_data`` can take two or three of those words in the edges after the fall, as the Columba-ZROP interface gives in section Crossing bus, and then holds.
+On the AXI4-Lite port a core reset takes ``axi_awready``, ``axi_wready`` and ``axi_arready`` low before the core logic enters reset, so no address is accepted at an ``axi_clk`` edge at which the core logic is in reset.
+The readies fall just after the first ``axi_clk`` edge after ``rst_n`` falls, or after the second where ``rst_n`` falls a short time before an edge, and the core logic then waits one ``clk`` edge longer for them (Columba-ZROP interface, section Reset).
 The readies change with a core reset only on ``axi_clk`` edges, so your AXI master always sees the same handshakes as the block, and you need no AXI reset after a core reset.
+Because the core logic reset waits for the AXI engine, keep ``axi_clk`` running whenever you reset the core, as it is when both clocks come from one source.
 A response that is already offered when the core reset arrives stays offered, and no new response is offered until the reset ends.
 A transaction accepted before the core logic enters reset, whose response was not yet offered, is then answered with SLVERR and has no effect, and so is an address taken after the fall.
 What each reset does alone is given in the Columba-ZROP interface, section Reset.
@@ -255,7 +257,7 @@ East   ``xbus_out_*`` and ``mask_*``                                            
 =====  =======================================================================  ====  ==============================================================
 
 Every build has these pins, placed by the same script relative to its own outline, and within each side's span the script orders and spaces them by the build's own placement.
-The spans are those of release 2.0 (north 133.0 um and south 163.4 um in ``zrop``, floorplan check of run ``signoff_06``), but the places inside them moved with the layouts of ``signoff_11``, and ``zrop8_eco1`` has places of its own, so take the LEF of the revision that you place.
+The spans are those of release 2.0 (north 133.0 um and south 163.4 um in ``zrop``, floorplan check of run ``signoff_06``), but the places inside them moved with the layouts of ``signoff_13``, and ``zrop8_eco1`` has places of its own, so take the LEF of the revision that you place.
 Signals route on M1 to M7 inside the block, the north and south pins are on M5, and the west and east pins are on M6.
 M8 and M9 carry only the block's power straps.
 Do not route top-level signals across the block.
@@ -284,13 +286,13 @@ Its SRAM figures are estimates, because the SRAM views are typical only.
      - Static IR drop, worst rail
      - Run
    * - ``zrop``
-     - 70.15 mW (about 100 mA a rail at 0.7 V), 54.07 mW of it in the SRAMs
-     - 2.38% (16.7 mV) on VDD
-     - ``signoff_11``
+     - 69.95 mW (about 100 mA a rail at 0.7 V), 54.07 mW of it in the SRAMs
+     - 2.38% (16.6 mV) on VDD
+     - ``signoff_13``
    * - ``zrop8``
-     - 74.25 mW (about 106 mA a rail), 54.21 mW of it in the SRAMs
+     - 74.15 mW (about 106 mA a rail), 54.22 mW of it in the SRAMs
      - 1.51% (10.6 mV) on VDD
-     - ``signoff_11``
+     - ``signoff_13``
 
 The first eight-lane pass read 3.20% (22.4 mV) at the tag SRAM, which only one pair of M5 straps crossed in that outline (``zrop8_signoff_01``).
 The eight-lane build now gives the tag SRAM M5 straps of its own every 2.7 um (Columba-ZROP specification, section Power grid and static IR drop).
@@ -330,7 +332,7 @@ Crossing bus
 ------------
 
 The 128-bit bus and its valid bit enter on the west and leave on the east beside the mask pins, with a fixed latency of two cycles and no backpressure.
-``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, except in the two edges after ``rst_n`` falls (Columba-ZROP interface, section Crossing bus).
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, except in the edges after ``rst_n`` falls before the core logic enters reset (Columba-ZROP interface, section Crossing bus).
 The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
 
 L2 channels
@@ -366,7 +368,7 @@ Functional ECO 1
 What changes for the chip:
 
 * Views: take ``views/zrop8_eco1`` in place of ``views/zrop8``. Its pins lie on the same sides, layers and spans as those of ``zrop8``, in places of their own (section Pins and layers).
-* Timing: setup +35.2 ps at SS and hold +7.9 ps at FF in both modes, with the clock trees and scan chains built anew (section Clocks gives their insertion delays, run ``signoff_11``).
+* Timing: setup +41.7 ps at SS and hold +8.1 ps at FF in both modes, with the clock trees and scan chains built anew (section Clocks gives their insertion delays, run ``signoff_13``).
 * Registers: five read-only aliases, QUAD_COUNT_RC at 0x040, MISS_COUNT_RC at 0x044, EXPAND_COUNT_RC at 0x048, WRITEBACK_COUNT_RC at 0x04C and PASS_COUNT_RC at 0x050 (the Columba-ZROP interface, section Read-and-clear counter aliases). A read of an alias returns the counter and loads it with the events of the cycle in which the core takes the read. In ``zrop`` and ``zrop8`` those addresses answer SLVERR, as unmapped addresses do.
 * A read now has an effect in the core: a bus monitor or debugger that reads 0x040 to 0x050 of a ``zrop8_eco1`` partition takes those counts from software. Read the counters' own addresses for a look that changes nothing.
 

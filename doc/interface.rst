@@ -424,7 +424,7 @@ Crossing bus
 ------------
 
 ``xbus_out_valid`` and ``xbus_out_data`` in cycle ``t + 2`` are ``xbus_in_valid`` and ``xbus_in_data`` of cycle ``t``.
-``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, except that in functional operation, in the two ``clk`` edges after ``rst_n`` falls, it can take the word of the last edge before the fall and then the word offered at the first edge after it.
+``xbus_out_data`` holds its last valid value while ``xbus_out_valid`` is low, except that in functional operation, in the ``clk`` edges after ``rst_n`` falls and before the core logic enters reset (two, or three as section Reset gives), it can take the word of the last edge before the fall and then the words offered at the edges after it.
 Neither is shown with ``xbus_out_valid`` high.
 The bus shares only ``clk`` and ``rst_n`` with the rest of the block.
 
@@ -597,7 +597,8 @@ Reset
 Each reset must be held for at least 4 cycles of its clock with the clock running.
 Its ports' handshakes stop as soon as the reset input falls, and the AXI4-Lite port, which belongs to the AXI domain, closes under a core reset as given below.
 The logic behind them enters reset at the second rising edge of the clock after the input falls, all of it at the same edge, so that no register of either domain sees a partly reset state.
-A state write, a read or a transaction that the other domain completes in those two edges takes effect as in any other cycle.
+A core reset can reach the core logic one ``clk`` edge later, at the third edge, because the core logic enters reset only once the AXI4-Lite port has closed (below).
+A state write, a read or a transaction that the other domain completes in those edges takes effect as in any other cycle.
 The reset ends at the second rising edge of its clock at which the reset input is high.
 From the cycle that follows that edge, every port of the domain takes transfers, and crossing-bus words offered before it are ignored.
 While a reset is asserted, no port of its domain accepts or offers a transfer.
@@ -607,7 +608,7 @@ A core reset (``rst_n``) alone:
 * clears the cache state, the configuration registers and the counters; dirty tiles in the cache are lost, so software flushes first;
 * discards every quad in the block and every mask not yet transferred;
 * takes ``quad_ready``, ``mask_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``xbus_out_valid`` low at once, and drops the crossing-bus words in flight and those offered from the fall on;
-* closes the AXI4-Lite port. In functional operation ``axi_awready``, ``axi_wready`` and ``axi_arready`` change with a core reset only just after rising edges of ``axi_clk``. They fall just after the first ``axi_clk`` edge after ``rst_n`` falls, so a transfer offered at that edge can still be taken, and the port takes no address from the second edge until the reset ends. The second edge is no later than the first ``axi_clk`` edge at which the core logic is in reset, except where ``rst_n`` falls within a short window before an ``axi_clk`` edge (the specification gives it in section Resets, 155 ps at most), and the readies then fall one ``axi_clk`` edge later. In test mode they fall as ``rst_n`` falls (section Test mode). A transaction whose response was not yet offered when the core logic enters reset, or whose address is taken after ``rst_n`` falls, completes with SLVERR, zero read data and no effect once the reset ends. A response already offered stays offered until it is taken, because AXI forbids withdrawing it;
+* closes the AXI4-Lite port. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low at every rising edge of ``axi_clk`` at which the core logic is in reset, until the reset ends, because the core logic enters reset only after the readies have closed. In functional operation they change with a core reset only just after rising edges of ``axi_clk``. They fall just after the first ``axi_clk`` edge after ``rst_n`` falls, so the port takes no address from the second edge until the reset ends. Where ``rst_n`` falls a short time before an ``axi_clk`` edge (at most 143 ps at SS), they fall just after the second edge instead, the core logic enters reset one ``clk`` edge later, and the port takes no address from the third edge, which is then the first ``axi_clk`` edge at which the core logic is in reset. In test mode they fall as ``rst_n`` falls (section Test mode). A transaction whose response was not yet offered when the core logic enters reset, or whose address is taken after ``rst_n`` falls, completes with SLVERR, zero read data and no effect once the reset ends. A response already offered stays offered until it is taken, because AXI forbids withdrawing it;
 * restarts both L2 credit counts from their starting values; the L2 slice's channel endpoint is reset with ``rst_n``, so it drops answers, credits and acknowledgements that are in flight. A tile write whose last beat was sent before the reset is made visible before the reset ends, with no acknowledgement, and a tile write with beats missing is dropped.
 
 An AXI reset (``axi_rst_n``) alone resets only the protocol engine, whose valid and ready outputs fall at once.
@@ -631,4 +632,5 @@ With ``test_mode`` at 1 and ``scan_en`` at 0, as in scan capture, the block work
 The logic then enters reset as the input falls and leaves it at the first rising edge with the input high, with no two-edge delay.
 The registers work from that edge, so a crossing-bus word offered at it is passed on.
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall as ``rst_n`` falls, so the AXI4-Lite port takes no transfer once the core logic is in reset.
+They rise again at the first ``axi_clk`` edge after the core synchronizer, which still samples ``rst_n`` in this mode, has seen it high at two ``clk`` edges, one or two ``axi_clk`` cycles after the logic leaves reset.
 In functional operation the core answers an AXI read at the first ``axi_clk`` edge after its address handshake, inside the two edges before a core reset reaches the logic, so a read accepted before ``rst_n`` falls is answered OKAY, and in this mode a read in flight can be cut and answered with SLVERR (section Reset).

@@ -411,23 +411,37 @@ While a domain reset is asserted, every clock gate of the domain is open, so tha
 In the core units the gate enables take a registered copy of the domain reset, to keep the reset tree off the enable paths.
 Those gates open one cycle after the reset is asserted, which the minimum length of a reset covers.
 The crossing-bus data gates are the exception and stay closed while the core logic reset is asserted.
-The bus's data registers have no reset, so they take the valid words of the two edges after ``rst_n`` falls and then hold until the first valid word after the reset, and ``xbus_out_valid`` shows none of these words.
+The bus's data registers have no reset, so they take the valid words of the edges before the logic reset is asserted and then hold until the first valid word after the reset, and ``xbus_out_valid`` shows none of these words.
 
 The handshake outputs pass one AND gate with their domain's port reset and fall as soon as the reset pin falls.
-The AXI ready outputs take a core reset only through ``core_ready_q``, the one register of the AXI domain that samples the core port reset, on ``axi_clk`` edges.
-A core reset therefore changes the readies only just after ``axi_clk`` edges, and the master and the engine see the same handshakes.
-The readies fall just after the first ``axi_clk`` edge after ``rst_n`` falls, so the port takes no address from the second, which is no later than the first ``axi_clk`` edge at which the core logic is in reset, and rise at the first ``axi_clk`` edge after the core reset ends.
-The fall of ``rst_n`` reaches ``core_ready_q`` through the port chain, later than it reaches the first register of the core synchronizer.
-Where ``rst_n`` falls within a short window before an ``axi_clk`` edge, the synchronizer takes the fall at that edge and ``core_ready_q`` only at the next, so the port can take one more address at the edge at which the core logic enters reset.
-The engine answers it with SLVERR and passes nothing to the core.
-The window is 105 ps at SS in ``zrop``, 155 ps in ``zrop8`` and 118 ps in ``zrop8_eco1`` (``make reset-window``, run ``axi_core_reset_01``).
+The AXI valid outputs are ANDed with the AXI port reset only, because AXI forbids withdrawing a response once it is offered.
+
+AXI readies under a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI ready outputs take a core reset only through ``core_ready_q``, the one register of the AXI domain that takes the core reset input.
+It samples, on ``axi_clk`` edges, the AND of the core port chain, which falls as soon as ``rst_n`` falls, and the core synchronizer's sampled reset, which has no path from ``rst_n`` in test mode.
+The readies therefore change with a core reset only just after ``axi_clk`` edges, and the master and the engine see the same handshakes.
+
+In the core synchronizer (``WAIT_FOR_PORT``) the sampled reset is ORed with ``core_ready_q`` before the test-mode select.
+The core logic reset can therefore be asserted only while ``core_ready_q`` is low, and the readies are low at every ``axi_clk`` edge at which the core logic is in reset, whatever the phase of the fall and whichever of the two registers takes it first.
+This holds by construction, and the project's reset skew check shows it on the RTL and on each routed netlist with the fall delayed to either register.
+
+* Without delays, and wherever the fall reaches ``core_ready_q`` in time for the first ``axi_clk`` edge after it, the readies fall just after that edge and the logic reset is asserted at the second ``clk`` edge after the fall, so the port takes no address from the second ``axi_clk`` edge.
+* The fall reaches ``core_ready_q`` through the port chain later than it reaches the synchronizer's first register (135.5 ps in ``zrop``, 142.5 ps in ``zrop8`` and 126.4 ps in ``zrop8_eco1`` at SS, ``make reset-window``, run ``reset_skew_01``). Where ``rst_n`` falls within that time before an ``axi_clk`` edge, the synchronizer takes the fall at that edge and ``core_ready_q`` takes it from the sampled reset at the next one. The readies then fall just after the second ``axi_clk`` edge after the fall, and the logic reset waits for them, one ``clk`` edge later than elsewhere.
+* The readies rise at the first ``axi_clk`` edge after the core reset ends.
+
+``core_ready_q`` samples the port chain's fall as the asynchronous event it is.
+If it goes metastable, the logic reset can reach only part of the core at the next ``clk`` edge, and all of it at the edge after, well inside the minimum reset length, while the readies and the engine read the register a whole ``axi_clk`` cycle later.
+Because the logic reset waits for ``core_ready_q``, a core reset needs ``axi_clk`` running, as it always is when ``clk`` runs, since both come from one source (section Clocks).
+The AXI synchronizer is built without the wait, since no register outside the AXI domain samples the AXI reset.
 The AXI port reset still takes every AXI handshake output low at once.
 It reaches the engine's handshake registers, which the AXI logic reset clears two edges later, but not the gate enables of the address and data registers, which have no reset and take the registered readies instead.
-The AXI valid outputs are ANDed with the AXI port reset only, because AXI forbids withdrawing a response once it is offered.
+
 Between the fall of a reset input and the edge at which its logic reset is asserted, the domain's logic runs on while its ports are closed.
-What it does in those two edges is lost in the reset, except a state write or a read that the core completes for the AXI engine, which takes effect.
+What it does in those edges is lost in the reset, except a state write or a read that the core completes for the AXI engine, which takes effect.
 A response already offered when a core reset arrives therefore stays offered, and no new response is offered while the core reset is asserted.
-A transaction accepted before the core logic enters reset, whose response was not yet offered, answers SLVERR once the reset ends, and so does an address taken at the first ``axi_clk`` edge after ``rst_n`` falls.
+A transaction accepted before the core logic enters reset, whose response was not yet offered, answers SLVERR once the reset ends, and so does an address taken after ``rst_n`` falls.
 What a reset of one domain alone does at the ports is given in the Columba-ZROP interface, section Reset.
 
 Scan
@@ -518,7 +532,6 @@ Hold margin
 ~~~~~~~~~~~
 
 The block keeps at least 6 ps of hold slack at FF in ``func`` and in ``shift``, over the 8 ps hold uncertainty.
-One path keeps less and was not repaired: in ``zrop`` the ``shift`` path from ``rst_n`` through the test-mode bypass to ``core_ready_q`` keeps 3.3 ps (run ``signoff_11``), because the repair below times ``func``, where that path does not exist, and a delay there would widen the reset window of section Resets.
 The margin is for the chip's own timing of the block.
 Flat timing of a top on this kit read hold inside a block 4 to 6 ps worse than the block's own run (closing notes of the sign-off command help), because the chip's clock tree drives the clock pins with another slew and the top's wires lie beside the block's.
 
@@ -528,6 +541,9 @@ The repair aims at 8 ps, which leaves 2 ps for the change that routing the new b
 Repair and extraction repeat, up to three rounds, until the worst hold after a fresh extraction is 6 ps or more.
 Earlier stages repair no hold, because the estimates before routing misjudged hold by up to 10 ps both ways, and buffers put in there cost setup on paths that turned out not to need them.
 The flow times the scan links and the functional paths together, with ``scan_en`` left free, and hold does not depend on the period, so one repair serves both modes.
+It holds ``test_mode`` at 0, so paths that exist only in test mode are not repaired.
+Those start at ``rst_n`` and reach, through the bypass, the core's reset tree and the port gates, and none reaches a data pin of the AXI domain, because ``core_ready_q`` takes the sampled reset alone in test mode.
+In run ``signoff_13`` the worst hold is +8.1 ps in ``zrop``, +6.5 ps in ``zrop8`` and +8.1 ps in ``zrop8_eco1``, the same path in both modes, and the worst check from ``rst_n`` in ``shift`` is the removal check at ``u_stage1``, +21.0 ps in ``zrop``.
 
 In ``zrop8`` the first round of that repair must leave 30 ps of setup slack on every net that it buffers (``ROUTED_HOLD_SETUP_MARGIN`` in ``flow/zrop8.mk``), and a second round without the margin runs only if an end still misses hold.
 Without the margin the repair put an HB1xp67 delay cell on a tag SRAM address pin that the worst setup path shares with a short path, which took that path from +53 ps at global route to +18 ps at sign-off.
@@ -761,8 +777,8 @@ Each of the other runs but one turns one design rule off and must reproduce its 
 Replays appended at the tail of the replay queue no longer give one, because a replay issues as soon as the rules allow, so that run must find no error.
 
 Sign-off runs each build's configuration (``signoff run signoff/zrop.toml`` or ``signoff/zrop8.toml``) over the testbench on RTL and netlists, coverage, mutants, planted faults, equivalence, crossings, timing in both modes at all corners, the layout checks, static IR drop, DRC and LVS.
-``zrop`` plants 18 faults and ``zrop8`` 21, and each configuration names the bench run that each of its faults must fail.
-CI runs the bad input of every project script that runs on the placed design once, and then for both builds side by side the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check and the testbench in the four-state simulator.
+``zrop`` plants 20 faults, ``zrop8`` 23 and ``zrop8_eco1`` 25, and each configuration names the bench run or project check that each of its faults must fail.
+CI runs the bad input of every project script that runs on the placed design once, and then for both builds side by side the lock, design, bench, coverage and mutant checks, the flow through global placement with an equivalence proof of its netlist, the early check of the constraints, the floorplan check, the testbench in the four-state simulator and the reset skew check on the RTL.
 The project's own scripts cover the rest:
 
 ===========================  ===============================================================================
@@ -770,6 +786,7 @@ Script                       Holds
 ===========================  ===============================================================================
 Scan shift simulation        Data shifts through all 16 chains in ``shift``
 Four-state reset simulation  No control output is unknown after reset
+Reset skew simulation        The AXI readies are low at every ``axi_clk`` edge with the core logic in reset, the fall of ``rst_n`` reaching the two chains apart
 Four-state testbench         Every run ends with BENCH PASS in the four-state simulator, or is an open miss in ``signoff/pending``, which lists none
 Clock skew                   ``axi_clk`` mean insertion within 30 ps of ``clk``
 Floorplan and scan rules     Utilization, keep-outs, pin sides, macro orientation, chains and routing layers
@@ -884,3 +901,6 @@ A change that alters a synthesized netlist is laid out and signed off again in e
    * - ``6fde883``
      - The AXI readies take a core reset only through ``core_ready_q``, which samples the core port reset on ``axi_clk`` edges, and in test mode the core logic reset as well (section Resets). The gate enables of the AXI address and data registers take the registered readies. The netlists of every build change, and each is laid out and signed off again.
      - Report: a core reset that met an address handshake could hang the register bus (review table, rows A1 and A2).
+   * - ``7c1ba8d``
+     - The core synchronizer ORs its sampled reset with ``core_ready_q`` before the test-mode select, and ``core_ready_q`` samples the sampled reset ANDed with the port chain instead of the core port reset (section AXI readies under a core reset). The netlists of every build change, and each is laid out and signed off again.
+     - Review finding A3 and a failing test: the logic reset could come one ``axi_clk`` edge before the readies closed, and the reset skew check fails on the RTL before this commit.

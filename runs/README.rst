@@ -240,6 +240,30 @@ The hand-off views are read back against flat timing in `views_01 <views_01.rst>
      - 110 tracks
      - 0 router, DRC clean
      - 18,420 um2, 56.1%
+   * - `reset_skew_01 <reset_skew_01.rst>`_
+     - Reset skew check on the RTL and routed netlists of the core logic reset that waits for the AXI readies, and on the design before it, where it fails; reset window measured on each layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - `signoff_12 <signoff_12.rst>`_
+     - Whole sign-off of ``f930b01``, the core logic reset that waits for the AXI readies, all three builds in one ``make signoff``; SIGNOFF FAIL on the committed views, the ECO's thirteenth run and a fault patch's first line
+     - +41.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 113 tracks
+     - 0 router, DRC clean
+     - 18,428 um2, 56.2%
+   * - `signoff_13 <signoff_13.rst>`_
+     - Whole sign-off of ``6b17ef5``, the same layouts with those three mended, all three builds in one ``make signoff``; SIGNOFF PASS
+     - +41.3
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 113 tracks
+     - 0 router, DRC clean
+     - 18,428 um2, 56.2%
 
 Eight-lane build
 ----------------
@@ -346,6 +370,22 @@ Its placed area counts the standard cells and macros over its own core of 35,548
      - 94 tracks
      - 0 router, DRC clean
      - 19,945 um2, 56.4%
+   * - `signoff_12 <signoff_12.rst>`_
+     - Whole sign-off of ``f930b01``, the core logic reset that waits for the AXI readies; SIGNOFF FAIL on the committed views and a fault patch's first line
+     - +37.7
+     - 0
+     - +6.5 ps, shift +6.5 ps
+     - 126 tracks
+     - 0 router, DRC clean
+     - 19,931 um2, 56.4%
+   * - `signoff_13 <signoff_13.rst>`_
+     - Whole sign-off of ``6b17ef5``, the same layout; SIGNOFF PASS
+     - +37.7
+     - 0
+     - +6.5 ps, shift +6.5 ps
+     - 126 tracks
+     - 0 router, DRC clean
+     - 19,931 um2, 56.4%
 
 Functional ECO 1
 ----------------
@@ -421,3 +461,19 @@ The frozen check's figures, the cells and nets touched and the pictures are in `
      - 123 tracks
      - 0 router, DRC clean
      - 19,922 um2, 56.4%
+   * - `signoff_12 <signoff_12.rst>`_
+     - Whole sign-off of ``f930b01``, laid out from the patched sources; SIGNOFF FAIL on the committed views and the thirteenth testbench run
+     - +41.7
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 57 tracks
+     - 0 router, DRC clean
+     - 19,920 um2, 56.4%
+   * - `signoff_13 <signoff_13.rst>`_
+     - Whole sign-off of ``6b17ef5``, the same layout, with the second random-state seed as an extra bench; SIGNOFF PASS
+     - +41.7
+     - 0
+     - +8.1 ps, shift +8.1 ps
+     - 57 tracks
+     - 0 router, DRC clean
+     - 19,920 um2, 56.4%

@@ -138,15 +138,13 @@ name = "review_r2_raw_position_ignored"
 patch = "tests/cases/review_r2_raw_position_ignored.patch"
 fails = "bench:run/test=same_tile"
 
-# Run core_reset, which caught this fault, fails on the released testbench since the AXI ready
-# change, so any bench run that the fault turns from pass to fail catches it
+# The fault breaks several runs, and any bench run that it turns from pass to fail catches it
 [[fault]]
 name = "review_r3_gated_credit_count"
 patch = "tests/cases/review_r3_gated_credit_count.patch"
 fails = "bench"
 
-# Run core_reset, which caught this fault, fails on the released testbench since the AXI ready
-# change, so any bench run that the fault turns from pass to fail catches it
+# The fault breaks several runs, and any bench run that it turns from pass to fail catches it
 [[fault]]
 name = "review_r4_quad_ready_in_reset"
 patch = "tests/cases/review_r4_quad_ready_in_reset.patch"
